@@ -1,0 +1,164 @@
+// Word assembly and output port
+
+module enc_out_port #(
+  parameter LANES = 4
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                flush,
+  input  wire                r5_valid,
+  input  wire [LANES*8-1:0]  r5_y,
+  input  wire [30:0]         r5_beat,
+  output wire                stall,
+  output wire                wr_valid,
+  output wire [21:0]         wr_addr,
+  output wire [31:0]         wr_data,
+  input  wire                wr_ready,
+  output wire                out_busy
+);
+
+  `include "enc_defs.vh"
+
+  reg  [53:0] entry [0:3];
+  reg  [1:0]  write_pointer;
+  reg  [1:0]  read_pointer;
+  reg  [2:0]  level;
+  reg         almost_full;
+  reg         ready_q;
+
+  wire        word_ready;
+  wire [2:0]  word_index;
+  wire [31:0] word_data;
+  wire        word_stored;
+  wire        push;
+  wire        pop;
+  wire [2:0]  level_next;
+  wire [11:0] step;
+  wire [6:0]  beam;
+
+  assign step = r5_beat[BEAT_O +: 12];
+  assign beam = r5_beat[BEAT_B +: 7];
+
+  // Word assembly
+  generate
+    if (LANES == 4) begin : g_direct
+      assign word_ready = r5_valid & r5_beat[BEAT_LAST];
+      assign word_index = r5_beat[BEAT_G +: 3];
+      assign word_data = r5_y;
+      assign word_stored = 1'b0;
+
+      wire unused_flush;
+      assign unused_flush = flush;
+    end else begin : g_pending
+      localparam [3:0] LANE_COUNT = LANES[3:0];
+      localparam       TWO_WORDS = LANES > 4;
+
+      reg  [31:0] pending [0:127];
+
+      wire [3:0]  group;
+      wire [4:0]  base;
+      wire [1:0]  offset;
+      wire [3:0]  filled;
+      wire [31:0] pending_word;
+      wire [63:0] lanes_shifted;
+      wire [63:0] pending_mask;
+      wire [63:0] window;
+      wire        lower_complete;
+      wire        upper_complete;
+      wire        send_lower;
+      wire        send_stored;
+      wire        tap_last;
+
+      // Place the lanes after the channels already held for this beam
+      assign group = r5_beat[BEAT_G +: 4];
+      assign base = group * LANE_COUNT;
+      assign offset = base[1:0];
+      assign filled = {2'b00, offset} + LANE_COUNT;
+      assign pending_word = pending[beam];
+      assign lanes_shifted = {{(64 - LANES * 8){1'b0}}, r5_y} << {offset, 3'b000};
+      assign pending_mask = ~(64'hffff_ffff_ffff_ffff << {offset, 3'b000});
+      assign window = lanes_shifted | ({32'd0, pending_word} & pending_mask);
+      assign lower_complete = filled >= 4'd4;
+      assign upper_complete = filled >= 4'd8;
+      assign tap_last = r5_beat[BEAT_LAST];
+
+      assign send_lower = r5_valid & tap_last & lower_complete;
+      assign word_ready = send_lower | send_stored;
+      assign word_index = tap_last ? base[4:2] : base[4:2] - 3'd1;
+      assign word_data = tap_last ? window[31:0] : pending_word;
+
+      // Keep the channels of the incomplete word
+      always @(posedge clk) begin
+        if (!stall & r5_valid & tap_last)
+          pending[beam] <= lower_complete ? window[63:32] : window[31:0];
+      end
+
+      // A tap-8 pass that completes two words stores the upper one whole;
+      // it leaves with the same beam of the next group's tap-0 pass
+      if (TWO_WORDS) begin : g_stored
+        reg [127:0] stored;
+
+        assign send_stored = r5_valid & r5_beat[BEAT_FIRST] & stored[beam];
+        assign word_stored = |stored;
+
+        always @(posedge clk) begin
+          if (!rst_n | flush)
+            stored <= 128'd0;
+          else if (!stall & r5_valid & tap_last & upper_complete)
+            stored[beam] <= 1'b1;
+          else if (!stall & send_stored)
+            stored[beam] <= 1'b0;
+        end
+      end else begin : g_single
+        assign send_stored = 1'b0;
+        assign word_stored = 1'b0;
+
+        wire unused_single;
+        assign unused_single = flush | upper_complete;
+      end
+    end
+  endgenerate
+
+  // Output queue
+  assign push = word_ready & !stall;
+  assign pop = wr_valid & wr_ready;
+  assign level_next = level + {2'b00, push} - {2'b00, pop};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      level <= 3'd0;
+      almost_full <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer + 2'd1;
+      level <= level_next;
+      almost_full <= level_next >= 3'd3;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push)
+      entry[write_pointer] <= {step, beam, word_index, word_data};
+  end
+
+  // Stall stays a register pair and one gate, so it reaches every stage in a cycle
+  always @(posedge clk) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= wr_ready;
+  end
+
+  assign stall = almost_full & !ready_q;
+
+  // Write port
+  assign wr_valid = (level != 3'd0) & rst_n;
+  assign wr_addr = entry[read_pointer][53:32];
+  assign wr_data = entry[read_pointer][31:0];
+  assign out_busy = (level != 3'd0) | word_stored;
+
+endmodule

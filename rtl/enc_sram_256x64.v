@@ -1,0 +1,33 @@
+// Activation bank wrapper
+
+module enc_sram_256x64 (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        scan_en,
+  input  wire        write,
+  input  wire [7:0]  addr,
+  input  wire [63:0] wdata,
+  output wire [63:0] rdata
+);
+
+  wire gclk;
+
+  // Gate the macro clock
+  enc_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Keep the output while no gated edge arrives
+  fakeram_256x64 u_ram (
+    .clk     (gclk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
