@@ -1,0 +1,426 @@
+Terceira-ENC interface
+======================
+
+Terceira-ENC takes range-image pixels on an AXI4-Stream slave, writes result words through a
+valid/ready write port and is configured over AHB-Lite. The stream and the write port run on the
+core clock ``clk``, the AHB-Lite slave on the fabric clock ``hclk``. This page gives everything
+that is seen at the ports: formats, the register map, the parameter memory, the framing rules,
+the resets and the outcome wherever two requests meet. The arithmetic behind each result is in
+the Terceira-ENC specification.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 8 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 867 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - west
+     - pixel, input channel i in bits 8i+7 to 8i, INT8
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - west
+     - pixel valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - west
+     - last beam (B-1) of a step
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - clk
+     - west
+     - first pixel of a revolution (beam 0, step 0)
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - west
+     - pixel accepted when high together with ``s_axis_tvalid``
+   * - ``wr_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - result word valid
+   * - ``wr_addr``
+     - out
+     - 22
+     - clk
+     - east
+     - result address
+   * - ``wr_data``
+     - out
+     - 32
+     - clk
+     - east
+     - result word
+   * - ``wr_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - feature buffer takes the word
+   * - ``hsel``, ``haddr[12:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - bypasses the reset synchronizers for scan
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     -
+     - south
+     - seven chains on ``clk`` and one on ``hclk``
+
+The timing budgets of the ports are 350 ps on the stream, 430 ps on the write port and its ready,
+and 1.1 ns on AHB-Lite, at the slow corner.
+
+
+Stream input
+------------
+
+A revolution is offered as N steps of B beams, beam 0 to B-1 within a step and step 0 to N-1 in
+order. ``s_axis_tuser`` is 1 on the first pixel of the revolution and 0 elsewhere.
+``s_axis_tlast`` is 1 on beam B-1 of every step and 0 elsewhere. A pixel is taken at a rising edge
+of ``clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+
+The enable, dilation, beam count and revolution length in force when a revolution starts stay
+with that revolution through its last seam output. A revolution offered while ``CTRL.enable`` is
+0 is checked for framing like any other, but its pixels are dropped and it produces no results.
+
+``s_axis_tready`` is low while the core is in reset, while the input register holds a pixel that
+cannot be written yet, and while an abort holds the first pixel of the next revolution. A pixel
+waits for a free line-buffer slot, for its seam-store half, or for a pass that is reading the bank
+it goes to. At the sensor's pace none of these waits is long enough to slow the stream.
+
+
+Results
+-------
+
+Each result word carries four output channels of one pixel. A word is sent when ``wr_valid`` and
+``wr_ready`` are both high at a rising edge of ``clk``. ``wr_addr`` and ``wr_data`` stay stable
+while ``wr_valid`` is high and ``wr_ready`` is low. ``wr_ready`` may stay low for any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Content
+   * - ``wr_addr[21:10]``
+     - output step o, 0..N-1
+   * - ``wr_addr[9:3]``
+     - beam b, 0..B-1
+   * - ``wr_addr[2:0]``
+     - word w, 0..7, holding channels 4w to 4w+3
+   * - ``wr_data[8k+7:8k]``
+     - channel 4w+k, 0..127
+
+A revolution's output steps leave in the order d, d+1, ..., N-1-d, N-d, ..., N-1, 0, ..., d-1,
+and its last 2d+1 output steps leave after its step N-1 has been taken. Within an output step the
+words leave as word 0 for beams 0 to B-1, then word 1 for every beam, and so on to word 7. The
+order is the same at three, four and five lanes. Revolutions follow each other in stream order.
+
+
+Registers
+---------
+
+The registers sit in the core domain and are reached through the AHB-Lite slave. Every access is
+a 32-bit word (``hsize`` 3'b010) on a word address. Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 46 12 22
+
+   * - Offset
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x000
+     - CTRL
+     - [0] enable, [1] dilation select (0: d = 1, 1: d = 2)
+     - 0
+     - read and write
+   * - 0x004
+     - BEAMS
+     - [7:0] beam count B, legal 8..128
+     - 128
+     - read and write
+   * - 0x008
+     - STEPS
+     - [12:0] revolution length N, legal 16..4096
+     - 4096
+     - read and write
+   * - 0x00C
+     - STATUS
+     - [0] framing error, [1] start error, [8] busy
+     - 0
+     - bits 0 and 1 sticky, write 1 to clear, bit 8 read only
+   * - 0x1000 to 0x1FFF
+     - PARAM
+     - row r word k at 0x1000 + 16r + 4k, word k = row bits [32k+31:32k]
+     - kept over a core reset, unknown at power-up
+     - read and write
+
+STATUS bit 8 (busy) is 1 while a revolution is being received or computed, or while result words
+are still held in the block. A value written to bit 8 is ignored. The limits of BEAMS and STEPS
+apply to the field value (bits 7:0 and 12:0), so the reserved bits above a field do not make a
+write illegal.
+
+A register write completes after the core has taken it, and it applies to the next revolution that
+starts. A write that lands in the same cycle as a revolution's first pixel may or may not apply to
+that revolution, so write the registers before you offer the first pixel.
+
+.. list-table:: Accesses that end with the two-cycle ERROR response
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - Effect
+   * - ``hsize`` other than 3'b010, or ``haddr[1:0]`` not zero
+     - nothing read or written
+   * - an offset in 0x010 to 0xFFF
+     - nothing read or written
+   * - a write of BEAMS outside 8..128 or of STEPS outside 16..4096
+     - the register keeps its value
+   * - any access while the slave sees the core in reset
+     - nothing read or written, see Resets
+
+Register accesses, parameter reads and the write of parameter word 3 cross into the core domain
+through a four-phase handshake.
+``hreadyout`` is low for the time of one handshake, a few ``hclk`` cycles, and never longer.
+
+
+Parameter memory
+----------------
+
+The parameter memory holds 256 rows of 128 bits. Half h of a row is bits [64h+63:64h]. In the
+table c is the output channel (0..31), t the tap (0..8), i the input channel and j the hidden unit
+(both 0..7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rows
+     - Content
+   * - 0 to 143
+     - convolution weights. Row 16t + (c >> 1), half c & 1, byte i (bits [64h+8i+7:64h+8i]) holds
+       W[c][t][i], INT8
+   * - 144 to 159
+     - requantization. Row 144 + (c >> 1), half c & 1: bits [23:0] bias (signed), [39:24] scale
+       (unsigned), [44:40] shift (0..31), [63:45] ignored
+   * - 160 to 175
+     - attention layer 1. Row 160 + (c >> 1), half c & 1, byte j holds W1[j][c], INT8
+   * - 176 to 191
+     - attention layer 2. Row 176 + (c >> 1), half c & 1, byte j holds W2[c][j], INT8
+   * - 192
+     - attention layer 1 bias. Bits [16j+15:16j] hold b1[j], signed 16-bit
+   * - 193 to 196
+     - attention layer 2 bias. Row 193 + (c >> 3), bits [16(c & 7)+15:16(c & 7)] hold b2[c],
+       signed 16-bit
+   * - 197 to 255
+     - unused, readable and writable
+
+Write a row as four word writes in the order word 0, 1, 2, 3. Words 0 to 2 go into a row buffer on
+the fabric side and end with OKAY without a wait state. The write of word 3 sends the buffer and
+this word to the core as one row, so it writes whatever the buffer holds, including words written
+for another row. The row buffer is not cleared by either reset. A parameter read returns word k of
+row r from the memory through one handshake.
+
+Write the parameters while ``CTRL.enable`` is 0 and STATUS shows the block not busy. A parameter
+write while a revolution is being computed lands between two reads of the memory by the core, and
+which passes see the old or the new row is not defined.
+
+
+Framing and recovery
+--------------------
+
+The stream slave checks each pixel it takes against its beam and step counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Pixel
+     - STATUS
+     - Action
+   * - ``s_axis_tuser`` 0 while a revolution start is expected (after reset, after an abort, after
+       step N-1)
+     - start error
+     - the pixel is dropped, and so is every pixel up to the next one with ``s_axis_tuser`` 1
+   * - ``s_axis_tuser`` 1 inside a revolution (early start)
+     - start error
+     - abort, and this pixel starts the next revolution after the abort
+   * - ``s_axis_tlast`` 1 on a beam other than B-1, or 0 on beam B-1
+     - framing error
+     - abort, the pixel is dropped, and so is every pixel up to the next one with ``s_axis_tuser``
+       1
+
+An abort stops the computation. Passes already started finish, words already computed are sent,
+and then the block clears its revolution state, its slot and seam-store tables, its pending words
+and its attention state. The gate chain restarts at 1.0 with the next revolution. Every word that
+does leave is correct. The words of the broken revolution that can be computed from its complete
+steps (its normal outputs o with o + d below the number of complete steps) may leave as a prefix in
+the normal order, from none of them to all of them.
+
+An abort also ends the outputs of the previous revolution that are not yet computed. They are
+certain to be complete when the broken revolution had written the first beam of step 10 - 2d
+(with d of the previous revolution) before the faulty pixel, because that step needs a slot that
+only the previous revolution's last seam output frees. Otherwise a prefix of the previous
+revolution's remaining outputs leaves, at least its normal outputs up to N - d - H - 1 with
+H = 9 - s - 2d, where s is the highest step from 4 on whose first beam the broken revolution wrote
+(3 if none, or if it is disabled). The bound follows from the six line-buffer slots, because a
+step s' <= N-1-2d of the previous revolution is released only when output s' + d has finished. A fault inside a disabled revolution writes no step, so it
+can cut the seam outputs of the enabled revolution before it. Let the block become idle (STATUS
+busy 0) before you offer a revolution that may be broken, if every word of the one before must
+arrive.
+
+
+Resets
+------
+
+Each reset goes through a two-flop synchronizer in its own clock domain, in assertion and release
+alike, and ``rst_n`` has a second synchronizer in the ``hclk`` domain that shows the AHB slave when
+the core is in reset. Keep both clocks running while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Reset
+     - What it clears and what it keeps
+     - Minimum length and reason
+   * - ``rst_n`` alone
+     - Clears the registers (CTRL, BEAMS, STEPS and STATUS to their reset values), the stream
+       counters, every revolution, the pipeline, the output FIFO with its words, the pending
+       words and the attention state. The gate chain restarts. The parameter memory and the
+       fabric side keep their contents. ``s_axis_tready`` and ``wr_valid`` are low during the
+       reset, so no transfer completes on either port.
+     - 8 ``hclk`` cycles (20 ns). The ``hclk`` view of the core reset needs up to three cycles to
+       rise, the slave then ends any access in flight with the two-cycle ERROR and drops its
+       request, and the core must see the request low before it leaves reset, or a request
+       dropped during the reset could be taken as a new one afterwards.
+   * - ``hresetn`` alone
+     - Returns the AHB slave to idle with no request raised. The request hold registers and the
+       row buffer keep their contents, and the core keeps running with its registers and
+       parameters unchanged. After the reset no request is raised until the core's acknowledge
+       reads low.
+     - 16 ``hclk`` cycles (40 ns). It covers the synchronizer (three cycles) and one full
+       handshake (about eleven cycles, with the core's access), so an access that the core had
+       started finishes and drops its acknowledge within the reset.
+   * - both
+     - Everything above. The parameter memory keeps its contents.
+     - the longer of the two, asserted in any order
+
+While the slave sees the core in reset, from up to three ``hclk`` cycles after ``rst_n`` falls to up
+to three cycles after it rises, every AHB access ends with the two-cycle ERROR and nothing is read
+or written, including the parameter words 0 to 2 that would go to the row buffer. An access whose
+request was already raised also ends with ERROR, and it may or may not have been performed in the
+core before the reset. A performed register write is cleared by the reset, and a performed
+parameter write stays in the memory.
+
+While the AHB slave itself is in reset, from ``hresetn`` falling to up to three ``hclk`` cycles
+after it rises, ``hreadyout`` is low, so no transfer is taken and a transfer presented then waits
+until the slave leaves reset. An access in progress when ``hresetn`` falls is performed in the core
+with its own address and data or not at all, and never touches another register or row. Its
+response is OKAY once the slave leaves reset, and read data from it is not defined.
+
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A stream write and a pass read on one activation bank
+     - The read goes first and the write waits until the read has been captured, stalls included.
+       ``s_axis_tready`` is low while the input register holds the waiting pixel. No data changes.
+   * - An AHB parameter write or read and a core read of the parameter memory in one cycle
+     - The AHB access goes first and the core read follows in a later cycle. Which passes see the
+       old or the new row is not defined (write parameters while disabled and not busy).
+   * - Two AHB accesses in a row
+     - The second waits until the handshake of the first has finished (``hreadyout`` low).
+   * - An AHB access while the core is in reset
+     - ERROR, nothing read or written.
+   * - An AHB access while the AHB slave is in reset
+     - It waits with ``hreadyout`` low and is taken after the reset.
+   * - A register write during a revolution
+     - It takes effect with the next revolution's first pixel. The running revolution keeps its
+       own settings through its seam outputs.
+   * - A STATUS write-1-to-clear in the cycle that the same flag is set again
+     - The flag stays set.
+   * - A partial-sum read and write on one address
+     - They never meet at one edge, because the read of a beam comes B edges after the previous
+       read of it and the write lands two edges after that read, with B at least 3. If they did,
+       the regfile would return the old data.
+   * - A stalled write port and any AHB access
+     - The parameter store, the weight loader, the attention unit and the handshake are never
+       stalled, so the access completes.
+   * - A reset and a pending transfer on the stream or write port
+     - ``s_axis_tready`` and ``wr_valid`` are low from the first cycle that the core is in reset,
+       so the transfer does not complete. Words still in the block are lost.

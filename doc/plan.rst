@@ -1,0 +1,527 @@
+Terceira-ENC specification
+==========================
+
+Terceira-ENC turns the lidar range image into 32-channel features. A revolution of B beams by N
+azimuth steps arrives pixel by pixel on a 64-bit stream, eight INT8 features a pixel. The block
+runs one 3x3 convolution from 8 to 32 channels, dilated 1 or 2 along azimuth with the seam
+circular, requantizes each result to 0..127 with a per-channel gate from channel attention, and
+writes four channels at a time to the feature buffer. It is one flat ASAP7 macro with ten SRAM
+macros, clocked at 1.1534 GHz, and it is configured over AHB-Lite on a 400 MHz fabric clock.
+
+This page is the specification of the function, the order of work, the storage, the timing
+budgets and the floorplan. What you see at the ports and registers, with the framing and reset
+rules, is in the Terceira-ENC interface. The customer's targets are in the Terceira-ENC
+requirements, and the names and the first budgets come from the Terceira-ENC architecture.
+
+
+Data flow
+---------
+
+Data moves west to east through one pipeline. The stream slave writes each step of a revolution
+into the activation store. The sequencer picks the next output step, and for each group of output
+channels and each of the nine taps it runs one pass, streaming the beams of one input step from the
+activation store through the multiplier array. The array holds ``LANES`` x 8 weights for the pass
+and adds eight products a lane. Partial sums for every beam wait in a small regfile between passes.
+After the ninth tap the sums go through requantization, whose results leave through the output
+port and are pooled by the attention unit for the gates of the next output step.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Instance
+     - Function
+   * - ``u_stream_in``
+     - Stream slave, beam and step counters, framing checks, slot allocation, revolution context
+   * - ``u_act_store``
+     - Seven 256x64 SRAMs (line buffer and seam store), bank multiplexer, beam-edge zero padding,
+       activation register with one copy a lane
+   * - ``u_sequencer``
+     - Order of output steps, groups, taps and beams, activation read addresses, slot release,
+       abort and flush
+   * - ``u_param_store``
+     - 256x128 parameter SRAM and its arbiter (AHB, attention, weight loader)
+   * - ``u_mac_array``
+     - Weight loader, shadow and active weights, ``LANES`` x 8 multipliers, one adder tree a lane
+   * - ``u_psum``
+     - Partial-sum read, add and write in two 1R1W 128x64 regfiles
+   * - ``u_requant``
+     - Bias, combined scale, rounding shift, ReLU and saturation, five stages
+   * - ``u_attention``
+     - Pooling, the 32-8-32 layer, gates and per-lane requantization parameters
+   * - ``u_out_port``
+     - Word assembly, pending-channel buffer at three and five lanes, output FIFO, ready register
+       and stall
+   * - ``u_ahb``, ``u_core_regs``
+     - AHB-Lite slave on ``hclk`` and the core-side registers, joined by a four-phase handshake
+
+``LANES`` (3, 4 or 5, default 4) is the only parameter. A group holds ``LANES`` consecutive output
+channels, so a step has G = ceil(32 / ``LANES``) groups. At three and five lanes the last group
+carries channels past 31. Those channels have zero weights and their results are discarded.
+
+
+Arithmetic
+----------
+
+Every result bit is fixed here, and the reference model implements exactly these formulas.
+
+Tap t = 3 kx + ky (kx and ky in 0..2) of output step o and beam b reads input step
+(o + (kx - 1) d) mod N at beam b + ky - 1. Beams outside 0..B-1 read zero. W[c][t][i] is the
+weight of output channel c, tap t and input channel i.
+
+.. list-table:: Result of channel c at output step o, beam b
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Value
+     - Definition
+     - Range
+   * - acc
+     - sum over t and i of W[c][t][i] x[(o + (kx - 1) d) mod N][b + ky - 1][i]
+     - 24-bit signed, at most 72 x 128 x 128 = 1,179,648 in magnitude, so it never overflows
+   * - v
+     - acc + bias[c]
+     - 25-bit signed
+   * - cs
+     - (scale[c] x gate[c]) >> 8
+     - 16-bit unsigned, because gate is at most 256
+   * - prod
+     - v x cs
+     - 41-bit signed
+   * - r
+     - prod if shift is 0, else (prod + 2^(shift-1)) >>> shift
+     - arithmetic shift, so ties round up (toward plus infinity)
+   * - y
+     - 0 if r < 0, 127 if r > 127, else r
+     - 0..127
+
+Rounding half up differs from rounding half to even on positive ties (2.5 becomes 3). On negative
+values it differs from rounding away from zero (-1.5 becomes -1), which ReLU then hides.
+
+The attention unit turns the results of one emitted output step into the gates of the next one.
+
+.. list-table:: Gates from output step o
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Value
+     - Definition
+     - Range
+   * - s[c]
+     - sum over b of y[c][o][b]
+     - 0..16,256
+   * - p[c]
+     - s[c] >> 6
+     - 0..254
+   * - a1[j]
+     - b1[j] + sum over c of W1[j][c] p[c], j = 0..7
+     - 22-bit signed
+   * - h[j]
+     - 0 if a1[j] < 0, else min(a1[j] >>> 6, 255)
+     - 0..255
+   * - a2[c]
+     - b2[c] + sum over j of W2[c][j] h[j]
+     - 20-bit signed
+   * - gate[c]
+     - (a2[c] >>> 4) + 128, limited to 0..256
+     - 256 stands for 1.0
+
+The gate chain follows the emission order and runs across revolution boundaries. It restarts with
+every gate at 256 for the first output step after a core reset, after an abort, and for the first
+output step of a revolution whose predecessor in the stream had ``enable`` at 0.
+
+The combined scale cs is formed once per channel and output step, before that channel's tap-8
+pass, so requantization needs one 25 x 16 multiply a beam.
+
+
+Order of computation
+--------------------
+
+Output step o needs input steps o - d, o and o + d. The normal outputs d to N-1-d start once step
+o + d is complete. The seam outputs N-d to N-1 and then 0 to d-1 start once step N-1 is complete.
+One revolution is emitted in the order d, d+1, ..., N-1-d, N-d, ..., N-1, 0, ..., d-1.
+
+Each output step runs its groups g = 0..G-1 in order. Lane l of group g computes channel
+g ``LANES`` + l. Each group runs nine passes, taps 0 to 8, and each pass streams beams 0 to B-1.
+Tap 0 starts the partial sum from zero, taps 1 to 7 add to it, and tap 8 adds its term and sends
+the sum to requantization. A step takes G x 9 passes of B beats.
+
+A result word holds channels 4w to 4w+3 of one pixel. It is sent during the tap-8 pass of the group
+that supplies its last channel, beam by beam. At four lanes each group completes one word. At three
+and five lanes a word can span two groups, so the channels that arrive early wait in a 128-entry
+pending buffer of 32 bits a beam. At five lanes group 3 completes words 3 and 4 in the same beat.
+Word 3 is sent in that pass, word 4 is stored whole and sent during group 4's tap-0 pass, beam by
+beam. So no more than one word a beat reaches the FIFO.
+
+.. list-table:: Pass that sends each word
+   :header-rows: 1
+   :widths: 10 16 22 22 30
+
+   * - Word
+     - Channels
+     - 3 lanes (11 groups)
+     - 4 lanes (8 groups)
+     - 5 lanes (7 groups)
+   * - 0
+     - 0-3
+     - group 1, tap 8
+     - group 0, tap 8
+     - group 0, tap 8
+   * - 1
+     - 4-7
+     - group 2, tap 8
+     - group 1, tap 8
+     - group 1, tap 8
+   * - 2
+     - 8-11
+     - group 3, tap 8
+     - group 2, tap 8
+     - group 2, tap 8
+   * - 3
+     - 12-15
+     - group 5, tap 8
+     - group 3, tap 8
+     - group 3, tap 8
+   * - 4
+     - 16-19
+     - group 6, tap 8
+     - group 4, tap 8
+     - group 4, tap 0 (stored)
+   * - 5
+     - 20-23
+     - group 7, tap 8
+     - group 5, tap 8
+     - group 4, tap 8
+   * - 6
+     - 24-27
+     - group 9, tap 8
+     - group 6, tap 8
+     - group 5, tap 8
+   * - 7
+     - 28-31
+     - group 10, tap 8
+     - group 7, tap 8
+     - group 6, tap 8
+
+The words of one output step therefore leave in the same order at every lane count: word 0 for
+beams 0 to B-1, then word 1, and so on to word 7. Only their spacing in time differs.
+
+Before a tap-8 pass the sequencer waits until the attention unit holds the requantization
+parameters and gates of that group. The weights of the next pass are loaded into a shadow set
+during the current pass and swap in when the current pass's last beat moves from A1 to M1.
+
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - A0
+     - sequencer
+     - activation bank, row and padding flag, beat information
+   * - A1
+     - activation store
+     - SRAM read, 7:1 bank multiplexer, zero padding, activation register (one copy a lane)
+   * - M1
+     - array
+     - partial products
+   * - M2
+     - array
+     - 16-bit products, partial-sum read address
+   * - M3
+     - array
+     - lane sums, 19-bit signed
+   * - P1
+     - partial sums
+     - 24-bit add and write
+   * - R1 to R5
+     - requantization
+     - bias add, product in two stages, rounding add, shift and clamp
+   * - O1
+     - output port
+     - word assembly and FIFO push
+
+Each beat carries its output step, beam, group, tap, first, last, pass-end and flush-pending flags
+through the pipeline (31 bits and a valid bit).
+
+The partial-sum read for a beam is issued from M2 and its write lands from P1 two edges later.
+The next pass reads the same beam B edges after the first read, so the read and the write of one
+address never meet at one edge while B is at least 3.
+
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Memory
+     - Size
+     - Content
+   * - Activation banks 0 to 2
+     - 3 x 256 x 64
+     - line buffer, six slots of one step each (slot k in bank k >> 1, half k & 1), steps 4 and
+       later of every revolution
+   * - Activation banks 3 to 6
+     - 4 x 256 x 64
+     - seam store, steps 0 to 3 of the last revolutions of parity 0 and 1. Half q of the seam
+       store holds step s of parity q in bank 3 + 2q + (s >> 1), bank half s & 1
+   * - Parameter memory
+     - 256 x 128
+     - 197 rows used: weights, requantization, attention (layout in the Terceira-ENC interface)
+   * - Partial sums
+     - 2 x 128 x 64
+     - one 128-bit word a beam, lane l at bits 24l + 23 to 24l, 120 bits used at five lanes
+   * - Pending buffer
+     - 128 x 32 flops
+     - three and five lanes only
+   * - Output FIFO
+     - 4 x 54 flops
+     - address and data
+
+An activation bank row is {half, beam}, so a step of up to 128 beams fills one half. The parity of
+a revolution is the count of enabled revolutions since reset, modulo 2. The stream slave takes the lowest free
+slot at beam 0 of a step. A step s is released when output s + d has finished if
+s <= N-1-2d, and otherwise when the revolution's last seam output has finished. A seam-store half
+is released with its revolution's last seam output, and the next revolution of the same parity
+waits for it.
+
+The activation SRAMs are single-port. A stream write to a bank waits while a pass read of that bank
+is in flight, and the stream slave holds ``s_axis_tready`` low meanwhile.
+
+The macros hold 6,882 um2 in total: seven 256x64 SRAMs of 16.72 x 42.0 um, one 256x128 SRAM of
+16.72 x 84.0 um and two 128x64 regfiles of 8.36 x 33.6 um. The partial-sum width sets the largest
+lane count, because five lanes of 24 bits fill 120 of the 128 bits of a beam.
+
+
+Stall
+-----
+
+The output FIFO holds four words and pops when ``wr_valid`` and ``wr_ready`` are both high.
+``wr_ready`` is registered every cycle. The stall is
+
+   stall = (FIFO level >= 3) and not (registered ``wr_ready``)
+
+where the level is a register, so the stall is one gate after two flops and reaches its loads
+within the next cycle. The level never exceeds four. To reach four at edge t+1 the FIFO must
+push without a pop at that edge, so ``wr_ready`` was low in cycle t, the registered ready is low
+in cycle t+1, and with a level of at least three the stall blocks the next push.
+
+The stall freezes the sequencer's beat issue, every pipeline register from A0 to R5 with its beat
+information, the weight swap, the partial-sum write, pooling, the pending buffer and the FIFO push.
+It also closes the clock gates of the activation banks and the partial-sum regfiles, so a macro
+with a read in flight sees no edge while stalled and keeps its output. The stream slave, the weight
+loader, the parameter store and its landing register, the attention layer engine, the AHB
+handshake and the core registers are never stalled, so a blocked write port cannot hold the fabric.
+
+The stall costs only cycles. At four lanes and 128 beams the block needs 72 cycles a pixel against
+the 110 that the sensor allows, so stalls may take up to 38 cycles a pixel, about 35% of the time,
+before the sustained rate is missed. A result word leaves on average every nine cycles at four
+lanes.
+
+
+Register limits
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Setting
+     - Minimum
+     - Maximum
+     - Derivation
+   * - Beam count B
+     - 8
+     - 128
+     - The maximum is the 7-bit beam field of the address and the 128 rows of a bank half and of
+       the partial-sum regfiles. The partial-sum read and write of one beam are two edges apart,
+       which needs B >= 3. The weight loader must read ``LANES`` parameter rows during a pass, and a
+       row lands two edges after its grant and is seen one cycle later, so back-to-back passes need
+       B >= ``LANES`` + 3, which is 8 at five lanes. The attention layer's latency against eight
+       passes only adds waiting cycles, because the sequencer waits for the gate. The minimum of 8
+       holds for every lane count.
+   * - Revolution length N
+     - 16
+     - 4096
+     - The maximum is the 12-bit step field of the address. A full revolution of 4096 steps by 128
+       beams by 8 words fills the 2^22 word addresses. At and above 4 + 2d steps the seam outputs'
+       held steps (N-2d to N-1) lie in the line buffer and steps 0 to 3 in the seam store. 16 is a
+       round value above that bound with room for several normal outputs between two seams.
+       Shorter revolutions are not verified.
+   * - Dilation d
+     - 1
+     - 2
+     - A normal output at d = 2 holds steps o-2 to o+2 (five slots) while the stream writes the
+       sixth. The seam store keeps 2d = 4 steps of a revolution. d = 3 would need a seventh slot
+       and six seam-store steps.
+
+A step takes ceil(32 / ``LANES``) x 9 x B cycles. At four lanes and B = 8 that is 576 cycles, plus
+any waiting for the weight loader or the gate.
+
+
+Throughput
+----------
+
+The sensor delivers 128 beams by 4,096 steps at 20 revolutions a second, one step every 12.2 us,
+which is 14,080 cycles of the 1.1534 GHz clock or 110 cycles a pixel.
+
+.. list-table:: Step time at 128 beams
+   :header-rows: 1
+   :widths: 14 16 22 22 26
+
+   * - Lanes
+     - Groups
+     - Cycles a pixel
+     - Cycles a step
+     - Margin against 14,080
+   * - 3
+     - 11
+     - 99
+     - 12,672
+     - 1,408 (10.0%)
+   * - 4
+     - 8
+     - 72
+     - 9,216
+     - 4,864 (34.5%)
+   * - 5
+     - 7
+     - 63
+     - 8,064
+     - 6,016 (42.7%)
+
+When step N-1 completes, 2d + 1 output steps remain (output N-1-d and the 2d seam outputs), which
+is 46,080 cycles at four lanes and d = 2. The next revolution streams meanwhile. Its steps 0 to 3
+go to the seam store and the line buffer has 6 - 2d free slots, so the stream never pauses at three
+to five lanes. The stream uses 0.9% of the cycles at the sensor's pace and 1.4% at the compute
+pace of four lanes, so the single-port wait on a bank costs no throughput.
+
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` (867 ps) clocks the datapath, the SRAMs and the core registers. ``hclk`` (2.5 ns) clocks
+only the AHB slave and its side of the handshake. The clocks are asynchronous. Every signal that
+crosses goes through a two-flop synchronizer, and data crosses only in hold registers that are
+stable while the qualifying request or acknowledge is seen.
+
+Each reset input has a two-flop synchronizer in its domain, synchronous in both assertion and
+release, and ``rst_n`` has a second one in the ``hclk`` domain that tells the AHB slave that the
+core is in reset. All other flops have a synchronous reset or none, because ASAP7 scan flops have
+no asynchronous reset. ``test_mode`` bypasses the reset synchronizers. The reset lengths and what
+each reset does are in the Terceira-ENC interface.
+
+Each activation SRAM has its own clock gate, and each regfile has one on its read clock and one on
+its write clock. They use the kit's ICG cell with ``scan_en`` as the test enable. The enable of a
+bank gate is a read issued and not stalled, or a stream write. The regfile gates open for a read or
+a write that is not stalled. The datapath registers use plain enables, which
+synthesis turns into clock gates. The parameter SRAM has an ungated clock.
+
+Full scan has eight chains, seven on ``clk`` and one on ``hclk``, stitched by location in the
+layout. The RTL has the scan ports and ties ``scan_out`` to zero. In the scan shift mode both clocks
+run at 10 ns and only ``test_mode`` is held by case analysis. ``scan_en`` is timed as an input with
+its own buffer tree.
+
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is high at 53% utilization, counting cells and
+macros over the core area. Its size follows from the measured cell area A (um2) at RTL freeze:
+
+   H = sqrt((A + 6,882) / (2 x 0.53)),  W = 2H
+
+With the first estimate of 7,000 um2 of cells this gives a core of about 229 by 115 um. The
+floorplan script computes the outline from the measured area, and the outline is frozen with the
+RTL.
+
+Data flows west to east. The stream pins are on the west edge and the seven activation SRAMs fill
+the west 40% of the core in columns above and below the middle band, pins facing east toward the
+bank multiplexer. The monitor keep-out is 15 by 15 um, centred at 40% of the width from the west
+edge (about 92 um) and half the height. It has a hard placement blockage and routing blockages on
+M1 to M4, so the activation bus and the stall cross it on M5 to M7. The array lies just east of the
+keep-out with the activation register at its centre. The parameter SRAM and the two partial-sum
+regfiles flank the array with their pins toward it. Requantization, attention, the output FIFO and
+the ready register lie east of the array, and the write-port pins are on the east edge. The AHB
+slave, the synchronizers, both clocks, both resets and the scan ports are on the south edge.
+
+Macros are placed in R0 or MY on the manufacturing grid, with a halo for the hold buffers at their
+pins. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps
+are the supply pins. Signals route on M1 to M7.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget at the slow corner
+   * - Period
+     - 867 ps with 26 ps setup and 8 ps hold uncertainty, 5% OCV. The SRAM views are typical only,
+       so SRAM delays get a further 10% and every figure that rests on them is an estimate.
+   * - Bank multiplexer
+     - 218 ps SRAM access plus 10%, a 7:1 multiplexer and up to 155 um of wire, about 575 ps
+       against 841 ps after uncertainty
+   * - Activation fan-out
+     - one register copy a lane, so each bit drives eight multipliers
+   * - Stall
+     - 867 ps less 26 ps uncertainty, about 90 ps clock to output of the ready register, about
+       50 ps of gate setup and up to 200 ps of earlier clock at the clock gates leaves about
+       500 ps, or about 475 ps after derate, for up to 240 um of buffered wire
+   * - Requantization
+     - one 25 x 16 multiply a beam, split over two of five stages
+   * - Throughput
+     - 72 cycles a pixel at four lanes without stalls, 110 allowed
+   * - Cells
+     - about 50,000 placed, 100,000 planned in the limits
+   * - SLVT
+     - at most 35% of cells
+   * - Static IR drop
+     - 2.5% per rail, with 1.2 mW for each 256x64, 2.0 mW for the 256x128 and 1.5 mW for each
+       128x64
+
+The port budgets are 350 ps on the stream, 430 ps on the write port and its ready, and 1.1 ns on
+AHB-Lite.
+
+
+Verification
+------------
+
+The reference model is written in Python from this page and defines every result bit, the word
+order at three, four and five lanes, the gate chain and the framing recovery. It generates the test
+vectors that the testbench reads, with fixed seeds and with biases and scales chosen so that
+results spread over 0..127 and gates over 0..256. Every case sets some channels to edge values:
+a shift of 0, a shift of 1 with frequent ties, a shift of 31, results held at 0 and at 127, gates
+held at 0 and at 256, and weights of all -128 and all 127.
+
+.. list-table:: Test cases
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Content
+   * - workload
+     - d = 2, B = 16, N = 16, three revolutions (sustained run with random stalls)
+   * - dil1
+     - d = 1, B = 16, N = 16, two revolutions
+   * - minbeams
+     - d = 2, B = 8, N = 16, two revolutions at the minimum beam count
+   * - config_change
+     - d = 1, B = 16, N = 16, then d = 2, B = 12, N = 20, then a disabled revolution, then d = 2,
+       B = 8, N = 16 starting from gates of 256
+   * - framing
+     - a normal revolution, an early start after ten complete steps and three beams of the
+       eleventh, a normal revolution, a misplaced ``s_axis_tlast`` on beam 3 of step 6 followed by
+       five stray pixels, and a normal revolution
+   * - short
+     - d = 2, B = 8, N = 16, one revolution for stall sweeps and reset runs
