@@ -34,7 +34,7 @@ module enc_mac_array #(
   localparam [3:0]  LAST_GROUP = LAST_GROUP_INDEX[3:0];
   localparam [5:0]  GROUP_STEP = LANES[5:0];
 
-  // Loader position
+  // Loader state
   reg [3:0] load_tap;
   reg [3:0] load_group;
   reg [5:0] load_base;
@@ -44,7 +44,8 @@ module enc_mac_array #(
   reg [5:0] return_channel;
   reg [1:0] landing;
   reg       shadow_full;
-  reg       active_loaded;
+  reg       swap_pending;
+  reg       fresh;
 
   reg [LANES*64-1:0] shadow;
   reg [LANES*64-1:0] active;
@@ -61,6 +62,8 @@ module enc_mac_array #(
   wire [2:0] return_next_lane;
   wire [5:0] return_next_channel;
   wire       fill_done;
+  wire       pass_end_moves;
+  wire       first_moves;
   wire       swap;
   wire       tap_wrap;
   wire       group_wrap;
@@ -68,7 +71,7 @@ module enc_mac_array #(
   wire [3:0] next_group;
   wire [5:0] next_base;
 
-  // Request side
+  // Request parameter rows
   assign request_end = (request_lane == LANE_COUNT) | request_channel[5];
   assign wl_req = !shadow_full & !request_end;
   assign wl_row = {load_tap, request_channel[4:1]};
@@ -78,7 +81,7 @@ module enc_mac_array #(
   assign request_pair = !request_channel[0] & (request_lane != LAST_LANE);
   assign request_step = request_pair ? 3'd2 : 3'd1;
 
-  // Return side
+  // Count returned rows
   assign accept = pm_rvalid_wl & landing[1];
   assign return_pair = !return_channel[0] & (return_lane != LAST_LANE);
   assign return_step = return_pair ? 3'd2 : 3'd1;
@@ -86,18 +89,22 @@ module enc_mac_array #(
   assign return_next_channel = return_channel + {3'd0, return_step};
   assign fill_done = accept & ((return_next_lane == LANE_COUNT) | return_next_channel[5]);
 
-  // The first set after reset or flush goes straight to the active registers
-  assign swap = shadow_full & (!active_loaded | (!stall & a1_valid & a1_beat[BEAT_PASS_END]));
-  assign w_ready = shadow_full & active_loaded;
+  // Swap at the pass end, or as soon as the set lands if the pass ended first
+  assign pass_end_moves = !stall & a1_valid & a1_beat[BEAT_PASS_END];
+  assign first_moves = !stall & a1_valid & (a1_beat[BEAT_B +: 7] == 7'd0);
+  assign swap = shadow_full & (swap_pending | pass_end_moves);
 
-  // Next pass in sequencer order
+  // Report ready when the next pass has its set in the shadow, or active and unused
+  assign w_ready = shadow_full | fresh;
+
+  // Step to the next pass in sequencer order
   assign tap_wrap = (load_tap == 4'd8);
   assign group_wrap = (load_group == LAST_GROUP);
   assign next_tap = tap_wrap ? 4'd0 : load_tap + 4'd1;
   assign next_group = !tap_wrap ? load_group : (group_wrap ? 4'd0 : load_group + 4'd1);
   assign next_base = !tap_wrap ? load_base : (group_wrap ? 6'd0 : load_base + GROUP_STEP);
 
-  // Loader control
+  // Update the loader
   always @(posedge clk) begin
     if (!rst_n | flush) begin
       load_tap <= 4'd0;
@@ -109,7 +116,10 @@ module enc_mac_array #(
       return_channel <= 6'd0;
       landing <= 2'b00;
       shadow_full <= 1'b0;
-      active_loaded <= 1'b0;
+      fresh <= 1'b0;
+
+      // A pending swap sends the first set straight to the active registers
+      swap_pending <= 1'b1;
     end else begin
       landing <= {landing[0], granted};
       if (swap) begin
@@ -121,8 +131,13 @@ module enc_mac_array #(
         return_lane <= 3'd0;
         return_channel <= next_base;
         shadow_full <= 1'b0;
-        active_loaded <= 1'b1;
+        swap_pending <= 1'b0;
+        fresh <= 1'b1;
       end else begin
+        if (pass_end_moves)
+          swap_pending <= 1'b1;
+        if (first_moves)
+          fresh <= 1'b0;
         if (granted) begin
           request_lane <= request_lane + request_step;
           request_channel <= request_channel + {3'd0, request_step};
@@ -137,7 +152,7 @@ module enc_mac_array #(
     end
   end
 
-  // Shadow and active weights
+  // Load shadow and active weights
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_weights
@@ -151,7 +166,7 @@ module enc_mac_array #(
       assign half = load_base[0] ^ INDEX[0];
       assign take = accept & ((return_lane == INDEX[2:0]) | (return_pair & (return_lane + 3'd1 == INDEX[2:0])));
 
-      // Channels past 31 get zero weights without a read
+      // Give channels past 31 zero weights without a read
       always @(posedge clk) begin
         if (take)
           shadow[lane*64 +: 64] <= half ? pm_rdata[127:64] : pm_rdata[63:0];
@@ -166,7 +181,7 @@ module enc_mac_array #(
     end
   endgenerate
 
-  // Pipeline valid and beat
+  // Move valid and beat
   always @(posedge clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
@@ -187,7 +202,7 @@ module enc_mac_array #(
     end
   end
 
-  // Multipliers and adder trees
+  // Multiply and add per lane
   genvar row;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -204,7 +219,7 @@ module enc_mac_array #(
         assign activation = a1_act[lane*64 + row*8 +: 8];
         assign weight = active[lane*64 + row*8 +: 8];
 
-        // M1 nibble products, low nibble unsigned and high nibble signed
+        // M1 multiply by the unsigned low and signed high nibble
         always @(posedge clk) begin
           if (!stall & a1_valid) begin
             low_product[row] <= $signed(activation) * $signed({1'b0, weight[3:0]});
@@ -212,14 +227,14 @@ module enc_mac_array #(
           end
         end
 
-        // M2 full product
+        // M2 join the nibble products
         always @(posedge clk) begin
           if (!stall & m1_valid)
             product[row] <= {high_product[row], 4'd0} + {{4{low_product[row][11]}}, low_product[row]};
         end
       end
 
-      // M3 lane sum
+      // M3 add the eight products
       for (row = 0; row < 4; row = row + 1) begin : g_pair
         assign pair_sum[row] = {{3{product[2*row][15]}}, product[2*row]} + {{3{product[2*row+1][15]}}, product[2*row+1]};
       end

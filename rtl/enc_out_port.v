@@ -39,7 +39,7 @@ module enc_out_port #(
   assign step = r5_beat[BEAT_O +: 12];
   assign beam = r5_beat[BEAT_B +: 7];
 
-  // Word assembly
+  // Assemble words
   generate
     if (LANES == 4) begin : g_direct
       assign word_ready = r5_valid & r5_beat[BEAT_LAST];
@@ -47,19 +47,25 @@ module enc_out_port #(
       assign word_data = r5_y;
       assign word_stored = 1'b0;
 
+      // Tie off the unused flush
       wire unused_flush;
       assign unused_flush = flush;
     end else begin : g_pending
       localparam [3:0] LANE_COUNT = LANES[3:0];
       localparam       TWO_WORDS = LANES > 4;
+      localparam       HELD = TWO_WORDS ? 4 : 3;
 
-      reg  [31:0] pending [0:127];
+      // Values are 0..127, so each held channel keeps 7 bits
+      reg  [HELD*7-1:0] pending [0:127];
 
       wire [3:0]  group;
       wire [4:0]  base;
       wire [1:0]  offset;
       wire [3:0]  filled;
+      wire [HELD*7-1:0] pending_entry;
+      wire [HELD*7-1:0] pending_next;
       wire [31:0] pending_word;
+      wire [31:0] keep_word;
       wire [63:0] lanes_shifted;
       wire [63:0] pending_mask;
       wire [63:0] window;
@@ -74,7 +80,7 @@ module enc_out_port #(
       assign base = group * LANE_COUNT;
       assign offset = base[1:0];
       assign filled = {2'b00, offset} + LANE_COUNT;
-      assign pending_word = pending[beam];
+      assign pending_entry = pending[beam];
       assign lanes_shifted = {{(64 - LANES * 8){1'b0}}, r5_y} << {offset, 3'b000};
       assign pending_mask = ~(64'hffff_ffff_ffff_ffff << {offset, 3'b000});
       assign window = lanes_shifted | ({32'd0, pending_word} & pending_mask);
@@ -88,13 +94,29 @@ module enc_out_port #(
       assign word_data = tap_last ? window[31:0] : pending_word;
 
       // Keep the channels of the incomplete word
-      always @(posedge clk) begin
-        if (!stall & r5_valid & tap_last)
-          pending[beam] <= lower_complete ? window[63:32] : window[31:0];
+      assign keep_word = lower_complete ? window[63:32] : window[31:0];
+
+      genvar channel;
+      for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
+        if (channel < HELD) begin : g_held
+          assign pending_word[channel*8 +: 8] = {1'b0, pending_entry[channel*7 +: 7]};
+          assign pending_next[channel*7 +: 7] = keep_word[channel*8 +: 7];
+        end else begin : g_free
+          assign pending_word[channel*8 +: 8] = 8'd0;
+        end
       end
 
-      // A tap-8 pass that completes two words stores the upper one whole;
-      // it leaves with the same beam of the next group's tap-0 pass
+      always @(posedge clk) begin
+        if (!stall & r5_valid & tap_last)
+          pending[beam] <= pending_next;
+      end
+
+      // Tie off the bits that are never held
+      wire unused_keep;
+      assign unused_keep = ^keep_word;
+
+      // A tap-8 pass that completes two words stores the upper one whole.
+      // It leaves with the same beam of the next group's tap-0 pass.
       if (TWO_WORDS) begin : g_stored
         reg [127:0] stored;
 
@@ -113,13 +135,14 @@ module enc_out_port #(
         assign send_stored = 1'b0;
         assign word_stored = 1'b0;
 
+        // Tie off the unused inputs
         wire unused_single;
         assign unused_single = flush | upper_complete;
       end
     end
   endgenerate
 
-  // Output queue
+  // Queue words
   assign push = word_ready & !stall;
   assign pop = wr_valid & wr_ready;
   assign level_next = level + {2'b00, push} - {2'b00, pop};
@@ -145,7 +168,7 @@ module enc_out_port #(
       entry[write_pointer] <= {step, beam, word_index, word_data};
   end
 
-  // Stall stays a register pair and one gate, so it reaches every stage in a cycle
+  // Keep the stall one gate behind registers, so it reaches every stage within the cycle
   always @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
@@ -155,7 +178,7 @@ module enc_out_port #(
 
   assign stall = almost_full & !ready_q;
 
-  // Write port
+  // Drive the write port
   assign wr_valid = (level != 3'd0) & rst_n;
   assign wr_addr = entry[read_pointer][53:32];
   assign wr_data = entry[read_pointer][31:0];

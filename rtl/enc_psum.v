@@ -30,7 +30,7 @@ module enc_psum #(
   wire [127:0] write_word;
   wire [SPARE-1:0] read_unused;
 
-  // Read two cycles ahead of the add, write one cycle after it
+  // Read from the M2 beat, write from P1
   assign read = m2_valid & !m2_beat[BEAT_FIRST] & !stall;
   assign read_address = m2_beat[BEAT_B +: 7];
   assign write = p1_valid & !p1_beat[BEAT_LAST] & !stall;
@@ -38,7 +38,7 @@ module enc_psum #(
   assign write_word = {{SPARE{1'b0}}, p1_acc};
   assign read_unused = read_word[127 -: SPARE];
 
-  // Lanes 0 to 63 and 64 to 127
+  // Store bits 63:0 and 127:64
   enc_regfile_128x64 u_lo (
     .clk     (clk),
     .scan_en (scan_en),
@@ -61,14 +61,14 @@ module enc_psum #(
     .wdata   (write_word[127:64])
   );
 
-  // Beams two apart never share an address while B is 3 or more
+  // No edge may read and write one beam. Beats two apart differ while B is 3 or more.
   always @(posedge clk) begin
     if (rst_n & read & write)
       assert (read_address != write_address)
         else $error("partial sum read and write of beam %0d at one edge", read_address);
   end
 
-  // P1 valid and beat
+  // Move valid and beat
   always @(posedge clk) begin
     if (!rst_n)
       p1_valid <= 1'b0;
@@ -81,7 +81,7 @@ module enc_psum #(
       p1_beat <= m3_beat;
   end
 
-  // Tap 0 starts from zero
+  // Add the lane sums, from zero at tap 0
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane

@@ -35,14 +35,14 @@ module enc_requant #(
   wire load4;
   wire load5;
 
-  // Every beat moves on, only tap-8 beats load data
+  // Move every beat, load data for tap 8 only
   assign load1 = !stall & p1_valid & p1_beat[BEAT_LAST];
   assign load2 = !stall & r1_valid & r1_beat[BEAT_LAST];
   assign load3 = !stall & r2_valid & r2_beat[BEAT_LAST];
   assign load4 = !stall & r3_valid & r3_beat[BEAT_LAST];
   assign load5 = !stall & r4_valid & r4_beat[BEAT_LAST];
 
-  // Valid and beat
+  // Move valid and beat
   always @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
@@ -69,6 +69,7 @@ module enc_requant #(
     end
   end
 
+  // The parameters are not staged, so they must hold until the pass end leaves R5
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -94,13 +95,13 @@ module enc_requant #(
       assign cs = rq_cs[lane*16 +: 16];
       assign shift = rq_shift[lane*5 +: 5];
 
-      // R1 bias
+      // R1 add the bias
       always @(posedge clk) begin
         if (load1)
           value <= {acc[23], acc} + {bias[23], bias};
       end
 
-      // R2 products with the low and high byte of the scale
+      // R2 multiply by the low and high scale byte
       assign low_product = $signed(value) * $signed({1'b0, cs[7:0]});
       assign high_product = $signed(value) * $signed({1'b0, cs[15:8]});
 
@@ -111,7 +112,7 @@ module enc_requant #(
         end
       end
 
-      // R3 product
+      // R3 join the products
       assign product = {value_high, 8'd0} + {{8{value_low[32]}}, value_low};
 
       always @(posedge clk) begin
@@ -119,7 +120,7 @@ module enc_requant #(
           scaled <= product;
       end
 
-      // R4 round half up; the sum needs 42 bits near the top of the range
+      // R4 round half up, in 42 bits because the product nearly reaches 2^40
       assign half = (shift == 5'd0) ? 31'd0 : (31'd1 << (shift - 5'd1));
 
       always @(posedge clk) begin
@@ -127,7 +128,7 @@ module enc_requant #(
           rounded <= {scaled[40], scaled} + {11'd0, half};
       end
 
-      // R5 shift, ReLU and saturation
+      // R5 shift and clip to 0..127
       assign shifted = $signed(rounded) >>> shift;
       assign saturate = |shifted[40:7];
 

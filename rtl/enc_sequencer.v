@@ -83,16 +83,18 @@ module enc_sequencer #(
   reg [1:0]  tap_y;
   reg [6:0]  beam;
 
+  reg        complete;
+  reg [12:0] done_steps;
   reg [11:0] lookup_step;
   reg [5:0]  lookup_match;
   reg [8:0]  lookup_bank;
   reg [2:0]  lookup_half;
   reg [5:0]  minus_match;
 
+  wire [12:0] current_done;
   wire        context_two;
   wire [7:0]  context_beams;
   wire [12:0] context_steps;
-  wire [12:0] done_steps;
   wire        inputs_done;
   wire [5:0]  half_slots;
   wire        pass_start;
@@ -101,8 +103,6 @@ module enc_sequencer #(
   wire        group_end;
   wire        output_end;
   wire        revolution_end;
-  reg         complete;
-
   wire        blocked;
   wire        issue;
   wire        advance;
@@ -112,10 +112,10 @@ module enc_sequencer #(
   integer slot;
 
   // Context of the current half
+  assign current_done = half ? steps_done[25:13] : steps_done[12:0];
   assign context_two = ctx_dilation[half];
   assign context_beams = half ? ctx_beams[15:8] : ctx_beams[7:0];
   assign context_steps = half ? ctx_steps[25:13] : ctx_steps[12:0];
-  assign done_steps = half ? steps_done[25:13] : steps_done[12:0];
   assign half_slots = slot_used & (half ? slot_half : ~slot_half);
 
   // After an abort, finish a revolution that was received whole and stop at the broken one
@@ -260,8 +260,10 @@ module enc_sequencer #(
     end
   end
 
-  // Sample the context of the current half
+  // Sample the context of the current half. The step count only grows, so a
+  // sample a cycle old at most delays an output step.
   always @(posedge clk) begin
+    done_steps <= current_done;
     next_two <= context_two;
     next_steps <= context_steps;
     next_beams <= context_beams;
@@ -302,7 +304,7 @@ module enc_sequencer #(
       complete <= 1'b0;
       flush <= 1'b0;
     end else begin
-      complete <= ctx_valid[half] & (done_steps == context_steps);
+      complete <= ctx_valid[half] & (current_done == context_steps);
       flush <= ((blocked & pipe_empty) | reload) & !flush;
     end
   end

@@ -60,6 +60,8 @@ module enc_stream_in (
 
   wire       accept;
   wire       decide;
+  wire       start;
+  wire       checked;
   wire       early_start;
   wire       beam_end;
   wire       misplaced_last;
@@ -77,12 +79,16 @@ module enc_stream_in (
   assign act_wr_data = pixel_data;
 
   // Pixel checks
-  assign decide = pixel_valid & !act_wr_req & !abort_req;
+  assign decide = pixel_valid & !act_wr_req & !abort_req & !flush;
   assign early_start = pixel_user & !pixel_first;
   assign beam_end = (beam == beam_last);
   assign misplaced_last = pixel_last ^ beam_end;
   assign seam_step = (step < 12'd4);
   assign seam_bank = 3'd3 + {1'b0, rev_half, 1'b0} + {2'd0, step[1]};
+
+  // A tuser pixel starts a revolution once its seam half is free
+  assign start = decide & expect_start & pixel_user & !(cfg_enable & ctx_valid[next_half]);
+  assign checked = decide & !expect_start & !early_start & !misplaced_last;
 
   // Lowest free slot
   always @(*) begin
@@ -138,8 +144,8 @@ module enc_stream_in (
       ctx_valid <= ctx_valid & ~half_release;
       slot_used <= slot_used & ~slot_release;
 
-      // Start a revolution at a tuser pixel once its seam half is free
-      if (decide & expect_start & pixel_user & !(cfg_enable & ctx_valid[next_half])) begin
+      // Latch the context at the first pixel
+      if (start) begin
         rev_enable <= cfg_enable;
         rev_half <= next_half;
         beam_last <= cfg_beams[6:0] - 7'd1;
@@ -169,7 +175,7 @@ module enc_stream_in (
         abort_req <= 1'b1;
 
       // Take a free slot at beam 0 of a line buffer step
-      if (decide & !expect_start & !early_start & !misplaced_last & rev_enable & !seam_step & !slot_ready & free_found) begin
+      if (checked & rev_enable & !seam_step & !slot_ready & free_found) begin
         slot_ready <= 1'b1;
         slot <= free_slot;
         slot_used[free_slot] <= 1'b1;
@@ -179,7 +185,7 @@ module enc_stream_in (
       end
 
       // Request the write of a checked pixel
-      if (decide & !expect_start & !early_start & !misplaced_last & rev_enable & (seam_step | slot_ready)) begin
+      if (checked & rev_enable & (seam_step | slot_ready)) begin
         act_wr_req <= 1'b1;
         act_wr_bank <= seam_step ? seam_bank : {1'b0, slot[2:1]};
         act_wr_row <= {seam_step ? step[0] : slot[0], beam};
@@ -217,7 +223,7 @@ module enc_stream_in (
       err_framing <= decide & !expect_start & !early_start & misplaced_last;
       err_start <= decide & ((expect_start & !pixel_user & !quiet) | (!expect_start & early_start));
 
-      if (decide & expect_start & pixel_user & !(cfg_enable & ctx_valid[next_half])) begin
+      if (start) begin
         expect_start <= 1'b0;
         quiet <= 1'b0;
         pixel_first <= 1'b1;
