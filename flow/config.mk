@@ -1,0 +1,61 @@
+# Terceira-ENC layout settings
+
+FLOW_SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SETTINGS_DIR)/..)
+
+export DESIGN_NAME = terceira_enc
+export DESIGN_NICKNAME = terceira_enc
+export PLATFORM = asap7
+export NUM_CORES ?= 6
+
+# Netlist and constraints
+export LANES ?= 4
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/LANES$(LANES)/terceira_enc.synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/terceira_enc.sdc
+# The constraints by a name of their own, which the clock tree hook reads
+export TERCEIRA_SDC = $(SDC_FILE)
+
+# Libraries
+# LVT comes first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells kept out of repair
+# The platform sets this list after the design does, so it is overridden.
+# DFFHQx4 has Q and no scan twin. Scan flops and clock gates come only from
+# the scan swap and the netlist.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+# The floorplan hook replaces this first outline by an exact 2:1 die at the
+# same utilization, computed from the netlist's cell area.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Timing is repaired after the tree from the project's constraints, with the
+# tree counted as built, so that port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,85 @@
+# Terceira-ENC layout stages
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+LANES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
+# The netlist path matches the synthesis rule's target when make runs in the
+# checkout's root
+LAYOUT_NETLIST ?= $(if $(filter $(LAYOUT_ROOT),$(CURDIR)),,$(LAYOUT_ROOT)/)build/synth/LANES$(LANES)/terceira_enc.synth.v
+LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/terceira_enc.sdc
+LAYOUT_THREADS ?= 6
+LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed.png
+PYTHON ?= python3
+
+# Tools
+# The place-and-route program comes from tools/, the picture from the open
+# OpenROAD build.
+-include $(LAYOUT_ROOT)/tools/layout.mk
+LAYOUT_PNR ?= $(shell command -v openroad)
+LAYOUT_YOSYS ?= $(shell command -v yosys)
+LAYOUT_VIEWER ?= $(shell command -v openroad)
+
+LAYOUT_SETTINGS = $(LAYOUT_ROOT)/flow/config.mk
+LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl pdn.tcl scan_swap.tcl)
+LAYOUT_RESULTS = $(LAYOUT_BUILD)/work/results/asap7/terceira_enc/base
+# The constraints' layout mode leaves scan_en and test_mode free
+LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_SETTINGS) \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(abspath $(LAYOUT_BUILD))/work \
+  LANES=$(LANES) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  OPENROAD_EXE=$(LAYOUT_PNR) \
+  YOSYS_EXE=$(LAYOUT_YOSYS) \
+  NUM_CORES=$(LAYOUT_THREADS)
+
+# Write a stage's DEF from its database
+define layout_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+endef
+
+.PHONY: synth-netlist floorplan place place-check place-timing layout-picture
+
+synth-netlist: $(LAYOUT_BUILD)/synth.odb
+floorplan: $(LAYOUT_BUILD)/floorplan.def
+place: $(LAYOUT_BUILD)/place.def
+
+# Take the synthesized netlist
+$(LAYOUT_BUILD)/synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+	$(LAYOUT_MAKE) do-yosys do-1_synth
+	cp $(LAYOUT_RESULTS)/1_synth.odb $@
+	$(call layout_def,$@,$(LAYOUT_BUILD)/synth.def)
+
+# Outline, keep-out, macros, pins, power grid and scan flops
+$(LAYOUT_BUILD)/floorplan.def: $(LAYOUT_BUILD)/synth.odb $(LAYOUT_SCRIPTS)
+	$(LAYOUT_MAKE) do-floorplan
+	cp $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_BUILD)/floorplan.odb
+	$(call layout_def,$(LAYOUT_BUILD)/floorplan.odb,$@)
+
+# Global placement, scan stitching, repair and detailed placement
+$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(LAYOUT_ROOT)/flow/scan_stitch.tcl
+	$(LAYOUT_MAKE) do-place
+	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_BUILD)/place.odb
+	$(call layout_def,$(LAYOUT_BUILD)/place.odb,$@)
+
+place-check: $(LAYOUT_BUILD)/place.def
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \
+	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Report placed timing at the slow corner
+place-timing: $(LAYOUT_BUILD)/place_timing.rpt
+
+$(LAYOUT_BUILD)/place_timing.rpt: $(LAYOUT_BUILD)/place.def $(LAYOUT_ROOT)/flow/place_timing.tcl
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing > $@.log 2>&1
+	sed -n '/^worst slack/,$$p' $@.log > $@
+	head -4 $@
+
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/place.def $(LAYOUT_ROOT)/flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl

@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+"""Check a placed DEF and the layout settings against the floorplan and scan targets."""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+KEEPOUT_SIZE = 15.0
+KEEPOUT_X_FRACTION = 0.4
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
+MACRO_ORIENTATIONS = {"N", "FN"}
+CHAIN_COUNT = 8
+PIN_SIDES = [
+    ("s_axis_*", "west"),
+    ("wr_*", "east"),
+    ("h*", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+    ("scan_*", "south"),
+    ("test_mode", "south"),
+]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SIGNAL_TOP = "M7"
+
+
+def pattern_match(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+
+def port_name(name):
+    """Port name without the escapes that DEF puts before bus brackets."""
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        match = re.match(r"(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef_sizes(lef_dir):
+    sizes = {}
+    site_height = None
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        macro = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                macro = (words[0], words[1])
+            elif words[0] == "SIZE" and macro:
+                width, height = float(words[1]), float(words[3])
+                if macro[0] == "MACRO":
+                    sizes[macro[1]] = (width, height)
+                elif macro[1] == "asap7sc7p5t":
+                    site_height = height
+    return sizes, site_height
+
+
+def read_netlist_masters(path):
+    masters = []
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        keyword = match.group(1)
+        if keyword in ("module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"):
+            continue
+        masters.append(keyword)
+    return masters
+
+
+def sections(lines):
+    """Split DEF lines into statements, grouped by section."""
+    current = None
+    statements = {}
+    header = []
+    buffer = ""
+    for line in lines:
+        stripped = line.strip()
+        if not stripped:
+            continue
+        words = stripped.split()
+        if current is None:
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                current = words[0]
+                statements[current] = []
+                continue
+            header.append(stripped)
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == current:
+            current = None
+            continue
+        buffer += " " + stripped
+        if stripped.endswith(";"):
+            statements[current].append(buffer.strip())
+            buffer = ""
+    return header, statements
+
+
+def overlaps(box_a, box_b):
+    return box_a[0] < box_b[2] and box_b[0] < box_a[2] and box_a[1] < box_b[3] and box_b[1] < box_a[3]
+
+
+def covers(outer, inner, tolerance):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def oriented_size(size, orientation):
+    if orientation in ("E", "W", "FE", "FW"):
+        return size[1], size[0]
+    return size
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--config", required=True, help="layout settings (config.mk)")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist the outline was sized from")
+    parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(condition, message):
+        print(("PASS  " if condition else "FAIL  ") + message)
+        if not condition:
+            failures.append(message)
+
+    settings = read_settings(args.config)
+    sizes, site_height = read_lef_sizes(args.lef_dir)
+    header, statements = sections(open(args.def_file))
+
+    units = 1000.0
+    die = None
+    rows = []
+    for line in header:
+        words = line.replace("(", " ").replace(")", " ").split()
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "DIEAREA":
+            die = [float(value) / units for value in words[1:5]]
+        elif words[0] == "ROW":
+            x, y = float(words[3]) / units, float(words[4]) / units
+            count = int(words[7])
+            step = float(words[11]) / units
+            rows.append((x, y, x + count * step, y + site_height))
+    print(f"Checking {args.def_file}")
+
+    # Outline
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width - 2.0 * die_height) < 0.002,
+          f"outline {die_width:.3f} x {die_height:.3f} um is 2:1")
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_area = core_width * core_height
+
+    # Components
+    components = {}
+    for statement in statements.get("COMPONENTS", []):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*);", statement)
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", rest)
+        location = None
+        if place:
+            location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+        components[name] = (master, location)
+
+    # Utilization of the netlist the outline was sized from
+    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    masters = read_netlist_masters(args.netlist)
+    missing = sorted({m for m in masters if m not in sizes})
+    check(not missing, f"every netlist cell has a LEF size ({len(masters)} instances)"
+          + (f", missing {missing[:5]}" if missing else ""))
+    netlist_area = sum(sizes[m][0] * sizes[m][1] for m in masters if m in sizes)
+    utilization = 100.0 * netlist_area / core_area
+    check(abs(utilization - target) <= 1.0,
+          f"utilization of the netlist {utilization:.2f}% (cells and macros over the core) is {target:g}% +-1")
+    placed_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+    print(f"INFO  placed utilization {100.0 * placed_area / core_area:.2f}% "
+          f"({len(components)} instances, {placed_area:.0f} um2 on {core_area:.0f} um2)")
+
+    # Keep-out
+    centre_x = core[0] + KEEPOUT_X_FRACTION * core_width
+    centre_y = (core[1] + core[3]) / 2.0
+    half = KEEPOUT_SIZE / 2.0
+    keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    placement_blocks = []
+    layer_blocks = {}
+    for statement in statements.get("BLOCKAGES", []):
+        boxes = [tuple(float(v) / units for v in box)
+                 for box in re.findall(r"RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        layer = re.search(r"-\s+LAYER\s+(\S+)", statement)
+        if layer:
+            layer_blocks.setdefault(layer.group(1), []).extend(boxes)
+        elif re.search(r"-\s+PLACEMENT", statement) and "SOFT" not in statement and "PARTIAL" not in statement:
+            placement_blocks.extend(boxes)
+    check(any(covers(box, keepout, 0.01) for box in placement_blocks),
+          f"hard placement blockage covers the keep-out ({keepout[0]:.2f} {keepout[1]:.2f}) ({keepout[2]:.2f} {keepout[3]:.2f})")
+    for layer in KEEPOUT_LAYERS:
+        check(any(covers(box, keepout, 0.01) for box in layer_blocks.get(layer, [])),
+              f"routing blockage on {layer} covers the keep-out")
+    inside = []
+    for name, (master, location) in components.items():
+        if location is None or master not in sizes:
+            continue
+        width, height = oriented_size(sizes[master], location[2])
+        if overlaps((location[0], location[1], location[0] + width, location[1] + height), keepout):
+            inside.append(name)
+    check(not inside, f"no cell in the keep-out" + (f", found {inside[:5]}" if inside else ""))
+    shapes = []
+    for statement in statements.get("SPECIALNETS", []):
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+(\d+)[^()]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+\S+)?\s*\)\s*)+)", statement):
+            if layer not in KEEPOUT_LAYERS:
+                continue
+            coordinates = re.findall(r"\(\s*(\S+)\s+(\S+)", points)
+            half_width = float(width) / units / 2.0
+            previous = None
+            for x, y in coordinates:
+                x = previous[0] if x == "*" else float(x) / units
+                y = previous[1] if y == "*" else float(y) / units
+                if previous:
+                    box = (min(previous[0], x) - half_width, min(previous[1], y) - half_width,
+                           max(previous[0], x) + half_width, max(previous[1], y) + half_width)
+                    if overlaps(box, keepout):
+                        shapes.append(layer)
+                previous = (x, y)
+    check(not shapes, "no M1-M4 supply shape in the keep-out" + (f", found {len(shapes)}" if shapes else ""))
+
+    # Pins
+    pins = {}
+    for statement in statements.get("PINS", []):
+        name = port_name(statement.split()[1])
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        if "+ USE POWER" in statement or "+ USE GROUND" in statement or "SPECIAL" in statement:
+            continue
+        if place:
+            pins[name] = (float(place.group(1)) / units, float(place.group(2)) / units,
+                          layer.group(1) if layer else None)
+    wrong = []
+    for name, (x, y, layer) in pins.items():
+        side = None
+        for pattern, expected in PIN_SIDES:
+            if pattern_match(pattern, name):
+                side = expected
+                break
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        actual = min(distances, key=distances.get)
+        if side is None or actual != side or distances[actual] > 0.5:
+            wrong.append(f"{name} on {actual}")
+    check(pins and not wrong, f"{len(pins)} ports on their edges" + (f", wrong: {wrong[:6]}" if wrong else ""))
+
+    # Macros
+    macros = [(name, master, location) for name, (master, location) in components.items()
+              if master.startswith("fakeram") or master.startswith("fakeregfile")]
+    bad = [f"{name} {location[2] if location else 'unplaced'}" for name, master, location in macros
+           if location is None or location[2] not in MACRO_ORIENTATIONS]
+    check(len(macros) == 10 and not bad, f"{len(macros)} macros in R0 or MY" + (f", wrong: {bad}" if bad else ""))
+
+    # Routing layers
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    bottom = settings.get("MIN_ROUTING_LAYER", "M1")
+    check(top == SIGNAL_TOP and bottom in LAYERS and LAYERS.index(bottom) <= LAYERS.index(top),
+          f"signal routing layers {bottom} to {top} within M1 to {SIGNAL_TOP}")
+    high = [name for name, (x, y, layer) in pins.items() if layer not in LAYERS[:LAYERS.index(SIGNAL_TOP) + 1]]
+    routed_high = 0
+    for statement in statements.get("NETS", []):
+        routed_high += len(re.findall(r"(?:ROUTED|NEW)\s+(M8|M9|Pad)\b", statement))
+    check(not high and routed_high == 0, "signal pins and wires stay on M1 to M7")
+
+    # Scan chains
+    net_of_pin = {}
+    pins_of_net = {}
+    port_net = {}
+    for statement in statements.get("NETS", []):
+        name = statement.split()[1]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+?)\s*(?:\+\s*SYNTHESIZED\s*)?\)", statement.split("+ ROUTED")[0])
+        pins_of_net[name] = connections
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[port_name(pin)] = name
+            else:
+                net_of_pin[(instance, pin)] = name
+    flops = {name for name, (master, location) in components.items() if master.startswith("SDF")}
+    plain = [name for name, (master, location) in components.items() if master.startswith("DFF")]
+
+    def follow(net, visited):
+        """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+        reached = []
+        for instance, pin in pins_of_net.get(net, []):
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    reached.append(("port", port_name(pin)))
+                continue
+            master = components.get(instance, ("", None))[0]
+            if instance in flops and pin == "SI":
+                reached.append(("flop", instance))
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and instance not in visited:
+                visited.add(instance)
+                output = net_of_pin.get((instance, "Y"))
+                if output:
+                    reached.extend(follow(output, visited))
+        return reached
+
+    chained = set()
+    lengths = []
+    broken = []
+    for index in range(CHAIN_COUNT):
+        start = port_net.get(f"scan_in[{index}]")
+        length = 0
+        ends = follow(start, set()) if start else []
+        while len(ends) == 1 and ends[0][0] == "flop" and ends[0][1] not in chained:
+            flop = ends[0][1]
+            chained.add(flop)
+            length += 1
+            ends = follow(net_of_pin.get((flop, "QN")), set())
+        if ends != [("port", f"scan_out[{index}]")] or length == 0:
+            broken.append(f"chain {index} stops after {length} flops at {ends[:2]}")
+        lengths.append(length)
+    check(not broken, f"{CHAIN_COUNT} scan chains from scan_in to scan_out, lengths {lengths}"
+          + (f": {broken}" if broken else ""))
+    check(not plain and chained == flops,
+          f"every flop is a scan flop on a chain ({len(chained)} of {len(flops)}, {len(plain)} plain)")
+
+    print(f"{len(failures)} failed" if failures else "floorplan and scan checks pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
