@@ -1,0 +1,2 @@
+# Place-and-route program for the layout stages
+LAYOUT_PNR = /usr/local/bin/laypnr
