@@ -152,7 +152,7 @@ module enc_attention #(
 
   wire [15:0] combined_scale;
 
-  wire [8*LANES-1:0] pooled;
+  wire [63:0]        pooled;
   wire [7:0]         hidden_bus [0:7];
   wire [16:0]        term_bus [0:7];
   wire [17:0]        pair_bus [0:3];
@@ -208,6 +208,11 @@ module enc_attention #(
       assign rq_bias[24*lane+23:24*lane] = bias_value;
       assign rq_cs[16*lane+15:16*lane] = cs_value;
       assign rq_shift[5*lane+4:5*lane] = shift_value;
+    end
+
+    // Lane indices above LANES read zero
+    for (lane = LANES; lane < 8; lane = lane + 1) begin : g_spare
+      assign pooled[8*lane+7:8*lane] = 8'd0;
     end
   endgenerate
 

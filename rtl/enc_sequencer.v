@@ -85,11 +85,12 @@ module enc_sequencer #(
 
   reg        complete;
   reg [12:0] done_steps;
-  reg [11:0] lookup_step;
-  reg [5:0]  lookup_match;
-  reg [8:0]  lookup_bank;
-  reg [2:0]  lookup_half;
-  reg [5:0]  minus_match;
+  wire [11:0] source_step [0:2];
+  wire [8:0]  lookup_bank;
+  wire [2:0]  lookup_half;
+  wire [5:0]  minus_match;
+  wire [2:0]  tap_bank;
+  wire        tap_half;
 
   wire [12:0] current_done;
   wire        context_two;
@@ -107,9 +108,6 @@ module enc_sequencer #(
   wire        issue;
   wire        advance;
   wire [6:0]  source_beam;
-
-  integer source;
-  integer slot;
 
   // Context of the current half
   assign current_done = half ? steps_done[25:13] : steps_done[12:0];
@@ -141,30 +139,33 @@ module enc_sequencer #(
   assign advance = issue & !stall;
 
   // Look up the bank and half of the three input steps
-  always @(*) begin
-    lookup_bank = 9'd0;
-    lookup_half = 3'd0;
-    minus_match = 6'd0;
-    for (source = 0; source < 3; source = source + 1) begin
-      if (source == 0)
-        lookup_step = step_minus;
-      else if (source == 1)
-        lookup_step = step;
-      else
-        lookup_step = step_plus;
-      for (slot = 0; slot < 6; slot = slot + 1)
-        lookup_match[slot] = half_slots[slot] & slot_full[slot] & (slot_step[slot*12 +: 12] == lookup_step);
-      if (lookup_step < 12'd4) begin
-        lookup_bank[source*3 +: 3] = 3'd3 + {1'b0, half, 1'b0} + {2'd0, lookup_step[1]};
-        lookup_half[source] = lookup_step[0];
-      end else begin
-        lookup_bank[source*3 +: 3] = {1'b0, lookup_match[4] | lookup_match[5], lookup_match[2] | lookup_match[3]};
-        lookup_half[source] = lookup_match[1] | lookup_match[3] | lookup_match[5];
+  assign source_step[0] = step_minus;
+  assign source_step[1] = step;
+  assign source_step[2] = step_plus;
+
+  genvar source;
+  genvar slot;
+  generate
+    for (source = 0; source < 3; source = source + 1) begin : g_source
+      wire [5:0] match;
+      wire       seam_store;
+
+      for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot
+        assign match[slot] = half_slots[slot] & slot_full[slot] & (slot_step[slot*12 +: 12] == source_step[source]);
       end
-      if (source == 0)
-        minus_match = lookup_match;
+
+      // Steps 0 to 3 sit in the seam store, later steps in a line-buffer slot
+      assign seam_store = source_step[source] < 12'd4;
+      assign lookup_bank[source*3 +: 3] = seam_store ? 3'd3 + {1'b0, half, 1'b0} + {2'd0, source_step[source][1]} : {1'b0, match[4] | match[5], match[2] | match[3]};
+      assign lookup_half[source] = seam_store ? source_step[source][0] : match[1] | match[3] | match[5];
     end
-  end
+  endgenerate
+
+  assign minus_match = g_source[0].match;
+
+  // Source of the current tap column
+  assign tap_bank = (tap_x == 2'd0) ? source_bank[2:0] : (tap_x == 2'd1) ? source_bank[5:3] : source_bank[8:6];
+  assign tap_half = (tap_x == 2'd0) ? source_half[0] : (tap_x == 2'd1) ? source_half[1] : source_half[2];
 
   // Step order and pass counters
   always @(posedge clk) begin
@@ -282,8 +283,8 @@ module enc_sequencer #(
 
   always @(posedge clk) begin
     if (advance) begin
-      a0_bank <= source_bank[tap_x*3 +: 3];
-      a0_row <= {source_half[tap_x], source_beam};
+      a0_bank <= tap_bank;
+      a0_row <= {tap_half, source_beam};
       a0_pad <= ((tap_y == 2'd0) & pass_start) | ((tap_y == 2'd2) & beam_end);
       a0_beat[BEAT_O +: 12] <= step;
       a0_beat[BEAT_B +: 7] <= beam;

@@ -72,6 +72,7 @@ module enc_stream_in (
   wire [2:0] seam_bank;
 
   integer index;
+  integer entry;
 
   // Input register, one pixel at a time
   assign s_axis_tready = ready & rst_n;
@@ -181,7 +182,9 @@ module enc_stream_in (
         slot_used[free_slot] <= 1'b1;
         slot_full[free_slot] <= 1'b0;
         slot_half[free_slot] <= rev_half;
-        slot_step[free_slot*12 +: 12] <= step;
+        for (entry = 0; entry < 6; entry = entry + 1)
+          if (free_slot == entry[2:0])
+            slot_step[entry*12 +: 12] <= step;
       end
 
       // Request the write of a checked pixel

@@ -1,7 +1,7 @@
 // Terceira range-image encoder
 
 module terceira_enc #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Testbench workload run at three and five lanes
+# Testbench workload run at three and four lanes
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb/lanes}
 test_name=${TEST:-workload}
-lane_counts=${LANE_COUNTS:-"3 5"}
+lane_counts=${LANE_COUNTS:-"3 4"}
 failed=0
 
 mkdir -p "$build"
