@@ -1,0 +1,60 @@
+# Terceira-ENC build
+
+LANES ?= 5
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/terceira_enc.toml
+
+.PHONY: help vectors model-test macro-models lanes bench function early place-audit signoff ci
+
+help:
+	@echo "make vectors        regenerate tests/cases from the reference model"
+	@echo "make model-test     self-test of the reference model"
+	@echo "make macro-models   test of the own macro simulation models"
+	@echo "make lanes          workload run at three and four lanes"
+	@echo "make bench          sign-off's lock, design and bench checks"
+	@echo "make function       coverage and mutants"
+	@echo "make synth          synthesis at LANES=$(LANES)"
+	@echo "make eq             equivalence of the netlist with the RTL"
+	@echo "make place          floorplan, power grid, scan and placement"
+	@echo "make place-check    floorplan and scan targets on the placed design"
+	@echo "make early          sign-off's early checks on the placed design"
+	@echo "make final          clock tree, routing, fill and GDS"
+	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
+
+# Synthesis, equivalence and the layout stages
+include tools/tools.mk
+include flow/flow.mk
+-include flow/checks.mk
+
+# Reference model and vectors
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+macro-models:
+	bash tests/run_macro_models.sh
+
+lanes:
+	bash tests/run_lanes.sh
+
+# Sign-off groups used while working
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/function
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/place.def --out build/signoff/early
+
+# Constraints, macros and supplies of the placed design, in every mode
+place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
+	for mode in func shift layout; do \
+	  SIGNOFF_MODE=$$mode $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/place_audit.tcl RUN_LOG_NAME_STEM=place_audit_$$mode \
+	    > $(LAYOUT_BUILD)/place_audit_$$mode.log 2>&1 || { grep -E "AUDIT|audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; exit 1; }; \
+	  grep "place audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; \
+	done
