@@ -1,0 +1,53 @@
+# Tool commands of the Terceira-ENC flow
+#
+# make synth [LANES=5]      gatesyn netlist in build/synth/LANES<N>/
+# make synth-lanes          netlists at LANES 3, 4 and 5
+# make eq [LANES=5]         eqcheck of that netlist against the RTL
+
+LANES ?= 5
+THREADS ?= 4
+SYNTH_THREADS ?= $(THREADS)
+SYNTH_TOP := terceira_enc
+SYNTH_SDC := constraints/terceira_enc.sdc
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# RTL files and include folders from design.json, else the modules in rtl/
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(filter %.v %.sv,$(shell jq -r '.files[]' design.json))
+RTL_INCLUDES ?= $(shell jq -r '(.inc // [])[]' design.json)
+else
+RTL_FILES ?= $(wildcard rtl/*.v)
+RTL_INCLUDES ?= rtl
+endif
+
+SYNTH_ROOT ?= build/synth
+EQ_ROOT ?= build/eq
+SYNTH_NETLIST = $(SYNTH_ROOT)/LANES$(LANES)/$(SYNTH_TOP).synth.v
+
+.PHONY: synth synth-lanes eq
+
+synth: $(SYNTH_NETLIST)
+
+synth-lanes: $(foreach lanes,3 4 5,$(SYNTH_ROOT)/LANES$(lanes)/$(SYNTH_TOP).synth.v)
+
+# Synthesize at the slow corner, one netlist per lane count
+RTL_HEADERS = $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES)))
+
+$(SYNTH_ROOT)/LANES%/$(SYNTH_TOP).synth.v: $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl lanes $* out $(@D) sdc $(SYNTH_SDC) \
+	  $(foreach folder,$(RTL_INCLUDES),include $(folder)) threads $(SYNTH_THREADS) \
+	  -- $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|SEQ-011" $(@D)/synth.log
+	cat $(@D)/counts.txt
+
+# Prove the netlist equal to the RTL; only exit 0 of eqcheck passes
+eq: $(SYNTH_NETLIST)
+	INCLUDES="$(RTL_INCLUDES)" tools/eqcheck/job.sh $(LANES) $(SYNTH_NETLIST) \
+	  $(SYNTH_ROOT)/LANES$(LANES)/hints $(EQ_ROOT)/LANES$(LANES) -- $(RTL_FILES)
+	cd $$(realpath $(EQ_ROOT)/LANES$(LANES)) || exit 1; \
+	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep "Verdict" run.log || tail -5 run.log; \
+	  echo "eq: eqcheck exit $$status"; exit $$status
