@@ -4,8 +4,10 @@ Terceira-ENC design review
 Before design work the Terceira-ENC architecture was checked against the Terceira-ENC requirements
 by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Every fault below was shown with a failing case, and the architecture was fixed for each.
-The last column names the testbench run (``+test=NAME``), script or flow record that covers it.
-The fixes of the second table replace those of the first where both touch the same logic.
+The last column names the testbench run (``+test=NAME``), script or run record that checks the
+fix, and says so where no check has run yet. The testbench is built at five lanes, and
+tests/run_lanes.sh runs its workload at three and four. The fixes of the second table replace
+those of the first where both touch the same logic.
 
 
 Architecture
@@ -27,22 +29,23 @@ Architecture
      - serious
      - A macro with a read in flight never sees an edge with its read enable low. The final form
        gates the macro clock with the stall (second table, case 1).
-     - ``+test=stalls`` on RTL and both netlists, ``+test=workload``
+     - ``+test=stalls``, ``+test=workload``
    * - R2
      - The kit's SRAM models OR a write into the old word, so from the seventh step a reused
        line-buffer slot returns old OR new data. The regfile model has single-port pins while its
        LEF and Liberty are 1R1W.
      - serious
-     - Own macro models from the Liberty pins, with overwrite, old data on a read and write of one
-       address, and X after an edge with the read enable low. Sign-off uses them.
-     - tests/run_macro_models.sh, gate-level testbench runs
+     - Own macro models from the Liberty pins, with overwrite, the old word on the output after a
+       write edge or a read and write of one address, and X after an edge with the read enable
+       low. Sign-off uses them.
+     - tests/run_macro_models.sh, and every testbench run, which uses these models
    * - R3
      - At three and five lanes a word's four channels come from two groups up to 1,152 cycles
        apart, and the write port has no byte strobes.
      - serious
      - A 128-entry pending-channel buffer in the output port, built only when ``LANES`` is not 4
        and counted in the cells.
-     - tests/run_lanes.sh
+     - every testbench run at five lanes, tests/run_lanes.sh at three lanes
    * - R4
      - An AHB read of a register during a 10 us core reset holds ``hreadyout`` low for about 3,600
        ``hclk`` cycles and stops the fabric.
@@ -65,21 +68,22 @@ Architecture
      - The first attention layer accumulates group by group, the sequencer waits for the gate
        before a tap-8 pass, and the minimum beam count (8) is derived from the partial-sum
        distance, the weight loader's reads and the attention wait.
-     - ``+test=minbeams``
+     - ``+test=minbeams`` (B = 8), the partial-sum assertion in every run
    * - R7
      - Bias, a 25 x 16 multiply, the gate multiply, shift, round and clamp need about 2,400 ps of
        logic, against about 710 ps a stage in three stages.
      - serious
      - The scale times the gate is formed once per channel and step, so one multiply a beam
        remains, in five stages.
-     - placed timing at the slow corner, runs/
+     - no record yet of timing after placement. The First synthesis record gives estimates only.
    * - R8
      - ``scan_en`` held by case analysis in both modes blocks timing through every clock gate, so
        shift hold is never repaired.
      - serious
      - In scan shift only ``test_mode`` is held. ``scan_en`` is a timed input with its own buffer
        tree.
-     - sign-off slack in scan shift at the fast corner, scan shift simulation of every chain
+     - not run yet. Sign-off times the shift mode at the fast corner, and the scan shift
+       simulation of every chain is still to be written.
    * - R9
      - A reset asserted while a pixel or a word is offered can complete the transfer in that cycle.
      - minor
@@ -97,35 +101,40 @@ Architecture
      - The stall budget assumed 45 ps clock to output and 80 ps of earlier gate clock.
      - minor
      - With 90 ps and up to 200 ps, about 475 ps remain after derate for up to 240 um of wire.
-     - placed timing of the stall paths, runs/
+     - no record yet of timing after placement
    * - R12
      - One activation register driving every lane leaves about 25 ps for the multiplier in M1.
      - minor
      - One register copy a lane, and the multiply split over M1 and M2.
-     - placed timing at the slow corner, runs/
+     - no record yet of timing after placement. The First synthesis record estimates -30 ps into
+       M1 at five lanes.
    * - R13
      - The first outline of 220 by 110 um holds 13,882 um2 of cells and macros at 57.4%.
      - minor
-     - 229 by 115 um first, then the outline is computed from the measured cell area.
-     - the floorplan check script in CI
+     - The outline is computed from the measured cell area, a die exactly twice as wide as high at
+       53% over the core.
+     - scripts/check_floorplan.py on the placed design
    * - R14
      - The seam and stream figures were wrong at three lanes.
      - minor
      - Corrected. Two line-buffer slots are free when the seam starts, so the stream never pauses,
-       and it uses 1.4% of the cycles at the compute pace.
-     - ``+test=workload``, tests/run_lanes.sh
+       and its writes use 1.6% of the bank cycles at the compute pace of five lanes.
+     - ``+test=workload`` (67.3 cycles a pixel), tests/run_lanes.sh (101.2 at three lanes, 74.5
+       at four)
    * - R15
      - The pattern ``h*`` in the port limits also matched ``hclk`` and ``hresetn``, and the static
        drop was judged at the typical corner.
      - minor
      - The AHB ports are listed by name, and the drop is judged at the slow corner.
-     - sign-off constraint and IR checks
+     - the early sign-off constraint checks of the First synthesis record. The drop check has not
+       run yet.
    * - R16
      - A planned size of 100,000 cells lets synthesis reach 150,000 unnoticed.
      - minor
      - None. The limit is twice the estimate because synthesis settings alone move the count by
-       half. The lane count is set at first synthesis to come nearest 50,000 placed cells.
-     - first synthesis record, runs/
+       half. The lane count is set at first synthesis to come nearest 50,000 placed cells, which
+       gave five lanes (38,364 synthesized, about 46,000 expected after placement).
+     - the First synthesis record
 
 
 Changed architecture
@@ -164,14 +173,16 @@ checked the same way and showed these faults.
      - serious
      - The parameter store, the weight loader and the attention engine are kept outside the
        stall.
-     - ``+test=ahb`` with the write port blocked
+     - in part. ``+test=reset_core`` and ``+test=reset_fabric`` make parameter accesses while
+       ``wr_ready`` drops for up to four cycles, under the ``hreadyout`` bound. No run holds
+       ``wr_ready`` low for long.
    * - 4
      - At five lanes group 3 completes words 3 and 4 in the same beat, two FIFO pushes in one
        cycle.
      - serious
-     - The 32-bit pending buffer stores the upper word whole, and it is sent during the next
-       group's tap-0 pass, beam by beam.
-     - tests/run_lanes.sh
+     - The pending buffer stores the upper word whole with a flag for its beam, and the next
+       group's tap-0 pass sends it, beam by beam.
+     - every testbench run at five lanes, tests/test_model.py (five-lane word order)
    * - 5
      - An early ``s_axis_tuser`` leaves the sequencer waiting for steps that never arrive, while
        the stream slave holds the new revolution's first pixel for a slot that only those outputs

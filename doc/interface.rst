@@ -135,6 +135,33 @@ Ports
 The timing budgets of the ports are 350 ps on the stream, 430 ps on the write port and its ready,
 and 1.1 ns on AHB-Lite, at the slow corner.
 
+The block contains ten SRAM macros. For a gate-level simulation or a power analysis you find them,
+and the clock gates in front of them, at these instance paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Instance
+     - Cell
+     - Content
+   * - ``u_act_store.u_bank0.u_ram`` to ``u_act_store.u_bank6.u_ram``
+     - ``fakeram_256x64``
+     - activation banks 0 to 6
+   * - ``u_param_store.u_ram.u_ram``
+     - ``fakeram_256x128``
+     - parameter memory
+   * - ``u_psum.u_lo.u_ram``, ``u_psum.u_hi.u_ram``
+     - ``fakeregfile_128x64``
+     - partial sums, bits 63:0 and 127:64 of a beam
+   * - ``u_act_store.u_bankN.u_clock_gate.u_icg``
+     - ``ICGx2_ASAP7_75t_R``
+     - clock gate of bank N
+   * - ``u_psum.u_lo.u_read_gate.u_icg``, ``u_psum.u_lo.u_write_gate.u_icg`` and the same in
+       ``u_psum.u_hi``
+     - ``ICGx2_ASAP7_75t_R``
+     - read and write clock gates of each regfile
+
 
 Stream input
 ------------
@@ -148,10 +175,17 @@ The enable, dilation, beam count and revolution length in force when a revolutio
 with that revolution through its last seam output. A revolution offered while ``CTRL.enable`` is
 0 is checked for framing like any other, but its pixels are dropped and it produces no results.
 
-``s_axis_tready`` is low while the core is in reset, while the input register holds a pixel that
-cannot be written yet, and while an abort holds the first pixel of the next revolution. A pixel
-waits for a free line-buffer slot, for its seam-store half, or for a pass that is reading the bank
-it goes to. At the sensor's pace none of these waits is long enough to slow the stream.
+The stream slave holds one pixel at a time, so ``s_axis_tready`` is low in the cycles after each
+pixel is taken. A pixel of an enabled revolution is taken at most every three cycles, and every
+four cycles for the first pixel of a revolution and for beam 0 of steps 4 and later, where the
+slave claims a line-buffer slot. A dropped pixel, or one of a disabled revolution, leaves the input
+register sooner. The compute pace needs one pixel in 63 cycles at five lanes, so this rate costs
+nothing.
+
+``s_axis_tready`` also stays low while the core is in reset, while the input register holds a pixel
+that cannot be written yet, and while an abort holds the first pixel of the next revolution. A
+pixel waits for a free line-buffer slot, for its seam-store half, or for a pass that is reading the
+bank it goes to. At the sensor's pace none of these waits is long enough to slow the stream.
 
 
 Results
@@ -223,10 +257,12 @@ a 32-bit word (``hsize`` 3'b010) on a word address. Reserved bits read 0 and ign
      - kept over a core reset, unknown at power-up
      - read and write
 
-STATUS bit 8 (busy) is 1 while a revolution is being received or computed, or while result words
-are still held in the block. A value written to bit 8 is ignored. The limits of BEAMS and STEPS
-apply to the field value (bits 7:0 and 12:0), so the reserved bits above a field do not make a
-write illegal.
+STATUS bit 8 (busy) is 1 while an enabled revolution is being received or computed, while a pixel
+waits in the input register, and while result words are still held in the block. Between its
+pixels a disabled revolution leaves busy at 0. A value written to bit 8 is ignored.
+
+The limits of BEAMS and STEPS apply to the field value alone (bits 7:0 and 12:0), and the reserved
+bits above a field are ignored, so a write of 0x108 to BEAMS ends with OKAY and sets B = 8.
 
 A register write completes after the core has taken it, and it applies to the next revolution that
 starts. A write that lands in the same cycle as a revolution's first pixel may or may not apply to
@@ -244,12 +280,13 @@ that revolution, so write the registers before you offer the first pixel.
      - nothing read or written
    * - a write of BEAMS outside 8..128 or of STEPS outside 16..4096
      - the register keeps its value
-   * - any access while the slave sees the core in reset
-     - nothing read or written, see Resets
+   * - any access while the slave sees the core in reset, parameter words 0 to 2 included
+     - nothing read or written, the row buffer unchanged (see Resets)
 
 Register accesses, parameter reads and the write of parameter word 3 cross into the core domain
-through a four-phase handshake.
-``hreadyout`` is low for the time of one handshake, a few ``hclk`` cycles, and never longer.
+through a four-phase handshake, and ``hreadyout`` is low for the time of one handshake. It is
+about 8 ``hclk`` cycles and, with a previous handshake still returning, never more than 14 at the
+nominal clock periods.
 
 
 Parameter memory
@@ -286,12 +323,15 @@ table c is the output channel (0..31), t the tap (0..8), i the input channel and
 Write a row as four word writes in the order word 0, 1, 2, 3. Words 0 to 2 go into a row buffer on
 the fabric side and end with OKAY without a wait state. The write of word 3 sends the buffer and
 this word to the core as one row, so it writes whatever the buffer holds, including words written
-for another row. The row buffer is not cleared by either reset. A parameter read returns word k of
-row r from the memory through one handshake.
+for another row. The row buffer has no reset. If a reset interrupts a row, write the whole row
+again. A parameter read returns word k of row r from the memory through one handshake.
 
-Write the parameters while ``CTRL.enable`` is 0 and STATUS shows the block not busy. A parameter
-write while a revolution is being computed lands between two reads of the memory by the core, and
-which passes see the old or the new row is not defined.
+Write the parameters while ``CTRL.enable`` is 0, STATUS shows the block not busy and no pixel is
+offered. A row write that reaches the memory while the block is not busy makes it fetch its
+prefetched weights and attention parameters again, and it restarts the gate chain, so the next
+output step uses gates of 256 as after a reset. A parameter write while a revolution is being
+computed lands between two reads of the memory by the core, which passes see the old or the new
+row is not defined, and the gate chain runs on.
 
 
 Framing and recovery
@@ -306,36 +346,30 @@ The stream slave checks each pixel it takes against its beam and step counters.
    * - Pixel
      - STATUS
      - Action
-   * - ``s_axis_tuser`` 0 while a revolution start is expected (after reset, after an abort, after
-       step N-1)
+   * - ``s_axis_tuser`` 0 while a revolution start is expected (after reset, or after step N-1)
      - start error
-     - the pixel is dropped, and so is every pixel up to the next one with ``s_axis_tuser`` 1
+     - the pixel is dropped, and so is every pixel up to the next one with ``s_axis_tuser`` 1.
+       Each dropped pixel raises the start error again.
    * - ``s_axis_tuser`` 1 inside a revolution (early start)
      - start error
-     - abort, and this pixel starts the next revolution after the abort
+     - abort. The pixel waits in the input register and starts the next revolution after the
+       abort, where its ``s_axis_tlast`` is checked as beam 0 of the new revolution.
    * - ``s_axis_tlast`` 1 on a beam other than B-1, or 0 on beam B-1
      - framing error
-     - abort, the pixel is dropped, and so is every pixel up to the next one with ``s_axis_tuser``
-       1
+     - abort. The pixel is dropped, and so is every pixel up to the next one with
+       ``s_axis_tuser`` 1, without a start error, even after the abort has ended.
 
-An abort stops the computation. Passes already started finish, words already computed are sent,
-and then the block clears its revolution state, its slot and seam-store tables, its pending words
-and its attention state. The gate chain restarts at 1.0 with the next revolution. Every word that
-does leave is correct. The words of the broken revolution that can be computed from its complete
-steps (its normal outputs o with o + d below the number of complete steps) may leave as a prefix in
-the normal order, from none of them to all of them.
+An early start is only a start error, whatever its ``s_axis_tlast``. Pixels that arrive while an
+abort drains are dropped without an error, except one with ``s_axis_tuser`` 1, which waits in the
+input register for the next revolution.
 
-An abort also ends the outputs of the previous revolution that are not yet computed. They are
-certain to be complete when the broken revolution had written the first beam of step 10 - 2d
-(with d of the previous revolution) before the faulty pixel, because that step needs a slot that
-only the previous revolution's last seam output frees. Otherwise a prefix of the previous
-revolution's remaining outputs leaves, at least its normal outputs up to N - d - H - 1 with
-H = 9 - s - 2d, where s is the highest step from 4 on whose first beam the broken revolution wrote
-(3 if none, or if it is disabled). The bound follows from the six line-buffer slots, because a
-step s' <= N-1-2d of the previous revolution is released only when output s' + d has finished. A fault inside a disabled revolution writes no step, so it
-can cut the seam outputs of the enabled revolution before it. Let the block become idle (STATUS
-busy 0) before you offer a revolution that may be broken, if every word of the one before must
-arrive.
+An abort stops the issue of new beats. The block first finishes every revolution that was received
+in full before the faulty pixel, seam outputs included, and stops at the broken one. Beats already
+issued finish and their words are sent. A flush then clears the revolution state, the slot and
+seam-store tables, the stored words and the attention state, and the next revolution starts with
+the gate chain at 1.0. Every word that leaves is correct. The words of the broken revolution that
+leave are a prefix of its emission order, from none of them up to the normal outputs o whose step
+o + d was complete.
 
 
 Resets
@@ -343,7 +377,9 @@ Resets
 
 Each reset goes through a two-flop synchronizer in its own clock domain, in assertion and release
 alike, and ``rst_n`` has a second synchronizer in the ``hclk`` domain that shows the AHB slave when
-the core is in reset. Keep both clocks running while a reset is low.
+the core is in reset. Keep both clocks running while a reset is low. The edge counts below are
+those of the RTL, whose synchronizers pass a change on after exactly two edges of their clock. In
+silicon a change close to a clock edge can take one edge more.
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +391,17 @@ the core is in reset. Keep both clocks running while a reset is low.
    * - ``rst_n`` alone
      - Clears the registers (CTRL, BEAMS, STEPS and STATUS to their reset values), the stream
        counters, every revolution, the pipeline, the output FIFO with its words, the pending
-       words and the attention state. The gate chain restarts. The parameter memory and the
-       fabric side keep their contents. ``s_axis_tready`` and ``wr_valid`` are low during the
-       reset, so no transfer completes on either port.
+       words and the attention state. The gate chain restarts. The parameter memory is neither
+       read nor written during the reset and keeps its contents, and the fabric side keeps its own.
      - 8 ``hclk`` cycles (20 ns). The ``hclk`` view of the core reset needs up to three cycles to
        rise, the slave then ends any access in flight with the two-cycle ERROR and drops its
        request, and the core must see the request low before it leaves reset, or a request
        dropped during the reset could be taken as a new one afterwards.
    * - ``hresetn`` alone
-     - Returns the AHB slave to idle with no request raised. The request hold registers and the
-       row buffer keep their contents, and the core keeps running with its registers and
-       parameters unchanged. After the reset no request is raised until the core's acknowledge
-       reads low.
+     - Returns the AHB slave to idle with no request raised and ``hrdata`` at 0. The request hold
+       registers and the row buffer keep their contents, and the core keeps running with its
+       registers and parameters unchanged. After the reset no request is raised until the core's
+       acknowledge reads low.
      - 16 ``hclk`` cycles (40 ns). It covers the synchronizer (three cycles) and one full
        handshake (about eleven cycles, with the core's access), so an access that the core had
        started finishes and drops its acknowledge within the reset.
@@ -374,18 +409,29 @@ the core is in reset. Keep both clocks running while a reset is low.
      - Everything above. The parameter memory keeps its contents.
      - the longer of the two, asserted in any order
 
-While the slave sees the core in reset, from up to three ``hclk`` cycles after ``rst_n`` falls to up
-to three cycles after it rises, every AHB access ends with the two-cycle ERROR and nothing is read
-or written, including the parameter words 0 to 2 that would go to the row buffer. An access whose
-request was already raised also ends with ERROR, and it may or may not have been performed in the
-core before the reset. A performed register write is cleared by the reset, and a performed
-parameter write stays in the memory.
+The core reset reaches the stream and write ports through the core's synchronizer, so a pixel or
+a word can still be taken at the first two ``clk`` edges after ``rst_n`` falls. From the third
+edge until the second edge after ``rst_n`` rises, ``s_axis_tready`` and ``wr_valid`` are low and
+no transfer completes. Words still in the block are lost.
 
-While the AHB slave itself is in reset, from ``hresetn`` falling to up to three ``hclk`` cycles
-after it rises, ``hreadyout`` is low, so no transfer is taken and a transfer presented then waits
-until the slave leaves reset. An access in progress when ``hresetn`` falls is performed in the core
-with its own address and data or not at all, and never touches another register or row. Its
-response is OKAY once the slave leaves reset, and read data from it is not defined.
+The AHB slave sees the core reset through its own synchronizer. An access whose address phase is
+sampled from the third ``hclk`` edge after ``rst_n`` falls to the first edge after it rises ends
+with the two-cycle ERROR. It reads and writes nothing, and parameter words 0 to 2 leave the row
+buffer unchanged. An access sampled at the second or third edge after the rise ends either with
+ERROR or, performed, with OKAY. From the fourth edge on every access is performed. An access that
+was in progress when the slave saw the reset also ends with ERROR, and it may or may not have been
+performed in the core before the reset. A performed register write is then cleared by the reset,
+and a performed parameter write stays in the memory.
+
+You may assert ``hresetn`` at any time, and release it synchronously to ``hclk`` as AHB-Lite
+requires. The slave runs on for two ``hclk`` edges after ``hresetn`` falls. From the third edge
+until two edges after the release it is an idle slave: ``hreadyout`` high, ``hresp`` OKAY,
+``hrdata`` 0 and no request raised. The master must present no transfer in that time, and one
+presented anyway is not performed. The slave takes a transfer whose address phase is sampled at
+the second ``hclk`` edge after the release or later, which is the earliest a master released at
+the same edge can present one. An access in progress when ``hresetn`` falls is performed in the
+core with its own address and data or not at all, and never touches another register or row. Its
+response is lost with the master's reset.
 
 
 When requests meet
@@ -406,21 +452,21 @@ When requests meet
    * - Two AHB accesses in a row
      - The second waits until the handshake of the first has finished (``hreadyout`` low).
    * - An AHB access while the core is in reset
-     - ERROR, nothing read or written.
+     - ERROR, nothing read or written (see Resets for the edges).
    * - An AHB access while the AHB slave is in reset
-     - It waits with ``hreadyout`` low and is taken after the reset.
+     - The master must present none. One presented anyway is not performed.
    * - A register write during a revolution
      - It takes effect with the next revolution's first pixel. The running revolution keeps its
        own settings through its seam outputs.
    * - A STATUS write-1-to-clear in the cycle that the same flag is set again
      - The flag stays set.
-   * - A partial-sum read and write on one address
-     - They never meet at one edge, because the read of a beam comes B edges after the previous
-       read of it and the write lands two edges after that read, with B at least 3. If they did,
-       the regfile would return the old data.
+   * - A parameter row write into the idle block, and a pixel offered meanwhile
+     - If the pixel is taken before the row reaches the memory, the write counts as one during a
+       revolution and the results are not defined. Offer pixels only once the write of word 3 has
+       ended.
    * - A stalled write port and any AHB access
      - The parameter store, the weight loader, the attention unit and the handshake are never
        stalled, so the access completes.
-   * - A reset and a pending transfer on the stream or write port
-     - ``s_axis_tready`` and ``wr_valid`` are low from the first cycle that the core is in reset,
-       so the transfer does not complete. Words still in the block are lost.
+   * - A core reset and a pending transfer on the stream or write port
+     - The transfer can complete only at the first two ``clk`` edges after ``rst_n`` falls. Words
+       still in the block are lost.

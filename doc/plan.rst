@@ -8,10 +8,10 @@ circular, requantizes each result to 0..127 with a per-channel gate from channel
 writes four channels at a time to the feature buffer. It is one flat ASAP7 macro with ten SRAM
 macros, clocked at 1.1534 GHz, and it is configured over AHB-Lite on a 400 MHz fabric clock.
 
-This page is the specification of the function, the order of work, the storage, the timing
-budgets and the floorplan. What you see at the ports and registers, with the framing and reset
-rules, is in the Terceira-ENC interface. The customer's targets are in the Terceira-ENC
-requirements, and the names and the first budgets come from the Terceira-ENC architecture.
+This page specifies the function, the order of work, the storage, the timing budgets and the
+floorplan. The ports, registers, framing and reset rules are in the Terceira-ENC interface. The
+customer's targets are in the Terceira-ENC requirements, and the names and the first budgets come
+from the Terceira-ENC architecture.
 
 
 Data flow
@@ -55,9 +55,12 @@ port and are pooled by the attention unit for the gates of the next output step.
    * - ``u_ahb``, ``u_core_regs``
      - AHB-Lite slave on ``hclk`` and the core-side registers, joined by a four-phase handshake
 
-``LANES`` (3, 4 or 5, default 4) is the only parameter. A group holds ``LANES`` consecutive output
-channels, so a step has G = ceil(32 / ``LANES``) groups. At three and five lanes the last group
-carries channels past 31. Those channels have zero weights and their results are discarded.
+``LANES`` (3, 4 or 5) is the only parameter. The block is built at its default of five lanes, and
+three and four lanes are kept working. A group holds ``LANES`` consecutive output channels, so a
+step has G = ceil(32 / ``LANES``) groups, which is 11, 8 and 7 at three, four and five lanes. At
+three lanes the groups compute 33 channels and at five lanes 35. The channels past 31 get zero
+weights, bias, scale and shift, their results are discarded, and their pools stay out of the
+attention layer.
 
 
 Arithmetic
@@ -127,8 +130,9 @@ The attention unit turns the results of one emitted output step into the gates o
      - 256 stands for 1.0
 
 The gate chain follows the emission order and runs across revolution boundaries. It restarts with
-every gate at 256 for the first output step after a core reset, after an abort, and for the first
-output step of a revolution whose predecessor in the stream had ``enable`` at 0.
+every gate at 256 for the first output step after a core reset, after an abort, after a parameter
+row is written into the idle block, and for the first output step of a revolution whose
+predecessor in the stream had ``enable`` at 0.
 
 The combined scale cs is formed once per channel and output step, before that channel's tap-8
 pass, so requantization needs one 25 x 16 multiply a beam.
@@ -144,14 +148,16 @@ One revolution is emitted in the order d, d+1, ..., N-1-d, N-d, ..., N-1, 0, ...
 Each output step runs its groups g = 0..G-1 in order. Lane l of group g computes channel
 g ``LANES`` + l. Each group runs nine passes, taps 0 to 8, and each pass streams beams 0 to B-1.
 Tap 0 starts the partial sum from zero, taps 1 to 7 add to it, and tap 8 adds its term and sends
-the sum to requantization. A step takes G x 9 passes of B beats.
+the sum to requantization. A step takes G x 9 passes of B beats, and the sequencer spends one or
+two idle cycles between output steps.
 
 A result word holds channels 4w to 4w+3 of one pixel. It is sent during the tap-8 pass of the group
 that supplies its last channel, beam by beam. At four lanes each group completes one word. At three
 and five lanes a word can span two groups, so the channels that arrive early wait in a 128-entry
-pending buffer of 32 bits a beam. At five lanes group 3 completes words 3 and 4 in the same beat.
-Word 3 is sent in that pass, word 4 is stored whole and sent during group 4's tap-0 pass, beam by
-beam. So no more than one word a beat reaches the FIFO.
+pending buffer, 7 bits a channel. At five lanes group 3 completes words 3 and 4 in the same beat.
+Word 3 is sent in that pass, and word 4 is stored whole in the pending buffer with a flag for its
+beam. The next tap-0 beat of that beam, in group 4, sends it. So no more than one word a beat
+reaches the FIFO.
 
 .. list-table:: Pass that sends each word
    :header-rows: 1
@@ -206,9 +212,22 @@ beam. So no more than one word a beat reaches the FIFO.
 The words of one output step therefore leave in the same order at every lane count: word 0 for
 beams 0 to B-1, then word 1, and so on to word 7. Only their spacing in time differs.
 
-Before a tap-8 pass the sequencer waits until the attention unit holds the requantization
-parameters and gates of that group. The weights of the next pass are loaded into a shadow set
-during the current pass and swap in when the current pass's last beat moves from A1 to M1.
+The weight loader fetches the next pass's weights into a shadow set while a pass runs. An even
+channel and the next odd one share a parameter row, so two lanes that hold such a pair take both
+halves of one read. A pass therefore needs R = 2 reads at three and four lanes and R = 3 at five.
+Channels past 31 get zero weights without a read. The shadow set becomes active when the pass's
+last beat moves from A1 to M1, or as soon as it lands if that beat has already moved. Reset and
+flush restart the loader at group 0, tap 0, and drop the reads it has in flight. The sequencer holds
+the first beat of a pass until that pass's weights have landed, and the last beat until the next
+pass's weights have landed.
+
+Before a tap-8 pass the sequencer also waits until the attention unit holds the bias, combined scale
+and shift of every lane of the group. The unit loads them 26 to 35 cycles after the last beat of the
+group before has left R5, and keeps them until the last beat of the tap-8 pass has left R5. To
+restart the gate chain it waits until no tap-8 pass is in flight, drops its work and loads group 0
+with gates of 256. Reset, the flush of an abort and the flush after a parameter write restart it
+directly. For a revolution that follows a disabled one, the sequencer signals the restart in the
+cycle that A0 holds the revolution's first beat.
 
 
 Pipeline
@@ -229,29 +248,39 @@ Pipeline
      - SRAM read, 7:1 bank multiplexer, zero padding, activation register (one copy a lane)
    * - M1
      - array
-     - partial products
+     - activation times the unsigned low nibble and the signed high nibble of each weight
    * - M2
      - array
      - 16-bit products, partial-sum read address
    * - M3
      - array
-     - lane sums, 19-bit signed
+     - sum of the eight products of a lane, 19-bit signed
    * - P1
      - partial sums
      - 24-bit add and write
-   * - R1 to R5
+   * - R1
      - requantization
-     - bias add, product in two stages, rounding add, shift and clamp
+     - bias add, 25 bits
+   * - R2, R3
+     - requantization
+     - v times the low and the high byte of cs, then the 41-bit sum of the two products
+   * - R4
+     - requantization
+     - rounding add, 42 bits
+   * - R5
+     - requantization
+     - shift and clamp
    * - O1
      - output port
      - word assembly and FIFO push
 
-Each beat carries its output step, beam, group, tap, first, last, pass-end and flush-pending flags
-through the pipeline (31 bits and a valid bit).
+Each beat carries its output step, beam, group, tap, first, last and pass-end flags and a flag for
+the tap-0 pass that follows a stored word, 31 bits and a valid bit in all.
 
 The partial-sum read for a beam is issued from M2 and its write lands from P1 two edges later.
 The next pass reads the same beam B edges after the first read, so the read and the write of one
-address never meet at one edge while B is at least 3.
+address never meet at one edge while B is at least 3. An assertion in the partial-sum unit checks
+this in every simulation.
 
 
 Storage
@@ -279,21 +308,23 @@ Storage
      - 2 x 128 x 64
      - one 128-bit word a beam, lane l at bits 24l + 23 to 24l, 120 bits used at five lanes
    * - Pending buffer
-     - 128 x 32 flops
-     - three and five lanes only
+     - 128 x 28 flops at five lanes, 128 x 21 at three
+     - held channels of 7 bits each (values are 0..127), and at five lanes a stored-word flag a
+       beam
    * - Output FIFO
      - 4 x 54 flops
-     - address and data
+     - address and data, three entries used (see Stall)
 
 An activation bank row is {half, beam}, so a step of up to 128 beams fills one half. The parity of
-a revolution is the count of enabled revolutions since reset, modulo 2. The stream slave takes the lowest free
-slot at beam 0 of a step. A step s is released when output s + d has finished if
-s <= N-1-2d, and otherwise when the revolution's last seam output has finished. A seam-store half
-is released with its revolution's last seam output, and the next revolution of the same parity
-waits for it.
+a revolution is the count of enabled revolutions since the last reset or flush, modulo 2. The
+stream slave takes the lowest free slot at beam 0 of a step. A step counts as complete once its
+last pixel is written. A step s is released when output s + d has finished if s <= N-1-2d, and
+otherwise when the revolution's last seam output has finished. A seam-store half is released with
+its revolution's last seam output, and the next revolution of the same parity waits for it.
 
 The activation SRAMs are single-port. A stream write to a bank waits while a pass read of that bank
-is in flight, and the stream slave holds ``s_axis_tready`` low meanwhile.
+is issued or in flight, stalls included, and the stream slave holds ``s_axis_tready`` low
+meanwhile. A padded beat reads no bank, so a write may use the bank in that cycle.
 
 The macros hold 6,882 um2 in total: seven 256x64 SRAMs of 16.72 x 42.0 um, one 256x128 SRAM of
 16.72 x 84.0 um and two 128x64 regfiles of 8.36 x 33.6 um. The partial-sum width sets the largest
@@ -309,20 +340,22 @@ The output FIFO holds four words and pops when ``wr_valid`` and ``wr_ready`` are
    stall = (FIFO level >= 3) and not (registered ``wr_ready``)
 
 where the level is a register, so the stall is one gate after two flops and reaches its loads
-within the next cycle. The level never exceeds four. To reach four at edge t+1 the FIFO must
-push without a pop at that edge, so ``wr_ready`` was low in cycle t, the registered ready is low
-in cycle t+1, and with a level of at least three the stall blocks the next push.
+within the next cycle. The level never exceeds three. It first reaches three by a push without a
+pop, and the missing pop means ``wr_ready`` was low, so the registered ready is low and the stall
+blocks the next push. The stall holds until a pop lowers the level, so no push ever meets a level
+of three. The fourth entry is kept and never used.
 
 The stall freezes the sequencer's beat issue, every pipeline register from A0 to R5 with its beat
-information, the weight swap, the partial-sum write, pooling, the pending buffer and the FIFO push.
-It also closes the clock gates of the activation banks and the partial-sum regfiles, so a macro
-with a read in flight sees no edge while stalled and keeps its output. The stream slave, the weight
-loader, the parameter store and its landing register, the attention layer engine, the AHB
-handshake and the core registers are never stalled, so a blocked write port cannot hold the fabric.
+information, the weight swap at a pass end, the partial-sum write, pooling, the pending buffer and
+the FIFO push. It also closes the clock gates of the activation banks and the partial-sum regfiles,
+so a macro with a read in flight sees no edge while stalled and keeps its output. The stream slave,
+the weight loader, the parameter store and its landing register, the attention layer engine, the
+AHB handshake and the core registers are never stalled, so a blocked write port cannot hold the
+fabric.
 
-The stall costs only cycles. At four lanes and 128 beams the block needs 72 cycles a pixel against
-the 110 that the sensor allows, so stalls may take up to 38 cycles a pixel, about 35% of the time,
-before the sustained rate is missed. A result word leaves on average every nine cycles at four
+The stall costs only cycles. At five lanes and 128 beams the block needs 63 cycles a pixel against
+the 110 that the sensor allows, so stalls may take up to 47 cycles a pixel, about 43% of the time,
+before the sustained rate is missed. A result word leaves on average every 7.9 cycles at five
 lanes.
 
 
@@ -341,12 +374,14 @@ Register limits
      - 8
      - 128
      - The maximum is the 7-bit beam field of the address and the 128 rows of a bank half and of
-       the partial-sum regfiles. The partial-sum read and write of one beam are two edges apart,
-       which needs B >= 3. The weight loader must read ``LANES`` parameter rows during a pass, and a
-       row lands two edges after its grant and is seen one cycle later, so back-to-back passes need
-       B >= ``LANES`` + 3, which is 8 at five lanes. The attention layer's latency against eight
-       passes only adds waiting cycles, because the sequencer waits for the gate. The minimum of 8
-       holds for every lane count.
+       the partial-sum regfiles. The minimum follows from three limits. The partial-sum read and
+       write of one beam are two edges apart, which needs B >= 3. The next pass's R weight rows
+       are granted from the swap on, one a cycle, and the set lands R + 2 cycles after the swap.
+       The last beat of the next pass is issued B - 2 cycles after the swap and needs that set, so
+       back-to-back passes need B >= R + 4, which is 7 at five lanes (three reads) and 6 at three
+       and four lanes. The attention unit's 26 to 35 cycles only add waiting cycles, because the
+       sequencer waits for the parameters, and so do reads that the AHB port or the attention unit
+       win over the loader. The minimum of 8 holds for every lane count.
    * - Revolution length N
      - 16
      - 4096
@@ -362,46 +397,54 @@ Register limits
        sixth. The seam store keeps 2d = 4 steps of a revolution. d = 3 would need a seventh slot
        and six seam-store steps.
 
-A step takes ceil(32 / ``LANES``) x 9 x B cycles. At four lanes and B = 8 that is 576 cycles, plus
-any waiting for the weight loader or the gate.
+A step takes ceil(32 / ``LANES``) x 9 x B cycles. At five lanes and B = 8 that is 504 cycles, plus
+the idle cycles between output steps and any waiting for the weight loader or the attention unit.
 
 
 Throughput
 ----------
 
 The sensor delivers 128 beams by 4,096 steps at 20 revolutions a second, one step every 12.2 us,
-which is 14,080 cycles of the 1.1534 GHz clock or 110 cycles a pixel.
+which is 14,080 cycles of the 1.1534 GHz clock or 110 cycles a pixel. The last column is the
+testbench's sustained run (``+test=workload``, 16 beams, 16 steps, three revolutions, random pauses
+on both ports), from the first pixel offered to the last word taken. At its small size the
+pipeline start, the seam outputs and the waits for the parameter port weigh more than they do at
+128 beams by 4,096 steps.
 
-.. list-table:: Step time at 128 beams
+.. list-table:: Step time at 128 beams and measured rate
    :header-rows: 1
-   :widths: 14 16 22 22 26
+   :widths: 10 10 16 16 26 22
 
    * - Lanes
      - Groups
      - Cycles a pixel
      - Cycles a step
      - Margin against 14,080
+     - Measured cycles a pixel
    * - 3
      - 11
      - 99
      - 12,672
      - 1,408 (10.0%)
+     - 101.2
    * - 4
      - 8
      - 72
      - 9,216
      - 4,864 (34.5%)
-   * - 5
+     - 74.5
+   * - 5 (built)
      - 7
      - 63
      - 8,064
      - 6,016 (42.7%)
+     - 67.3
 
 When step N-1 completes, 2d + 1 output steps remain (output N-1-d and the 2d seam outputs), which
-is 46,080 cycles at four lanes and d = 2. The next revolution streams meanwhile. Its steps 0 to 3
+is 40,320 cycles at five lanes and d = 2. The next revolution streams meanwhile. Its steps 0 to 3
 go to the seam store and the line buffer has 6 - 2d free slots, so the stream never pauses at three
-to five lanes. The stream uses 0.9% of the cycles at the sensor's pace and 1.4% at the compute
-pace of four lanes, so the single-port wait on a bank costs no throughput.
+to five lanes. A stream write takes one bank cycle a pixel, 0.9% of the cycles at the sensor's pace
+and 1.6% at the compute pace of five lanes, so the single-port wait on a bank costs no throughput.
 
 
 Clocks, resets and scan
@@ -410,51 +453,63 @@ Clocks, resets and scan
 ``clk`` (867 ps) clocks the datapath, the SRAMs and the core registers. ``hclk`` (2.5 ns) clocks
 only the AHB slave and its side of the handshake. The clocks are asynchronous. Every signal that
 crosses goes through a two-flop synchronizer, and data crosses only in hold registers that are
-stable while the qualifying request or acknowledge is seen.
+stable while the qualifying request or acknowledge is seen. The request hold carries the address,
+the write flag and 128 bits of data: the data-phase word in bits 127:96 and the row buffer's words
+0 to 2 below it. The slave captures the data-phase word in the first data-phase cycle and raises
+the request at least two ``hclk`` edges later. A fabric reset reaches the slave two edges late, so
+the holds are never loaded from a bus that has already been reset.
 
 Each reset input has a two-flop synchronizer in its domain, synchronous in both assertion and
 release, and ``rst_n`` has a second one in the ``hclk`` domain that tells the AHB slave that the
 core is in reset. All other flops have a synchronous reset or none, because ASAP7 scan flops have
-no asynchronous reset. ``test_mode`` bypasses the reset synchronizers. The reset lengths and what
-each reset does are in the Terceira-ENC interface.
+no asynchronous reset. ``test_mode`` bypasses the reset synchronizers. No parameter memory access
+is granted while the core is in reset. The reset lengths and what each reset does are in the
+Terceira-ENC interface.
 
 Each activation SRAM has its own clock gate, and each regfile has one on its read clock and one on
 its write clock. They use the kit's ICG cell with ``scan_en`` as the test enable. The enable of a
 bank gate is a read issued and not stalled, or a stream write. The regfile gates open for a read or
-a write that is not stalled. The datapath registers use plain enables, which
-synthesis turns into clock gates. The parameter SRAM has an ungated clock.
+a write that is not stalled. The datapath registers use plain enables, which synthesis turns into
+clock gates with the test enable tied low. The scan insertion connects those test enables to
+``scan_en``. The parameter SRAM has an ungated clock.
 
 Full scan has eight chains, seven on ``clk`` and one on ``hclk``, stitched by location in the
-layout. The RTL has the scan ports and ties ``scan_out`` to zero. In the scan shift mode both clocks
-run at 10 ns and only ``test_mode`` is held by case analysis. ``scan_en`` is timed as an input with
-its own buffer tree.
+layout. The RTL has the scan ports and ties ``scan_out`` to zero. The kit's scan flops have only
+an inverted output, so the data inverts at every stage of a chain, and a shift test must expect
+the polarity that the chain length gives. The first flops of the synchronizers and of the reset
+synchronizers, and the registers that capture held data from the other clock, are kept off the
+chain ends. In the scan shift mode both clocks run at 10 ns and only ``test_mode`` is held by case
+analysis. ``scan_en`` is timed as an input with its own buffer tree.
 
 
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is high at 53% utilization, counting cells and
-macros over the core area. Its size follows from the measured cell area A (um2) at RTL freeze:
+The die is exactly twice as wide as it is high, and the core is inset by four rows (1.08 um) on
+every side. The core holds cells and macros at 53% utilization, both counted with their LEF areas.
+With the measured cell area A (um2) and the inset m, the die height H follows from
 
-   H = sqrt((A + 6,882) / (2 x 0.53)),  W = 2H
+   (2H - 2m) (H - 2m) = (A + 6,882) / 0.53
 
-With the first estimate of 7,000 um2 of cells this gives a core of about 229 by 115 um. The
-floorplan script computes the outline from the measured area, and the outline is frozen with the
-RTL.
+With a first estimate of 7,000 um2 of cells this gives a die of about 232 by 116 um. The floorplan
+script computes the outline from the synthesized netlist, and the outline is frozen with the RTL.
 
-Data flows west to east. The stream pins are on the west edge and the seven activation SRAMs fill
-the west 40% of the core in columns above and below the middle band, pins facing east toward the
-bank multiplexer. The monitor keep-out is 15 by 15 um, centred at 40% of the width from the west
-edge (about 92 um) and half the height. It has a hard placement blockage and routing blockages on
-M1 to M4, so the activation bus and the stall cross it on M5 to M7. The array lies just east of the
-keep-out with the activation register at its centre. The parameter SRAM and the two partial-sum
-regfiles flank the array with their pins toward it. Requantization, attention, the output FIFO and
-the ready register lie east of the array, and the write-port pins are on the east edge. The AHB
-slave, the synchronizers, both clocks, both resets and the scan ports are on the south edge.
+Data flows west to east. The stream pins are on the west edge in the middle band. The seven
+activation SRAMs stand in columns from the west edge, four against the north edge and three against
+the south edge, mirrored (MY) so that their pins face east toward the bank multiplexer. The monitor
+keep-out is 15 by 15 um, centred at 40% of the core width from the core's west edge and at half
+the height. It has a hard placement blockage and routing blockages on M1 to M4, so the activation
+bus and the stall cross it on M5 to M7. The array lies just east of the keep-out with the
+activation register at its centre. The two partial-sum regfiles sit above and below the keep-out
+band just east of it, pins east (MY). The parameter SRAM is centred at two thirds of the core
+width, pins west toward the array (R0). Requantization, attention, the output FIFO and the ready
+register lie east of the array. The write port is on the east edge, with ``wr_ready`` at mid-height
+because its register starts the stall. The AHB slave, the synchronizers, both clocks, both resets
+and the scan ports are on the south edge, between 45% and 95% of the width.
 
 Macros are placed in R0 or MY on the manufacturing grid, with a halo for the hold buffers at their
-pins. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps
-are the supply pins. Signals route on M1 to M7.
+pins. The power grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh whose M9
+straps are the supply pins. Signals route on M7 and below.
 
 
 Budgets
@@ -479,11 +534,12 @@ Budgets
        50 ps of gate setup and up to 200 ps of earlier clock at the clock gates leaves about
        500 ps, or about 475 ps after derate, for up to 240 um of buffered wire
    * - Requantization
-     - one 25 x 16 multiply a beam, split over two of five stages
+     - one 25 x 16 multiply a beam, split over R2 and R3 of five stages
    * - Throughput
-     - 72 cycles a pixel at four lanes without stalls, 110 allowed
+     - 63 cycles a pixel at five lanes without stalls, 110 allowed
    * - Cells
-     - about 50,000 placed, 100,000 planned in the limits
+     - 38,364 synthesized at five lanes, about 46,000 expected after placement, 100,000 in the
+       limits
    * - SLVT
      - at most 35% of cells
    * - Static IR drop
@@ -504,6 +560,11 @@ results spread over 0..127 and gates over 0..256. Every case sets some channels 
 a shift of 0, a shift of 1 with frequent ties, a shift of 31, results held at 0 and at 127, gates
 held at 0 and at 256, and weights of all -128 and all 127.
 
+Where the words that leave depend on timing, the model marks them optional, and the testbench
+accepts any prefix of a run of optional words. These are the words of a broken revolution and, by
+a conservative bound from the six line-buffer slots, the late words of the revolution before it.
+The block sends all of the latter, which the testbench does not require.
+
 .. list-table:: Test cases
    :header-rows: 1
    :widths: 18 82
@@ -511,7 +572,7 @@ held at 0 and at 256, and weights of all -128 and all 127.
    * - Case
      - Content
    * - workload
-     - d = 2, B = 16, N = 16, three revolutions (sustained run with random stalls)
+     - d = 2, B = 16, N = 16, three revolutions
    * - dil1
      - d = 1, B = 16, N = 16, two revolutions
    * - minbeams
@@ -525,3 +586,37 @@ held at 0 and at 256, and weights of all -128 and all 127.
        five stray pixels, and a normal revolution
    * - short
      - d = 2, B = 8, N = 16, one revolution for stall sweeps and reset runs
+
+The testbench is built at five lanes. Every run checks each word against the model in order, the
+AHB-Lite responses against the protocol and the time ``hreadyout`` is low against the bound in
+the Terceira-ENC interface.
+
+.. list-table:: Testbench runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - the workload case with random pauses of ``wr_ready`` and of the stream, and the cycles a
+       pixel from the first pixel offered to the last word taken
+   * - dil1, minbeams, config_change
+     - their cases with random pauses on both ports
+   * - framing
+     - the framing case, with STATUS read during the run (no error bit before its cause) and
+       cleared bit by bit at the end
+   * - stalls
+     - the short revolution, a disabled copy of it and the first again (a gate-chain restart),
+       with ``wr_ready`` low for 2, 3 and 6 cycles at every offset into each burst of words
+   * - ahb
+     - register values, reserved bits, range checks, STATUS from stray pixels, every ERROR case,
+       parameter rows and the row buffer, and 600 random pipelined accesses (IDLE, BUSY and other
+       slaves included) against a model of the map
+   * - reset_core
+     - a core reset in mid-traffic with AHB accesses across it, the ERROR window, the port gating,
+       the reset values, the parameters kept, then the revolution again
+   * - reset_fabric
+     - a fabric reset at every cycle of a register or parameter-row write, and the access in the
+       first cycle after it
+   * - reset_both
+     - both resets from random inputs, then parameters and a revolution

@@ -3,7 +3,7 @@ include = "signoff/terceira_enc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/LANES4/terceira_enc.synth.v"
+synth = "build/synth/LANES5/terceira_enc.synth.v"
 def = "build/flow/final/6_final.def"
 gds = "build/flow/final/6_final.gds"
 
