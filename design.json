@@ -44,8 +44,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=ahb +seed=2",
-      "+test=reset_core +seed=2"
+      "+test=aborts",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

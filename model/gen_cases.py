@@ -41,7 +41,10 @@ def random_pixel(rng):
 
 
 def offer(rng, beams, count, steps=None, extra=0, bad_beam=None):
-    """Pixels of one revolution as offered: all steps, or a cut one with a misplaced tlast."""
+    """Pixels of one revolution as offered: all steps, or a cut one with a misplaced tlast.
+
+    bad_beam below B-1 carries a stray tlast; bad_beam = B-1 lacks its tlast.
+    """
     if steps is None:
         steps = count
     lines = []
@@ -53,7 +56,7 @@ def offer(rng, beams, count, steps=None, extra=0, bad_beam=None):
             tuser = 1 if s == 0 and b == 0 else 0
             tlast = 1 if b == beams - 1 else 0
             if s == steps and bad_beam is not None and b == bad_beam:
-                tlast = 1
+                tlast = 0 if b == beams - 1 else 1
             lines.append((tuser, tlast, model.pack_pixel(random_pixel(rng))))
     return lines
 
@@ -90,6 +93,21 @@ def case_plan(name, rng):
         add(1, 2, 8, 16, offer(rng, 8, 16, steps=6, bad_beam=3) + junk(rng, 5))
         add(1, 2, 8, 16, offer(rng, 8, 16))
     elif name == "short":
+        add(1, 2, 8, 16, offer(rng, 8, 16))
+    elif name == "aborts":
+        # Aborts inside line-buffer steps and seam steps, each followed by a whole
+        # revolution, and disabled revolutions before enabled ones (chain restarts)
+        add(1, 2, 8, 16, offer(rng, 8, 16))
+        add(0, 2, 8, 16, offer(rng, 8, 16))
+        add(1, 2, 8, 16, offer(rng, 8, 16))
+        add(1, 2, 8, 16, offer(rng, 8, 16, steps=6, extra=3))
+        add(1, 2, 8, 16, offer(rng, 8, 16))
+        add(1, 2, 8, 16, offer(rng, 8, 16, steps=8, bad_beam=4) + junk(rng, 4))
+        add(0, 1, 12, 16, offer(rng, 12, 16))
+        add(1, 2, 8, 16, offer(rng, 8, 16))
+        add(1, 2, 8, 16, offer(rng, 8, 16, steps=2, extra=5))
+        add(1, 1, 8, 16, offer(rng, 8, 16))
+        add(1, 1, 8, 16, offer(rng, 8, 16, steps=11, bad_beam=7))
         add(1, 2, 8, 16, offer(rng, 8, 16))
     else:
         raise ValueError(name)
@@ -293,7 +311,7 @@ def generate(name):
     return name, len(configs), len(lines), [len(words[lanes]) for lanes in model.LANE_CHOICES], optional
 
 
-CASES = ("workload", "dil1", "minbeams", "config_change", "framing", "short")
+CASES = ("workload", "dil1", "minbeams", "config_change", "framing", "short", "aborts")
 
 
 def main():
