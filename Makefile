@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/terceira_enc.toml
 
-.PHONY: help vectors model-test macro-models lanes bench function early place-audit signoff ci
+.PHONY: help vectors model-test macro-models lanes bench function early place-audit final-check signoff
 
 help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
@@ -58,3 +58,17 @@ place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
 	    > $(LAYOUT_BUILD)/place_audit_$$mode.log 2>&1 || { grep -E "AUDIT|audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; exit 1; }; \
 	  grep "place audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; \
 	done
+
+# Floorplan and scan targets on the routed design
+final-check: final
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_FINAL)/6_final.def --config $(LAYOUT_SETTINGS) \
+	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Everything from the RTL to GDS, the whole sign-off and the own checks
+signoff: synth eq final final-timing routed-picture
+	status=0; \
+	for target in place-audit place-check final-check checks; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	exit $$status

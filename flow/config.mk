@@ -6,10 +6,10 @@ PROJECT_ROOT := $(abspath $(FLOW_SETTINGS_DIR)/..)
 export DESIGN_NAME = terceira_enc
 export DESIGN_NICKNAME = terceira_enc
 export PLATFORM = asap7
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # Netlist and constraints
-export LANES ?= 4
+export LANES ?= 5
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/LANES$(LANES)/terceira_enc.synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/terceira_enc.sdc
 # The constraints by a name of their own, which the clock tree hook reads
@@ -48,8 +48,16 @@ export POST_PDN_TCL = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_repair.tcl
 
 # Clock tree
+# The tree is built of strong buffers, with wires estimated on M5, and
+# leaves of twelve sinks. Options of the router's own tree builder come in
+# CTS_TOOL_ARGS from the tool settings.
+export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 12 $(CTS_TOOL_ARGS)
 # Timing is repaired after the tree from the project's constraints, with the
 # tree counted as built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -59,3 +67,6 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS_DIR)/final_report.tcl

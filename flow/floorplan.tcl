@@ -128,7 +128,7 @@ proc place_fixed { instance_name x y orientation } {
 }
 
 # Place the activation banks
-# Columns from the west edge, the first half against the north edge and the
+# Columns from the west edge, the first half near the north edge and the
 # rest against the south edge. Pins face east (MY), toward the bank
 # multiplexer in the middle band. Neighbouring halos meet or overlap, so no
 # row is left in a channel and the channels carry only the banks' wires.
@@ -146,11 +146,17 @@ if { $keepout_y1 - ($core_y1 + $bank_height) < $halo_y } {
   set column_pitch [expr {max(min($column_pitch, $fit), $bank_width + 2.0)}]
 }
 
+# Leave rows above the north banks
+# A bank's clock pin sits at the north end of its east edge, which faces a
+# channel without rows. The strip of rows between the north banks and the
+# core edge takes the clock gate right beside each of their pins.
+set clock_strip [expr {$halo_y + 8 * $row_height}]
+
 foreach bank $banks {
   set index [lsearch -exact $banks $bank]
   if { $index < $top_count } {
     set column $index
-    set y [expr {$core_y2 - $bank_height}]
+    set y [expr {$core_y2 - $bank_height - $clock_strip}]
   } else {
     set column [expr {$index - $top_count}]
     set y $core_y1
@@ -162,7 +168,7 @@ foreach bank $banks {
   place_fixed $bank $x $y MY
 }
 set band_y1 [expr {$core_y1 + $bank_height + $halo_y}]
-set band_y2 [expr {$core_y2 - $bank_height - $halo_y}]
+set band_y2 [expr {$core_y2 - $bank_height - $clock_strip - $halo_y}]
 
 # Place the partial-sum regfiles
 # One above and one below the keep-out band, just east of it, pins east toward

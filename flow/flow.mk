@@ -2,14 +2,14 @@
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-LANES ?= 4
+LANES ?= 5
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
 # The netlist path matches the synthesis rule's target when make runs in the
 # checkout's root
 LAYOUT_NETLIST ?= $(if $(filter $(LAYOUT_ROOT),$(CURDIR)),,$(LAYOUT_ROOT)/)build/synth/LANES$(LANES)/terceira_enc.synth.v
 LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/terceira_enc.sdc
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed.png
 PYTHON ?= python3
 
@@ -33,6 +33,7 @@ LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   OPENROAD_EXE=$(LAYOUT_PNR) \
+  CTS_TOOL_ARGS="$(LAYOUT_CTS_ARGS)" \
   YOSYS_EXE=$(LAYOUT_YOSYS) \
   NUM_CORES=$(LAYOUT_THREADS)
 
@@ -41,7 +42,8 @@ define layout_def
 	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
-.PHONY: synth-netlist floorplan place place-check place-timing layout-picture
+.PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing
+.PHONY: grt grt-timing route final final-timing routed-picture
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
 floorplan: $(LAYOUT_BUILD)/floorplan.def
@@ -60,10 +62,82 @@ $(LAYOUT_BUILD)/floorplan.def: $(LAYOUT_BUILD)/synth.odb $(LAYOUT_SCRIPTS)
 	$(call layout_def,$(LAYOUT_BUILD)/floorplan.odb,$@)
 
 # Global placement, scan stitching, repair and detailed placement
-$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(LAYOUT_ROOT)/flow/scan_stitch.tcl
+$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
 	$(LAYOUT_MAKE) do-place
 	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_BUILD)/place.odb
 	$(call layout_def,$(LAYOUT_BUILD)/place.odb,$@)
+
+# Clock tree, with setup and hold repair behind it
+cts: $(LAYOUT_BUILD)/cts.def
+
+$(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+	$(LAYOUT_MAKE) do-cts
+	cp $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_BUILD)/cts.odb
+	$(call layout_def,$(LAYOUT_BUILD)/cts.odb,$@)
+
+# Report the timing of a stage at both corners
+define stage_timing
+	LAYOUT_STAGE=$(1) $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/stage_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_timing > $(2).log 2>&1
+	sed -n '/^== slow max/,$$p' $(2).log > $(2)
+	head -24 $(2)
+endef
+
+cts-timing: $(LAYOUT_BUILD)/cts_timing.rpt
+
+$(LAYOUT_BUILD)/cts_timing.rpt: $(LAYOUT_BUILD)/cts.def $(LAYOUT_ROOT)/flow/stage_timing.tcl
+	$(call stage_timing,4_cts,$@)
+
+# Global routing, with repair on its wires
+grt: $(LAYOUT_BUILD)/grt.def
+
+$(LAYOUT_BUILD)/grt.def: $(LAYOUT_BUILD)/cts.def
+	$(LAYOUT_MAKE) do-grt
+	cp $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_BUILD)/grt.odb
+	$(call layout_def,$(LAYOUT_BUILD)/grt.odb,$@)
+	grep -hi "overflow" $(LAYOUT_BUILD)/work/logs/asap7/terceira_enc/base/5_1_grt.log | tail -4
+
+grt-timing: $(LAYOUT_BUILD)/grt_timing.rpt
+
+$(LAYOUT_BUILD)/grt_timing.rpt: $(LAYOUT_BUILD)/grt.def $(LAYOUT_ROOT)/flow/stage_timing.tcl
+	$(call stage_timing,5_1_grt,$@)
+
+# Detailed routing and filler cells
+route: $(LAYOUT_BUILD)/route.def
+
+$(LAYOUT_BUILD)/route.def: $(LAYOUT_BUILD)/grt.def
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_BUILD)/route.odb
+	$(call layout_def,$(LAYOUT_BUILD)/route.odb,$@)
+
+# Final database, DEF, netlist and GDS
+# The flow's own final DEF leaves out the routing obstructions, those of the
+# monitor keep-out among them, so the DEF is written again from the final
+# database, which keeps them.
+LAYOUT_FINAL = $(LAYOUT_BUILD)/final
+
+final: $(LAYOUT_FINAL)/6_final.gds
+
+$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/route.def $(LAYOUT_ROOT)/flow/final_report.tcl
+	$(LAYOUT_MAKE) do-finish do-gds
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(addprefix $(LAYOUT_RESULTS)/6_final.,odb v sdc spef) $(LAYOUT_FINAL)/
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	$(call layout_def,$(LAYOUT_FINAL)/6_final.odb,$(LAYOUT_FINAL)/6_final.def)
+
+# Report the routed timing at both corners from extracted wires
+final-timing: $(LAYOUT_BUILD)/final_timing.rpt
+
+$(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(LAYOUT_ROOT)/flow/stage_timing.tcl
+	$(call stage_timing,6_final,$@)
+
+routed-picture: $(LAYOUT_ROOT)/runs/routed.png
+
+$(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(LAYOUT_ROOT)/flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
+	  LAYOUT_PICTURE=$@ \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 place-check: $(LAYOUT_BUILD)/place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \

@@ -1,0 +1,91 @@
+# Terceira-ENC clock tree preparation
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is that of the thin lower layers, and clock
+# nets are routed on M4 to M7.
+set_wire_rc -clock -layer M5
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move every clock gate to its loads
+# A gate that clocks a macro goes beside the macro's clock pin, any other
+# to the middle of its registers. Placement puts a gate near its enable
+# logic, and the gated clock net would otherwise cross that distance to the
+# registers.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set macro_pin ""
+  foreach iterm [$gated getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set macro_pin $iterm
+    }
+    lassign [pin_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if { $loads == 0 } {
+    continue
+  }
+  if { $macro_pin ne "" } {
+    lassign [pin_center $macro_pin] x y
+  } else {
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  incr moved
+}
+utl::report "Moved $moved clock gates to their loads"
+
+# Take the ungated macro clock pins off the clock net
+# The tree builder gives macros a tree of their own, balanced apart from the
+# registers. The pins are joined again to the register tree once it is
+# built, so the macro clocks follow the registers that drive their inputs.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set driven_by_port 0
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] in {clk hclk} } {
+        set driven_by_port 1
+      }
+    }
+    if { $driven_by_port } {
+      lappend ::macro_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+      utl::report "Took [$inst getName]/[[$iterm getMTerm] getName] off [$net getName] for the tree"
+    }
+  }
+}
+
+# Legalize the moved gates
+detailed_placement
+check_placement -verbose

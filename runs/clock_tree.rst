@@ -1,0 +1,106 @@
+Clock tree
+==========
+
+The core clock reaches 9,973 sinks: 10,286 flops, most of them behind 607 inferred clock gates,
+the eleven gates of the activation banks and the partial-sum regfiles, and the parameter SRAM.
+The fabric clock reaches 312 flops and one gate. The tree was built from the placed design of
+the placement record, and setup and hold were repaired behind it at both corners, with the
+constraints read again as a built tree.
+
+Structure
+---------
+
+Before the tree is built (flow/pre_cts.tcl):
+
+* Every clock gate is moved to its loads. A gate of an SRAM goes beside the SRAM's clock pin,
+  any other to the middle of its registers. Placement had left the median gate 8 um and the
+  bank gates 60 to 110 um from their loads.
+* The parameter SRAM's clock pin, the one macro clock pin straight on the clock port, is taken
+  off the clock net. After the tree it gets a buffer of its own beside the pin, fed from the
+  net that feeds the nearest leaf buffer (flow/post_cts.tcl). The other SRAM clock pins hang on
+  their gates, which are sinks of the register tree.
+* Clock wires are estimated on M5. The tree is built of BUFx12, BUFx16f and BUFx24 (LVT), with
+  leaves of at most twelve sinks.
+
+With the routed layout the SRAM clock pins arrive between 262 and 275 ps at the slow corner,
+against a mean of 259 ps at the registers, so the SRAMs are on the register tree.
+
+Runs
+----
+
+The first tree met timing after repair, but the clock slew at the typical corner, estimated
+from the placement, was over the 60 ps of the sign-off limits at 224 clock pins, up to 100 ps.
+Two causes showed in the nets:
+
+* The clock pins of banks 0 to 2 sit at the north end of their east edges, which face channels
+  without rows. Their gates could not stand beside them, and 44 um of wire from the middle band
+  took their clock slew to 86 ps at the slow corner. Bank 3 has rows to its east and was not affected.
+* The buffers that feed clock gates drove up to 26 gate clock pins (2.3 fF each), 55 fF in
+  all, where a leaf of registers drives about 15 fF. The sink limit of a cluster does not bind
+  the level of the gates.
+
+A cluster diameter of 20 um made the gate nets larger (worst 130 ps), and ten sinks a cluster
+left them as they were (98 ps). Stronger buffers beside BUFx12 cut the pins over the limit from
+224 to 90 but left the worst near 100 ps. Two changes fixed it:
+
+* The floorplan leaves a strip of eight rows, 2 um above the halo, between the north banks and
+  the core edge (see the floorplan script's bank placement). The bank gates now stand beside
+  their pins, and the bank clock slew at the slow corner fell from 86 to 23 ps on the routed
+  layout.
+* The tree builder's slew aim, set among the tool settings, is 30 ps at the slow corner.
+  Nets into the clock gates are then split as the register leaves are. The worst clock pin
+  slew at the slow corner fell from 63 to 51 ps, for 10 ps more latency and the same skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Latency (ps)
+     - Skew (ps)
+     - Worst clock pin slew
+     - Setup (ps)
+     - Hold SS/FF (ps)
+     - Hold buffers
+   * - BUFx12 alone, first floorplan
+     - 231 to 264
+     - 33
+     - 100 ps TT, 224 pins over 60
+     - +16.9
+     - +15.2 / +10.0
+     - 4,498
+   * - Three buffers, first floorplan
+     - 215 to 248
+     - 33
+     - 103 ps TT, 90 pins over 60
+     - -5.5 before repair
+     -
+     -
+   * - Clock strip and slew aim
+     - 236 to 260
+     - 25
+     - 42 ps TT, none over 60
+     - +5.7
+     - +27.3 / +10.0
+     - 4,896
+
+The slews of the first two rows come from a separate timing of the placed DEF, which prices
+clock wires at the platform's thin-layer resistance and reads high. That of the last row was
+measured the same way on the routed DEF with its extracted SPEF, at every clock pin of
+registers, clock gates and SRAMs (10,916 pins): 42 ps at the typical corner and 48 ps at the
+slow one. Latency and skew are the tree builder's own, at the slow corner. Setup and hold are
+after the repair that follows the tree.
+
+Sign-off counts the slew at the 10,286 register clock pins only, and its worst is 17.6 ps at
+the typical corner.
+
+Hold
+----
+
+About 3,950 endpoints missed the 10 ps hold margin after the tree, nearly all of them scan
+inputs fed straight from the previous flop of a chain, and the 50 ps hold of the SRAM inputs.
+Repair put in 4,896 buffers (10% of the cells) and raised the hold slack from -37 ps to the
+margin at both corners. Global routing added 1,218 more, mostly at SRAM inputs (worst -8 ps at
+``u_act_store.u_bank2.u_ram/wd_in[19]`` before that repair).
+
+Not checked here: the skew between gated and free branches beyond the figures above, and the
+clock slew in the shift mode, whose tree is the same.

@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is one run of the five-lane design at 867 ps. Setup is the worst slack at the slow
+corner, hold the worst slack at the slow and the fast corner, in ps. Area is the standard cell
+area without taps, fill and macros, in um2. A dash marks a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - Router violations
+     - Area
+   * - Synthesis, estimate of the layout
+     - netlist
+     - -30
+     - -
+     - -
+     - -
+     - -
+     - 6,356
+   * - First floorplan, no placement repair
+     - placement
+     - -93.5
+     - -113.3
+     - -
+     - -
+     - -
+     - 7,234
+   * - First floorplan, placement repair
+     - placement
+     - +23.2
+     - 0
+     - -
+     - -
+     - -
+     - 7,230
+   * - First floorplan, BUFx12 tree
+     - clock tree
+     - +16.9
+     - 0
+     - +15.2 / +10.0
+     - -
+     - -
+     - -
+   * - Clock strip
+     - placement
+     - +21.7
+     - 0
+     - -
+     - -
+     - -
+     - 7,233
+   * - Clock strip, tree with slew aim
+     - clock tree
+     - +5.7
+     - 0
+     - +27.3 / +10.0
+     - -
+     - -
+     - 7,999
+   * - Clock strip, global routes
+     - global route
+     - +18.4
+     - 0
+     - +29.5 / +10.0
+     - 0
+     - -
+     - 8,132
+   * - Clock strip, extracted
+     - GDS
+     - +24.4
+     - 0
+     - +29.6 / +7.1
+     - 0
+     - 0
+     - 8,132
+   * - Sign-off slack, electrical and clocks
+     - GDS
+     - +30.7
+     - 0
+     - +28.6 / +5.5
+     - -
+     - -
+     - 8,132
+
+The runs are described in the records Placement at five lanes, Clock tree and Routing to
+GDS.
