@@ -1,2 +1,8 @@
 # Place-and-route program for the layout stages
 LAYOUT_PNR = /usr/local/bin/laypnr
+
+# Clock tree options of the place-and-route program's own
+# The tree builder aims its slew only at register clock pins. A slew aim of
+# 30 ps at the slow corner also keeps the nets into the clock gates short
+# enough for the 60 ps clock slew limit at the typical corner.
+LAYOUT_CTS_ARGS = -max_slew 30
