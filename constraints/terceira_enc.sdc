@@ -114,11 +114,11 @@ if {$mode eq "func"} {
 }
 
 # Scan ports
-# Outside shift nothing uses them. They are held to one cycle of their
-# clock so that the chain ends stay timed, and in the layout flow scan_en
-# and scan_in get hold repair and scan_en a buffer tree of its own. Chains
-# 0 to 6 run on clk and chain 7 on hclk.
-set budget [expr {$shift ? 4000 : 0}]
+# Outside shift the tester holds them, so they take the stream's budget
+# and the chain ends stay timed. In the layout flow scan_en and scan_in get
+# hold repair and scan_en a buffer tree of its own. Chains 0 to 6 run on
+# clk and chain 7 on hclk.
+set budget [expr {$shift ? 4000 : 350}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_edge -max $budget $core_scan_inputs
