@@ -4,9 +4,12 @@ Terceira-ENC design review
 Before design work the Terceira-ENC architecture was checked against the Terceira-ENC requirements
 by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Every fault below was shown with a failing case, and the architecture was fixed for each.
-The last column names the testbench run (``+test=NAME``), script or run record that checks the
-fix, and says so where no check has run yet. The testbench is built at five lanes, and
-tests/run_lanes.sh runs its workload at three and four. The fixes of the second table replace
+The last column names the testbench run (``+test=NAME``), script, sign-off check or run record
+that checks the fix. The testbench is built at five lanes, and tests/run_lanes.sh runs its
+workload at three and four. The sign-off results are those of the first sign-off run of the whole
+routed design. Its slack figures, setup +30.7 ps at the slow corner and hold +5.5 ps at the fast
+corner, are also given in the Routing to GDS record. Paths through the SRAMs rest on their
+typical-only timing views, so their slack is an estimate. The fixes of the second table replace
 those of the first where both touch the same logic.
 
 
@@ -29,7 +32,8 @@ Architecture
      - serious
      - A macro with a read in flight never sees an edge with its read enable low. The final form
        gates the macro clock with the stall (second table, case 1).
-     - ``+test=stalls``, ``+test=workload``
+     - ``+test=stalls``, ``+test=workload``, and sign-off's gate-level simulation check, which
+       ran every testbench run on the synthesized and the final netlist and passed
    * - R2
      - The kit's SRAM models OR a write into the old word, so from the seventh step a reused
        line-buffer slot returns old OR new data. The regfile model has single-port pins while its
@@ -38,7 +42,9 @@ Architecture
      - Own macro models from the Liberty pins, with overwrite, the old word on the output after a
        write edge or a read and write of one address, and X after an edge with the read enable
        low. Sign-off uses them.
-     - tests/run_macro_models.sh, and every testbench run, which uses these models
+     - tests/run_macro_models.sh, every testbench run, which uses these models, and sign-off's
+       gate-level simulation check, which ran every testbench run on the synthesized and the
+       final netlist and passed
    * - R3
      - At three and five lanes a word's four channels come from two groups up to 1,152 cycles
        apart, and the write port has no byte strobes.
@@ -60,7 +66,8 @@ Architecture
      - serious
      - The request hold registers have no reset, no new request is raised until the acknowledge
        reads low, and the minimum ``hresetn`` length covers a full handshake.
-     - ``+test=reset_fabric``
+     - ``+test=reset_fabric``, with a reset in every cycle of a write and the next access in
+       each of the four cycles after release
    * - R6
      - At 4 beams the gate of the next step is due 32 cycles after the step starts, while the
        single-port parameter SRAM must deliver 32 attention rows and 16 shadow-weight rows.
@@ -75,21 +82,25 @@ Architecture
      - serious
      - The scale times the gate is formed once per channel and step, so one multiply a beam
        remains, in five stages.
-     - no record yet of timing after placement. The First synthesis record gives estimates only.
+     - the placed timing of the Placement at five lanes record (+21.7 ps worst setup slack) and
+       the routed sign-off slack (+30.7 ps setup at the slow corner, +5.5 ps hold at the fast
+       corner)
    * - R8
      - ``scan_en`` held by case analysis in both modes blocks timing through every clock gate, so
        shift hold is never repaired.
      - serious
      - In scan shift only ``test_mode`` is held. ``scan_en`` is a timed input with its own buffer
        tree.
-     - not run yet. Sign-off times the shift mode at the fast corner, and the scan shift
-       simulation of every chain is still to be written.
+     - sign-off's slack check in mode shift at the fast corner, which passed, and the scan shift
+       simulation (scripts/scan_shift.py), which passes on the routed netlist through seven
+       chains of 1,423 to 1,424 flops on ``clk`` and one of 324 on ``hclk``
    * - R9
      - A reset asserted while a pixel or a word is offered can complete the transfer in that cycle.
      - minor
      - ``s_axis_tready`` and ``wr_valid`` are gated by the core's synchronized reset, so no
        transfer completes while the logic behind the port is in reset.
-     - ``+test=reset_core``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=test_mode`` (a word waiting when
+       the reset falls)
    * - R10
      - A change of dilation or beam count between two revolutions reaches the first revolution's
        seam outputs, which are computed after the second has started.
@@ -101,19 +112,21 @@ Architecture
      - The stall budget assumed 45 ps clock to output and 80 ps of earlier gate clock.
      - minor
      - With 90 ps and up to 200 ps, about 475 ps remain after derate for up to 240 um of wire.
-     - no record yet of timing after placement
+     - the placed timing of the Placement at five lanes record (+132 ps from the ready and level
+       registers) and the routed sign-off slack
    * - R12
      - One activation register driving every lane leaves about 25 ps for the multiplier in M1.
      - minor
      - One register copy a lane, and the multiply split over M1 and M2.
-     - no record yet of timing after placement. The First synthesis record estimates -30 ps into
-       M1 at five lanes.
+     - the placed timing of the Placement at five lanes record, where the setup repair closed a
+       13.3 ps miss into M1, and the routed sign-off slack
    * - R13
      - The first outline of 220 by 110 um holds 13,882 um2 of cells and macros at 57.4%.
      - minor
      - The outline is computed from the measured cell area, a die exactly twice as wide as high at
        53% over the core.
-     - scripts/check_floorplan.py on the placed design
+     - scripts/check_floorplan.py, which passed on both placements of the Placement at five
+       lanes record
    * - R14
      - The seam and stream figures were wrong at three lanes.
      - minor
@@ -126,15 +139,15 @@ Architecture
        drop was judged at the typical corner.
      - minor
      - The AHB ports are listed by name, and the drop is judged at the slow corner.
-     - the early sign-off constraint checks of the First synthesis record. The drop check has not
-       run yet.
+     - the early sign-off constraint checks of the First synthesis record, and sign-off's ir
+       check at the slow corner, which passed
    * - R16
      - A planned size of 100,000 cells lets synthesis reach 150,000 unnoticed.
      - minor
      - None. The limit is twice the estimate because synthesis settings alone move the count by
        half. The lane count is set at first synthesis to come nearest 50,000 placed cells, which
        gave five lanes (38,364 synthesized, about 46,000 expected after placement).
-     - the First synthesis record
+     - the First synthesis record, and the Routing to GDS record (48,990 cells routed)
 
 
 Changed architecture
@@ -166,16 +179,17 @@ checked the same way and showed these faults.
        others after it, on a path that no timing check covers.
      - serious
      - Assertion and release both pass through the two flops of each domain's synchronizer.
-     - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``, and
+       ``+test=test_mode`` for the bypass in test mode
    * - 3
      - With the parameter store frozen by the stall, an AHB parameter access during a long low
        ``wr_ready`` waits for the write port and holds ``hreadyout`` low without limit.
      - serious
      - The parameter store, the weight loader and the attention engine are kept outside the
        stall.
-     - in part. ``+test=reset_core`` and ``+test=reset_fabric`` make parameter accesses while
-       ``wr_ready`` drops for up to four cycles, under the ``hreadyout`` bound. No run holds
-       ``wr_ready`` low for long.
+     - ``+test=stalls``, which holds ``wr_ready`` low for 5,000 cycles with the output FIFO
+       full while 62 AHB accesses, parameter rows among them, complete within the
+       ``hreadyout`` bound
    * - 4
      - At five lanes group 3 completes words 3 and 4 in the same beat, two FIFO pushes in one
        cycle.
@@ -190,4 +204,5 @@ checked the same way and showed these faults.
      - serious
      - The early start aborts the revolution. The pipeline drains, a flush clears the sequencer,
        slots, contexts and attention state, and the held pixel starts the next revolution.
-     - ``+test=framing``
+     - ``+test=framing``, ``+test=aborts`` (early starts in a line-buffer step and in the seam
+       steps, at random pauses of the source)

@@ -486,26 +486,48 @@ Floorplan
 ---------
 
 The die is exactly twice as wide as it is high, and the core is inset by four rows (1.08 um) on
-every side. The core holds cells and macros at 53% utilization, both counted with their LEF areas.
-With the measured cell area A (um2) and the inset m, the die height H follows from
+every side, which keeps the core width a whole number of sites. The core holds cells and macros at
+53% utilization, both counted with their LEF areas. With the cell area A (um2) and the inset m,
+the die height H follows from
 
    (2H - 2m) (H - 2m) = (A + 6,882) / 0.53
 
-With a first estimate of 7,000 um2 of cells this gives a die of about 232 by 116 um. The floorplan
-script computes the outline from the synthesized netlist, and the outline is frozen with the RTL.
+The floorplan script measures the cell and macro areas of the netlist, solves this for H and
+rounds the core height to whole rows. At RTL freeze it was given 6,356 um2 of synthesized cells
+and 6,882 um2 of macros, and the outline became a die of 226.8 by 113.4 um (25,719 um2) with a
+core of 224.64 by 111.24 um (24,989 um2), 53.0% full. From the freeze on, the die height of
+113.4 um is a setting of the flow, so the outline no longer follows small changes of the cell
+area. Buffers, hold repair and taps raise the utilization to 60.4% in the routed layout (Routing
+to GDS record).
 
 Data flows west to east. The stream pins are on the west edge in the middle band. The seven
-activation SRAMs stand in columns from the west edge, four against the north edge and three against
-the south edge, mirrored (MY) so that their pins face east toward the bank multiplexer. The monitor
-keep-out is 15 by 15 um, centred at 40% of the core width from the core's west edge and at half
-the height. It has a hard placement blockage and routing blockages on M1 to M4, so the activation
-bus and the stall cross it on M5 to M7. The array lies just east of the keep-out with the
-activation register at its centre. The two partial-sum regfiles sit above and below the keep-out
-band just east of it, pins east (MY). The parameter SRAM is centred at two thirds of the core
-width, pins west toward the array (R0). Requantization, attention, the output FIFO and the ready
-register lie east of the array. The write port is on the east edge, with ``wr_ready`` at mid-height
-because its register starts the stall. The AHB slave, the synchronizers, both clocks, both resets
-and the scan ports are on the south edge, between 45% and 95% of the width.
+activation SRAMs stand in columns from the west edge, four near the north edge and three against
+the south edge, mirrored (MY) so that their pins face east toward the bank multiplexer. The halos
+of neighbouring banks meet, so the channels between them have no rows. A bank's clock pin lies at
+the north end of its east edge, and the clock gate of a bank must stand beside that pin. The
+north banks are therefore placed 4.16 um below the core's north edge, which leaves their 2 um
+halo and a strip of eight cell rows (2.16 um) along the edge. The gates of banks 0 to 2 are
+placed in that strip, beside their clock pins. Bank 3 has rows to its east for its gate. Without
+the strip those gates stood in the middle band, and 44 um of clock wire gave the banks a clock
+slew of 86 ps at the slow corner, against 23 ps with it (Clock tree record).
+
+The monitor keep-out is 15 by 15 um, centred at 40% of the core width from the core's west edge
+and at half the height. It has a hard placement blockage and routing blockages on M1 to M4, and
+the rows that cross it are cut, so the activation bus and the stall cross it on M5 to M7. The
+array lies just east of the keep-out with the activation register at its centre. The two
+partial-sum regfiles sit above and below the keep-out band just east of it, pins east (MY). The
+parameter SRAM is centred at two thirds of the core width, pins west toward the array (R0).
+Requantization, attention, the output FIFO and the ready register lie east of the array. The
+write port is on the east edge, with ``wr_ready`` at mid-height because its register starts the
+stall. The AHB slave, the synchronizers, both clocks, both resets and the scan ports are on the
+south edge, between 45% and 95% of the width.
+
+Every clock gate is placed beside its loads before the clock tree is built. The clocks of the
+activation banks and the regfiles hang on their gates, which are sinks of the register tree. The
+parameter SRAM's ungated clock pin is taken off the clock port's net and gets a buffer of its own
+beside the pin, driven from the net of the nearest leaf buffer, so it also hangs on the register
+tree. In the routed layout the clock arrives at the SRAM clock pins at 262 to 275 ps at the slow
+corner, and at the registers at 259 ps on average.
 
 Macros are placed in R0 or MY on the manufacturing grid, with a halo for the hold buffers at their
 pins. The power grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh whose M9
@@ -538,8 +560,8 @@ Budgets
    * - Throughput
      - 63 cycles a pixel at five lanes without stalls, 110 allowed
    * - Cells
-     - 38,364 synthesized at five lanes, about 46,000 expected after placement, 100,000 in the
-       limits
+     - 40,293 synthesized at five lanes, 48,990 in the routed layout (taps and fill aside),
+       100,000 in the limits
    * - SLVT
      - at most 35% of cells
    * - Static IR drop
@@ -584,12 +606,20 @@ The block sends all of the latter, which the testbench does not require.
      - a normal revolution, an early start after ten complete steps and three beams of the
        eleventh, a normal revolution, a misplaced ``s_axis_tlast`` on beam 3 of step 6 followed by
        five stray pixels, and a normal revolution
+   * - aborts
+     - twelve revolutions of N = 16, at B = 8 but for one: an early start after six steps and three
+       beams (line buffer) and one after two steps and five beams (seam store), a stray
+       ``s_axis_tlast`` on beam 4 of step 8 followed by four stray pixels, a missing
+       ``s_axis_tlast`` on the last beam of step 11 at d = 1, and two disabled revolutions (one at
+       d = 1 and B = 12). Every fault is followed, directly or after a disabled revolution, by a
+       complete revolution whose words are checked bit-exact.
    * - short
-     - d = 2, B = 8, N = 16, one revolution for stall sweeps and reset runs
+     - d = 2, B = 8, N = 16, one revolution for stall sweeps, reset runs and test mode
 
 The testbench is built at five lanes. Every run checks each word against the model in order, the
 AHB-Lite responses against the protocol and the time ``hreadyout`` is low against the bound in
-the Terceira-ENC interface.
+the Terceira-ENC interface. Sign-off runs every one of them on the RTL and again on the
+synthesized and the final netlist.
 
 .. list-table:: Testbench runs (``+test=NAME``)
    :header-rows: 1
@@ -607,7 +637,11 @@ the Terceira-ENC interface.
        cleared bit by bit at the end
    * - stalls
      - the short revolution, a disabled copy of it and the first again (a gate-chain restart),
-       with ``wr_ready`` low for 2, 3 and 6 cycles at every offset into each burst of words
+       with ``wr_ready`` low for 2, 3 and 6 cycles at every offset into each burst of words. Once
+       in a burst ``wr_ready`` is held low for 5,000 cycles with the output FIFO full, and 62 AHB
+       accesses (parameter reads, parameter-row writes, CTRL, STATUS and STEPS) must complete
+       within the ``hreadyout`` bound meanwhile. After the release the three held words must leave
+       on three consecutive edges.
    * - ahb
      - register values, reserved bits, range checks, STATUS from stray pixels, every ERROR case,
        parameter rows and the row buffer, and 600 random pipelined accesses (IDLE, BUSY and other
@@ -616,7 +650,23 @@ the Terceira-ENC interface.
      - a core reset in mid-traffic with AHB accesses across it, the ERROR window, the port gating,
        the reset values, the parameters kept, then the revolution again
    * - reset_fabric
-     - a fabric reset at every cycle of a register or parameter-row write, and the access in the
-       first cycle after it
+     - a fabric reset at every cycle of a register or parameter-row write, from its address phase
+       to four cycles past the ``hreadyout`` bound, with the first access after release presented
+       in each of the four cycles after it (a read of the written target or a write to another
+       register). Every register must then hold its old or its new value, and the new one if the
+       write ended OKAY.
    * - reset_both
      - both resets from random inputs, then parameters and a revolution
+   * - aborts
+     - a core reset while step 6 of a revolution holds a line-buffer slot, then the aborts case
+       from a clean start with random pauses on both ports. The source pauses a random time of up to 1,500 cycles ahead of each
+       pixel that aborts a revolution. It does not pause ahead of the first enabled revolution
+       after a disabled one, so that gate-chain restart meets the work of the revolution before,
+       and pauses 2,000 to 11,000 cycles ahead of the second.
+   * - test_mode
+     - the short revolution with ``test_mode`` high and ``scan_en`` low, which bypasses the reset
+       synchronizers. A core reset with a word waiting on the write port must quiet the ports at
+       the first ``clk`` edge. Reads that meet a core reset 0 to 4 ``hclk`` edges after their
+       address phase must end ERROR, and a read sampled at the first ``hclk`` edge after release
+       must be performed. A fabric reset must return ``hrdata``, ``hreadyout`` and ``hresp`` to
+       their reset values at its first ``hclk`` edge. The revolution then runs again.

@@ -39,6 +39,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
+# Outline fixed at RTL freeze: 226.8 by 113.4 um die, 224.64 by 111.24 um
+# core, computed from 6,356 um2 of synthesized cells and 6,882 um2 of macros
+# at 53%
+export FROZEN_DIE_HEIGHT = 113.4
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -62,7 +66,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # tree counted as built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps in the flow's view. At 10 ps the routed layout
+# kept 0.5 ps at the fast corner in the flow and missed by 0.2 ps at sign-off
+# on a scan input, because routing moves the short paths after repair.
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -26,6 +26,13 @@ set utilization 0.53
 set margin [expr {4 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+
+# Keep the outline fixed at RTL freeze
+# From the freeze on, the die height comes from the settings, so the outline
+# no longer follows small changes of the cell area.
+if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
+  set die_height $::env(FROZEN_DIE_HEIGHT)
+}
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {2.0 * $die_height}]
