@@ -92,3 +92,44 @@ give.
 
 The runs are described in the records Placement at five lanes, Clock tree and Routing to
 GDS.
+
+Whole sign-off runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - Router violations
+     - Area
+   * - First whole sign-off (hold repair margin 10 ps)
+     - GDS
+     - +30.7
+     - 0
+     - +28.6 / +5.5
+     - 0
+     - 0
+     - 8,132
+   * - Rebuilt with scan port budgets, margin 10 ps (slack only)
+     - GDS
+     - +23.7
+     - 0
+     - +19.2 / -0.2
+     - 0
+     - 0
+     - -
+   * - Second whole sign-off (margin 20 ps), SIGNOFF PASS
+     - GDS
+     - +22.0
+     - 0
+     - +37.2 / +6.8
+     - 0
+     - 0
+     - 8,517
+
+The whole runs are described in the record Whole sign-off.
