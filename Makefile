@@ -20,12 +20,14 @@ help:
 	@echo "make place-check    floorplan and scan targets on the placed design"
 	@echo "make early          sign-off's early checks on the placed design"
 	@echo "make final          clock tree, routing, fill and GDS"
+	@echo "make handoff        GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and pin order"
 	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
+include flow/handoff.mk
 
 # Reference model and vectors
 vectors:
@@ -65,7 +67,7 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Everything from the RTL to GDS, the whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture
+signoff: synth eq final final-timing routed-picture handoff
 	status=0; \
 	for target in place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \

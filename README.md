@@ -20,7 +20,7 @@ typical-only timing views and are estimates.
 | Target (the specification's) | Result | Source |
 |---|---|---|
 | Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C with 5% OCV | setup slack +22.0 ps (SS), all modes and corners met | sign-off `slack` |
-| Hold at SS, TT and FF | +6.8 (FF) ps worst | sign-off `slack` |
+| Hold at SS, TT and FF | +6.8 ps worst (FF) | sign-off `slack` |
 | Fabric clock 400 MHz, asynchronous | met; crossings listed and checked | sign-off `slack`, `crossings` |
 | 110 cycles a pixel or fewer, sustained | 67.3 (workload run, random ready and valid bursts) | sign-off `bench`, goal `bench_cycles_per_pixel` |
 | About 50,000 placed cells; planned 100,000 | 54,019 placed cells, 40,293 synthesized | sign-off `placement`, `size` |
@@ -79,7 +79,7 @@ um (die 25,719 um2, core 224.64 by 111.24 um). See [RTL freeze](runs/rtl_freeze.
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
 | `flow/` | Floorplan, power grid, scan, clock tree, repair and check scripts, and the flow settings |
 | `scripts/` | The project's own checks of the layout: floorplan, scan shift, SLVT share |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `signoff/` | The sign-off configuration and the locked limits |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -93,8 +93,10 @@ the workload run at three and four lanes, synthesis, the equivalence check of th
 through placement with the constraint, macro and supply audit, the floorplan and scan check, and
 sign-off's early checks on the placed design.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and then runs the whole sign-off and
-the project's own checks.
+`make signoff` rebuilds every result from a clean checkout to GDS, writes the hand-off views and then
+runs the whole sign-off and the project's own checks. `make handoff` alone writes the views for SoC
+integration into `build/handoff/`: GDS, abstract LEF, Liberty models at the slow and the fast corner,
+the routed netlist, SPEF, the functional SDC and the pin order.
 
 ## Tools
 
