@@ -3,6 +3,7 @@
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 LANES ?= 5
+include $(LAYOUT_ROOT)/flow/stamps.mk
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
 # The netlist path matches the synthesis rule's target when make runs in the
@@ -50,19 +51,19 @@ floorplan: $(LAYOUT_BUILD)/floorplan.def
 place: $(LAYOUT_BUILD)/place.def
 
 # Take the synthesized netlist
-$(LAYOUT_BUILD)/synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+$(LAYOUT_BUILD)/synth.odb: $(LAYOUT_NETLIST) $(call stamp,$(LAYOUT_SDC) $(LAYOUT_SETTINGS))
 	$(LAYOUT_MAKE) do-yosys do-1_synth
 	cp $(LAYOUT_RESULTS)/1_synth.odb $@
 	$(call layout_def,$@,$(LAYOUT_BUILD)/synth.def)
 
 # Outline, keep-out, macros, pins, power grid and scan flops
-$(LAYOUT_BUILD)/floorplan.def: $(LAYOUT_BUILD)/synth.odb $(LAYOUT_SCRIPTS)
+$(LAYOUT_BUILD)/floorplan.def: $(LAYOUT_BUILD)/synth.odb $(call stamp,$(LAYOUT_SCRIPTS))
 	$(LAYOUT_MAKE) do-floorplan
 	cp $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_BUILD)/floorplan.odb
 	$(call layout_def,$(LAYOUT_BUILD)/floorplan.odb,$@)
 
 # Global placement, scan stitching, repair and detailed placement
-$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl))
 	$(LAYOUT_MAKE) do-place
 	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_BUILD)/place.odb
 	$(call layout_def,$(LAYOUT_BUILD)/place.odb,$@)
@@ -70,7 +71,7 @@ $(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(addprefix $(LAYOUT_RO
 # Clock tree, with setup and hold repair behind it
 cts: $(LAYOUT_BUILD)/cts.def
 
-$(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+$(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl))
 	$(LAYOUT_MAKE) do-cts
 	cp $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_BUILD)/cts.odb
 	$(call layout_def,$(LAYOUT_BUILD)/cts.odb,$@)
@@ -85,7 +86,7 @@ endef
 
 cts-timing: $(LAYOUT_BUILD)/cts_timing.rpt
 
-$(LAYOUT_BUILD)/cts_timing.rpt: $(LAYOUT_BUILD)/cts.def $(LAYOUT_ROOT)/flow/stage_timing.tcl
+$(LAYOUT_BUILD)/cts_timing.rpt: $(LAYOUT_BUILD)/cts.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
 	$(call stage_timing,4_cts,$@)
 
 # Global routing, with repair on its wires
@@ -99,7 +100,7 @@ $(LAYOUT_BUILD)/grt.def: $(LAYOUT_BUILD)/cts.def
 
 grt-timing: $(LAYOUT_BUILD)/grt_timing.rpt
 
-$(LAYOUT_BUILD)/grt_timing.rpt: $(LAYOUT_BUILD)/grt.def $(LAYOUT_ROOT)/flow/stage_timing.tcl
+$(LAYOUT_BUILD)/grt_timing.rpt: $(LAYOUT_BUILD)/grt.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
 	$(call stage_timing,5_1_grt,$@)
 
 # Detailed routing and filler cells
@@ -118,7 +119,7 @@ LAYOUT_FINAL = $(LAYOUT_BUILD)/final
 
 final: $(LAYOUT_FINAL)/6_final.gds
 
-$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/route.def $(LAYOUT_ROOT)/flow/final_report.tcl
+$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/route.def $(call stamp,$(LAYOUT_ROOT)/flow/final_report.tcl)
 	$(LAYOUT_MAKE) do-finish do-gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $(addprefix $(LAYOUT_RESULTS)/6_final.,odb v sdc spef) $(LAYOUT_FINAL)/
@@ -128,12 +129,12 @@ $(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/route.def $(LAYOUT_ROOT)/flow/final
 # Report the routed timing at both corners from extracted wires
 final-timing: $(LAYOUT_BUILD)/final_timing.rpt
 
-$(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(LAYOUT_ROOT)/flow/stage_timing.tcl
+$(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
 	$(call stage_timing,6_final,$@)
 
 routed-picture: $(LAYOUT_ROOT)/runs/routed.png
 
-$(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(LAYOUT_ROOT)/flow/picture.tcl
+$(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
 	  LAYOUT_PICTURE=$@ \
@@ -146,14 +147,14 @@ place-check: $(LAYOUT_BUILD)/place.def
 # Report placed timing at the slow corner
 place-timing: $(LAYOUT_BUILD)/place_timing.rpt
 
-$(LAYOUT_BUILD)/place_timing.rpt: $(LAYOUT_BUILD)/place.def $(LAYOUT_ROOT)/flow/place_timing.tcl
+$(LAYOUT_BUILD)/place_timing.rpt: $(LAYOUT_BUILD)/place.def $(call stamp,$(LAYOUT_ROOT)/flow/place_timing.tcl)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing > $@.log 2>&1
 	sed -n '/^worst slack/,$$p' $@.log > $@
 	head -4 $@
 
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/place.def $(LAYOUT_ROOT)/flow/picture.tcl
+$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/place.def $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
