@@ -22,6 +22,8 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 RTL_INCLUDES ?= rtl
 endif
 
+include flow/stamps.mk
+
 SYNTH_ROOT ?= build/synth
 EQ_ROOT ?= build/eq
 SYNTH_NETLIST = $(SYNTH_ROOT)/LANES$(LANES)/$(SYNTH_TOP).synth.v
@@ -35,7 +37,7 @@ synth-lanes: $(foreach lanes,3 4 5,$(SYNTH_ROOT)/LANES$(lanes)/$(SYNTH_TOP).synt
 # Synthesize at the slow corner, one netlist per lane count
 RTL_HEADERS = $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES)))
 
-$(SYNTH_ROOT)/LANES%/$(SYNTH_TOP).synth.v: $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_ROOT)/LANES%/$(SYNTH_TOP).synth.v: $(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl lanes $* out $(@D) sdc $(SYNTH_SDC) \
 	  $(foreach folder,$(RTL_INCLUDES),include $(folder)) threads $(SYNTH_THREADS) \
