@@ -6,9 +6,9 @@ by working concrete cases through it: ordinary operation, limits, errors and mod
 budgets. Every fault below was shown with a failing case, and the architecture was fixed for each.
 The last column names the testbench run (``+test=NAME``), script, sign-off check or run record
 that checks the fix. The testbench is built at five lanes, and tests/run_lanes.sh runs its
-workload at three and four. The sign-off results are those of the first sign-off run of the whole
-routed design. Its slack figures, setup +30.7 ps at the slow corner and hold +5.5 ps at the fast
-corner, are also given in the Routing to GDS record. Paths through the SRAMs rest on their
+workload at three and four. The sign-off results are those of the whole sign-off runs of the routed
+design described in the Whole sign-off record; the second of them ends with SIGNOFF PASS, with
+setup +22.0 ps at the slow corner and hold +6.8 ps at the fast corner. Paths through the SRAMs rest on their
 typical-only timing views, so their slack is an estimate. The fixes of the second table replace
 those of the first where both touch the same logic.
 
@@ -83,8 +83,8 @@ Architecture
      - The scale times the gate is formed once per channel and step, so one multiply a beam
        remains, in five stages.
      - the placed timing of the Placement at five lanes record (+21.7 ps worst setup slack) and
-       the routed sign-off slack (+30.7 ps setup at the slow corner, +5.5 ps hold at the fast
-       corner)
+       the routed sign-off slack of the Whole sign-off record (+22.0 ps setup at the slow corner,
+       +6.8 ps hold at the fast corner)
    * - R8
      - ``scan_en`` held by case analysis in both modes blocks timing through every clock gate, so
        shift hold is never repaired.
@@ -147,7 +147,7 @@ Architecture
      - None. The limit is twice the estimate because synthesis settings alone move the count by
        half. The lane count is set at first synthesis to come nearest 50,000 placed cells, which
        gave five lanes (38,364 synthesized, about 46,000 expected after placement).
-     - the First synthesis record, and the Routing to GDS record (48,990 cells routed)
+     - the First synthesis record, and the Whole sign-off record (54,019 placed cells)
 
 
 Changed architecture

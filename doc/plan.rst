@@ -497,8 +497,8 @@ rounds the core height to whole rows. At RTL freeze it was given 6,356 um2 of sy
 and 6,882 um2 of macros, and the outline became a die of 226.8 by 113.4 um (25,719 um2) with a
 core of 224.64 by 111.24 um (24,989 um2), 53.0% full. From the freeze on, the die height of
 113.4 um is a setting of the flow, so the outline no longer follows small changes of the cell
-area. Buffers, hold repair and taps raise the utilization to 60.4% in the routed layout (Routing
-to GDS record).
+area. Buffers, hold repair and taps raise the utilization to 62.0% in the signed-off layout
+(Whole sign-off record).
 
 Data flows west to east. The stream pins are on the west edge in the middle band. The seven
 activation SRAMs stand in columns from the west edge, four near the north edge and three against
@@ -560,7 +560,7 @@ Budgets
    * - Throughput
      - 63 cycles a pixel at five lanes without stalls, 110 allowed
    * - Cells
-     - 40,293 synthesized at five lanes, 48,990 in the routed layout (taps and fill aside),
+     - 40,293 synthesized at five lanes, 54,019 in the signed-off layout (taps and fill aside),
        100,000 in the limits
    * - SLVT
      - at most 35% of cells

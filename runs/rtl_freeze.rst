@@ -28,17 +28,17 @@ the freeze on by ``FROZEN_DIE_HEIGHT`` in the flow settings.
      - 224.64 by 111.24 um, 24,989 um2
    * - Die (2:1, inset of four rows)
      - 226.8 by 113.4 um, 25,719 um2
-   * - Routed standard cell area (first whole sign-off run)
-     - 8,132 um2, 48,990 cells without taps and fill
+   * - Routed standard cell area (second whole sign-off run)
+     - 8,517 um2, 54,019 cells without taps and fill
 
 The 53% holds for the synthesized netlist. Scan flops, the clock tree, hold buffers and repair
-bring the routed design to 60.4% (placement figure of the first whole sign-off run, cells,
+bring the routed design to 62.0% (placement figure of the second whole sign-off run, cells,
 taps and macros over the core).
 
 What the freeze covers
 ----------------------
 
-Coverage runs in CI from the freeze on. In the first whole sign-off run the twelve bench runs
-covered 99.0% of the RTL's lines (786 of 794) and 98.3% of its branches (415 of 422), and the
+Coverage runs in CI from the freeze on. In the second whole sign-off run the twelve bench runs
+covered 99.5% of the RTL's lines (790 of 794) and 98.8% of its branches (417 of 422), and the
 mutation check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The
 survivors are listed with their reasons in the README.
