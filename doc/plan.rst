@@ -312,8 +312,8 @@ Storage
      - held channels of 7 bits each (values are 0..127), and at five lanes a stored-word flag a
        beam
    * - Output FIFO
-     - 4 x 54 flops
-     - address and data, three entries used (see Stall)
+     - 3 x 54 flops
+     - address and data, the depth that the stall rule needs (see Stall)
 
 An activation bank row is {half, beam}, so a step of up to 128 beams fills one half. The parity of
 a revolution is the count of enabled revolutions since the last reset or flush, modulo 2. The
@@ -334,7 +334,7 @@ lane count, because five lanes of 24 bits fill 120 of the 128 bits of a beam.
 Stall
 -----
 
-The output FIFO holds four words and pops when ``wr_valid`` and ``wr_ready`` are both high.
+The output FIFO holds three words and pops when ``wr_valid`` and ``wr_ready`` are both high.
 ``wr_ready`` is registered every cycle. The stall is
 
    stall = (FIFO level >= 3) and not (registered ``wr_ready``)
@@ -343,7 +343,7 @@ where the level is a register, so the stall is one gate after two flops and reac
 within the next cycle. The level never exceeds three. It first reaches three by a push without a
 pop, and the missing pop means ``wr_ready`` was low, so the registered ready is low and the stall
 blocks the next push. The stall holds until a pop lowers the level, so no push ever meets a level
-of three. The fourth entry is kept and never used.
+of three, and three entries are enough. The testbench fails on any push into a full FIFO.
 
 The stall freezes the sequencer's beat issue, every pipeline register from A0 to R5 with its beat
 information, the weight swap at a pass end, the partial-sum write, pooling, the pending buffer and

@@ -19,10 +19,12 @@ module enc_out_port #(
 
   `include "enc_defs.vh"
 
-  reg  [53:0] entry [0:3];
+  // Three entries serve the stall rule. The stall holds every push at level three, and the
+  // level reaches three only by a push without a pop, so with the registered ready low.
+  reg  [53:0] entry [0:2];
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
-  reg  [2:0]  level;
+  reg  [1:0]  level;
   reg         almost_full;
   reg         ready_q;
 
@@ -32,7 +34,7 @@ module enc_out_port #(
   wire        word_stored;
   wire        push;
   wire        pop;
-  wire [2:0]  level_next;
+  wire [1:0]  level_next;
   wire [11:0] step;
   wire [6:0]  beam;
 
@@ -145,21 +147,21 @@ module enc_out_port #(
   // Queue words
   assign push = word_ready & !stall;
   assign pop = wr_valid & wr_ready;
-  assign level_next = level + {2'b00, push} - {2'b00, pop};
+  assign level_next = level + {1'b0, push} - {1'b0, pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      level <= 3'd0;
+      level <= 2'd0;
       almost_full <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       level <= level_next;
-      almost_full <= level_next >= 3'd3;
+      almost_full <= level_next == 2'd3;
     end
   end
 
@@ -179,9 +181,9 @@ module enc_out_port #(
   assign stall = almost_full & !ready_q;
 
   // Drive the write port
-  assign wr_valid = (level != 3'd0) & rst_n;
+  assign wr_valid = (level != 2'd0) & rst_n;
   assign wr_addr = entry[read_pointer][53:32];
   assign wr_data = entry[read_pointer][31:0];
-  assign out_busy = (level != 3'd0) | word_stored;
+  assign out_busy = (level != 2'd0) | word_stored;
 
 endmodule
