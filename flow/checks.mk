@@ -4,13 +4,15 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 LAYOUT_BUILD ?= $(CHECKS_ROOT)/build/flow
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+STA ?= sta
 
 # The final DEF once it exists, else the placed one
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
-.PHONY: checks check-reset-x check-scan-shift check-slvt-share
+.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall
 
-checks: check-reset-x check-scan-shift check-slvt-share
+checks: check-reset-x check-scan-shift check-slvt-share check-stall
 
 # Four-state reset simulation of the RTL
 check-reset-x:
@@ -23,3 +25,30 @@ check-scan-shift:
 # Hold the share of SLVT cells
 check-slvt-share:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_DEF)
+
+# Stall reach from the ready register, at the slow corner in func mode
+STALL_NETLIST ?= $(LAYOUT_BUILD)/final/6_final.v
+STALL_SPEF ?= $(LAYOUT_BUILD)/final/6_final.spef
+STALL_SDC ?= $(CHECKS_ROOT)/constraints/terceira_enc.sdc
+STALL_READY ?= u_out_port.ready_q
+STALL_THREADS ?= 2
+# The slow libraries are the layout flow's own
+STALL_LIBS ?= $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+# At five lanes the pending buffer holds 128 x 28 flops and 128 stored-word
+# flags. The stall holds every one of them, and each holds a bit of its own,
+# so at least these 3,712 registers must be frozen.
+STALL_MIN_REGISTERS ?= 3712
+
+# The kit's libraries give dozens of warnings 1212, which only the log keeps
+check-stall:
+	mkdir -p $(CHECKS_BUILD)/stall
+	rm -f $(CHECKS_BUILD)/stall/status
+	@echo "stall reach on $(STALL_NETLIST), $(STALL_SPEF) and $(STALL_SDC)"
+	@cd $(CHECKS_ROOT) && { \
+	  STALL_LIBS="$(STALL_LIBS)" STALL_NETLIST=$(STALL_NETLIST) STALL_SPEF=$(STALL_SPEF) STALL_SDC=$(STALL_SDC) \
+	  STALL_READY=$(STALL_READY) STALL_MODE=func STALL_MIN_REGISTERS=$(STALL_MIN_REGISTERS) STALL_ENDPOINTS=$(CHECKS_BUILD)/stall/endpoints.txt \
+	  $(STA) -threads $(STALL_THREADS) -no_init -no_splash -exit scripts/stall_reach.tcl; \
+	  echo $$? > $(CHECKS_BUILD)/stall/status; } 2>&1 | tee $(CHECKS_BUILD)/stall/stall_reach.log | grep -v "^Warning 1212"
+	test "$$(cat $(CHECKS_BUILD)/stall/status)" = 0
+	grep -q "^stall reach: PASS" $(CHECKS_BUILD)/stall/stall_reach.log
