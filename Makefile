@@ -5,13 +5,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/terceira_enc.toml
 
-.PHONY: help vectors model-test macro-models lanes bench function early place-audit final-check signoff
+.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff
 
 help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
 	@echo "make model-test     self-test of the reference model"
 	@echo "make macro-models   test of the own macro simulation models"
 	@echo "make lanes          workload run at three and four lanes"
+	@echo "make fifo-bound     output FIFO bound, on the RTL and on a copy that must overflow"
 	@echo "make bench          sign-off's lock, design and bench checks"
 	@echo "make function       coverage and mutants"
 	@echo "make synth          synthesis at LANES=$(LANES)"
@@ -42,6 +43,9 @@ macro-models:
 lanes:
 	bash tests/run_lanes.sh
 
+fifo-bound:
+	bash tests/run_fifo_bound.sh
+
 # Sign-off groups used while working
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -69,7 +73,7 @@ final-check: final
 # Everything from the RTL to GDS, the whole sign-off and the own checks
 signoff: synth eq final final-timing routed-picture handoff
 	status=0; \
-	for target in place-audit place-check final-check checks; do \
+	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
