@@ -71,7 +71,7 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Everything from the RTL to GDS, the whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture handoff
+signoff: synth eq final final-timing routed-picture handoff hold-classes
 	status=0; \
 	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \

@@ -66,14 +66,26 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # tree counted as built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
-# Hold is repaired to 20 ps in the flow's view. At 10 ps the routed layout
-# kept 0.5 ps at the fast corner in the flow and missed by 0.2 ps at sign-off
-# on a scan input, because routing moves the short paths after repair.
-export HOLD_SLACK_MARGIN = 20
+export SCAN_REORDER_TCL = $(FLOW_SETTINGS_DIR)/scan_reorder.tcl
+# Macro clocks branch off the tree this many buffers below the clock port
+export MACRO_CLOCK_DEPTH = 3
+# Hold is repaired to 5 ps ahead of routing. The constraints carry the
+# sign-off derates, so the margin covers only the change from estimated to
+# extracted wires. What routing moves below zero is repaired by the ECO stage
+# on the routed database.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Repair on the routed database
+# Hold is repaired to 2 ps on extracted wires at both corners. Sign-off's own
+# extraction read the fast corner's worst hold 1.6 ps below the flow's in the
+# last run with a 20 ps margin.
+export ECO_HOLD_MARGIN = 2
+# Setup is repaired to 10 ps on the same wires
+export ECO_SETUP_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS_DIR)/final_report.tcl

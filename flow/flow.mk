@@ -44,7 +44,7 @@ define layout_def
 endef
 
 .PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing
-.PHONY: grt grt-timing route final final-timing routed-picture
+.PHONY: grt grt-timing route eco final final-timing routed-picture hold-classes
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
 floorplan: $(LAYOUT_BUILD)/floorplan.def
@@ -71,7 +71,7 @@ $(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(call stamp,$(addprefi
 # Clock tree, with setup and hold repair behind it
 cts: $(LAYOUT_BUILD)/cts.def
 
-$(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl))
+$(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl))
 	$(LAYOUT_MAKE) do-cts
 	cp $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_BUILD)/cts.odb
 	$(call layout_def,$(LAYOUT_BUILD)/cts.odb,$@)
@@ -111,6 +111,19 @@ $(LAYOUT_BUILD)/route.def: $(LAYOUT_BUILD)/grt.def
 	cp $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_BUILD)/route.odb
 	$(call layout_def,$(LAYOUT_BUILD)/route.odb,$@)
 
+# Timing repair on the routed database, with extracted wires
+eco: $(LAYOUT_BUILD)/eco.def
+
+$(LAYOUT_BUILD)/eco.def: $(LAYOUT_BUILD)/route.def $(call stamp,$(LAYOUT_ROOT)/flow/eco_repair.tcl)
+	mkdir -p $(LAYOUT_BUILD)/eco
+	cp $(LAYOUT_BUILD)/route.odb $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) ECO_DIR=$(LAYOUT_BUILD)/eco run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco > $(LAYOUT_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/eco/eco.log; exit 1; }
+	grep "^eco" $(LAYOUT_BUILD)/eco/eco.log
+	cp $(LAYOUT_BUILD)/eco/eco.odb $(LAYOUT_BUILD)/eco.odb
+	$(call layout_def,$(LAYOUT_BUILD)/eco.odb,$@)
+
 # Final database, DEF, netlist and GDS
 # The flow's own final DEF leaves out the routing obstructions, those of the
 # monitor keep-out among them, so the DEF is written again from the final
@@ -119,7 +132,8 @@ LAYOUT_FINAL = $(LAYOUT_BUILD)/final
 
 final: $(LAYOUT_FINAL)/6_final.gds
 
-$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/route.def $(call stamp,$(LAYOUT_ROOT)/flow/final_report.tcl)
+$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/eco.def $(call stamp,$(LAYOUT_ROOT)/flow/final_report.tcl)
+	cp $(LAYOUT_BUILD)/eco.odb $(LAYOUT_RESULTS)/5_route.odb
 	$(LAYOUT_MAKE) do-finish do-gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $(addprefix $(LAYOUT_RESULTS)/6_final.,odb v sdc spef) $(LAYOUT_FINAL)/
@@ -139,6 +153,11 @@ $(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOU
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
 	  LAYOUT_PICTURE=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
+# Count the routed design's hold buffers by class of endpoint
+hold-classes: $(LAYOUT_FINAL)/6_final.gds
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_classes.py --netlist $(LAYOUT_FINAL)/6_final.v \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(LAYOUT_BUILD)/hold_classes.rst
 
 place-check: $(LAYOUT_BUILD)/place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \
