@@ -136,7 +136,20 @@ set_propagated_clock [all_clocks]
 
 # Check that the stall cone has parasitics
 # The report lists the unannotated drivers, then the partially annotated
-# ones. Drivers with no load have none, so only those in the cone count.
+# ones. Only drivers in the cone count, and of those only the ones with a
+# load: an unused output, such as a full adder's spare carry, has no wire.
+proc has_load { name } {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if { $net eq "" } {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $pin direction] eq "input" } {
+      return 1
+    }
+  }
+  return [llength [get_ports -quiet -of_objects $net]]
+}
 set cone [dict create]
 foreach pin [get_fanout -from $ready_outputs -flat] {
   dict set cone [get_full_name $pin] 1
@@ -152,7 +165,7 @@ foreach {count text kind} [list $unannotated_count $unannotated_text unannotated
   if { [llength $names] != $count } {
     error "stall reach: the parasitics report lists [llength $names] of $count $kind drivers"
   }
-  set in_cone [lmap name $names { expr {[dict exists $cone $name] ? $name : [continue]} }]
+  set in_cone [lmap name $names { expr {[dict exists $cone $name] && [has_load $name] ? $name : [continue]} }]
   if { [llength $in_cone] } {
     lappend misses "[llength $in_cone] $kind drivers in the stall cone, such as [lindex $in_cone 0]"
   }
