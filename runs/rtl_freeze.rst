@@ -2,8 +2,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 08a8e8e ("Build at five lanes and remove variable part-select
-writes"), the last commit that changes ``rtl/``. The design is built at five lanes. Later RTL
-changes need a reason from a report, a review or a failing test, named in their commit.
+writes"). The design is built at five lanes. Later RTL changes need a reason from a report, a
+review or a failing test, named in their commit. One has followed: commit 80c126b cuts the
+output FIFO from four entries to the three that the stall rule needs (record Output FIFO
+depth). The outline stayed as frozen.
 
 The routed layout of the first whole sign-off run was built from that RTL. Its run failed
 only the structure, crossings, sdc and record checks, all on configuration and constraints,
