@@ -94,8 +94,8 @@ Fixes
 - **Macro clocks ahead of the registers.** Every macro clock, and every clock gate of a macro,
   branches off the tree three buffers below the port through a buffer of its own, placed beside
   the tree net's nearest load (``MACRO_CLOCK_DEPTH``). The macros are then clocked 32 to 85 ps
-  at SS before the register mean (the parameter SRAM earliest). Read data takes 218 ps to leave a macro, so the capturing
-  registers lose no hold, and the read paths gain setup.
+  at SS before the register mean, the parameter SRAM earliest. Read data takes 218 ps to leave
+  a macro, so the capturing registers lose no hold, and the read paths gain setup.
 - **Repair margin.** Hold is repaired to 5 ps ahead of routing instead of 20.
 - **Repair on the routed database.** A new stage (``flow/eco_repair.tcl``, ``make eco``)
   extracts the routed wires, repairs setup to 10 ps and hold to 2 ps at both corners, places the
