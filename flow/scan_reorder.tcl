@@ -1,10 +1,12 @@
-# Terceira-ENC scan chain order by clock leaf
+# Terceira-ENC scan chain order along the clock tree
 
 # The chains are stitched by location before the clock tree exists. A link
-# between flops of two leaves carries the skew between the leaves into the
-# hold check at SI, and nearly every such link needed hold buffers. Once the
-# tree is built, each chain is reordered so that the flops of one leaf follow
-# each other, and only the steps between leaves cross a skew.
+# between flops of two leaves carries the derated delay of the clock paths
+# that the leaves do not share into the hold check at SI. Links within a leaf
+# or between leaves of one parent buffer needed no hold buffer, links between
+# farther leaves mostly did. Once the tree is built, each chain is reordered
+# along the tree, so that the flops of one leaf follow each other, and the
+# leaves of one parent and of one grandparent too.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +55,65 @@ proc clock_leaf { inst } {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
+# Find the tree net above a clock net, through a buffer or a clock gate
+proc tree_parent { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      return [[$inst findITerm A] getNet]
+    }
+    if { [string match ICG* $master] } {
+      return [[$inst findITerm CLK] getNet]
+    }
+  }
+  return ""
+}
+
+# Name the tree net a number of levels above a flop's clock pin
+proc tree_key { inst levels } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set level 0 } { $level < $levels } { incr level } {
+    set parent [tree_parent $net]
+    if { $parent eq "" } {
+      break
+    }
+    set net $parent
+  }
+  return [$net getName]
+}
+
+# Order flops along the tree
+# The flops are grouped under the tree net a number of levels above their
+# clock pins, the groups ordered by their flops' mean position in the old
+# chain, and each group ordered the same way one level lower. Flops of one
+# leaf keep their old order.
+proc tree_order { flops positions levels } {
+  if { $levels < 0 } {
+    return $flops
+  }
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [tree_key $flop $levels] $flop
+  }
+  set keys {}
+  dict for {key group} $members {
+    set sum 0
+    foreach flop $group {
+      incr sum [dict get $positions [$flop getName]]
+    }
+    lappend keys [list [expr {double($sum) / [llength $group]}] $key]
+  }
+  set order {}
+  foreach key [lsort -real -index 0 $keys] {
+    lappend order {*}[tree_order [dict get $members [lindex $key 1]] $positions [expr {$levels - 1}]]
+  }
+  return $order
+}
+
 proc chain_wire { chain } {
   set wire 0
   for { set index 1 } { $index < [llength $chain] } { incr index } {
@@ -74,9 +135,8 @@ proc leaf_steps { chain } {
 }
 
 # Reorder each chain
-# Leaves keep the order of their flops' mean position in the old chain, and
-# each leaf keeps its flops' old order. The last flop stays last, since the
-# stitch chose it to end the chain off a synchronizer's first stage.
+# The last flop stays last, since the stitch chose it to end the chain off a
+# synchronizer's first stage.
 set total_before 0
 set total_after 0
 set index 0
@@ -102,26 +162,11 @@ while { 1 } {
 
   set positions [dict create]
   set position 0
-  foreach flop [lrange $chain 0 end-1] {
-    dict lappend positions [clock_leaf $flop] $position
+  foreach flop $chain {
+    dict set positions [$flop getName] $position
     incr position
   }
-  set keys {}
-  foreach leaf [dict keys $positions] {
-    set sum 0
-    foreach value [dict get $positions $leaf] {
-      incr sum $value
-    }
-    lappend keys [list [expr {double($sum) / [llength [dict get $positions $leaf]]}] $leaf]
-  }
-  set members [dict create]
-  foreach flop [lrange $chain 0 end-1] {
-    dict lappend members [clock_leaf $flop] $flop
-  }
-  set order {}
-  foreach key [lsort -real -index 0 $keys] {
-    lappend order {*}[dict get $members [lindex $key 1]]
-  }
+  set order [tree_order [lrange $chain 0 end-1] $positions 2]
   lappend order $last
 
   # Stitch the new order

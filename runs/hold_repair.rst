@@ -85,12 +85,17 @@ the fast corner's worst hold 1.6 ps below the flow's own extraction.
 Fixes
 -----
 
-- **Chain order by clock leaf.** Once the tree is built, each chain is reordered so that the
-  flops of one leaf follow each other (``flow/scan_reorder.tcl``, from the clock tree hook).
-  Leaves keep the order of their flops' mean position in the old chain, and the last flop stays
-  last, off a synchronizer's first stage. The steps between leaves fell from 6,191 to 1,659,
-  for 36.4 mm of chain wire (distance between flops) against 16.1 mm before. The scan paths
-  have the whole cycle, so the longer chain wires cost no timing.
+- **Chain order along the clock tree.** Once the tree is built, each chain is reordered so
+  that the flops of one leaf follow each other, and the leaves of one parent buffer and of one
+  grandparent too (``flow/scan_reorder.tcl``, from the clock tree hook). Each group keeps the
+  order of its flops' mean position in the old chain, and the last flop stays last, off a
+  synchronizer's first stage. The steps between leaves fell from 6,191 to 1,660, for 32.6 mm of
+  chain wire (distance between flops) against 16.1 mm before. The scan paths have the whole
+  cycle, so the longer chain wires cost no timing. A first reorder by leaf alone left 643 links
+  between leaves with buffers. On that layout no link between leaves of one parent needed a
+  buffer (150 links), 5% of those between leaves of one grandparent did (30 of 570), and 71% of
+  the rest (613 of 867), since the derate acts on the clock path that two leaves do not share.
+  Ordering along the tree took the scan inputs from 766 buffers to 160.
 - **Macro clocks ahead of the registers.** Every macro clock, and every clock gate of a macro,
   branches off the tree three buffers below the port through a buffer of its own, placed beside
   the tree net's nearest load (``MACRO_CLOCK_DEPTH``). The macros are then clocked 32 to 85 ps
@@ -166,6 +171,14 @@ figures are estimates.
      - 972
      - +12.7
      - +8.6
+   * - Chains ordered along the tree (leaf, parent, grandparent)
+     - 1,230
+     - 160
+     - 63
+     - 23
+     - 984
+     - +11.6
+     - +8.8
 
 Hanging the clock gates straight on a net near the root loaded that net with long wires, which
 delayed every register below it by up to 15 ps and moved the buffers from the SRAM inputs to
@@ -174,9 +187,9 @@ branch leaves the tree's delays as they were. From the parameter SRAM's leaf, on
 the leaves is still a leaf net, so that macro kept its late clock until the branch point was
 counted from the port; its 128 data inputs had taken 364 buffers.
 
-The repair stage of the last run found hold at -0.8 ps at FF on ``u_ahb.hrdata[26]`` (scan
-input) and setup at +9.2 ps at SS, and left +8.6 ps and +12.7 ps with 31 hold buffers and one
-resized cell:
+The repair stage of the run before last found hold at -0.8 ps at FF on ``u_ahb.hrdata[26]``
+(scan input) and setup at +9.2 ps at SS, and left +8.6 ps and +12.7 ps with 31 hold buffers and
+one resized cell:
 
 .. code-block:: text
 
@@ -188,4 +201,5 @@ resized cell:
    eco after: fast min worst slack 8.6 ps at u_out_port.g_pending.pending[30][15]$_DFFE_PP_/SI
 
 Sign-off's slack, electrical, clocks, sdc, constrained and corners checks passed on that
-layout (setup +19.7 ps, hold +8.2 ps).
+layout (setup +19.7 ps, hold +8.2 ps). On the last run the repair stage found hold at +6.0 ps
+on a reset synchronizer's first stage and added 13 cells.
