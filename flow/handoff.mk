@@ -7,17 +7,19 @@ HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/constraints/terceira_enc.sdc
 HANDOFF_THREADS ?= 4
 HANDOFF_DESIGN = terceira_enc
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
 PYTHON ?= python3
 STA ?= sta
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v .spef .sdc .pins \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v .spef .pins \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
-# Sessions of the router on the routed database, in func mode
+# Sessions of the router on the routed database, in one constraint mode
 # The flow's run target gives each session the platform's libraries. Its
 # work folder lies under the hand-off folder, so the routed build stays as
 # it is.
-HANDOFF_RUN = SIGNOFF_MODE=func $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) \
+handoff_run = SIGNOFF_MODE=$(1) $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) \
   WORK_HOME=$(HANDOFF_DIR)/work NUM_CORES=$(HANDOFF_THREADS) \
   HANDOFF_ODB=$(HANDOFF_FINAL)/6_final.odb HANDOFF_SPEF=$(HANDOFF_FINAL)/6_final.spef \
   run RUN_SCRIPT=$(HANDOFF_ROOT)/flow/handoff_views.tcl
@@ -39,17 +41,26 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef: $(HANDOFF_FINAL)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# Write the func constraints and the abstract
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef &: \
+# Write the constraints of one mode
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc: \
+  $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: \
   $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_sdc HANDOFF_CORNER=slow \
-	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
-	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).sdc HANDOFF_LEF_OUT=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
-	  > $(HANDOFF_DIR)/logs/sdc_lef.log 2>&1 \
-	  || { rm -f $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef; \
-	       tail -20 $(HANDOFF_DIR)/logs/sdc_lef.log; exit 1; }
-	grep -E "^\s+SIZE" $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
+	$(call handoff_run,$*) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_CORNER=slow \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_SDC_OUT=$@ \
+	  > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+	grep -c "^create_clock" $@
+
+# Write the abstract with the monitor keep-out open
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: \
+  $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(call handoff_run,func) RUN_LOG_NAME_STEM=handoff_lef HANDOFF_CORNER=slow \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_LEF_OUT=$@ \
+	  > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1; }
+	grep -E "^\s+SIZE|keep-out" $@ $(HANDOFF_DIR)/logs/lef.log
 
 # Take the driving cells out of the constraints for the timing models
 # write_timing_model can count the clock port's driving cell into every arc,
@@ -60,30 +71,44 @@ $(HANDOFF_DIR)/work/model.sdc: $(HANDOFF_CONSTRAINTS)
 	! grep -n "set_driving_cell" $@.tmp
 	mv $@.tmp $@
 
-# Write a timing model, one corner a session
+# Write a timing model in func mode, one corner a session
 # With both corners loaded, the fast model takes the slow clock-to-output.
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/work/model.sdc \
   $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef $(HANDOFF_ROOT)/flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$* \
+	$(call handoff_run,func) RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$* \
 	  HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/work/model.sdc HANDOFF_LIB_OUT=$@ \
 	  > $(HANDOFF_DIR)/logs/lib_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/lib_$*.log; exit 1; }
 
-# List the pins by edge, and hold the abstract to the DEF
+# List the pins by edge, and hold the abstract to the DEF and the floorplan
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
-  $(HANDOFF_ROOT)/scripts/pin_order.py
+  $(HANDOFF_ROOT)/scripts/pin_order.py $(HANDOFF_ROOT)/scripts/check_floorplan.py
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/pin_order.py --def $< --out $@.tmp \
-	  --lef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef --macro $(HANDOFF_DESIGN)
+	  --lef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef --macro $(HANDOFF_DESIGN) \
+	  > $(HANDOFF_DIR)/logs/pins.log 2>&1 || { cat $(HANDOFF_DIR)/logs/pins.log; exit 1; }
+	cat $(HANDOFF_DIR)/logs/pins.log
 	mv $@.tmp $@
 
-# Load both timing models and compare their pins with the DEF's
+# Name the platform's libraries of a corner for the flat timing
+$(HANDOFF_DIR)/work/libraries_%.txt: $(LAYOUT_SETTINGS)
+	mkdir -p $(@D)
+	$(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) print-$(shell echo $* | tr a-z A-Z)_LIB_FILES \
+	  | sed -n 's/^[A-Z]*_LIB_FILES: //p' | tr ' ' '\n' | sed '/^$$/d' > $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
+# Time the block through its models at the top and flat, at both corners
+HANDOFF_TECH_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef)
+
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib) \
-  $(HANDOFF_ROOT)/flow/handoff_check.tcl
-	DESIGN_NAME=$(HANDOFF_DESIGN) HANDOFF_PINS=$< \
-	  HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib)" \
-	  $(STA) -no_init -no_splash -exit $(HANDOFF_ROOT)/flow/handoff_check.tcl > $@.tmp 2>&1 \
-	  || { tail -5 $@.tmp; exit 1; }
-	grep "handoff check" $@.tmp
+  $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v .spef _func.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/libraries_$(corner).txt) \
+  $(HANDOFF_ROOT)/flow/handoff_check.tcl $(HANDOFF_ROOT)/scripts/handoff_timing.py
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_timing.py --sta $(STA) --threads $(HANDOFF_THREADS) \
+	  --views $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) --work $(HANDOFF_DIR)/work/check \
+	  --session $(HANDOFF_ROOT)/flow/handoff_check.tcl --tech-lef "$(HANDOFF_TECH_LEF)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_DIR)/work/libraries_$(corner).txt) \
+	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	cat $@.tmp
 	mv $@.tmp $@

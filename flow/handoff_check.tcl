@@ -1,47 +1,129 @@
-# Terceira-ENC hand-off timing models
+# Terceira-ENC port timing of one view at one corner
 
-# Read the expected signal pins
-set expected {}
-set pin_file [open $::env(HANDOFF_PINS)]
-while {[gets $pin_file line] >= 0} {
-  if {[string match "#*" $line]} continue
-  lassign $line name direction layer edge
-  if {$edge ne "area"} {
-    dict set expected $name [string tolower $direction]
+set view $::env(HANDOFF_VIEW)
+if {$view ni {flat top}} {
+  error "handoff_check.tcl: unknown view $view"
+}
+puts "handoff timing: $view view at the $::env(HANDOFF_CORNER) corner"
+
+# Libraries flat, the abstract and the model alone at the top
+if {$view eq "flat"} {
+  set library_file [open $::env(HANDOFF_LIBRARIES)]
+  set libraries [split [string trim [read $library_file]] \n]
+  close $library_file
+} else {
+  foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+  }
+  set libraries [list $::env(HANDOFF_MODEL)]
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Netlist, wires and constraints
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
+if {$view eq "flat"} {
+  read_spef $::env(HANDOFF_SPEF)
+}
+read_sdc $::env(HANDOFF_SDC)
+
+# Time the design before any arrival is asked for
+# An arrival query on a design not yet timed ends the session.
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+set table [open $::env(HANDOFF_TABLE) w]
+
+# Report the clock arrival at each reference register of the budgets
+if {$view eq "flat"} {
+  set sdc_file [open $::env(HANDOFF_SDC)]
+  set references [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc_file]]
+  close $sdc_file
+  set pins {}
+  foreach {match clock pin} $references {
+    dict set pins $clock $pin
+  }
+  dict for {clock pin} $pins {
+    set pin [get_pins $pin]
+    puts $table "reference $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
   }
 }
-close $pin_file
 
-# Hold each model to them
-set failures 0
-foreach library_file $::env(HANDOFF_LIBS) {
-  set known [lmap library [get_libs -quiet *] {get_name $library}]
-  read_liberty $library_file
-  foreach library [get_libs *] {
-    if {[get_name $library] ni $known} {
-      set cell [get_lib_cells [get_name $library]/$::env(DESIGN_NAME)]
+# Time each port
+# Path ends are read out before any arrival is asked for, because a new
+# arrival query frees the path ends that an earlier search returned.
+set inputs 0
+set outputs 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] eq "input"} {
+    incr inputs
+    foreach {check delay} {setup max hold min} {
+      set ends {}
+      set unclocked_ends 0
+      foreach path_end [find_timing_paths -from $port -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
+        set start_clock [get_property $path_end startpoint_clock]
+        set end_clock [get_property $path_end endpoint_clock]
+        if {$end_clock eq "NULL"} {
+          # A reset path stopped at a gate by case analysis has no register
+          # and no arc in the model
+          incr unclocked_ends
+          continue
+        }
+        lappend ends [list [get_property $path_end slack] [expr {$start_clock eq "NULL"}] \
+          [get_full_name [get_property $path_end endpoint_clock_pin]] [get_name $end_clock]]
+      }
+      if {$unclocked_ends} {
+        puts "handoff timing: $name $check leaves out $unclocked_ends path ends without a clock"
+      }
+      if {![llength $ends]} {
+        puts $table "input $name $check none"
+        continue
+      }
+
+      # Count an unclocked start from the capture clock's port
+      # A reset port is bounded by a delay that ignores clock latency. The
+      # model folds the latency into its setup value, which counts from the
+      # clock pin, so the flat slack is moved by the clock's arrival at the
+      # capture register less its arrival at the clock port.
+      set worst ""
+      foreach end $ends {
+        lassign $end slack unclocked clock_pin clock
+        if {$view eq "flat" && $unclocked} {
+          set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+          set loads [get_pins -of_objects [get_nets $source] -filter "direction == input"]
+          set port_arrival [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_min_rise}]]
+          set slack [expr {$slack + [get_property [get_pins $clock_pin] arrival_min_rise] - $port_arrival}]
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts $table "input $name $check $worst"
+    }
+  } else {
+    incr outputs
+    foreach {check delay} {late max early min} {
+      set path_ends [find_timing_paths -to $port -path_delay $delay]
+      if {![llength $path_ends]} {
+        puts $table "output $name $check none"
+        continue
+      }
+      set points [get_property [lindex $path_ends 0] points]
+      puts $table "output $name $check [get_property [lindex $points end] arrival]"
     }
   }
-  set found {}
-  foreach pin [get_lib_pins -of_objects $cell] {
-    if {![$pin is_bus]} {
-      dict set found [get_name $pin] [get_property $pin direction]
-    }
-  }
-  set missing [lmap name [dict keys $expected] {
-    expr {[dict exists $found $name] ? [continue] : $name}
-  }]
-  set wrong [lmap name [dict keys $found] {
-    expr {[dict exists $expected $name] && [dict get $expected $name] eq [dict get $found $name] ? [continue] : $name}
-  }]
-  puts "handoff check: [file tail $library_file] cell [get_name $cell], [dict size $found] pins,\
-    [llength $missing] missing, [llength $wrong] extra or of another direction"
-  if {[llength $missing] || [llength $wrong]} {
-    puts "handoff check: FAIL [file tail $library_file]: [lrange [concat $missing $wrong] 0 9]"
-    incr failures
+}
+
+# Report the slews at the model's pins
+if {$view eq "top"} {
+  foreach pin [get_pins $::env(HANDOFF_INSTANCE)/*] {
+    set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      get_property $pin $property
+    }]
+    puts $table "slew [get_name $pin] [join $slews { }]"
   }
 }
-if {$failures} {
-  error "handoff check: $failures of [llength $::env(HANDOFF_LIBS)] models FAIL"
-}
-puts "handoff check: PASS"
+close $table
+puts "handoff timing: $view $::env(HANDOFF_CORNER) $inputs inputs $outputs outputs written to $::env(HANDOFF_TABLE)"

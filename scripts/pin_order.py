@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
-"""Pin order of the routed block."""
+"""Pin order of the routed block, and its abstract held to the DEF."""
 
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import PIN_SIDES, pattern_match  # noqa: E402
+
 EDGES = ["south", "east", "north", "west"]
+# place_pins puts the pins of the horizontal edges on M5 and of the others on M4
+EDGE_LAYERS = {"south": "M5", "north": "M5", "east": "M4", "west": "M4"}
+ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 def read_def(path):
@@ -63,13 +70,183 @@ def edge_of(box, die):
 
 
 def read_lef(path, macro):
+    """Size, pins and obstructions of the macro in an abstract."""
     text = open(path).read()
     block = re.search(r"^MACRO %s\s*$(.*?)^END %s\s*$" % (re.escape(macro), re.escape(macro)), text, re.S | re.M)
     if not block:
-        return None, set()
-    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", block.group(1))
-    names = set(re.findall(r"^\s*PIN (\S+)\s*$", block.group(1), re.M))
-    return (float(size.group(1)), float(size.group(2))), names
+        return None, {}, {}
+    body = block.group(1)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        use = re.search(r"USE (\w+)", pin)
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": layer_rects(pin)}
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    obstructions = {}
+    for layer, box in layer_rects(obstruction.group(1) if obstruction else ""):
+        obstructions.setdefault(layer, []).append(box)
+    return (float(size.group(1)), float(size.group(2))), pins, obstructions
+
+
+def layer_rects(text):
+    """Rectangles of a LEF port or obstruction, each with its layer."""
+    shapes = []
+    layer = None
+    for words in re.findall(r"(LAYER\s+\S+|RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)", text):
+        parts = words.split()
+        if parts[0] == "LAYER":
+            layer = parts[1]
+        else:
+            shapes.append((layer, [float(value) for value in parts[1:5]]))
+    return shapes
+
+
+def read_keepout(text, units):
+    """Hard placement blockage of the DEF and the layers blocked over it."""
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    placement, layers = [], {}
+    for statement in (section.group(1).split(";") if section else []):
+        box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if not box:
+            continue
+        box = tuple(float(value) / units for value in box.groups())
+        layer = re.search(r"- LAYER (\S+)", statement)
+        if layer:
+            layers.setdefault(box, []).append(layer.group(1))
+        elif "PLACEMENT" in statement and "SOFT" not in statement and "PARTIAL" not in statement:
+            placement.append(box)
+    return placement, layers
+
+
+def layers_inside(text, units, box):
+    """Layers of the routed wires, vias and supply shapes that reach into a box."""
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    via_layers = {name: [bottom, top] for name, bottom, top in
+                  re.findall(r"- (\S+) .*?\+ LAYERS (\S+) \S+ (\S+)", section.group(1) if section else "")}
+    limits = [value * units for value in box]
+    found = set()
+    token = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)"
+                       r"|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|([A-Za-z]\w*)")
+    for name in ("NETS", "SPECIALNETS"):
+        section = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        if not section:
+            raise ValueError(f"DEF has no {name} section")
+        for line in section.group(1).splitlines():
+            match = re.match(r"\s*(?:\+ ROUTED|NEW)\s+(\S+)\s*(\d+)?\s*(?:\+ SHAPE \S+)?(.*)$", line)
+            if not match:
+                continue
+            layer, width, rest = match.group(1), float(match.group(2) or 0), match.group(3)
+            half = width / 2.0
+            previous = None
+            for x, y, dx1, dy1, dx2, dy2, word in token.findall(rest):
+                shapes = []
+                if x:
+                    point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+                    if previous is None or point == previous:
+                        shapes.append((layer, point + point))
+                    else:
+                        shapes.append((layer, (min(previous[0], point[0]) - half, min(previous[1], point[1]) - half,
+                                               max(previous[0], point[0]) + half, max(previous[1], point[1]) + half)))
+                    previous = point
+                elif dx1 and previous:
+                    shapes.append((layer, (previous[0] + float(dx1), previous[1] + float(dy1),
+                                           previous[0] + float(dx2), previous[1] + float(dy2))))
+                elif word and previous and word not in ("TAPER", "RECT", "MASK", "VIRTUAL"):
+                    pair = re.match(r"VIA(\d)(\d)", word)
+                    layers = [f"M{pair.group(1)}", f"M{pair.group(2)}"] if pair else via_layers.get(word)
+                    if layers is None:
+                        raise ValueError(f"via {word} has no known layers")
+                    shapes.extend((via, previous + previous) for via in layers)
+                for shape_layer, (x1, y1, x2, y2) in shapes:
+                    if x1 < limits[2] and limits[0] < x2 and y1 < limits[3] and limits[1] < y2:
+                        found.add(shape_layer)
+                    elif x1 == x2 and y1 == y2 and limits[0] < x1 < limits[2] and limits[1] < y1 < limits[3]:
+                        found.add(shape_layer)
+    return found
+
+
+def coverage_misses(boxes, region, holes):
+    """Parts of the region, less the holes, that the boxes leave uncovered, and parts of the holes they cover."""
+    xs = sorted({region[0], region[2]} | {v for b in boxes + holes for v in (b[0], b[2])})
+    ys = sorted({region[1], region[3]} | {v for b in boxes + holes for v in (b[1], b[3])})
+    uncovered, covered = [], []
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+            if not (region[0] < cx < region[2] and region[1] < cy < region[3]):
+                continue
+            inside = any(b[0] < cx < b[2] and b[1] < cy < b[3] for b in boxes)
+            hole = any(h[0] < cx < h[2] and h[1] < cy < h[3] for h in holes)
+            if hole and inside:
+                covered.append((x1, y1, x2, y2))
+            elif not hole and not inside:
+                uncovered.append((x1, y1, x2, y2))
+    return uncovered, covered
+
+
+def hold_abstract(lef, macro, def_file, die, pins):
+    """Differences of the abstract's size, pins and obstructions from the DEF."""
+    failures = []
+    size, lef_pins, obstructions = read_lef(lef, macro)
+    if size is None:
+        return [f"{lef}: no macro {macro}"]
+    print(f"pin order: {lef} has {len(lef_pins)} pins, size {size[0]:g} x {size[1]:g} um, "
+          f"obstructions on {len(obstructions)} layers")
+    if abs(size[0] - (die[2] - die[0])) > 1e-6 or abs(size[1] - (die[3] - die[1])) > 1e-6:
+        failures.append(f"LEF size {size[0]:g} x {size[1]:g} differs from the die")
+
+    # Pins, each with the DEF's direction, layers and rectangles
+    def rounded(shapes):
+        return sorted((layer, tuple(round(value - offset, 3) for value, offset in zip(box, die[:2] * 2)))
+                      for layer, box in shapes)
+    matched = 0
+    for pin in pins:
+        other = lef_pins.get(pin["name"])
+        if other is None:
+            failures.append(f"LEF lacks pin {pin['name']}")
+        elif other["direction"] != pin["direction"]:
+            failures.append(f"LEF pin {pin['name']} is {other['direction']}, the DEF's {pin['direction']}")
+        elif rounded(other["shapes"]) != rounded(pin["shapes"]):
+            failures.append(f"LEF pin {pin['name']} has {rounded(other['shapes'])[:2]}, the DEF {rounded(pin['shapes'])[:2]}")
+        else:
+            matched += 1
+    for name in sorted(set(lef_pins) - {pin["name"] for pin in pins}):
+        failures.append(f"LEF has extra pin {name}")
+    print(f"pin order: {matched} of {len(pins)} LEF pins equal the DEF's in direction, layer and rectangles")
+
+    # Keep-out, and the layers that the DEF fills inside it
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    placement, blocked = read_keepout(text, units)
+    if len(placement) != 1:
+        return failures + [f"DEF has {len(placement)} hard placement blockages, expected the monitor keep-out alone"]
+    keepout = placement[0]
+    filled = layers_inside(text, units, keepout)
+    print(f"pin order: keep-out ({keepout[0]:g} {keepout[1]:g}) ({keepout[2]:g} {keepout[3]:g}), "
+          f"blocked in the DEF on {' '.join(sorted(blocked.get(keepout, [])))}, "
+          f"wires and straps on {' '.join(sorted(filled, key=ROUTING_LAYERS.index))}")
+    for layer in sorted(filled & set(blocked.get(keepout, []))):
+        failures.append(f"DEF has {layer} shapes in the keep-out, where {layer} is blocked")
+
+    # Obstructions: every layer over the die, and in the keep-out exactly the filled ones
+    open_layers = []
+    for layer in sorted(obstructions, key=lambda name: (name not in ROUTING_LAYERS, name)):
+        holes = [] if layer in filled else [keepout]
+        uncovered, covered = coverage_misses(obstructions[layer], die, holes)
+        if uncovered:
+            failures.append(f"LEF leaves {layer} open at {uncovered[:2]}"
+                            + (" (the DEF has shapes of it in the keep-out)" if layer in filled else ""))
+        if covered:
+            failures.append(f"LEF blocks {layer} in the keep-out, where the DEF has no shape of it")
+        if holes and not covered:
+            open_layers.append(layer)
+    for layer in sorted(filled - set(obstructions)):
+        failures.append(f"LEF has no obstruction on {layer}, which the DEF fills")
+    print(f"pin order: LEF open in the keep-out on {' '.join(open_layers) or 'no layer'}, "
+          f"blocked over the rest of the die on {len(obstructions)} layers")
+    return failures
 
 
 def main():
@@ -80,6 +257,10 @@ def main():
     parser.add_argument("--macro", default="terceira_enc")
     args = parser.parse_args()
     failures = []
+    missing = [path for path in (args.def_file, args.lef) if path and not os.path.isfile(path)]
+    if missing:
+        print(f"pin order: FAIL missing {', '.join(missing)}")
+        return 1
 
     # Read the pins
     die, declared, pins = read_def(args.def_file)
@@ -120,20 +301,18 @@ def main():
     print("pin order: " + ", ".join(f"{edge} {count}" for edge, count in counts.items())
           + f", supplies {len(supplies)}, written to {args.out}")
 
+    # Hold each signal pin to the floorplan's edge and that edge's layer
+    misplaced = []
+    for _, position, name, direction, layer, edge in rows:
+        intended = next((side for pattern, side in PIN_SIDES if pattern_match(pattern, name)), None)
+        if intended != edge or EDGE_LAYERS[edge] != layer:
+            misplaced.append(f"{name} on {edge} {layer}, intended {intended} {EDGE_LAYERS.get(intended)}")
+    print(f"pin order: {len(rows) - len(misplaced)} of {len(rows)} signal pins on the floorplan's edge and layer")
+    failures.extend(misplaced)
+
     # Hold the abstract to the DEF
     if args.lef:
-        size, names = read_lef(args.lef, args.macro)
-        expected = {pin["name"] for pin in pins}
-        if size is None:
-            failures.append(f"{args.lef}: no macro {args.macro}")
-        else:
-            print(f"pin order: {args.lef} has {len(names)} pins, size {size[0]:g} x {size[1]:g} um")
-            if abs(size[0] - (die[2] - die[0])) > 1e-6 or abs(size[1] - (die[3] - die[1])) > 1e-6:
-                failures.append(f"LEF size {size[0]:g} x {size[1]:g} differs from the die")
-            for name in sorted(expected - names):
-                failures.append(f"LEF lacks pin {name}")
-            for name in sorted(names - expected):
-                failures.append(f"LEF has extra pin {name}")
+        failures.extend(hold_abstract(args.lef, args.macro, args.def_file, die, pins))
 
     for failure in failures:
         print(f"pin order: FAIL {failure}")

@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+"""Port timing of the hand-off models at the top against flat timing of the routed block."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_order import read_lef  # noqa: E402
+
+# Tolerance of a port figure, in ps
+# A figure is a setup or hold slack at an input, or the late or early
+# clock-to-output arrival at an output. The model may differ from flat timing
+# by its table interpolation, computed for each figure below from the
+# model's own tables at the top's slews and loads, plus these terms:
+#
+# - Both sides: 2 ps. The model is written by the router's timer and the flat
+#   figures come from OpenSTA. On short nets the two differ only in how they
+#   reduce a net to an effective capacitance: OpenSTA's own two reductions
+#   (dmp_ceff_elmore and arnoldi) give AHB input slacks up to 2.0 ps apart at
+#   SS. The model's tables are written to 0.01 ps.
+# - Model tighter than flat: 16 ps more. On long RC wires the two timers part
+#   further. On the AHB write data, where an input buffer drives 14 fF of
+#   wire at 60 to 80 ps of slew, the router's own flat timing and its model
+#   agree to 0.1 ps and lie 14.3 ps under OpenSTA's hold slack at SS. That
+#   is an allowance on the safe side only.
+#
+# Both sessions drive the ports ideally. The models were written from ideal
+# sources and carry each input's port wire as pin capacitance (12.8 fF on
+# scan_in[7]), so a driving cell at the top would see that wire lumped, and
+# the comparison would measure the lumping rather than the views.
+#
+# write_timing_model leaves out three things that the comparison handles
+# without tolerance. Its delay arcs carry no derate while its setup and hold
+# values carry the block's own, so the top keeps the func constraints' cell
+# and net derate and does not derate the check arcs, as OpenSTA does by
+# default. It drops exceptions with -through or -to, and no port path of the
+# func constraints has one. It folds the capture clock's arrival into each
+# setup value, so an unclocked start (the resets, bounded by a delay that
+# ignores clock latency) is compared with its flat slack moved by that
+# arrival, which the flat session reports.
+BOTH_SIDES_PS = 2.0
+TIGHTER_PS = 16.0
+
+CHECKS = {"input": ("setup", "hold"), "output": ("late", "early")}
+
+
+def fail(message):
+    print(f"handoff timing: FAIL {message}")
+    sys.exit(1)
+
+
+def read_ports(netlist, design):
+    """Ports of the block's module in the netlist, in order, with widths."""
+    text = open(netlist).read()
+    match = re.search(r"^module\s+%s\s*\((.*?)\);(.*?)^endmodule" % re.escape(design), text, re.S | re.M)
+    if not match:
+        fail(f"{netlist} has no module {design}")
+    ports = []
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);",
+                                               match.group(2), re.M):
+        for name in names.split(","):
+            ports.append((direction, width, name.strip()))
+    order = [name.strip() for name in match.group(1).split(",")]
+    if sorted(order) != sorted(name for _, _, name in ports):
+        fail(f"{netlist}: the port list of {design} and its declarations differ")
+    return ports
+
+
+def write_top(ports, design, top, instance, path):
+    names = [name for _, _, name in ports]
+    with open(path, "w") as out:
+        out.write(f"module {top} ({', '.join(names)});\n")
+        for direction, width, name in ports:
+            out.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
+        out.write(f"  {design} {instance} (\n")
+        out.write(",\n".join(f"    .{name}({name})" for name in names))
+        out.write("\n  );\nendmodule\n")
+
+
+def bits(ports):
+    """Every bit of the ports: name, direction and bus."""
+    result = []
+    for direction, width, name in ports:
+        if width:
+            high, low = (int(value) for value in width.strip("[]").split(":"))
+            for index in range(min(high, low), max(high, low) + 1):
+                result.append((f"{name}[{index}]", direction, name))
+        else:
+            result.append((name, direction, name))
+    return result
+
+
+def blocks(text, keyword):
+    """Name and body of each group KEYWORD("NAME") { ... } in Liberty text."""
+    for match in re.finditer(r'\b%s\s*\(\s*"?([^")]*)"?\s*\)\s*\{' % keyword, text):
+        depth = 1
+        position = match.end()
+        while depth:
+            opening = text.find("{", position)
+            closing = text.find("}", position)
+            if closing < 0:
+                fail(f"unbalanced {keyword} group {match.group(1)}")
+            if 0 <= opening < closing:
+                depth += 1
+                position = opening + 1
+            else:
+                depth -= 1
+                position = closing + 1
+        yield match.group(1), text[match.end():position - 1]
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+def read_model(path, design):
+    """Templates, pins and arcs of the timing model."""
+    text = open(path).read()
+    templates = {}
+    for name, body in blocks(text, "lu_table_template"):
+        template = {}
+        for axis in ("1", "2"):
+            variable = re.search(r"variable_%s\s*:\s*(\w+)" % axis, body)
+            index = re.search(r'index_%s\s*\(\s*"([^"]*)"' % axis, body)
+            if variable and index:
+                template[variable.group(1)] = (axis, numbers(index.group(1)))
+        templates[name] = template
+    cells = dict(blocks(text, "cell"))
+    if design not in cells:
+        fail(f"{path} has no cell {design}")
+    pins = {}
+    for name, body in blocks(cells[design], "pin"):
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([\d.]+)", body, re.M)
+        arcs = []
+        for _, timing in blocks(body, "timing"):
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", timing)
+            tables = []
+            for table, template, values in re.findall(
+                    r"(\w+)\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\((.*?)\)\s*;", timing, re.S):
+                rows = [numbers(row) for row in re.findall(r'"([^"]*)"', values)]
+                tables.append((table, template, rows))
+            arcs.append({"related": related.group(1) if related else None,
+                         "type": kind.group(1) if kind else "combinational",
+                         "early": "sdf_cond" in timing, "tables": tables})
+        pins[name] = {"direction": direction.group(1) if direction else None, "arcs": arcs,
+                      "capacitance": float(capacitance.group(1)) if capacitance else 0.0}
+    return templates, pins
+
+
+def bracket_error(points, values, x):
+    """Bound of the linear interpolation error at x from the curvature nearby."""
+    if len(points) < 3:
+        return 0.0
+    low = min(max([0] + [i for i in range(len(points) - 1) if points[i] <= x]), len(points) - 2)
+    curvatures = []
+    for first in (low - 1, low):
+        if 0 <= first and first + 2 < len(points):
+            a, b, c = points[first:first + 3]
+            fa, fb, fc = values[first:first + 3]
+            curvatures.append(abs(((fc - fb) / (c - b) - (fb - fa) / (b - a)) / (c - a)))
+    # Outside the table the same bound grows as the extrapolation does
+    return abs((x - points[low]) * (points[low + 1] - x)) * max(curvatures)
+
+
+def interpolation_error(templates, table, operating):
+    """Interpolation error bound of one table at the operating point."""
+    _, template_name, rows = table
+    template = templates.get(template_name, {})
+    axes = {}
+    if not template:
+        return 0.0
+    for variable, (axis, index) in template.items():
+        if variable not in operating:
+            fail(f"no operating point for {variable} in template {template_name}")
+        axes[axis] = (index, operating[variable])
+    if "2" not in axes:
+        index, x = axes["1"]
+        return bracket_error(index, rows[0] if len(rows) == 1 else [row[0] for row in rows], x)
+    (index_1, x_1), (index_2, x_2) = axes["1"], axes["2"]
+    along_2 = max(bracket_error(index_2, row, x_2) for row in rows)
+    along_1 = max(bracket_error(index_1, [row[column] for row in rows], x_1) for column in range(len(index_2)))
+    return along_1 + along_2
+
+
+def run_session(tool, threads, script, environment, log, view, corner):
+    command = [tool, "-no_init", "-no_splash", "-threads", str(threads), "-exit", script]
+    print(f"handoff timing: {view} session at {corner}, log {log}", flush=True)
+    with open(log, "w") as out:
+        status = subprocess.run(command, env={**os.environ, **environment}, stdout=out, stderr=subprocess.STDOUT).returncode
+    text = open(log).read()
+    errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
+    done = re.search(r"^handoff timing: %s %s (\d+) inputs (\d+) outputs written" % (view, corner), text, re.M)
+    if status != 0 or errors or not done:
+        for line in (errors or text.splitlines()[-5:]):
+            print(f"handoff timing:   {line}")
+        fail(f"{view} session at {corner} ended with status {status}, {len(errors)} errors"
+             f"{'' if done else ', without its closing line'}")
+
+
+def read_table(path):
+    figures, references, slews = {}, {}, {}
+    for line in open(path):
+        words = line.split() or [""]
+        if words[0] in ("input", "output") and len(words) == 4:
+            figures[(words[1], words[2])] = None if words[3] == "none" else float(words[3])
+        elif words[0] == "reference" and len(words) == 4:
+            references[words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] == "slew" and len(words) == 6:
+            slews[words[1]] = [float(value) for value in words[2:]]
+        else:
+            fail(f"{path}: unparsed line: {line.strip()}")
+    return figures, references, slews
+
+
+def write_flat_constraints(source, path):
+    """The func constraints with the ports driven ideally, as the models were written."""
+    dropped = 0
+    with open(path, "w") as out:
+        for line in open(source):
+            if line.startswith("set_driving_cell"):
+                dropped += 1
+                continue
+            out.write(line)
+    return dropped
+
+
+def write_top_constraints(source, top, references, path):
+    """The func constraints at the top ports, budgets counted from the clock port."""
+    shifted = 0
+    with open(path, "w") as out:
+        for line in open(source):
+            if line.startswith("set_driving_cell"):
+                continue
+            if line.startswith("current_design"):
+                line = f"current_design {top}\n"
+            elif line.startswith("set_timing_derate") and "get_lib_cells" in line:
+                # Drop the macros' derate, no port path passes a macro
+                continue
+            match = re.match(r"(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) "
+                             r"(-add_delay )?-reference_pin \[get_pins \{[^}]*\}\] (.*)$", line)
+            if match:
+                command, kind, value, clock, bound, add, ports = match.groups()
+                if clock not in references:
+                    fail(f"no clock arrival at the reference register of {clock}")
+                arrival = references[clock][0 if bound == "min" else 1]
+                value = float(value) + (arrival if kind == "input" else -arrival)
+                line = f"{command} {value:.4f} -clock [get_clocks {{{clock}}}] -{bound} {add or ''}{ports}\n"
+                shifted += 1
+            elif re.search(r"get_pins|get_cells|get_nets|reference_pin", line):
+                fail(f"{source}: a constraint names objects inside the block: {line.strip()}")
+            out.write(line)
+    return shifted
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="hand-off folder")
+    parser.add_argument("--design", default="terceira_enc")
+    parser.add_argument("--work", required=True, help="folder for the sessions")
+    parser.add_argument("--session", required=True, help="the timing session script")
+    parser.add_argument("--corner", action="append", required=True,
+                        help="CORNER=FILE, the platform's libraries of the corner, one a line")
+    parser.add_argument("--model", action="append", default=[],
+                        help="CORNER=LIB, a timing model in place of the hand-off one")
+    parser.add_argument("--lef", help="abstract in place of the hand-off one")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    prefix = os.path.join(args.views, args.design)
+    top, instance = f"{args.design}_top", "u_block"
+    models = dict(item.split("=", 1) for item in args.model)
+    lef = args.lef or f"{prefix}.lef"
+
+    # Check the inputs
+    corners = dict(item.split("=", 1) for item in args.corner)
+    needed = [f"{prefix}.v", f"{prefix}.spef", f"{prefix}_func.sdc", f"{prefix}.pins", lef, args.tech_lef,
+              args.session] + list(corners.values())
+    needed += [models.get(corner, f"{prefix}_{corner}.lib") for corner in corners]
+    missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    if missing:
+        fail(f"missing or empty: {', '.join(missing)}")
+
+    # Bring every port of the block out of a top
+    ports = read_ports(f"{prefix}.v", args.design)
+    top_netlist = os.path.join(args.work, f"{top}.v")
+    write_top(ports, args.design, top, instance, top_netlist)
+    port_bits = bits(ports)
+    print(f"handoff timing: {top} brings out {len(ports)} ports, {len(port_bits)} bits, written to {top_netlist}")
+
+    # Hold the models' and the abstract's pins to the pin order
+    expected = {}
+    for line in open(f"{prefix}.pins"):
+        if line.startswith("#"):
+            continue
+        name, direction, _, edge = line.split()[:4]
+        if edge != "area":
+            expected[name] = direction.lower()
+    _, lef_pins, _ = read_lef(lef, args.design)
+    lef_pins = {name: (pin["direction"] or "").lower() for name, pin in lef_pins.items()
+                if pin["use"] not in ("POWER", "GROUND")}
+    netlist_pins = {name: direction for name, direction, _ in port_bits}
+    failures = 0
+    views = {"netlist": netlist_pins, "abstract": lef_pins}
+    model_data = {}
+    for corner in corners:
+        model = models.get(corner, f"{prefix}_{corner}.lib")
+        model_data[corner] = read_model(model, args.design)
+        views[f"{corner} model"] = {name: pin["direction"] for name, pin in model_data[corner][1].items()
+                                    if pin["direction"] in ("input", "output")}
+    for label, found in views.items():
+        missing = sorted(set(expected) - set(found))
+        wrong = sorted(name for name in found if expected.get(name) != found[name])
+        print(f"handoff timing: {label} has {len(found)} signal pins, {len(missing)} missing, "
+              f"{len(wrong)} extra or of another direction")
+        if missing or wrong:
+            print(f"handoff timing: FAIL {label} pins: {(missing + wrong)[:10]}")
+            failures += 1
+
+    # Time each corner flat, then at the top
+    loads = {}
+    for line in open(f"{prefix}_func.sdc"):
+        match = re.match(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", line)
+        if match:
+            loads[match.group(2)] = float(match.group(1))
+    results = {}
+    flat_sdc = os.path.join(args.work, f"{args.design}_func_ideal.sdc")
+    dropped = write_flat_constraints(f"{prefix}_func.sdc", flat_sdc)
+    print(f"handoff timing: {dropped} driving cells left out of {flat_sdc}")
+    for corner, library_list in corners.items():
+        flat_table = os.path.join(args.work, f"flat_{corner}.txt")
+        run_session(args.sta, args.threads, args.session, {
+            "HANDOFF_VIEW": "flat", "HANDOFF_CORNER": corner, "HANDOFF_LIBRARIES": library_list,
+            "HANDOFF_NETLIST": f"{prefix}.v", "HANDOFF_TOP": args.design, "HANDOFF_SPEF": f"{prefix}.spef",
+            "HANDOFF_SDC": flat_sdc, "HANDOFF_TABLE": flat_table},
+            os.path.join(args.work, f"flat_{corner}.log"), "flat", corner)
+        flat, references, _ = read_table(flat_table)
+        for clock, (early, late) in sorted(references.items()):
+            print(f"handoff timing: {corner} {clock} arrives at the budgets' reference register at "
+                  f"{early:.1f} to {late:.1f} ps")
+
+        top_sdc = os.path.join(args.work, f"{top}_{corner}.sdc")
+        shifted = write_top_constraints(flat_sdc, top, references, top_sdc)
+        print(f"handoff timing: {shifted} port budgets moved to the clock ports in {top_sdc}")
+        top_table = os.path.join(args.work, f"top_{corner}.txt")
+        run_session(args.openroad, args.threads, args.session, {
+            "HANDOFF_VIEW": "top", "HANDOFF_CORNER": corner,
+            "HANDOFF_LEFS": f"{args.tech_lef} {lef}", "HANDOFF_MODEL": models.get(corner, f"{prefix}_{corner}.lib"),
+            "HANDOFF_NETLIST": top_netlist, "HANDOFF_TOP": top, "HANDOFF_INSTANCE": instance,
+            "HANDOFF_SDC": top_sdc, "HANDOFF_TABLE": top_table},
+            os.path.join(args.work, f"top_{corner}.log"), "top", corner)
+        at_top, _, slews = read_table(top_table)
+        results[corner] = (flat, at_top, slews)
+
+    # Compare figure by figure
+    for corner, (flat, at_top, slews) in results.items():
+        templates, model_pins = model_data[corner]
+        worst = {}
+        misses = []
+        compared = 0
+        for name, direction, bus in port_bits:
+            for check in CHECKS[direction]:
+                key = (name, check)
+                if key not in flat or key not in at_top:
+                    misses.append(f"{name} {check}: no line in the {'flat' if key not in flat else 'top'} report")
+                    continue
+
+                # Each figure with an arc behind it must be timed in both views
+                kind = {"setup": "setup_rising", "hold": "hold_rising", "late": "rising_edge",
+                        "early": "rising_edge"}[check]
+                arcs = [arc for arc in model_pins.get(name, {"arcs": []})["arcs"]
+                        if arc["type"] == kind and (check in ("setup", "hold") or arc["early"] == (check == "early"))]
+                if not arcs and flat[key] is None and at_top[key] is None:
+                    continue
+                if not arcs or flat[key] is None or at_top[key] is None:
+                    misses.append(f"{name} {check}: {len(arcs)} model arcs, flat "
+                                  f"{'untimed' if flat[key] is None else 'timed'}, top "
+                                  f"{'untimed' if at_top[key] is None else 'timed'}")
+                    continue
+
+                # Interpolation error of the arcs behind the figure
+                unreported = [pin for pin in [name] + [arc["related"] for arc in arcs] if pin not in slews]
+                if unreported:
+                    misses.append(f"{name} {check}: no slew reported at the top for {', '.join(unreported)}")
+                    continue
+                error = 0.0
+                for arc in arcs:
+                    clock_slew = max(slews[arc["related"]])
+                    operating = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew,
+                                 "constrained_pin_transition": max(slews[name]),
+                                 "total_output_net_capacitance": loads.get(name, 0.0) + model_pins[name]["capacitance"]}
+                    for table in arc["tables"]:
+                        if table[0].endswith("transition"):
+                            continue
+                        error = max(error, interpolation_error(templates, table, operating))
+
+                # Signed so that a positive difference is the model looser than flat
+                difference = at_top[key] - flat[key]
+                if check == "late":
+                    difference = -difference
+                looser = BOTH_SIDES_PS + error
+                tighter = BOTH_SIDES_PS + TIGHTER_PS + error
+                compared += 1
+                if difference > looser or difference < -tighter:
+                    misses.append(f"{name} {check}: flat {flat[key]:.2f}, top {at_top[key]:.2f}, "
+                                  f"model {'looser' if difference > 0 else 'tighter'} by {abs(difference):.2f} ps "
+                                  f"(allowed {looser if difference > 0 else tighter:.2f})")
+                group = worst.setdefault((bus, check), [0.0, 0.0, 0.0, 0])
+                group[0] = max(group[0], difference)
+                group[1] = min(group[1], difference)
+                group[2] = max(group[2], error)
+                group[3] += 1
+
+        # Report per port or bus
+        print(f"handoff timing: {corner}: {compared} figures compared; difference = model minus flat, "
+              f"positive where the model is looser (ps)")
+        print(f"handoff timing:   {'port':<14} {'figure':<6} {'bits':>4} {'looser':>7} {'tighter':>8} {'interp':>7}")
+        for (bus, check), (looser, tighter, error, count) in sorted(worst.items()):
+            print(f"handoff timing:   {bus:<14} {check:<6} {count:>4} {looser:>7.2f} {abs(tighter):>8.2f} {error:>7.2f}")
+        for miss in misses:
+            print(f"handoff timing: FAIL {corner} {miss}")
+        if worst:
+            looser = max(worst.items(), key=lambda item: item[1][0])
+            tighter = min(worst.items(), key=lambda item: item[1][1])
+            print(f"handoff timing: {corner} largest: model looser by {looser[1][0]:.2f} ps ({looser[0][0]} "
+                  f"{looser[0][1]}), tighter by {abs(tighter[1][1]):.2f} ps ({tighter[0][0]} {tighter[0][1]})")
+        if misses or not compared:
+            failures += 1
+
+    print(f"handoff timing: tolerance {BOTH_SIDES_PS:g} ps plus interpolation where the model is looser, "
+          f"{BOTH_SIDES_PS + TIGHTER_PS:g} ps plus interpolation where it is tighter")
+    print(f"handoff timing: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
