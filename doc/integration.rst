@@ -1,0 +1,574 @@
+Terceira-ENC integration
+========================
+
+Terceira-ENC is the range-image feature encoder of the lidar SoC. It is one flat ASAP7 hard macro of
+226.8 by 113.4 um with ten SRAM macros inside. It takes pixels on an AXI4-Stream slave and writes
+result words through a valid/ready write port, both on the core clock ``clk`` (867 ps), and it is
+configured over AHB-Lite on the fabric clock ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
+What the block does at its ports is specified in the Terceira-ENC interface.
+
+The figures on this page come from the layout of the second whole sign-off run (layout stages from
+commit 5a717b3, Whole sign-off record) and from the views check that ``make handoff`` runs on that
+layout. Each table names its source. The RTL has changed since that layout (the output FIFO was cut to
+three entries), so the views will be written again from a new layout, and the tables below are the
+places to update.
+
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed layout in
+``build/flow/final/``, and then checks them (see Views check). Set ``HANDOFF_DIR`` to write them
+elsewhere.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 26 44 16 14
+
+   * - File
+     - Content
+     - Corner
+     - Mode
+   * - ``terceira_enc.gds``
+     - Layout of the routed block. The ten SRAMs are empty cells (``fakeram_256x64``,
+       ``fakeram_256x128``, ``fakeregfile_128x64``), because the kit gives them as abstracts only.
+     - none
+     - none
+   * - ``terceira_enc.lef``
+     - Abstract: outline, signal and supply pins, obstructions with the monitor keep-out open
+     - none
+     - none
+   * - ``terceira_enc_slow.lib``
+     - Timing model
+     - SS, 0.63 V, 100 C
+     - func
+   * - ``terceira_enc_fast.lib``
+     - Timing model
+     - FF, 0.77 V, 0 C
+     - func
+   * - ``terceira_enc.v``
+     - Routed netlist
+     - none
+     - none
+   * - ``terceira_enc.spef``
+     - Parasitics of the routed wires, one extraction for both corners
+     - none
+     - none
+   * - ``terceira_enc_func.sdc``
+     - Constraints of functional operation
+     - written at SS
+     - func
+   * - ``terceira_enc_shift.sdc``
+     - Constraints of scan shift
+     - written at SS
+     - shift
+   * - ``terceira_enc.pins``
+     - Pin order: every pin with its direction, layer, edge and place along the edge
+     - none
+     - none
+   * - ``check.log``
+     - Result of the views check
+     - SS and FF
+     - func
+
+The two SDC files time the block itself. They count each port budget from the clock at a register
+inside the block (``-reference_pin``), so you cannot read them at the top as they are. Clocks and
+budgets below tell you how to apply the budgets at the top.
+
+
+Placing the block
+-----------------
+
+The block is placed as one rectangle. Its origin is the lower-left corner of the die, and its core
+is inset by 1.08 um (four rows) on every side.
+
+.. list-table:: Outline (abstract, RTL freeze record)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 226.8 by 113.4 um, 25,719 um2
+   * - Core
+     - 224.64 by 111.24 um, 24,989 um2
+   * - Monitor keep-out
+     - 83.436 to 98.436 um in x, 49.2 to 64.2 um in y (15 by 15 um, centred at 40% of the core
+       width and half its height)
+   * - Signal layers used inside
+     - M1 to M7
+   * - Supply mesh
+     - M8 and M9, with the M9 straps as pins
+
+Every signal pin is a single shape on the die edge, on M5 along the south edge and on M4 along the
+east and west edges. The north edge has no pins. Positions are pin centres in um from the
+south-west corner, along x for the south edge and along y for the others.
+
+.. list-table:: Pins by edge (``terceira_enc.pins``, signed-off layout)
+   :header-rows: 1
+   :widths: 34 10 8 24 24
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tready``
+     - west
+     - M4
+     - 45.132 to 64.140
+     - ``clk``
+   * - ``wr_data``, ``wr_valid``, ``wr_addr``
+     - east
+     - M4
+     - 84.876 to 90.060
+     - ``clk``
+   * - ``wr_ready``
+     - east
+     - M4
+     - 58.668
+     - ``clk``
+   * - ``hrdata``
+     - south
+     - M5
+     - 122.412 to 128.460
+     - ``hclk``
+   * - ``hwdata``, ``hsize``, ``haddr``, ``htrans[1]``, ``hready``, ``hsel``, ``hwrite``,
+       ``hreadyout``, ``hresp``
+     - south
+     - M5
+     - 171.276 to 178.092
+     - ``hclk``
+   * - ``htrans[0]`` (not read by the block)
+     - south
+     - M5
+     - 102.252
+     - ``hclk``
+   * - ``clk``, ``hclk``
+     - south
+     - M5
+     - 139.980, 167.628
+     -
+   * - ``rst_n``, ``hresetn``
+     - south
+     - M5
+     - 176.268, 177.516
+     - asynchronous
+   * - ``scan_in``
+     - south
+     - M5
+     - 102.348 to 214.380
+     - ``clk`` (0 to 6), ``hclk`` (7)
+   * - ``scan_out``
+     - south
+     - M5
+     - 164.940 to 168.684
+     - ``clk`` (0 to 6), ``hclk`` (7)
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 148.332, 176.844
+     - test
+
+The monitor keep-out is left for the SoC's thermal and process monitor. The block has no cells and
+no rows there, and its own routing is blocked on M1 to M4 over it. The abstract therefore leaves M1
+to M4 and the implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) open in the keep-out. M5 to
+M9 stay obstructed there, because the block's signal wires and supply straps cross the keep-out on
+those layers (read from the routed DEF by the views check). Over the rest of the outline the
+abstract obstructs M1 to M9 and the implant layers. Your placer sees the monitor inside the block's
+outline, so you place it as a fixed instance and allow that overlap.
+
+
+Power
+-----
+
+The block's supply pins are its M9 straps. The M8 straps of its mesh are inside the block and are
+not pins.
+
+.. list-table:: Supply pins (abstract)
+   :header-rows: 1
+   :widths: 12 10 10 22 12 12 22
+
+   * - Net
+     - Layer
+     - Straps
+     - First strap (x, um)
+     - Pitch
+     - Width
+     - Extent (y, um)
+   * - VDD
+     - M9
+     - 21
+     - 8.38 to 9.98
+     - 10.8 um
+     - 1.6 um
+     - 1.071 to 112.329
+   * - VSS
+     - M9
+     - 21
+     - 2.98 to 4.58
+     - 10.8 um
+     - 1.6 um
+     - 1.071 to 112.58
+
+The abstract obstructs M8 and M9 over the whole outline, so your grid reaches the straps from the
+kit's Pad layer above M9, through V9 vias onto each strap.
+
+The static drop limit is 2.5% per rail at the slow corner, for the drop from your supply to every
+cell. The block's own share, from its M9 straps down, is in the table, and the rest is left for your
+grid up to the straps. The drop counts the SRAM power that the specification states, so it is an
+estimate.
+
+.. list-table:: Static drop at SS, 0.63 V (Whole sign-off record, second run, ``ir``)
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Rail
+     - Block
+     - Limit
+     - Left for your grid
+   * - VDD
+     - 0.91% (5.73 mV)
+     - 2.5%
+     - 1.59%
+   * - VSS
+     - 0.83% (5.24 mV)
+     - 2.5%
+     - 1.67%
+
+
+Clocks and port budgets
+-----------------------
+
+Each clock has one tree inside the block, built from its pin. The clocks are asynchronous, so declare
+them so at the top (``set_clock_groups -asynchronous``), and time no path between them there.
+
+.. list-table:: Clocks (func SDC, models and views check on the signed-off layout)
+   :header-rows: 1
+   :widths: 10 12 14 16 16 16 16
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Insertion in the SS model
+     - Insertion in the FF model
+     - Reference register at SS
+     - Reference register at FF
+   * - ``clk``
+     - 867 ps
+     - 26 and 8 ps
+     - 199.6 to 236.7 ps
+     - 119.7 to 148.0 ps
+     - 195.9 to 234.4 ps
+     - 121.7 to 143.8 ps
+   * - ``hclk``
+     - 2,500 ps
+     - 75 and 8 ps
+     - 108.4 to 119.7 ps
+     - 66.6 to 73.0 ps
+     - 104.7 to 121.0 ps
+     - 65.2 to 75.0 ps
+
+The insertion delays are the models' shortest and longest clock tree paths (rising edge, ideal edge
+at the pin, no derate). The reference register is the register whose clock arrives nearest the mean
+of all registers: ``u_out_port.g_pending.pending[41][13]`` on ``clk`` and ``u_ahb.hrdata[31]`` on
+``hclk``. Its arrival is given early and late with the 5% derate, for an ideal edge at the pin. With
+the SDC's own BUFx2 driving the clock pin, the clock arrives later by that driver's delay. From the
+flow's own timing of the routed layout at SS, the Clock tree record gives 262 to 275 ps at the SRAM
+clock pins against 259 ps on average at the registers.
+
+A port budget is the share of the cycle that the SoC takes outside the block. For an input, it is the
+latest (maximum) and earliest (minimum) arrival of the signal at the block's pin, counted from the
+clock edge at the reference register. For an output, it is the time that your logic needs from the
+block's pin to its capturing register, counted the same way. The block met its timing with these
+budgets, and you must meet them on your side.
+
+.. list-table:: Port budgets in ps, maximum and minimum (func and shift SDC)
+   :header-rows: 1
+   :widths: 22 38 10 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - func
+     - shift
+   * - Stream
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` in,
+       ``s_axis_tready`` out
+     - ``clk``
+     - 350 and 0
+     - 4,000 and 0
+   * - Write port
+     - ``wr_ready`` in, ``wr_valid``, ``wr_addr``, ``wr_data`` out
+     - ``clk``
+     - 430 and 0
+     - 4,000 and 0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready`` in,
+       ``hrdata``, ``hreadyout``, ``hresp`` out
+     - ``hclk``
+     - 1,100 and 0
+     - 4,000 and 0
+   * - Scan chains 0 to 6
+     - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
+     - ``clk``
+     - 350 and 0
+     - 4,000 and 0
+   * - Scan chain 7
+     - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``hclk``
+     - 350 and 0
+     - 4,000 and 0
+   * - Scan enable
+     - ``scan_en`` in
+     - ``clk``
+     - held at 0
+     - 4,000 and 0
+   * - Test mode
+     - ``test_mode`` in
+     -
+     - held at 0
+     - held at 1
+   * - Resets
+     - ``rst_n``, ``hresetn`` in
+     - none in func, ``clk`` and ``hclk`` in shift
+     - at most 867 to the first synchronizer flop, no hold check
+     - 4,000 and 0
+
+To time the block at the top, read the abstract and the model of the corner, and apply the budgets
+at the block's pins with the reference register's arrival from the Clocks table added to each input
+budget and taken from each output budget (late arrival for the maximum, early for the minimum). The
+views check builds its top constraints in exactly this way. Apply your cell and net derate to the
+model as well. Its clock-to-output delays carry no derate, while its setup and hold values already
+carry the block's own 5%.
+
+The models carry the wire from each input pin to its first cell as pin capacitance. Most inputs
+present under 2 fF, but some present more.
+
+.. list-table:: Inputs over 3 fF in the SS model
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Port
+     - Pin capacitance (fF)
+   * - ``scan_in[7]``
+     - 12.75
+   * - ``s_axis_tvalid``
+     - 5.38
+   * - ``test_mode``
+     - 4.95
+   * - ``scan_en``
+     - 4.34
+   * - ``wr_ready``
+     - 3.53
+   * - ``hresetn``
+     - 3.40
+
+The minimum input budget of 0 ps was met at sign-off with the SDC's driver, a BUFx2 driving 4 fF, in
+front of every input. Without a driver delay, the flat timing of the views check finds ``scan_in[4]``
+2.2 ps short of hold at FF. Keep at least the delay of that driver in front of the scan inputs.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low. Each goes through
+a two-flop synchronizer in its own clock domain, in assertion and in release, and ``rst_n`` also has
+one in the ``hclk`` domain, which tells the slave that the core is in reset. Keep both clocks
+running while a reset is low. You may assert the resets in any order.
+
+.. list-table:: Resets (Terceira-ENC interface, Resets)
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - What it does alone
+     - Minimum length
+   * - ``rst_n``
+     - Clears the registers, the stream counters, every revolution, the pipeline, the output FIFO
+       with its words, the pending words and the attention state. The parameter memory and the
+       slave's row buffer keep their contents. From the third ``clk`` edge after the fall until
+       the second edge after the rise, ``s_axis_tready`` and ``wr_valid`` are low. AHB accesses
+       in that window end with the two-cycle ERROR.
+     - 8 ``hclk`` cycles (20 ns)
+   * - ``hresetn``
+     - Returns the slave to idle with ``hrdata`` at 0 and no request raised. The core keeps
+       running with its registers and parameters. Release it synchronously to ``hclk``, as
+       AHB-Lite requires, and present no transfer before the second ``hclk`` edge after the
+       release.
+     - 16 ``hclk`` cycles (40 ns)
+   * - both
+     - Everything above. The parameter memory keeps its contents.
+     - the longer of the two
+
+In functional mode the resets are timed as asynchronous inputs, bounded only to 867 ps from the pin
+to the first synchronizer flop. If you synchronize a reset before the block's pin, the edge counts of
+the interface still count from the pin.
+
+
+Test
+----
+
+The block has full scan in eight chains, stitched by location in the layout. ``test_mode`` high
+bypasses the reset synchronizers, so that the tester drives ``rst_n`` and ``hresetn`` straight into
+both domains. ``scan_en`` high selects the scan path of every flop and opens the test enable of every
+clock gate, and it has its own buffer tree. Shift runs at 100 MHz, with both clocks at 10 ns and
+every port given 4 ns of the cycle (shift SDC).
+
+.. list-table:: Scan chains (scan shift check on the signed-off layout)
+   :header-rows: 1
+   :widths: 14 14 22 20 30
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+     - Pattern at ``scan_out``
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,423 each
+     - inverted
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,424
+     - as shifted in
+   * - 7
+     - ``hclk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 324
+     - as shifted in
+
+The kit's scan flops have only an inverted output, so the data inverts at every stage and the chain
+length sets the polarity at ``scan_out``. All 10,286 flops lie on the chains.
+
+.. list-table:: Test ports in functional mode
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - State
+   * - ``test_mode``
+     - Low. The func SDC holds it at 0.
+   * - ``scan_en``
+     - Low. The func SDC holds it at 0, which keeps every scan multiplexer on its functional input
+       and every clock gate on its functional enable.
+   * - ``scan_in[7:0]``
+     - Any value. They are timed with the stream's budget, so you may drive them from your test
+       controller or tie them.
+   * - ``scan_out[7:0]``
+     - Driven from the last flop of its chain, so it toggles in functional operation. Leave it
+       unconnected or take it to the tester only.
+
+The timing models are written in func mode and have no arcs on ``scan_en`` and ``test_mode``. To
+time scan shift at the top, time the block from its netlist and SPEF with the shift SDC.
+
+
+Clock crossings
+---------------
+
+Every crossing between ``clk`` and ``hclk`` is inside the block. The request and acknowledge of a
+four-phase handshake each pass a two-flop synchronizer, and the data crosses only in hold registers
+that are stable while the synchronized request or acknowledge qualifies them. The constraints bound
+each path between the clocks to 867 ps and check no hold on them.
+
+.. list-table:: Crossings (sign-off configuration)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_ahb.hs_req`` (``hclk``)
+     - core side (``clk``)
+     - two-flop synchronizer
+   * - ``u_core_regs.hs_ack`` (``clk``)
+     - fabric side (``hclk``)
+     - two-flop synchronizer
+   * - ``u_ahb.hs_write``, ``hs_wdata``, ``hs_addr``
+     - ``u_core_regs.command_write``, ``command_data``, ``command_addr``
+     - held, qualified by the synchronized request
+   * - ``u_core_regs.hs_rdata``
+     - ``u_ahb.hrdata``
+     - held, qualified by the synchronized acknowledge
+   * - ``rst_n``
+     - ``u_rst_sync_core.stage1``, ``u_rst_sync_core_h.stage1``
+     - reset synchronizers (func)
+   * - ``hresetn``
+     - ``u_rst_sync_fabric.stage1``
+     - reset synchronizer (func)
+
+The top must add no crossing of its own at the block. Drive each input from the clock its port is
+timed to (Pins by edge), take each output into that clock's domain, and do not build a path from a
+``clk`` port to an ``hclk`` port, or back, outside the block without a synchronizer of your own.
+
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, so the same view stands in both models and every figure that
+rests on SRAM timing or power is an estimate. These are the block's internal setup slack (+22.0 ps at
+SS) and hold through the SRAMs, its power (46.2 mW on the workload at SS) and the static drop in the
+Power table (Whole sign-off record, second run). No port path passes through an SRAM (flat timing of
+the func SDC at SS), so the port figures of the models do not rest on the SRAM views.
+
+
+Views check
+-----------
+
+``make handoff`` checks the views as you will use them, and fails on a miss, a missing file, a
+missing report line or a tool error. The pin order and the abstract are held to the routed DEF: the
+outline, each pin's direction, layer and rectangle, the obstructions of every layer with the keep-out
+open exactly where the DEF has no shape, and each signal pin on the edge and layer that the floorplan
+intends. The netlist, the abstract and both models must carry the same 233 signal pins.
+
+For timing, a top netlist instantiates the block with every port brought out. Each model is read
+with the abstract into a top session, and the func budgets are applied at the top pins, moved by the
+reference register's arrival as described above. Setup and hold slack at each input and the late and
+early clock-to-output at each output are compared with flat timing of the routed netlist, SPEF and
+platform libraries in OpenSTA, at SS and at FF. Both sessions drive the ports ideally, as the models
+were written.
+
+.. list-table:: Views check on the signed-off layout (model minus flat)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Model looser than flat, largest
+     - Model tighter than flat, largest
+   * - SS
+     - 0.37 ps, ``scan_out`` late
+     - 14.30 ps, ``hwdata`` hold
+   * - FF
+     - 0.07 ps, ``rst_n`` setup
+     - 8.12 ps, ``hwdata`` hold
+
+A figure may differ by 2 ps plus the model's interpolation error where the model is looser, and by
+18 ps plus that error where it is tighter. The 2 ps covers the two timers' reduction of short nets,
+and the further 16 ps covers their difference on long RC wires, found on the AHB write data, where
+the router's own flat timing agrees with the model to 0.1 ps. The derivation is kept beside the
+tolerance in the check.
+
+
+Open items
+----------
+
+* The views come from the layout signed off before the output FIFO was cut to three entries. They
+  must be written and checked again from the new layout, and the tables above updated.
+* The abstract leaves no layer open between the monitor keep-out and the block's edge, nor above the
+  keep-out, so the monitor's signals and supplies have no route out of it. A channel or a connection
+  scheme for the monitor is still to be agreed.
+* The SRAM views are typical only (Estimates).
+* The timing models are for func mode only. Scan shift at the top is timed flat, from the netlist,
+  SPEF and shift SDC.
+* The hold of the scan inputs relies on a driver delay in front of them (Clocks and port budgets).
+* On the AHB write data the model is up to 14.3 ps tighter in hold than OpenSTA's flat timing at SS,
+  which is on the safe side.
+* The GDS holds the SRAMs as empty cells.
+* An ``hresetn`` release that is not synchronous to ``hclk`` is not simulated.
+* Hold buffers are a fifth of the cells (10,606 of 54,019), mostly on the scan inputs and the SRAM
+  data inputs (Whole sign-off record).
+* The scan shift simulation runs in ``make signoff`` only, and the reset X check, the scan shift
+  simulation and the SLVT check are the project's own checks, not sign-off's (README, Status).
+* Three mutants survive sign-off's draw, each reasoned to be equivalent (README, Status).
