@@ -258,8 +258,10 @@ proc free_port { bterm } {
 }
 
 # Stitch the chains
-# QN feeds the next SI, so each stage inverts. The last flop drives its scan
-# output through a buffer of its own.
+# QN feeds the next SI, so each stage inverts. The scan input drives the
+# first flop through a buffer of its own, and the last flop drives its scan
+# output through another. The ports were unconnected when placement buffered
+# the ports, so they have no other buffer.
 set index 0
 foreach chain $chains {
   set chain [safe_end $chain]
@@ -274,7 +276,14 @@ foreach chain $chains {
     $scan_in connect $input_net
   }
 
-  set previous $input_net
+  set input_buffer [odb::dbInst_create $block [buffer_master [flavour_of [lindex $chain 0]] 2] "scan_in_buffer_$index"]
+  set buffered_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$input_buffer findITerm A] connect $input_net
+  [$input_buffer findITerm Y] connect $buffered_net
+  set port_box [$scan_in getBBox]
+  place_at $input_buffer [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+
+  set previous $buffered_net
   set wire 0
   set last_inst ""
   foreach inst $chain {

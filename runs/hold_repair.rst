@@ -97,10 +97,12 @@ Fixes
   the rest (613 of 867), since the derate acts on the clock path that two leaves do not share.
   Ordering along the tree took the scan inputs from 766 buffers to 160.
 - **Macro clocks ahead of the registers.** Every macro clock, and every clock gate of a macro,
-  branches off the tree three buffers below the port through a buffer of its own, placed beside
-  the tree net's nearest load (``MACRO_CLOCK_DEPTH``). The macros are then clocked 32 to 85 ps
-  at SS before the register mean, the parameter SRAM earliest. Read data takes 218 ps to leave
-  a macro, so the capturing registers lose no hold, and the read paths gain setup.
+  branches off the tree two buffers below the port through a buffer of its own, placed beside
+  the tree net's nearest load (``MACRO_CLOCK_DEPTH``). The macros are then clocked 39 to 123 ps
+  at SS before the register mean, the parameter SRAM earliest, since it has no clock gate. Read
+  data takes 218 ps to leave a macro, so the capturing registers lose no hold, and the read
+  paths gain setup. The macro inputs keep 106 ps of setup slack or more (the parameter SRAM's,
+  whose data comes from the core registers).
 - **Repair margin.** Hold is repaired to 5 ps ahead of routing instead of 20.
 - **Repair on the routed database.** A new stage (``flow/eco_repair.tcl``, ``make eco``)
   extracts the routed wires, repairs setup to 10 ps and hold to 2 ps at both corners, places the
@@ -179,6 +181,31 @@ figures are estimates.
      - 984
      - +11.6
      - +8.8
+   * - Scan inputs through a port buffer of their own
+     - 1,422
+     - 198
+     - 470
+     - 2
+     - 752
+     - +20.2
+     - +8.9
+   * - Macro clocks two buffers below the port
+     - 1,095
+     - 211
+     - 25
+     - 0
+     - 859
+     - +14.7
+     - +8.9
+
+Sign-off's electrical check failed the run with chains ordered along the tree, because
+``scan_in[7]`` then met its first flop with no buffer between: the scan inputs were unconnected
+when placement buffered the ports, and the hold buffers had stood in for port buffers. The
+stitch now gives each scan input a buffer of its own. That run placed the parameter SRAM's clock
+branch 51 um from its pin, so the SRAM was clocked only 10 ps ahead of the core registers that
+drive its data at FF, with a single inverter between them, and its 128 data inputs took 258
+buffers. Branching every macro two buffers below the port instead of three took the SRAM inputs
+from 470 buffers to 25.
 
 Hanging the clock gates straight on a net near the root loaded that net with long wires, which
 delayed every register below it by up to 15 ps and moved the buffers from the SRAM inputs to
