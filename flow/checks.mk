@@ -10,9 +10,9 @@ STA ?= sta
 # The final DEF once it exists, else the placed one
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
-.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall
+.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports
 
-checks: check-reset-x check-scan-shift check-slvt-share check-stall
+checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports
 
 # Four-state reset simulation of the RTL
 check-reset-x:
@@ -52,3 +52,21 @@ check-stall:
 	  echo $$? > $(CHECKS_BUILD)/stall/status; } 2>&1 | tee $(CHECKS_BUILD)/stall/stall_reach.log | grep -v "^Warning 1212"
 	test "$$(cat $(CHECKS_BUILD)/stall/status)" = 0
 	grep -q "^stall reach: PASS" $(CHECKS_BUILD)/stall/stall_reach.log
+
+# Port slack by interface in func mode, at the slow and the fast corner
+PORT_NETLIST ?= $(STALL_NETLIST)
+PORT_SPEF ?= $(STALL_SPEF)
+PORT_SDC ?= $(CHECKS_ROOT)/constraints/terceira_enc.sdc
+port_libraries = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+check-ports:
+	mkdir -p $(CHECKS_BUILD)/ports
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libraries="$(call port_libraries,SLOW)"; else libraries="$(call port_libraries,FAST)"; fi; \
+	  PORT_LIBS="$$libraries" PORT_CORNER=$$corner PORT_MODE=func PORT_NETLIST=$(PORT_NETLIST) PORT_SPEF=$(PORT_SPEF) \
+	    PORT_SDC=$(PORT_SDC) $(STA) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/port_slack.tcl \
+	    > $(CHECKS_BUILD)/ports/$$corner.log 2>&1; \
+	  status=$$?; grep "^port slack" $(CHECKS_BUILD)/ports/$$corner.log; \
+	  [ $$status = 0 ] && grep -q "^port slack: PASS $$corner" $(CHECKS_BUILD)/ports/$$corner.log || exit 1; \
+	done
