@@ -7,9 +7,9 @@ budgets. Every fault below was shown with a failing case, and the architecture w
 The last column names the testbench run (``+test=NAME``), script, sign-off check or run record
 that checks the fix. The testbench is built at five lanes, and tests/run_lanes.sh runs its
 workload at three and four. The sign-off results are those of the whole sign-off runs of the routed
-design described in the Whole sign-off record; the second of them ends with SIGNOFF PASS, with
-setup +22.0 ps at the slow corner and hold +6.8 ps at the fast corner. Paths through the SRAMs rest on their
-typical-only timing views, so their slack is an estimate. The fixes of the second table replace
+design described in the Whole sign-off record; its release run ends with SIGNOFF PASS, with
+setup +21.8 ps at the slow corner and hold +8.5 ps at the fast corner. Paths through the SRAMs rest
+on their typical-only timing views, so their slack is an estimate. The fixes of the second table replace
 those of the first where both touch the same logic.
 
 
@@ -83,8 +83,8 @@ Architecture
      - The scale times the gate is formed once per channel and step, so one multiply a beam
        remains, in five stages.
      - the placed timing of the Placement at five lanes record (+21.7 ps worst setup slack) and
-       the routed sign-off slack of the Whole sign-off record (+22.0 ps setup at the slow corner,
-       +6.8 ps hold at the fast corner)
+       the routed sign-off slack of the Whole sign-off record (+21.8 ps setup at the slow corner,
+       +8.5 ps hold at the fast corner)
    * - R8
      - ``scan_en`` held by case analysis in both modes blocks timing through every clock gate, so
        shift hold is never repaired.
@@ -93,7 +93,7 @@ Architecture
        tree.
      - sign-off's slack check in mode shift at the fast corner, which passed, and the scan shift
        simulation (scripts/scan_shift.py), which passes on the routed netlist through seven
-       chains of 1,423 to 1,424 flops on ``clk`` and one of 324 on ``hclk``
+       chains of 1,415 to 1,416 flops on ``clk`` and one of 324 on ``hclk``
    * - R9
      - A reset asserted while a pixel or a word is offered can complete the transfer in that cycle.
      - minor
@@ -113,7 +113,8 @@ Architecture
      - minor
      - With 90 ps and up to 200 ps, about 475 ps remain after derate for up to 240 um of wire.
      - the placed timing of the Placement at five lanes record (+132 ps from the ready and level
-       registers) and the routed sign-off slack
+       registers), the routed sign-off slack, and the stall reach check on the routed layout
+       (+150.1 ps, Stall reach record)
    * - R12
      - One activation register driving every lane leaves about 25 ps for the multiplier in M1.
      - minor
@@ -147,14 +148,15 @@ Architecture
      - None. The limit is twice the estimate because synthesis settings alone move the count by
        half. The lane count is set at first synthesis to come nearest 50,000 placed cells, which
        gave five lanes (38,364 synthesized, about 46,000 expected after placement).
-     - the First synthesis record, and the Whole sign-off record (54,019 placed cells)
+     - the First synthesis record, and the Whole sign-off record (43,742 placed cells)
 
 
 Changed architecture
 --------------------
 
 The fixes above changed the stall, the reset and the word assembly. The changed architecture was
-checked the same way and showed these faults.
+checked the same way and showed these faults. The last row comes from the routed layout's records,
+after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,11 @@ checked the same way and showed these faults.
        slots, contexts and attention state, and the held pixel starts the next revolution.
      - ``+test=framing``, ``+test=aborts`` (early starts in a line-buffer step and in the seam
        steps, at random pauses of the source)
+   * - 6
+     - The output FIFO has four entries, but under the stall rule its level reaches three only by a
+       push without a pop, so with the registered ready low, and the stall then holds every push
+       until a pop. The fourth entry never holds a word.
+     - minor
+     - The FIFO has three entries. The stall rule is unchanged.
+     - ``make fifo-bound``, which fails on a push into a full FIFO and fires on a copy whose stall
+       waits for a level of four (Output FIFO depth record)

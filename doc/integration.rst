@@ -7,11 +7,9 @@ result words through a valid/ready write port, both on the core clock ``clk`` (8
 configured over AHB-Lite on the fabric clock ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
 What the block does at its ports is specified in the Terceira-ENC interface.
 
-The figures on this page come from the layout of the second whole sign-off run (layout stages from
-commit 5a717b3, Whole sign-off record) and from the views check that ``make handoff`` runs on that
-layout. Each table names its source. The RTL has changed since that layout (the output FIFO was cut to
-three entries), so the views will be written again from a new layout, and the tables below are the
-places to update.
+The figures on this page come from the release layout, which ``make signoff`` builds from a clean
+checkout (README, Release), from the whole sign-off run on that layout (Whole sign-off record, release
+run) and from the views check that ``make handoff`` runs on it. Each table names its source.
 
 
 Views
@@ -104,7 +102,7 @@ Every signal pin is a single shape on the die edge, on M5 along the south edge a
 east and west edges. The north edge has no pins. Positions are pin centres in um from the
 south-west corner, along x for the south edge and along y for the others.
 
-.. list-table:: Pins by edge (``terceira_enc.pins``, signed-off layout)
+.. list-table:: Pins by edge (``terceira_enc.pins``, release layout)
    :header-rows: 1
    :widths: 34 10 8 24 24
 
@@ -113,46 +111,41 @@ south-west corner, along x for the south edge and along y for the others.
      - Layer
      - Position (um)
      - Clock
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tready``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tready``, ``s_axis_tlast``
      - west
      - M4
-     - 45.132 to 64.140
+     - 52.716 to 64.140
      - ``clk``
-   * - ``wr_data``, ``wr_valid``, ``wr_addr``
+   * - ``wr_data``, ``wr_ready``, ``wr_addr``, ``wr_valid``
      - east
      - M4
-     - 84.876 to 90.060
-     - ``clk``
-   * - ``wr_ready``
-     - east
-     - M4
-     - 58.668
+     - 50.124 to 75.180
      - ``clk``
    * - ``hrdata``
      - south
      - M5
-     - 122.412 to 128.460
+     - 129.612 to 133.356
      - ``hclk``
-   * - ``hwdata``, ``hsize``, ``haddr``, ``htrans[1]``, ``hready``, ``hsel``, ``hwrite``,
-       ``hreadyout``, ``hresp``
+   * - ``haddr``, ``hwrite``, ``hready``, ``hsel``, ``hsize``, ``hreadyout``, ``hresp``, ``hwdata``,
+       ``htrans[1]``
      - south
      - M5
-     - 171.276 to 178.092
+     - 135.276 to 144.684
      - ``hclk``
    * - ``htrans[0]`` (not read by the block)
      - south
      - M5
      - 102.252
      - ``hclk``
-   * - ``clk``, ``hclk``
+   * - ``hclk``, ``clk``
      - south
      - M5
-     - 139.980, 167.628
+     - 139.596, 143.148
      -
-   * - ``rst_n``, ``hresetn``
+   * - ``hresetn``, ``rst_n``
      - south
      - M5
-     - 176.268, 177.516
+     - 137.292, 138.252
      - asynchronous
    * - ``scan_in``
      - south
@@ -162,12 +155,12 @@ south-west corner, along x for the south edge and along y for the others.
    * - ``scan_out``
      - south
      - M5
-     - 164.940 to 168.684
+     - 118.764 to 122.124
      - ``clk`` (0 to 6), ``hclk`` (7)
-   * - ``scan_en``, ``test_mode``
+   * - ``test_mode``, ``scan_en``
      - south
      - M5
-     - 148.332, 176.844
+     - 138.540, 149.580
      - test
 
 The monitor keep-out is left for the SoC's thermal and process monitor. The block has no cells and
@@ -219,7 +212,7 @@ cell. The block's own share, from its M9 straps down, is in the table, and the r
 grid up to the straps. The drop counts the SRAM power that the specification states, so it is an
 estimate.
 
-.. list-table:: Static drop at SS, 0.63 V (Whole sign-off record, second run, ``ir``)
+.. list-table:: Static drop at SS, 0.63 V (Whole sign-off record, release run, ``ir``)
    :header-rows: 1
    :widths: 16 28 20 36
 
@@ -228,11 +221,11 @@ estimate.
      - Limit
      - Left for your grid
    * - VDD
-     - 0.91% (5.73 mV)
+     - 0.91% (5.71 mV)
      - 2.5%
      - 1.59%
    * - VSS
-     - 0.83% (5.24 mV)
+     - 0.83% (5.22 mV)
      - 2.5%
      - 1.67%
 
@@ -243,7 +236,7 @@ Clocks and port budgets
 Each clock has one tree inside the block, built from its pin. The clocks are asynchronous, so declare
 them so at the top (``set_clock_groups -asynchronous``), and time no path between them there.
 
-.. list-table:: Clocks (func SDC, models and views check on the signed-off layout)
+.. list-table:: Clocks (func SDC, models and views check on the release layout)
    :header-rows: 1
    :widths: 10 12 14 16 16 16 16
 
@@ -257,25 +250,27 @@ them so at the top (``set_clock_groups -asynchronous``), and time no path betwee
    * - ``clk``
      - 867 ps
      - 26 and 8 ps
-     - 199.6 to 236.7 ps
-     - 119.7 to 148.0 ps
-     - 195.9 to 234.4 ps
-     - 121.7 to 143.8 ps
+     - 120.2 to 266.2 ps
+     - 76.1 to 167.6 ps
+     - 217.8 to 260.3 ps
+     - 134.6 to 159.1 ps
    * - ``hclk``
      - 2,500 ps
      - 75 and 8 ps
-     - 108.4 to 119.7 ps
-     - 66.6 to 73.0 ps
-     - 104.7 to 121.0 ps
-     - 65.2 to 75.0 ps
+     - 72.7 to 87.8 ps
+     - 44.7 to 56.3 ps
+     - 77.0 to 89.5 ps
+     - 48.6 to 56.2 ps
 
 The insertion delays are the models' shortest and longest clock tree paths (rising edge, ideal edge
-at the pin, no derate). The reference register is the register whose clock arrives nearest the mean
-of all registers: ``u_out_port.g_pending.pending[41][13]`` on ``clk`` and ``u_ahb.hrdata[31]`` on
+at the pin, no derate). The shortest paths of ``clk`` are those of the SRAMs, whose clocks branch off
+the tree two buffers below the pin so that they arrive ahead of the registers (Hold repair by class
+record). The reference register is the register whose clock arrives nearest the mean of all
+registers: ``u_out_port.g_pending.pending[14][21]`` on ``clk`` and ``u_ahb.row_buffer[14]`` on
 ``hclk``. Its arrival is given early and late with the 5% derate, for an ideal edge at the pin. With
-the SDC's own BUFx2 driving the clock pin, the clock arrives later by that driver's delay. From the
-flow's own timing of the routed layout at SS, the Clock tree record gives 262 to 275 ps at the SRAM
-clock pins against 259 ps on average at the registers.
+the SDC's own BUFx2 driving the clock pin, the clock arrives later by that driver's delay: sign-off
+reads a mean arrival at the registers of 266.8 ps for ``clk`` and 124.7 ps for ``hclk`` at SS, and
+the registers at the ports lie within 16.9 ps of that mean (``clocks``).
 
 A port budget is the share of the cycle that the SoC takes outside the block. For an input, it is the
 latest (maximum) and earliest (minimum) arrival of the signal at the block's pin, counted from the
@@ -351,22 +346,18 @@ present under 2 fF, but some present more.
 
    * - Port
      - Pin capacitance (fF)
-   * - ``scan_in[7]``
-     - 12.75
    * - ``s_axis_tvalid``
-     - 5.38
-   * - ``test_mode``
-     - 4.95
+     - 8.68
+   * - ``hclk``
+     - 6.16
+   * - ``s_axis_tuser``
+     - 4.39
    * - ``scan_en``
-     - 4.34
-   * - ``wr_ready``
-     - 3.53
-   * - ``hresetn``
-     - 3.40
+     - 3.59
 
 The minimum input budget of 0 ps was met at sign-off with the SDC's driver, a BUFx2 driving 4 fF, in
-front of every input. Without a driver delay, the flat timing of the views check finds ``scan_in[4]``
-2.2 ps short of hold at FF. Keep at least the delay of that driver in front of the scan inputs.
+front of every input, and also without it: with ideal drivers the flat timing of the views check
+finds the worst input hold at FF on the scan inputs, at +6.6 ps.
 
 
 Resets
@@ -409,13 +400,14 @@ the interface still count from the pin.
 Test
 ----
 
-The block has full scan in eight chains, stitched by location in the layout. ``test_mode`` high
+The block has full scan in eight chains, stitched by location in the layout and ordered along the
+clock tree once it is built. ``test_mode`` high
 bypasses the reset synchronizers, so that the tester drives ``rst_n`` and ``hresetn`` straight into
 both domains. ``scan_en`` high selects the scan path of every flop and opens the test enable of every
 clock gate, and it has its own buffer tree. Shift runs at 100 MHz, with both clocks at 10 ns and
 every port given 4 ns of the cycle (shift SDC).
 
-.. list-table:: Scan chains (scan shift check on the signed-off layout)
+.. list-table:: Scan chains (scan shift check on the release layout)
    :header-rows: 1
    :widths: 14 14 22 20 30
 
@@ -424,15 +416,15 @@ every port given 4 ns of the cycle (shift SDC).
      - Ports
      - Flops
      - Pattern at ``scan_out``
-   * - 0 to 5
+   * - 0, 1, 2, 4, 5
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,423 each
+     - 1,415 each
      - inverted
-   * - 6
+   * - 3, 6
      - ``clk``
-     - ``scan_in[6]``, ``scan_out[6]``
-     - 1,424
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,416 each
      - as shifted in
    * - 7
      - ``hclk``
@@ -441,7 +433,7 @@ every port given 4 ns of the cycle (shift SDC).
      - as shifted in
 
 The kit's scan flops have only an inverted output, so the data inverts at every stage and the chain
-length sets the polarity at ``scan_out``. All 10,286 flops lie on the chains.
+length sets the polarity at ``scan_out``. All 10,231 flops lie on the chains.
 
 .. list-table:: Test ports in functional mode
    :header-rows: 1
@@ -508,9 +500,9 @@ Estimates
 ---------
 
 The kit's SRAM views are typical only, so the same view stands in both models and every figure that
-rests on SRAM timing or power is an estimate. These are the block's internal setup slack (+22.0 ps at
-SS) and hold through the SRAMs, its power (46.2 mW on the workload at SS) and the static drop in the
-Power table (Whole sign-off record, second run). No port path passes through an SRAM (flat timing of
+rests on SRAM timing or power is an estimate. These are the block's internal setup slack (+21.8 ps at
+SS) and hold through the SRAMs, its power (45.6 mW on the workload at SS) and the static drop in the
+Power table (Whole sign-off record, release run). No port path passes through an SRAM (flat timing of
 the func SDC at SS), so the port figures of the models do not rest on the SRAM views.
 
 
@@ -530,7 +522,7 @@ early clock-to-output at each output are compared with flat timing of the routed
 platform libraries in OpenSTA, at SS and at FF. Both sessions drive the ports ideally, as the models
 were written.
 
-.. list-table:: Views check on the signed-off layout (model minus flat)
+.. list-table:: Views check on the release layout (model minus flat)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -538,37 +530,35 @@ were written.
      - Model looser than flat, largest
      - Model tighter than flat, largest
    * - SS
-     - 0.37 ps, ``scan_out`` late
-     - 14.30 ps, ``hwdata`` hold
+     - 1.06 ps, ``rst_n`` setup
+     - 17.54 ps, ``hwdata`` hold
    * - FF
-     - 0.07 ps, ``rst_n`` setup
-     - 8.12 ps, ``hwdata`` hold
+     - 1.20 ps, ``hresetn`` setup
+     - 10.06 ps, ``hwdata`` hold
 
 A figure may differ by 2 ps plus the model's interpolation error where the model is looser, and by
 18 ps plus that error where it is tighter. The 2 ps covers the two timers' reduction of short nets,
 and the further 16 ps covers their difference on long RC wires, found on the AHB write data, where
-the router's own flat timing agrees with the model to 0.1 ps. The derivation is kept beside the
-tolerance in the check.
+the router's own flat timing agreed with the model to 0.1 ps on an earlier layout. The derivation is
+kept beside the tolerance in the check.
 
 
 Open items
 ----------
 
-* The views come from the layout signed off before the output FIFO was cut to three entries. They
-  must be written and checked again from the new layout, and the tables above updated.
 * The abstract leaves no layer open between the monitor keep-out and the block's edge, nor above the
   keep-out, so the monitor's signals and supplies have no route out of it. A channel or a connection
   scheme for the monitor is still to be agreed.
 * The SRAM views are typical only (Estimates).
 * The timing models are for func mode only. Scan shift at the top is timed flat, from the netlist,
   SPEF and shift SDC.
-* The hold of the scan inputs relies on a driver delay in front of them (Clocks and port budgets).
-* On the AHB write data the model is up to 14.3 ps tighter in hold than OpenSTA's flat timing at SS,
-  which is on the safe side.
+* On the AHB write data the model is up to 17.5 ps tighter in hold than OpenSTA's flat timing at SS,
+  which is on the safe side. The check allows 18 ps there, an allowance measured on one layout
+  (14.3 ps), not derived, so the release layout uses nearly all of it.
 * The GDS holds the SRAMs as empty cells.
 * An ``hresetn`` release that is not synchronous to ``hclk`` is not simulated.
-* Hold buffers are a fifth of the cells (10,606 of 54,019), mostly on the scan inputs and the SRAM
-  data inputs (Whole sign-off record).
+* Hold buffers are 1,095 of the 43,742 placed cells, most of them on short register paths between
+  subtrees of the clock tree (Hold repair by class record).
 * The scan shift simulation runs in ``make signoff`` only, and the reset X check, the scan shift
   simulation and the SLVT check are the project's own checks, not sign-off's (README, Status).
 * Three mutants survive sign-off's draw, each reasoned to be equivalent (README, Status).

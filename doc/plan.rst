@@ -560,7 +560,7 @@ Budgets
    * - Throughput
      - 63 cycles a pixel at five lanes without stalls, 110 allowed
    * - Cells
-     - 40,293 synthesized at five lanes, 54,019 in the signed-off layout (taps and fill aside),
+     - 38,581 synthesized at five lanes, 43,742 in the signed-off layout (taps and fill aside),
        100,000 in the limits
    * - SLVT
      - at most 35% of cells
