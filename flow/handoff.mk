@@ -98,14 +98,24 @@ $(HANDOFF_DIR)/work/libraries_%.txt: $(LAYOUT_SETTINGS)
 	test -s $@.tmp
 	mv $@.tmp $@
 
+# Name the LEFs through which the router links the netlist
+$(HANDOFF_DIR)/work/lefs.txt: $(LAYOUT_SETTINGS)
+	mkdir -p $(@D)
+	for variable in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
+	  $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) print-$$variable | sed -n "s/^$$variable: //p"; \
+	done | tr ' ' '\n' | sed '/^$$/d' > $@.tmp
+	test $$(wc -l < $@.tmp) -ge 3
+	mv $@.tmp $@
+
 # Time the block through its models at the top and flat, at both corners
 HANDOFF_TECH_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef)
 
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins \
   $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v .spef _func.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/libraries_$(corner).txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/libraries_$(corner).txt) $(HANDOFF_DIR)/work/lefs.txt \
   $(HANDOFF_ROOT)/flow/handoff_check.tcl $(HANDOFF_ROOT)/scripts/handoff_timing.py
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_timing.py --sta $(STA) --threads $(HANDOFF_THREADS) \
+	  --writer $(LAYOUT_PNR) --writer-lefs $(HANDOFF_DIR)/work/lefs.txt \
 	  --views $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) --work $(HANDOFF_DIR)/work/check \
 	  --session $(HANDOFF_ROOT)/flow/handoff_check.tcl --tech-lef "$(HANDOFF_TECH_LEF)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_DIR)/work/libraries_$(corner).txt) \

@@ -7,14 +7,18 @@ if {$view ni {flat top}} {
 puts "handoff timing: $view view at the $::env(HANDOFF_CORNER) corner"
 
 # Libraries flat, the abstract and the model alone at the top
+# A flat session reads the cells' LEFs only where its timer links the
+# netlist through them.
+if {[info exists ::env(HANDOFF_LEFS)]} {
+  foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+  }
+}
 if {$view eq "flat"} {
   set library_file [open $::env(HANDOFF_LIBRARIES)]
   set libraries [split [string trim [read $library_file]] \n]
   close $library_file
 } else {
-  foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-  }
   set libraries [list $::env(HANDOFF_MODEL)]
 }
 foreach library $libraries {
@@ -63,15 +67,16 @@ foreach port [get_ports *] {
       set ends {}
       set unclocked_ends 0
       foreach path_end [find_timing_paths -from $port -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
+        # A missing clock reads as NULL or as an empty string, by timer
         set start_clock [get_property $path_end startpoint_clock]
         set end_clock [get_property $path_end endpoint_clock]
-        if {$end_clock eq "NULL"} {
+        if {$end_clock in {NULL {}}} {
           # A reset path stopped at a gate by case analysis has no register
           # and no arc in the model
           incr unclocked_ends
           continue
         }
-        lappend ends [list [get_property $path_end slack] [expr {$start_clock eq "NULL"}] \
+        lappend ends [list [get_property $path_end slack] [expr {$start_clock in {NULL {}}}] \
           [get_full_name [get_property $path_end endpoint_clock_pin]] [get_name $end_clock]]
       }
       if {$unclocked_ends} {
@@ -92,7 +97,12 @@ foreach port [get_ports *] {
         lassign $end slack unclocked clock_pin clock
         if {$view eq "flat" && $unclocked} {
           set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-          set loads [get_pins -of_objects [get_nets $source] -filter "direction == input"]
+          # The port's net keeps the port's name in one timer only
+          set net [get_nets -quiet $source]
+          if {$net eq ""} {
+            set net [get_nets -of_objects [get_ports $source]]
+          }
+          set loads [get_pins -of_objects $net -filter "direction == input"]
           set port_arrival [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_min_rise}]]
           set slack [expr {$slack + [get_property [get_pins $clock_pin] arrival_min_rise] - $port_arrival}]
         }

@@ -12,20 +12,24 @@ from pin_order import read_lef  # noqa: E402
 
 # Tolerance of a port figure, in ps
 # A figure is a setup or hold slack at an input, or the late or early
-# clock-to-output arrival at an output. The model may differ from flat timing
-# by its table interpolation, computed for each figure below from the
-# model's own tables at the top's slews and loads, plus these terms:
+# clock-to-output arrival at an output. Each figure is timed flat twice: by
+# the timer that wrote the models (the router's) and by OpenSTA, which an
+# integrator may use instead. The model may differ from flat timing by its
+# table interpolation, computed for each figure below from the model's own
+# tables at the top's slews and loads, plus these terms:
 #
-# - Both sides: 2 ps. The model is written by the router's timer and the flat
-#   figures come from OpenSTA. On short nets the two differ only in how they
-#   reduce a net to an effective capacitance: OpenSTA's own two reductions
-#   (dmp_ceff_elmore and arnoldi) give AHB input slacks up to 2.0 ps apart at
-#   SS. The model's tables are written to 0.01 ps.
-# - Model tighter than flat: 16 ps more. On long RC wires the two timers part
-#   further. On the AHB write data, where an input buffer drives 14 fF of
-#   wire at 60 to 80 ps of slew, the router's own flat timing and its model
-#   agree to 0.1 ps and lie 14.3 ps under OpenSTA's hold slack at SS. That
-#   is an allowance on the safe side only.
+# - Against the writer's flat timing, both sides: 2 ps. The model lumps each
+#   port's first net into a pin capacitance, where flat timing reduces the
+#   whole RC net to an effective capacitance. Two such reductions of the same
+#   short nets (OpenSTA's dmp_ceff_elmore and arnoldi) give AHB input slacks up
+#   to 2.0 ps apart at SS. The model's tables are written to 0.01 ps.
+# - Against OpenSTA, where the model is looser: the same 2 ps. A model that is
+#   more optimistic than an integrator's own timer is a miss.
+# - Against OpenSTA, where the model is tighter: 2 ps plus the difference of
+#   the two timers' flat figures, taken for each figure in this run. On long
+#   RC wires the timers part (the AHB write data, where an input buffer
+#   drives 14 fF of wire, differ by over 10 ps in hold), and the model follows
+#   its writer. That side is safe for the integrator.
 #
 # Both sessions drive the ports ideally. The models were written from ideal
 # sources and carry each input's port wire as pin capacitance (12.8 fF on
@@ -42,7 +46,6 @@ from pin_order import read_lef  # noqa: E402
 # ignores clock latency) is compared with its flat slack moved by that
 # arrival, which the flat session reports.
 BOTH_SIDES_PS = 2.0
-TIGHTER_PS = 16.0
 
 CHECKS = {"input": ("setup", "hold"), "output": ("late", "early")}
 
@@ -187,9 +190,9 @@ def interpolation_error(templates, table, operating):
     return along_1 + along_2
 
 
-def run_session(tool, threads, script, environment, log, view, corner):
+def run_session(tool, threads, script, environment, log, view, corner, label=None):
     command = [tool, "-no_init", "-no_splash", "-threads", str(threads), "-exit", script]
-    print(f"handoff timing: {view} session at {corner}, log {log}", flush=True)
+    print(f"handoff timing: {label or view} session at {corner}, log {log}", flush=True)
     with open(log, "w") as out:
         status = subprocess.run(command, env={**os.environ, **environment}, stdout=out, stderr=subprocess.STDOUT).returncode
     text = open(log).read()
@@ -270,6 +273,9 @@ def main():
     parser.add_argument("--lef", help="abstract in place of the hand-off one")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--writer", required=True, help="the timer that wrote the models")
+    parser.add_argument("--writer-lefs", required=True,
+                        help="file of the LEFs through which the writer links the netlist, one a line")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -281,8 +287,12 @@ def main():
 
     # Check the inputs
     corners = dict(item.split("=", 1) for item in args.corner)
+    writer_lefs = open(args.writer_lefs).read().split() if os.path.isfile(args.writer_lefs) else []
+    missing = [path for path in writer_lefs if not os.path.isfile(path)]
+    if not writer_lefs or missing:
+        fail(f"{args.writer_lefs} names no LEF or a missing one: {', '.join(missing)}")
     needed = [f"{prefix}.v", f"{prefix}.spef", f"{prefix}_func.sdc", f"{prefix}.pins", lef, args.tech_lef,
-              args.session] + list(corners.values())
+              args.session, args.writer_lefs] + list(corners.values())
     needed += [models.get(corner, f"{prefix}_{corner}.lib") for corner in corners]
     missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
@@ -346,6 +356,20 @@ def main():
             print(f"handoff timing: {corner} {clock} arrives at the budgets' reference register at "
                   f"{early:.1f} to {late:.1f} ps")
 
+        # Time the same figures flat in the models' writer
+        writer_table = os.path.join(args.work, f"writer_{corner}.txt")
+        run_session(args.writer, args.threads, args.session, {
+            "HANDOFF_VIEW": "flat", "HANDOFF_CORNER": corner, "HANDOFF_LIBRARIES": library_list,
+            "HANDOFF_LEFS": " ".join(writer_lefs),
+            "HANDOFF_NETLIST": f"{prefix}.v", "HANDOFF_TOP": args.design, "HANDOFF_SPEF": f"{prefix}.spef",
+            "HANDOFF_SDC": flat_sdc, "HANDOFF_TABLE": writer_table},
+            os.path.join(args.work, f"writer_{corner}.log"), "flat", corner, "writer's flat")
+        writer, writer_references, _ = read_table(writer_table)
+        for clock, (early, late) in sorted(writer_references.items()):
+            if clock not in references or max(abs(early - references[clock][0]), abs(late - references[clock][1])) > 0.1:
+                fail(f"{corner} {clock}: the timers put the reference register's clock at {early:.2f} to "
+                     f"{late:.2f} and {references.get(clock)} ps")
+
         top_sdc = os.path.join(args.work, f"{top}_{corner}.sdc")
         shifted = write_top_constraints(flat_sdc, top, references, top_sdc)
         print(f"handoff timing: {shifted} port budgets moved to the clock ports in {top_sdc}")
@@ -357,10 +381,10 @@ def main():
             "HANDOFF_SDC": top_sdc, "HANDOFF_TABLE": top_table},
             os.path.join(args.work, f"top_{corner}.log"), "top", corner)
         at_top, _, slews = read_table(top_table)
-        results[corner] = (flat, at_top, slews)
+        results[corner] = (flat, writer, at_top, slews)
 
     # Compare figure by figure
-    for corner, (flat, at_top, slews) in results.items():
+    for corner, (flat, writer, at_top, slews) in results.items():
         templates, model_pins = model_data[corner]
         worst = {}
         misses = []
@@ -368,8 +392,10 @@ def main():
         for name, direction, bus in port_bits:
             for check in CHECKS[direction]:
                 key = (name, check)
-                if key not in flat or key not in at_top:
-                    misses.append(f"{name} {check}: no line in the {'flat' if key not in flat else 'top'} report")
+                if key not in flat or key not in writer or key not in at_top:
+                    absent = [label for label, table in (("flat", flat), ("writer's flat", writer), ("top", at_top))
+                              if key not in table]
+                    misses.append(f"{name} {check}: no line in the {', '.join(absent)} report")
                     continue
 
                 # Each figure with an arc behind it must be timed in both views
@@ -377,11 +403,12 @@ def main():
                         "early": "rising_edge"}[check]
                 arcs = [arc for arc in model_pins.get(name, {"arcs": []})["arcs"]
                         if arc["type"] == kind and (check in ("setup", "hold") or arc["early"] == (check == "early"))]
-                if not arcs and flat[key] is None and at_top[key] is None:
+                if not arcs and flat[key] is None and writer[key] is None and at_top[key] is None:
                     continue
-                if not arcs or flat[key] is None or at_top[key] is None:
+                if not arcs or flat[key] is None or writer[key] is None or at_top[key] is None:
                     misses.append(f"{name} {check}: {len(arcs)} model arcs, flat "
-                                  f"{'untimed' if flat[key] is None else 'timed'}, top "
+                                  f"{'untimed' if flat[key] is None else 'timed'}, writer's flat "
+                                  f"{'untimed' if writer[key] is None else 'timed'}, top "
                                   f"{'untimed' if at_top[key] is None else 'timed'}")
                     continue
 
@@ -402,40 +429,53 @@ def main():
                         error = max(error, interpolation_error(templates, table, operating))
 
                 # Signed so that a positive difference is the model looser than flat
-                difference = at_top[key] - flat[key]
-                if check == "late":
-                    difference = -difference
+                sign = -1.0 if check == "late" else 1.0
+                difference = sign * (at_top[key] - flat[key])
+                own = sign * (at_top[key] - writer[key])
+                timers = sign * (writer[key] - flat[key])
                 looser = BOTH_SIDES_PS + error
-                tighter = BOTH_SIDES_PS + TIGHTER_PS + error
+                tighter = BOTH_SIDES_PS + max(0.0, -timers) + error
                 compared += 1
+                if abs(own) > looser:
+                    misses.append(f"{name} {check}: writer's flat {writer[key]:.2f}, top {at_top[key]:.2f}, "
+                                  f"model {'looser' if own > 0 else 'tighter'} by {abs(own):.2f} ps "
+                                  f"(allowed {looser:.2f})")
                 if difference > looser or difference < -tighter:
                     misses.append(f"{name} {check}: flat {flat[key]:.2f}, top {at_top[key]:.2f}, "
                                   f"model {'looser' if difference > 0 else 'tighter'} by {abs(difference):.2f} ps "
                                   f"(allowed {looser if difference > 0 else tighter:.2f})")
-                group = worst.setdefault((bus, check), [0.0, 0.0, 0.0, 0])
+                group = worst.setdefault((bus, check), [0.0, 0.0, 0.0, 0, 0.0, 0.0])
                 group[0] = max(group[0], difference)
                 group[1] = min(group[1], difference)
                 group[2] = max(group[2], error)
                 group[3] += 1
+                group[4] = max(group[4], abs(own))
+                group[5] = min(group[5], timers)
 
         # Report per port or bus
         print(f"handoff timing: {corner}: {compared} figures compared; difference = model minus flat, "
               f"positive where the model is looser (ps)")
-        print(f"handoff timing:   {'port':<14} {'figure':<6} {'bits':>4} {'looser':>7} {'tighter':>8} {'interp':>7}")
-        for (bus, check), (looser, tighter, error, count) in sorted(worst.items()):
-            print(f"handoff timing:   {bus:<14} {check:<6} {count:>4} {looser:>7.2f} {abs(tighter):>8.2f} {error:>7.2f}")
+        print(f"handoff timing:   {'port':<14} {'figure':<6} {'bits':>4} {'looser':>7} {'tighter':>8} "
+              f"{'timers':>7} {'writer':>7} {'interp':>7}")
+        for (bus, check), (looser, tighter, error, count, own, timers) in sorted(worst.items()):
+            print(f"handoff timing:   {bus:<14} {check:<6} {count:>4} {looser:>7.2f} {abs(tighter):>8.2f} "
+                  f"{abs(timers):>7.2f} {own:>7.2f} {error:>7.2f}")
         for miss in misses:
             print(f"handoff timing: FAIL {corner} {miss}")
         if worst:
             looser = max(worst.items(), key=lambda item: item[1][0])
             tighter = min(worst.items(), key=lambda item: item[1][1])
+            own = max(worst.items(), key=lambda item: item[1][4])
             print(f"handoff timing: {corner} largest: model looser by {looser[1][0]:.2f} ps ({looser[0][0]} "
                   f"{looser[0][1]}), tighter by {abs(tighter[1][1]):.2f} ps ({tighter[0][0]} {tighter[0][1]})")
+            print(f"handoff timing: {corner} largest against the writer's flat timing: {own[1][4]:.2f} ps "
+                  f"({own[0][0]} {own[0][1]})")
         if misses or not compared:
             failures += 1
 
-    print(f"handoff timing: tolerance {BOTH_SIDES_PS:g} ps plus interpolation where the model is looser, "
-          f"{BOTH_SIDES_PS + TIGHTER_PS:g} ps plus interpolation where it is tighter")
+    print(f"handoff timing: tolerance {BOTH_SIDES_PS:g} ps plus interpolation against the writer's flat timing, "
+          f"and against OpenSTA's where the model is looser; where it is tighter than OpenSTA's, "
+          f"{BOTH_SIDES_PS:g} ps plus interpolation plus the timers' difference on that figure")
     print(f"handoff timing: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
