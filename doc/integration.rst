@@ -519,28 +519,35 @@ For timing, a top netlist instantiates the block with every port brought out. Ea
 with the abstract into a top session, and the func budgets are applied at the top pins, moved by the
 reference register's arrival as described above. Setup and hold slack at each input and the late and
 early clock-to-output at each output are compared with flat timing of the routed netlist, SPEF and
-platform libraries in OpenSTA, at SS and at FF. Both sessions drive the ports ideally, as the models
-were written.
+platform libraries at SS and at FF, once in the router's timer, which wrote the models, and once in
+OpenSTA. All sessions drive the ports ideally, as the models were written.
 
-.. list-table:: Views check on the release layout (model minus flat)
+.. list-table:: Views check on the release layout (model minus flat, ps)
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 30 30 28
 
    * - Corner
-     - Model looser than flat, largest
-     - Model tighter than flat, largest
+     - Against the router's flat timing, largest
+     - Against OpenSTA, model looser, largest
+     - Against OpenSTA, model tighter, largest
    * - SS
-     - 1.06 ps, ``rst_n`` setup
-     - 17.54 ps, ``hwdata`` hold
+     - 1.06, ``hresetn`` setup
+     - 1.06, ``rst_n`` setup
+     - 17.54, ``hwdata`` hold
    * - FF
-     - 1.20 ps, ``hresetn`` setup
-     - 10.06 ps, ``hwdata`` hold
+     - 1.19, ``hresetn`` setup
+     - 1.20, ``hresetn`` setup
+     - 10.06, ``hwdata`` hold
 
-A figure may differ by 2 ps plus the model's interpolation error where the model is looser, and by
-18 ps plus that error where it is tighter. The 2 ps covers the two timers' reduction of short nets,
-and the further 16 ps covers their difference on long RC wires, found on the AHB write data, where
-the router's own flat timing agreed with the model to 0.1 ps on an earlier layout. The derivation is
-kept beside the tolerance in the check.
+Against the router's flat timing, a figure may differ by 2 ps plus the model's interpolation error
+on either side. The 2 ps covers the model's lumping of each port's first net into a pin capacitance,
+where flat timing reduces the whole RC net. Against OpenSTA, the model may be looser by the same
+amount only, and tighter by that amount plus the difference between the two timers' flat figures
+for the same port. The two timers part on long RC wires, such as the AHB write data, where an input
+buffer drives 14 fF of wire, and the model follows the router's timer, so an OpenSTA top reads hold
+on those inputs up to 17.5 ps pessimistic. The check was seen to fail with the slow model given as
+the fast one, and with 5 ps added to the hold tables of ``hwdata[22]`` (4.99 ps against 2.00
+allowed).
 
 
 Open items
@@ -553,8 +560,8 @@ Open items
 * The timing models are for func mode only. Scan shift at the top is timed flat, from the netlist,
   SPEF and shift SDC.
 * On the AHB write data the model is up to 17.5 ps tighter in hold than OpenSTA's flat timing at SS,
-  which is on the safe side. The check allows 18 ps there, an allowance measured on one layout
-  (14.3 ps), not derived, so the release layout uses nearly all of it.
+  which is on the safe side. It follows the router's timer there, and the two timers' difference on
+  long wires was measured, not traced to its cause.
 * The GDS holds the SRAMs as empty cells.
 * An ``hresetn`` release that is not synchronous to ``hclk`` is not simulated.
 * Hold buffers are 1,095 of the 43,742 placed cells, most of them on short register paths between
