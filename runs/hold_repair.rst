@@ -230,3 +230,50 @@ one resized cell:
 Sign-off's slack, electrical, clocks, sdc, constrained and corners checks passed on that
 layout (setup +19.7 ps, hold +8.2 ps). On the last run the repair stage found hold at +6.0 ps
 on a reset synchronizer's first stage and added 13 cells.
+
+Before and after
+----------------
+
+The release layout is the last run above, rebuilt by ``make signoff`` from a clean checkout of
+commit e734948 and signed off there (Whole sign-off record, release run). The hold buffers are
+counted by ``make hold-classes`` in that run. Setup through the SRAMs and power rest on their
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off layout of 5a717b3
+     - Release layout of e734948
+   * - Placed cells (no fill, tap or decap)
+     - 54,019
+     - 43,742
+   * - Hold buffers
+     - 10,606
+     - 1,095
+   * - Standard cell area (um2)
+     - 8,516.7
+     - 7,650.4
+   * - Utilization (cells, taps and macros over the core)
+     - 62.0%
+     - 58.5%
+   * - Power on the workload at SS (mW)
+     - 46.2
+     - 45.6
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +22.0 / - / -
+     - +21.8 / +176.2 / +229.1
+   * - Setup slack, shift, SS (ps)
+     - -
+     - +678.8
+   * - Hold slack, func and shift, SS / TT / FF (ps)
+     - +37.2 / - / +6.8
+     - +28.1 / +14.8 / +8.5
+   * - DRC markers in the judged rules
+     - 0
+     - 0
+
+The release layout's hold buffers fall by 90%, against the aim of half. Of the 1,095 left, 859
+serve register data inputs (other), mostly short paths between subtrees of the clock tree, 211
+serve scan inputs fed from a flop on another leaf (161 links), and 25 serve SRAM inputs. The
+figures of 5a717b3 at TT and for shift setup were not kept in its record.
