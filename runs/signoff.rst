@@ -1,8 +1,9 @@
 Whole sign-off
 ==============
 
-Two whole runs of the sign-off command were made on the routed five-lane layout, one after the
-other, with slack-only runs between them.
+Whole runs of the sign-off command were made on three routed five-lane layouts: two on the first
+layouts, and the release runs on the layout of the hold repair by class, which ``make signoff``
+rebuilt from a clean checkout.
 
 First run
 ---------
@@ -102,3 +103,127 @@ mostly on scan inputs and SRAM data inputs. Paths and power through the SRAMs re
 the drop counts the SRAM power that the specification states. The drc check judged 56 of the
 die's 276 windows, as the command draws them; the rest were not run.
 
+
+
+Release run
+-----------
+
+The layout of the Hold repair by class record was first built by ``make signoff`` from a clean
+checkout of commit 2f181fc. Every project check passed, and the whole sign-off failed only its
+record check, since the figures had moved with the hold repair (cell area 8,516.7 to 7,650.4 um2,
+excepted endpoints 706 to 710). The run with ``--record`` on that build wrote the
+``runs/signoff.csv`` of commit e734948. The reports of those two runs were not kept.
+
+A first release candidate, commit e734948, was built by ``make signoff`` on a clean checkout with
+an empty build folder. The run rebuilt synthesis, equivalence, the layout with its repair stage on
+the routed database, the hand-off views and the views check, and then ran the project's checks and
+the whole sign-off. It took 45 minutes, exited 0 and ended with SIGNOFF PASS. Its figures equal
+those of the 2f181fc build, since no input of the flow changed and the thread counts are fixed. Two
+more whole runs on that build passed: one with ``--record``, which left ``runs/signoff.csv``
+unchanged, and one with ``--release``. The views check was then given a tolerance derived in each
+run (Terceira-ENC integration, Views check), which changed no input of the layout.
+
+The release run is ``make signoff`` on a clean checkout of commit 78c1d69 with an empty build
+folder, followed by ``--record`` and ``--release`` runs on its build. ``make signoff`` took 35
+minutes, exited 0 and ended with SIGNOFF PASS. Every item of its sign-off report reads as in the
+candidate's run, apart from the build folder's name. Lines of its log:
+
+.. code-block:: text
+
+   hold classes: 1095 hold buffers on 1275 endpoints
+   run_fifo_bound: PASS
+   floorplan and scan checks pass
+   reset_x: PASS
+   scan_shift: PASS, 8 chains, 10231 flops
+   slvt_share: PASS, SLVT share 8.9% (limit 35%)
+   stall reach: PASS 357 register data pins, 532 clock gate enables (11 of 11 macro gates),
+     7832 registers frozen, worst slack +150.1 ps at u_psum.u_lo.u_write_gate.u_icg/ENA, 77 s
+   port slack: PASS slow
+   port slack: PASS fast
+   handoff timing: slow largest: model looser by 1.06 ps (rst_n setup), tighter by 17.54 ps (hwdata hold)
+   handoff timing: slow largest against the writer's flat timing: 1.06 ps (hresetn setup)
+   handoff timing: fast largest: model looser by 1.20 ps (hresetn setup), tighter by 10.06 ps (hwdata hold)
+   handoff timing: fast largest against the writer's flat timing: 1.19 ps (hresetn setup)
+   handoff timing: PASS
+
+and of its whole sign-off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 56 of the die's 276 windows; --seed draws others
+           note: 51130 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD pass 0.90683 % (at most 2.5), 5.71 mV at u_psum.u_lo.u_ram
+           drop/VSS pass 0.82905 % (at most 2.5), 5.22 mV at u_psum.u_lo.u_ram
+   PASS  goals        3 of 3 items passed
+           bench_cycles_per_pixel 67.3 (at most 110)
+           die_area_um2/min 25719 (at least 25718)
+           die_area_um2/max 25719 (at most 25720)
+   PASS  record       16 of 16 items passed
+   figures: bench_cycles_per_pixel=67.3 synth_cells=38581 die_area_um2=25719 core_area_um2=24989
+            cell_area_um2=7650.4 wire_length_um=2.9039e+05 power_mw=45.621 period_ns=0.867
+            setup_slack_ns=0.021823 hold_slack_ns=0.008485 timed_endpoints=54803 exceptions=9
+            excepted_endpoints=710 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run with ``--record`` passed 28 checks, with record not applicable because it wrote
+``runs/signoff.csv``, which came out unchanged. The release run, ``signoff run
+signoff/terceira_enc.toml --release``, left no check open:
+
+.. code-block:: text
+
+   signoff 1.6d: terceira_enc (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  drc          3 of 3 items passed, 642 s
+   PASS  ir           2 of 2 items passed, 854 s
+   PASS  rtl          7 of 7 items passed, 888 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives the verdict PASS with the release flag set and no check left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +21.8
+     - +176.2
+     - +229.1
+   * - Setup, shift
+     - +678.8
+     - +740.3
+     - +774.0
+   * - Hold, func and shift
+     - +28.1
+     - +14.8
+     - +8.5
+   * - Output hold, func and shift
+     - +74.0
+     - +47.4
+     - +32.3
+
+The worst setup path at SS runs inside the attention unit
+(``u_attention.info2_kind[2]`` to ``u_attention.g_hidden[5].term[15]``), and the worst hold at FF
+is a scan link in the requantization unit. Port skew at SS was 16.9 ps on ``clk`` (limit 43.35)
+and 8.3 ps on ``hclk``, and the largest clock slew 17.5 ps at TT.
+
+What was not run or not judged: the drc check ran the deck on 56 of the die's 276 windows, and
+did not judge 51,130 markers in 13 rules that stock blocks also break. The router reported 10
+markers among cells and supplies that it does not count (the first an M4 spacing), which only the
+drc check's windows judge. Global routing ended with 5 gcell edges over the adjusted capacity,
+each with free tracks. Paths and power through the SRAMs rest on their typical-only views, and
+the drop counts the SRAM power that the specification states, so those figures are estimates.

@@ -131,5 +131,30 @@ Whole sign-off runs
      - 0
      - 0
      - 8,517
+   * - Hold repair by class, clean checkout of 2f181fc, fails only record
+     - GDS
+     - +21.8
+     - 0
+     - +28.1 / +8.5
+     - 0 (5 edges over the adjusted capacity)
+     - 0
+     - 7,650
+   * - Release candidate, clean checkout of e734948, SIGNOFF PASS (also with --record and --release)
+     - GDS
+     - +21.8
+     - 0
+     - +28.1 / +8.5
+     - 0 (5 edges over the adjusted capacity)
+     - 0
+     - 7,650
+   * - Release run, clean checkout of 78c1d69, SIGNOFF PASS (also with --record and --release)
+     - GDS
+     - +21.8
+     - 0
+     - +28.1 / +8.5
+     - 0 (5 edges over the adjusted capacity)
+     - 0
+     - 7,650
 
-The whole runs are described in the record Whole sign-off.
+The whole runs are described in the record Whole sign-off, and the layout runs of the hold
+repair in the record Hold repair by class.
