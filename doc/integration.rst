@@ -543,9 +543,13 @@ Against the router's flat timing, a figure may differ by 2 ps plus the model's i
 on either side. The 2 ps covers the model's lumping of each port's first net into a pin capacitance,
 where flat timing reduces the whole RC net. Against OpenSTA, the model may be looser by the same
 amount only, and tighter by that amount plus the difference between the two timers' flat figures
-for the same port. The two timers part on long RC wires, such as the AHB write data, where an input
-buffer drives 14 fF of wire, and the model follows the router's timer, so an OpenSTA top reads hold
-on those inputs up to 17.5 ps pessimistic. The check was seen to fail with the slow model given as
+for the same port. The two timers differ where two inputs of one gate carry the same signal. The
+router's timer, which wrote the models, times such inputs as switching together, and OpenSTA times
+them one by one. Each bit of ``hwdata`` reaches its row buffer register through an AO32 gate with
+two inputs on the bit's net, whose early delay is 33.6 ps in the router's timer and 51.2 ps in
+OpenSTA at SS (``hwdata[22]``). The models therefore read hold at those inputs up to 17.5 ps tighter
+than OpenSTA's flat timing, which is on the safe side. With joint switching turned off, the router's
+timer agrees with OpenSTA on that path to 0.2 ps. The check was seen to fail with the slow model given as
 the fast one, and with 5 ps added to the hold tables of ``hwdata[22]`` (4.99 ps against 2.00
 allowed).
 
@@ -560,8 +564,8 @@ Open items
 * The timing models are for func mode only. Scan shift at the top is timed flat, from the netlist,
   SPEF and shift SDC.
 * On the AHB write data the model is up to 17.5 ps tighter in hold than OpenSTA's flat timing at SS,
-  which is on the safe side. It follows the router's timer there, and the two timers' difference on
-  long wires was measured, not traced to its cause.
+  which is on the safe side, because the router's timer times the two inputs of an AO32 gate on one
+  net as switching together (Views check).
 * The GDS holds the SRAMs as empty cells.
 * An ``hresetn`` release that is not synchronous to ``hclk`` is not simulated.
 * Hold buffers are 1,095 of the 43,742 placed cells, most of them on short register paths between

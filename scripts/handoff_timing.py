@@ -26,10 +26,12 @@ from pin_order import read_lef  # noqa: E402
 # - Against OpenSTA, where the model is looser: the same 2 ps. A model that is
 #   more optimistic than an integrator's own timer is a miss.
 # - Against OpenSTA, where the model is tighter: 2 ps plus the difference of
-#   the two timers' flat figures, taken for each figure in this run. On long
-#   RC wires the timers part (the AHB write data, where an input buffer
-#   drives 14 fF of wire, differ by over 10 ps in hold), and the model follows
-#   its writer. That side is safe for the integrator.
+#   the two timers' flat figures, taken for each figure in this run. The
+#   router's timer times two inputs of one gate that carry the same signal as
+#   switching together, and OpenSTA one by one, so on such a gate the router
+#   finds a shorter early delay (the AO32 gates behind the AHB write data,
+#   33.6 against 51.2 ps at SS). The model follows its writer, and that side
+#   is safe for the integrator.
 #
 # Both sessions drive the ports ideally. The models were written from ideal
 # sources and carry each input's port wire as pin capacitance (12.8 fF on
