@@ -44,7 +44,7 @@ given at SS and hold at FF.
 | Layers: signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | sign-off `routing`, `make final-check` |
 | SLVT at most 35% of cells | 8.9% (3,907 of 43,742) | `make check-slvt-share` |
 | Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.91%, VSS 0.83% (estimate) | sign-off `ir` |
-| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order | written and checked; the models lie within 1.2 ps of the router's flat timing, and against OpenSTA's are looser by at most 1.2 ps and tighter by up to 17.5 ps (the timers' difference on the AHB write data) | `make handoff` |
+| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order | written and checked; the models lie within 1.2 ps of the router's flat timing, and against OpenSTA's are looser by at most 1.2 ps and tighter by up to 17.5 ps in hold on the AHB write data, where the router's timer times two gate inputs on one net as switching together | `make handoff` |
 | No control output unknown after reset | met | `make check-reset-x` |
 | DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 51,130 markers in 13 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
 | Equivalence | netlist proved equal to the RTL | `make eq`, sign-off `equiv`, `rtl` |
@@ -57,7 +57,7 @@ Power on the workload run is 45.6 mW at SS (estimate, sign-off `power`).
 
 Release 1.0 is commit 78c1d69. The release layout and its hand-off views are those that
 `make signoff` and `make handoff` build from it, and the figures above are that run's. Later
-commits add only records and documentation. A first candidate, commit e734948, built the same
+commits change only records, documentation and comments. A first candidate, commit e734948, built the same
 layout and passed the same runs; the views check was then given its derived tolerance, and the
 release was built and signed off again from 78c1d69.
 
@@ -81,8 +81,8 @@ Open, and not part of what is signed off:
 - The monitor keep-out has no layer open between it and the block's edge, so the monitor's
   signals and supplies have no route out yet.
 - The router's timer and OpenSTA differ by up to 17.5 ps in hold on the AHB write data inputs at
-  SS. The models follow the router's timer, so an OpenSTA top reads that hold pessimistically; the
-  cause of the difference was not traced.
+  SS, because the router's timer times the two inputs of an AO32 gate on one net as switching
+  together. The models follow the router's timer, so they are pessimistic there for an OpenSTA top.
 - The scan ports' functional budget is the project's own; the specification gives none.
 
 ## Status
