@@ -105,7 +105,11 @@ The design is signed off at release 1.0. Known weaknesses:
 - Sign-off's `rtl` check notes that 1,097 of its 31,750 compare points rest on 20,000 random
   cycles, not a proof. `make eq` proves the whole netlist equal to the RTL.
 - Excepted endpoints rose from 706 to 710 between the layouts of 5a717b3 and the release, with
-  the same nine exceptions; the four endpoints were not traced.
+  the same nine exceptions. In the release they are, for the maximum delay and the hold false path
+  alike, 7 from the resets (three synchronizer first stages and four pins of the reset bypass
+  gates, two of them on one gate whose two inputs share a net) and 33 and 141 between the clocks
+  in mode `func`, and the same 33 and 141 in mode `shift`. The endpoints of 5a717b3 were not
+  listed, so which four are new was not established.
 - The scan shift simulation takes about ten minutes, so it runs in `make signoff` and not in CI.
 - The reset X check, the scan shift simulation, the SLVT check, the stall reach check and the port
   slack check are the project's own checks for targets that sign-off does not measure; the
