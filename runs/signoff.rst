@@ -227,3 +227,34 @@ markers among cells and supplies that it does not count (the first an M4 spacing
 drc check's windows judge. Global routing ended with 5 gcell edges over the adjusted capacity,
 each with free tracks. Paths and power through the SRAMs rest on their typical-only views, and
 the drop counts the SRAM power that the specification states, so those figures are estimates.
+
+Review draws
+------------
+
+After the release, the drc and mutants checks were run again on the release build with other
+draws (``--only drc --seed N`` for seeds 2 to 6, ``--only mutants --seed 2``). These runs are
+reviews, not sign-off.
+
+Each drc draw ran the deck on 56 of the die's 276 windows and passed, with 49,941 to 52,495
+markers in 14 or 15 rules that stock blocks also break, which are not judged. How far the six
+draws (the release's and these five) overlap was not counted.
+
+The mutants draw passed the bars (29 of 30 caught, 3 proved equivalent; control 17 of 20, 1 set
+aside) and left four survivors that sign-off's own draw did not make:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/enc_ahb_slave.v:81: 'current_state == STATE_CHECK' stuck at 1,
+     in the logic of u_ahb.access_data
+   survivor 96 (control): rtl/enc_param_store.v:70: u_param_store.read_any stuck at 1 as the
+     condition of 'pm_rdata <= ram_rdata;', in the logic of u_param_store.pm_rdata
+   survivor 100 (control): rtl/enc_stream_in.v:179: 'checked & rev_enable & !seam_step &
+     !slot_ready & free_found' stuck at 1 ..., in the logic of u_stream_in.slot_full
+   survivor 109 (control): rtl/terceira_enc.v:161: 'a0_valid | act_busy | mac_busy' stuck at 0,
+     in the logic of u_sequencer.pipe_empty
+
+The first three remove a load condition of a register that is read only while a qualifier holds
+(the AHB write data through the data phase, the parameter read data with its valid tag, the full
+flag of a slot that is taken again before it is read), so they are probably equivalent; this was
+not proven. The fourth widens the known pipeline-empty survivor from the A0 register to the
+activation and multiply stages. No test was added for them, and they stay listed in the README.

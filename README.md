@@ -94,6 +94,11 @@ The design is signed off at release 1.0. Known weaknesses:
   abort makes no word, pool entry or swap), the partial-sum write enable that ignores the stall
   (a frozen stage writes the same word again), and the stream input's reset branch (the next
   step 0 clears the only state that matters). They stay listed; no test can show them.
+- A review draw of the mutants with another seed passed the bars but left four survivors that
+  sign-off's draw does not make: three remove the load condition of a register that is read only
+  while a qualifier holds (probably equivalent, not proven), and one widens the pipeline-empty
+  survivor above to the activation and multiply stages. No test was added for them (record Whole
+  sign-off, Review draws).
 - The output FIFO's bound (no push into a full FIFO) is asserted only in `make fifo-bound`,
   because sign-off refuses a testbench that reaches into the design.
 - AHB: while the synchronized fabric reset is still low after `hresetn` rises, the slave is held
