@@ -74,7 +74,7 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Everything from the RTL to GDS, the whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture handoff hold-classes
+signoff: synth eq final final-timing routed-picture handoff hold-classes clock-arrival
 	status=0; \
 	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \

@@ -10,7 +10,7 @@ STA ?= sta
 # The final DEF once it exists, else the placed one
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
-.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply
+.PHONY: clock-arrival checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply
 
 checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply
 
@@ -70,6 +70,17 @@ check-ports:
 	  status=$$?; grep "^port slack" $(CHECKS_BUILD)/ports/$$corner.log; \
 	  [ $$status = 0 ] && grep -q "^port slack: PASS $$corner" $(CHECKS_BUILD)/ports/$$corner.log || exit 1; \
 	done
+
+# Early clock arrival at the macros and the registers, at FF in func mode
+CLOCK_NETLIST ?= $(STALL_NETLIST)
+CLOCK_SPEF ?= $(STALL_SPEF)
+
+clock-arrival:
+	mkdir -p $(CHECKS_BUILD)/clock
+	CLOCK_LIBS="$(call port_libraries,FAST)" CLOCK_CORNER=FF CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_SDC=$(CHECKS_ROOT)/constraints/terceira_enc.sdc \
+	  $(STA) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_arrival.tcl > $(CHECKS_BUILD)/clock/arrival.log 2>&1; \
+	  status=$$?; grep "^clock arrival" $(CHECKS_BUILD)/clock/arrival.log; exit $$status
 
 # Supply drop at the monitor pins with the monitor's load, at the slow corner
 # The supply, the drop limit and the macros' power are the specification's,

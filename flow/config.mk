@@ -75,8 +75,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
 export SCAN_REORDER_TCL = $(FLOW_SETTINGS_DIR)/scan_reorder.tcl
-# Macro clocks branch off the tree this many buffers below the clock port
-export MACRO_CLOCK_DEPTH = 2
+# Setup is repaired to 10 ps ahead of routing, so that the slack lost to
+# detailed routing leaves the slow corner above its target.
+export SETUP_SLACK_MARGIN = 10
 # Hold is repaired to 5 ps ahead of routing. The constraints carry the
 # sign-off derates, so the margin covers only the change from estimated to
 # extracted wires. What routing moves below zero is repaired by the ECO stage

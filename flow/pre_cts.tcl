@@ -58,32 +58,53 @@ foreach inst [$block getInsts] {
 }
 utl::report "Moved $moved clock gates to their loads"
 
-# Take the ungated macro clock pins off the clock net
-# The tree builder gives macros a tree of their own, balanced apart from the
-# registers. The pins are joined again to the register tree once it is
-# built, so the macro clocks follow the registers that drive their inputs.
+# Take the macro clocks off the clock nets
+# The tree builder would balance them with the registers. They are clocked
+# after the tree by a trunk of their own, planned from the floorplan, which
+# takes every ungated macro clock pin and the clock pin of every gate that
+# clocks a macro.
+proc drives_macro { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set ::macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+foreach net [$block getNets] {
+  set port_name ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] in {clk hclk} } {
+      set port_name [$bterm getName]
+    }
+  }
+  if { $port_name eq "" } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
       continue
     }
-    set driven_by_port 0
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getName] in {clk hclk} } {
-        set driven_by_port 1
-      }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      set macro_pin 1
+    } elseif { [string match ICG* [$master getName]] && [drives_macro [[$inst findITerm GCLK] getNet]] } {
+      set macro_pin 1
+    } else {
+      set macro_pin 0
     }
-    if { $driven_by_port } {
-      lappend ::macro_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
-      utl::report "Took [$inst getName]/[[$iterm getMTerm] getName] off [$net getName] for the tree"
+    if { $macro_pin } {
+      lappend ::macro_clock_pins [list $iterm $port_name]
     }
   }
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm port_name
+  $iterm disconnect
+  utl::report "Took [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off $port_name for the macro trunk"
 }
 
 # Legalize the moved gates
