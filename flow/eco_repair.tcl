@@ -8,34 +8,51 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
-# Extract the routed wires for both corners
+# Name the flow's constraints as mode layout
+# The first mode named takes the place of the session's default mode and
+# drops its constraints, so they are read again.
+set_mode layout
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set_propagated_clock [all_clocks]
+set scenes {slow fast}
+
+# Extract the routed wires for every scene
 proc extract_wires { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach scene $::scenes {
+    read_spef -corner $scene $spef
   }
 }
 
-proc report_corners { label } {
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set slack ""
-      foreach path [find_timing_paths -path_delay $check -scenes $corner] {
-        if { $slack eq "" || [get_property $path slack] < $slack } {
-          set slack [get_property $path slack]
-          set endpoint [get_full_name [get_property $path endpoint]]
-        }
-      }
-      puts [format "eco %s: %s %s worst slack %.1f ps at %s" $label $corner $check $slack $endpoint]
+proc worst_path { paths } {
+  set worst ""
+  foreach path $paths {
+    if { $worst eq "" || [get_property $path slack] < [get_property $worst slack] } {
+      set worst $path
     }
+  }
+  return $worst
+}
+
+proc report_scenes { label scenes } {
+  foreach scene $scenes {
+    foreach check {max min} {
+      set path [worst_path [find_timing_paths -path_delay $check -scenes $scene]]
+      puts [format "eco %s: %s %s worst slack %.1f ps at %s" $label $scene $check \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    set path [worst_path [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene]]
+    puts [format "eco %s: %s input hold worst slack %.1f ps from %s at %s" $label $scene \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
   }
   report_tns -min
 }
 
 extract_wires $eco_dir/before.spef
-report_corners before
+report_scenes before $scenes
 
 # Remember every cell as it is
 set placed [dict create]
@@ -50,6 +67,47 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Add the sign-off modes with the ports driven ideally
+# The hand-off models are written without driving cells, and an integrator
+# times them with drivers of its own. The SDC's driving cell delays input
+# data by about 12 ps at FF, and hold repaired under it alone left hresetn
+# 0.3 ps short in shift with an ideal driver. Each sign-off mode is read
+# without its driving cells, as the models' constraints are, and timed at
+# both corners.
+set ::clock_tree_built 1
+set sdc_file [open $::env(TERCEIRA_SDC)]
+set sdc_lines [split [read $sdc_file] \n]
+close $sdc_file
+set ideal_lines [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell}]
+if { [llength $ideal_lines] == [llength $sdc_lines] } {
+  utl::error FLW 941 "No set_driving_cell to leave out of $::env(TERCEIRA_SDC)"
+}
+set ideal_scenes {}
+foreach signoff_mode {func shift} {
+  set ideal_sdc $eco_dir/${signoff_mode}_ideal.sdc
+  set sdc_file [open $ideal_sdc w]
+  puts $sdc_file "set ::SIGNOFF_MODE $signoff_mode"
+  puts $sdc_file [join $ideal_lines \n]
+  close $sdc_file
+  set_mode $signoff_mode
+  foreach corner {slow fast} {
+    define_scene ${signoff_mode}_$corner -mode $signoff_mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    read_spef -corner ${signoff_mode}_$corner $eco_dir/before.spef
+    lappend ideal_scenes ${signoff_mode}_$corner
+  }
+  read_sdc $ideal_sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode layout
+set scenes [concat $scenes $ideal_scenes]
+report_scenes ideal $ideal_scenes
+
+# Repair hold misses with the ports driven ideally
+# Ends that meet the margin in every scene are left as the layout repair
+# left them, so only the ports that miss it with an ideal driver gain
+# cells.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 
 # Place only the new and resized cells
 set changed {}
@@ -96,6 +154,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 extract_wires $eco_dir/after.spef
-report_corners after
+report_scenes after $scenes
 orfs_write_db $eco_dir/eco.odb
 orfs_write_sdc $eco_dir/eco.sdc
