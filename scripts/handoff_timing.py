@@ -55,6 +55,11 @@ from pin_order import read_lef  # noqa: E402
 # candidate layout).
 BOTH_SIDES_PS = 2.0
 
+# Agreement of an input's hold slack with an ideal driver, in ps, between the
+# model's own tables and the top's timing of the same model. Both read the
+# same table values, written to 0.01 ps.
+AGREEMENT_PS = 0.05
+
 CHECKS = {"input": ("setup", "hold"), "output": ("late", "early")}
 
 # Model arcs behind each figure
@@ -202,6 +207,115 @@ def interpolation_error(templates, table, operating):
     along_2 = max(bracket_error(index_2, row, x_2) for row in rows)
     along_1 = max(bracket_error(index_1, [row[column] for row in rows], x_1) for column in range(len(index_2)))
     return along_1 + along_2
+
+
+def interpolate(points, values, x):
+    """Linear interpolation in one axis, extrapolated beyond its ends."""
+    if len(points) == 1:
+        return values[0]
+    low = min(max([0] + [i for i in range(len(points) - 1) if points[i] <= x]), len(points) - 2)
+    a, b = points[low], points[low + 1]
+    return values[low] + (values[low + 1] - values[low]) * (x - a) / (b - a)
+
+
+def table_value(templates, table, operating):
+    """Value of one table at the operating point."""
+    _, template_name, rows = table
+    template = templates.get(template_name)
+    if not template:
+        fail(f"no template {template_name} for a table")
+    axes = {}
+    for variable, (axis, index) in template.items():
+        if variable not in operating:
+            fail(f"no operating point for {variable} in template {template_name}")
+        axes[axis] = (index, operating[variable](index))
+    if "2" not in axes:
+        index, x = axes["1"]
+        return interpolate(index, rows[0] if len(rows) == 1 else [row[0] for row in rows], x)
+    (index_1, x_1), (index_2, x_2) = axes["1"], axes["2"]
+    return interpolate(index_1, [interpolate(index_2, row, x_2) for row in rows], x_1)
+
+
+def read_hold_budgets(path):
+    """Clocks, hold uncertainty, hold exceptions and each input's minimum delays in a top's constraints."""
+    clocks, uncertainty, budgets = {}, {}, {}
+    false_clocks, false_ports = set(), set()
+    for command in commands(path):
+        match = re.match(r"create_clock -name (\w+) -period (\S+)(?: -waveform \{([^}]*)\})? \[get_ports", command)
+        if match:
+            period = float(match.group(2))
+            waveform = tuple(float(value) for value in match.group(3).split()) if match.group(3) else (0.0, period / 2)
+            clocks[match.group(1)] = (period, waveform)
+            continue
+        match = re.match(r"set_clock_uncertainty -hold (\S+) (?:\[get_clocks \{)?(\w+)(?:\}\])?$", command)
+        if match:
+            uncertainty[match.group(2)] = float(match.group(1))
+            continue
+        if command.startswith("set_false_path -hold "):
+            match = re.match(r"set_false_path -hold -from \[get_clocks \{(\w+)\}\] -to \[get_clocks \{(\w+)\}\]$", command)
+            if match:
+                false_clocks.add(match.groups())
+            elif re.match(r"set_false_path -hold -from (\[list )?(\[get_ports \{[^}]+\}\] ?)+\]?$", command):
+                false_ports.update(re.findall(r"\[get_ports \{([^}]+)\}\]", command))
+            else:
+                fail(f"{path}: a hold exception that the ideal driver check can't follow: {command[:200]}")
+            continue
+        if command.startswith("set_input_delay") and " -max " not in command:
+            match = re.match(r"set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] (?:-min )?(?:-add_delay )?"
+                             r"\[get_ports \{([^}]+)\}\]$", command)
+            if match:
+                for port in match.group(3).split():
+                    budgets.setdefault(port, []).append((match.group(2), float(match.group(1))))
+            elif " -clock " in command:
+                fail(f"{path}: an input delay that the ideal driver check can't follow: {command[:200]}")
+    return clocks, uncertainty, budgets, false_clocks, false_ports
+
+
+def ideal_driver_holds(templates, model_pins, constraints, slews):
+    """Hold slack of every input with a hold arc, driven ideally at the top.
+
+    The model's hold value is taken at the smallest transition of the input
+    and at the top's slew of the clock pin, and set against the input's
+    minimum delay at the top, less the capture clock's hold uncertainty.
+    Model arcs carry no uncertainty, and the top adds no wire.
+    """
+    clocks, uncertainty, budgets, false_clocks, false_ports = constraints
+    slacks, problems = {}, []
+    for name, pin in model_pins.items():
+        arcs = [arc for arc in pin["arcs"] if arc["type"] == "hold_rising"]
+        others = sorted({arc["type"] for arc in pin["arcs"] if arc["type"].startswith("hold_")} - {"hold_rising"})
+        if others:
+            problems.append(f"{name}: hold arcs of a kind that the check can't time: {', '.join(others)}")
+        if pin["direction"] != "input" or not arcs:
+            continue
+        if name in false_ports:
+            continue
+        if name not in budgets:
+            problems.append(f"{name}: {len(arcs)} hold arcs and no minimum input delay")
+            continue
+        for arc in arcs:
+            related = arc["related"]
+            if related not in clocks or related not in uncertainty:
+                problems.append(f"{name}: no clock or hold uncertainty on {related}")
+                continue
+            if related not in slews:
+                problems.append(f"{name}: no slew reported at the top for {related}")
+                continue
+            operating = {"related_pin_transition": lambda index: slews[related][2],
+                         "constrained_pin_transition": min}
+            hold = max(table_value(templates, table, operating) for table in arc["tables"]
+                       if table[0] in ("rise_constraint", "fall_constraint"))
+            for clock, delay in budgets[name]:
+                if (clock, related) in false_clocks:
+                    continue
+                if clock != related and clocks.get(clock) != clocks[related]:
+                    problems.append(f"{name}: budget on {clock} and hold arc on {related}, clocks of "
+                                    f"another period or waveform")
+                    continue
+                slack = delay - uncertainty[related] - hold
+                if name not in slacks or slack < slacks[name]:
+                    slacks[name] = slack
+    return slacks, problems
 
 
 def run_session(tool, threads, script, environment, log, view, mode, corner, label=None):
@@ -427,10 +541,10 @@ def main():
                 "HANDOFF_SDC": top_sdc, "HANDOFF_TABLE": top_table},
                 os.path.join(args.work, f"top_{stem}.log"), "top", mode, corner)
             at_top, _, slews = read_table(top_table)
-            results[mode, corner] = (flat, writer, at_top, slews, loads)
+            results[mode, corner] = (flat, writer, at_top, slews, loads, top_sdc)
 
     # Compare figure by figure
-    for (mode, corner), (flat, writer, at_top, slews, loads) in results.items():
+    for (mode, corner), (flat, writer, at_top, slews, loads, top_sdc) in results.items():
         label = f"{mode} {corner}"
         templates, model_pins = model_data[mode, corner]
         worst = {}
@@ -517,6 +631,30 @@ def main():
             print(f"handoff timing: {label} largest against the writer's flat timing: {own[1][4]:.2f} ps "
                   f"({own[0][0]} {own[0][1]})")
         if misses or not compared:
+            failures += 1
+
+        # Check that every input holds with an ideal driver
+        slacks, problems = ideal_driver_holds(templates, model_pins, read_hold_budgets(top_sdc), slews)
+        for name, slack in sorted(slacks.items()):
+            top_slack = at_top.get((name, "hold"))
+            if top_slack is None or abs(top_slack - slack) > AGREEMENT_PS:
+                problems.append(f"{name}: hold slack {slack:.2f} ps from the model's tables and "
+                                f"{'none' if top_slack is None else f'{top_slack:.2f} ps'} at the top")
+        for (name, check), top_slack in at_top.items():
+            if check == "hold" and top_slack is not None and name not in slacks:
+                problems.append(f"{name}: hold slack {top_slack:.2f} ps at the top and no hold arc in the model's tables")
+        short = sorted((slack, name) for name, slack in slacks.items() if slack < 0)
+        for slack, name in short:
+            print(f"handoff timing: FAIL {label} {name} misses hold with an ideal driver by {-slack:.2f} ps")
+        for problem in problems:
+            print(f"handoff timing: FAIL {label} ideal driver check: {problem}")
+        if slacks:
+            worst_name = min(slacks, key=slacks.get)
+            print(f"handoff timing: {label} inputs with an ideal driver: {len(slacks)} hold, worst hold slack "
+                  f"{slacks[worst_name]:+.2f} ps ({worst_name}), {len(short)} short")
+        else:
+            print(f"handoff timing: FAIL {label} ideal driver check: no input with a hold arc")
+        if short or problems or not slacks:
             failures += 1
 
     print(f"handoff timing: tolerance {BOTH_SIDES_PS:g} ps plus interpolation against the writer's flat timing, "
