@@ -196,6 +196,16 @@ Whole sign-off runs
      - 0 (3 edges over the adjusted capacity)
      - 0
      - 7,679
+   * - Hold repair with ideal port drivers in func and shift on the release 1.1 build, sign-off's
+       slack check only
+     - GDS
+     - +23.0
+     - 0
+     - +22.2 / +7.5
+     - -
+     - 0
+     - 7,679
 
 The whole runs are described in the record Whole sign-off, the layout runs of the hold repair in
-the record Hold repair by class, and those of the monitor route in the record Monitor route.
+the record Hold repair by class, and those of the monitor route in the record Monitor route. The
+run with ideal port drivers is described in the record Views check, Inputs with an ideal driver.

@@ -145,3 +145,165 @@ The release 1.0 run was not repeated on bad inputs. The hold of ``hresetn`` in s
 -0.32 ps in OpenSTA's flat timing and -0.35 ps in the router's on the 1.1 candidate layout, with the
 ports driven ideally and the 4 ns shift budget's minimum of 0 ps. The model agrees, so the check
 passes, but the figure is a miss for the shift budget that this record does not resolve.
+
+Inputs with an ideal driver
+===========================
+
+The hand-off models are written with the ports driven ideally, and an integrator times them with
+drivers of its own, so a model must hold at every input with an ideal driver. On the release 1.1
+layout ``hresetn`` did not: in shift at FF its hold slack was -0.32 ps in OpenSTA's flat timing,
+-0.35 ps in the router's and -0.34 ps through the model, against the shift budget's minimum of 0 ps.
+Sign-off found hold met there, because the SDC drives every input through a BUFx2.
+
+Cause
+-----
+
+In shift the tester drives ``hresetn`` through the synchronizer bypass, and the port also feeds the
+D pin of ``u_rst_sync_fabric.stage1``, the first flop of the fabric reset synchronizer, through the
+port buffer ``input767`` and the hold buffer ``hold6900``, both BUFx2. At FF the budget's reference
+register ``u_ahb.row_buffer[10]`` sees ``hclk`` at 50.03 ps and ``stage1`` sees it at 60.03 ps, on
+another leaf. With 8 ps of uncertainty and 4.86 ps of hold time the data must take 22.86 ps, and it
+takes 22.54 ps.
+
+.. code-block:: text
+
+   OpenSTA, shift, FF, release 1.1 layout, ideal drivers
+   50.033   input external delay (reference register's early arrival)
+   60.773   v input767/Y (BUFx2_ASAP7_75t_R)
+   72.540   v hold6900/Y (BUFx2_ASAP7_75t_R)
+   72.575   v u_rst_sync_fabric.stage1$_DFF_P_/D
+   72.896   data required time
+   -0.321   slack (VIOLATED)
+
+With the SDC's driving cell the port adds 7.08 ps and its slower edge makes ``input767`` 4.70 ps
+slower, and the same path meets hold by 11.38 ps. The flow repairs hold only under those drivers,
+in its layout mode, so no repair saw the miss.
+
+Fix
+---
+
+The repair stage on the routed database now reads both sign-off modes again from the SDC without
+its driving cells, as the models' constraints are written, each in a mode of its own with a scene
+at each corner. After the layout repair, hold is repaired in all six scenes with
+``-hold_missed_only``, so only ends below the 2 ps margin in some scene change and nothing that
+meets it is padded further. The stage's own timing found one such end.
+
+.. code-block:: text
+
+   eco ideal: func_fast input hold worst slack 2.3 ps from scan_in[7] at u_ahb.access_addr[4]$_DFFE_PP_/SI
+   eco ideal: shift_fast input hold worst slack 0.1 ps from hresetn at u_rst_sync_fabric.stage1$_DFF_P_/D
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0132] Resized 1 instances.
+   eco after: shift_fast input hold worst slack 2.3 ps from scan_in[7] at u_ahb.access_addr[4]$_DFFE_PP_/SI
+
+The repair made ``hold6900`` a BUFx4 and added no cell. The stage picks the budgets' reference
+registers with all six scenes loaded, and the hand-off constraints pick them at SS alone. In a
+session of the same kind on the release 1.1 layout the stage took ``u_ahb.row_buffer[3]`` for
+``hclk``, whose early arrival at FF is 0.41 ps later than that of ``u_ahb.row_buffer[10]``, and
+``scan_in[7]`` stands at +2.3 ps in the stage's timing and at +1.91 ps in the views check.
+
+The views check has a new item for each of the four models. It takes each input's hold arc at the
+smallest transition of the input and at the top's slew of the clock pin, and sets it against the
+input's minimum delay in that mode, moved to the clock port as for the other figures, less the hold
+uncertainty. It prints each model's worst input hold slack and fails on any input below 0 ps, and
+also where this figure differs from the top's own timing of the model by more than 0.05 ps. On
+both layouts the two agreed within 0.0001 ps on every input.
+
+Results
+-------
+
+``make final LAYOUT_THREADS=4``, ``make handoff`` and ``make hold-classes`` ran on the release 1.1
+build, of which only the repair stage on the routed database and the later steps were redone.
+``signoff run signoff/terceira_enc.toml --only slack --out build/signoff/hold-1`` ran on the result.
+
+.. code-block:: text
+
+   handoff timing: func slow inputs with an ideal driver: 128 hold, worst hold slack +13.62 ps (scan_in[7]), 0 short
+   handoff timing: func fast inputs with an ideal driver: 128 hold, worst hold slack +1.91 ps (scan_in[7]), 0 short
+   handoff timing: shift slow inputs with an ideal driver: 131 hold, worst hold slack +13.62 ps (scan_in[7]), 0 short
+   handoff timing: shift fast inputs with an ideal driver: 131 hold, worst hold slack +1.91 ps (scan_in[7]), 0 short
+   handoff timing: PASS
+   PASS  slack        36 of 36 items passed, 132 s
+   figures: period_ns=0.867 setup_slack_ns=0.023014 hold_slack_ns=0.007544
+
+.. list-table:: Hold with an ideal driver and sign-off figures (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - This layout
+   * - ``hresetn`` hold in shift at FF, OpenSTA / router / model
+     - -0.32 / -0.35 / -0.34
+     - +4.32 / +4.29 / +4.30
+   * - Worst input hold, func SS model
+     - +13.62 (``scan_in[7]``)
+     - +13.62 (``scan_in[7]``)
+   * - Worst input hold, func FF model
+     - +1.91 (``scan_in[7]``)
+     - +1.91 (``scan_in[7]``)
+   * - Worst input hold, shift SS model
+     - +13.62 (``scan_in[7]``)
+     - +13.62 (``scan_in[7]``)
+   * - Worst input hold, shift FF model
+     - -0.34 (``hresetn``)
+     - +1.91 (``scan_in[7]``)
+   * - Sign-off hold, func and shift, SS / TT / FF
+     - +22.2 / +13.3 / +7.5
+     - +22.2 / +13.3 / +7.5
+   * - Sign-off setup, func, SS / TT / FF
+     - +23.0 / +165.1 / +220.0
+     - +23.0 / +165.2 / +220.0
+   * - Hold buffers, placed cells
+     - 1,606, 43,983
+     - 1,606, 43,983
+
+With the SDC's driver, sign-off now finds ``hresetn`` in shift at FF at +13.4 ps. The BUFx4 is
+slower at SS, so the setup figure of ``hresetn`` in func at the top fell from +871.93 to +860.27 ps
+of its 867 ps bound. The other figures at the top moved by at most 0.01 ps on ``hclk`` ports, and
+by up to 0.37 ps at SS and 2.96 ps at FF on ``clk`` ports (``rst_n`` hold in shift at FF +24.72 to
++22.29 ps), because the hand-off constraints took another register as ``clk``'s reference,
+``u_requant.g_lane[2].value_high[18]`` for ``u_sequencer.step_minus[7]``, whose early arrival at
+FF is 137.3 ps against 139.8 ps. The comparison with flat timing kept its largest differences:
+0.65 ps against the router's timing and 16.53 ps tighter than OpenSTA's in hold on ``hwdata``.
+
+Failing cases
+-------------
+
+The check was run with the release 1.1 views (its netlist, SPEF, constraints and models, with the
+abstract and pin order of this layout, which the pin order check held to the release 1.1 DEF with
+no difference), and with a copy of this layout's shift FF model whose ``hresetn`` hold tables were
+raised by 5 ps:
+
+.. code-block:: text
+
+   python3 scripts/handoff_timing.py --sta sta --threads 4 --writer /usr/local/bin/laypnr \
+     --writer-lefs build/handoff/work/lefs.txt --views VIEWS --design terceira_enc --work WORK \
+     --session flow/handoff_check.tcl --tech-lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+     --mode func --mode shift --corner slow=build/handoff/work/libraries_slow.txt \
+     --corner fast=build/handoff/work/libraries_fast.txt [--model shift_fast=BAD.lib]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Lines
+   * - Release 1.1 views
+     - ``FAIL shift fast hresetn misses hold with an ideal driver by 0.34 ps`` and ``worst hold slack
+       -0.34 ps (hresetn), 1 short``, the only failure
+   * - This layout's shift FF model, ``hresetn`` hold tables raised by 5 ps
+     - ``FAIL shift fast hresetn misses hold with an ideal driver by 0.70 ps``, and the comparison's
+       ``model tighter by 4.99 ps (allowed 2.00)`` (router) and ``by 5.02 ps (allowed 2.03)`` (OpenSTA)
+
+Both runs ended with ``handoff timing: FAIL``.
+
+Open points
+-----------
+
+- The 2 ps repair margin leaves ``scan_in[7]`` at +1.91 ps with an ideal driver at FF, in both
+  modes, the smallest margin of any input. The repair stage and the views check pick the budgets'
+  reference registers differently, by 0.4 ps here.
+- Hold with ideal drivers is repaired on the routed database only, not after the clock tree, so an
+  input that misses by more than a resized or an added buffer mends would rest on that stage alone.
+- Setup with ideal drivers was timed in the repair stage (func at SS +15.9 ps), not by sign-off,
+  which keeps the SDC's drivers.
+- Only sign-off's slack check ran on this layout, not the whole sign-off.
