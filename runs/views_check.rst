@@ -306,4 +306,8 @@ Open points
   input that misses by more than a resized or an added buffer mends would rest on that stage alone.
 - Setup with ideal drivers was timed in the repair stage (func at SS +15.9 ps), not by sign-off,
   which keeps the SDC's drivers.
+- The modes with ideal drivers are added after the layout repair and read the extraction made
+  before it, so the 26 nets that the layout repair changed are timed there with their old wires,
+  with 396 warning lines (STA-1647 and STA-1654) in the stage's log. The stage times every scene
+  again from a new extraction after routing.
 - Only sign-off's slack check ran on this layout, not the whole sign-off.
