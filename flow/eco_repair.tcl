@@ -104,10 +104,9 @@ set scenes [concat $scenes $ideal_scenes]
 report_scenes ideal $ideal_scenes
 
 # Repair hold misses with the ports driven ideally
-# Ends that meet the margin in every scene are left as the layout repair
-# left them, so only the ports that miss it with an ideal driver gain
-# cells.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+# The layout repair above has met the margin in its own scenes, so only the
+# ports that miss it with an ideal driver gain cells.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Place only the new and resized cells
 set changed {}
