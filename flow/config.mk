@@ -78,11 +78,12 @@ export SCAN_REORDER_TCL = $(FLOW_SETTINGS_DIR)/scan_reorder.tcl
 # Setup is repaired to 10 ps ahead of routing, so that the slack lost to
 # detailed routing leaves the slow corner above its target.
 export SETUP_SLACK_MARGIN = 10
-# Hold is repaired to 5 ps ahead of routing. The constraints carry the
-# sign-off derates, so the margin covers only the change from estimated to
-# extracted wires. What routing moves below zero is repaired by the ECO stage
-# on the routed database.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to just under zero ahead of routing. With any margin
+# above zero the router also pads ends that meet hold narrowly, which took
+# 1,107 hold buffers against 897 in two runs of the same netlist. Hold is
+# brought to its margin once, on extracted wires, by the repair stage on the
+# routed database.
+export HOLD_SLACK_MARGIN = -0.01
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -93,8 +94,9 @@ export MAX_ROUTING_LAYER = M7
 # extraction read the fast corner's worst hold 1.6 ps below the flow's in the
 # last run with a 20 ps margin.
 export ECO_HOLD_MARGIN = 2
-# Setup is repaired to 10 ps on the same wires
-export ECO_SETUP_MARGIN = 10
+# Setup is repaired to 25 ps on the same wires, so that the slow corner
+# keeps its target's margin at sign-off
+export ECO_SETUP_MARGIN = 25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS_DIR)/final_report.tcl
