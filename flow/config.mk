@@ -57,6 +57,30 @@ export POST_PDN_TCL = $(FLOW_SETTINGS_DIR)/post_pdn.tcl
 export MONITOR_ROUTE_TRACKS = 24
 export MONITOR_ROUTE_EDGE = north
 
+# Spare cells
+# Clusters of spare cells for metal-only changes are fixed after the power
+# grid and the scan swap, ahead of placement. Every point of the rows lies
+# within the reach (um) of a cluster's centre. Clusters start on a grid of
+# tiles of 28.1 by 22.2 um, whose half diagonal of 17.9 um leaves room for a
+# cluster pushed off its tile's centre by a macro, and more are added where
+# points are still out of reach.
+export SPARE_PREFIX = spare_
+export SPARE_REACH = 20
+export SPARE_TILES = 8 5
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+# Cells of one cluster, master and count
+# The 2:1 multiplexer is the netlist's own, an AO32 with two inputs joined
+# and an inverter on the select. The flop, clock gate and clock buffer are
+# the design's own masters, in LVT, and the logic is in RVT like most of the
+# netlist's.
+export SPARE_CELLS = \
+  INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+  NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 \
+  OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \
+  XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 2 \
+  BUFx12_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1 ICGx2_ASAP7_75t_L 1 \
+  TIEHIx1_ASAP7_75t_L 1
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl

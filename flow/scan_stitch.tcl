@@ -71,11 +71,13 @@ proc clock_port { iterm } {
 }
 
 # Sort the scan flops into clock domains
+# Spare flops have their clock tied off and stay off the chains.
+set spare_pattern "$::env(SPARE_PREFIX)*"
 set domains [dict create clk {} hclk {}]
 set ::domain_of [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { ![string match SDF* $master_name] } {
+  if { ![string match SDF* $master_name] || [string match $spare_pattern [$inst getName]] } {
     continue
   }
   if { [string match SDFL* $master_name] } {
@@ -324,6 +326,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_pins {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if { [string match $spare_pattern [$inst getName]] } {
+    continue
+  }
   if { [string match SDF* $master_name] || [string match ICG* $master_name] } {
     lappend enable_pins [$inst findITerm SE]
   }
