@@ -193,6 +193,18 @@ def main():
     print(f"INFO  placed utilization {100.0 * placed_area / core_area:.2f}% "
           f"({len(components)} instances, {placed_area:.0f} um2 on {core_area:.0f} um2)")
 
+    # Placed cells, spares apart
+    spare_prefix = settings.get("SPARE_PREFIX", "spare_")
+    spares = {name for name in components if name.startswith(spare_prefix)}
+    placed_cells = [name for name, (master, location) in components.items()
+                    if not re.match(r"(FILLER|TAPCELL|DECAP|fakeram|fakeregfile)", master)]
+    spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
+    print(f"INFO  placed cells {len(placed_cells):,}: {len(placed_cells) - len(spares):,} of the design "
+          f"+ {len(spares):,} spares ({spare_area:.1f} um2)")
+    gates = [name for name, (master, location) in components.items() if master.startswith("ICG")]
+    spare_gates = [name for name in gates if name in spares]
+    print(f"INFO  clock gates {len(gates) - len(spare_gates):,} + {len(spare_gates)} spares")
+
     # Keep-out
     centre_x = core[0] + KEEPOUT_X_FRACTION * core_width
     centre_y = (core[1] + core[3]) / 2.0
@@ -334,7 +346,10 @@ def main():
                 port_net[port_name(pin)] = name
             else:
                 net_of_pin[(instance, pin)] = name
-    flops = {name for name, (master, location) in components.items() if master.startswith("SDF")}
+    flops = {name for name, (master, location) in components.items()
+             if master.startswith("SDF") and name not in spares}
+    spare_flops = {name for name, (master, location) in components.items()
+                   if master.startswith("SDF") and name in spares}
     plain = [name for name, (master, location) in components.items() if master.startswith("DFF")]
 
     def follow(net, visited):
@@ -346,7 +361,7 @@ def main():
                     reached.append(("port", port_name(pin)))
                 continue
             master = components.get(instance, ("", None))[0]
-            if instance in flops and pin == "SI":
+            if (instance in flops or instance in spare_flops) and pin == "SI":
                 reached.append(("flop", instance))
             elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and instance not in visited:
                 visited.add(instance)
@@ -373,7 +388,10 @@ def main():
     check(not broken, f"{CHAIN_COUNT} scan chains from scan_in to scan_out, lengths {lengths}"
           + (f": {broken}" if broken else ""))
     check(not plain and chained == flops,
-          f"every flop is a scan flop on a chain ({len(chained)} of {len(flops)}, {len(plain)} plain)")
+          f"every flop is a scan flop on a chain ({len(chained)} of {len(flops)}, {len(plain)} plain), "
+          f"{len(spare_flops)} spare flops apart")
+    check(not chained & spares, f"no spare on a chain"
+          + (f", found {sorted(chained & spares)[:3]}" if chained & spares else ""))
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan checks pass")
     return 1 if failures else 0

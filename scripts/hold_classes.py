@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--pattern", default=r"^hold\d+$", help="names of hold buffers")
     parser.add_argument("--out", help="table in reStructuredText")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     for path in (args.netlist, args.lef_dir):
@@ -105,7 +106,9 @@ def main():
     directions = read_directions(lef_files)
     print(f"hold classes: read {len(lef_files)} LEF files, {len(directions)} masters")
     ports, instances = read_netlist(args.netlist)
-    print(f"hold classes: read {len(instances)} instances and {len(ports)} ports")
+    spares = {name for name in instances if name.startswith(args.spare_prefix)}
+    print(f"hold classes: read {len(instances)} instances ({len(instances) - len(spares)} of the design, "
+          f"{len(spares)} spares) and {len(ports)} ports")
 
     # Connect drivers and loads
     driver = {}
@@ -188,6 +191,9 @@ def main():
         ends = endpoints_of(name)
         if not ends:
             fail(f"{name} drives nothing")
+        touched = sorted({source[0]} & spares | {end[0] for end in ends} & spares)
+        if touched:
+            fail(f"{name} lies on a path of the spare {touched[0]}")
         classes = sorted({classify(source, end) for end in ends}, key=CLASS_ORDER.index)
         buffer_class[classes[0]] += 1
         for end in ends:
@@ -212,7 +218,7 @@ def main():
     rows = []
     for label in CLASS_ORDER:
         rows.append((label, len(endpoint_class[label]), buffer_class[label]))
-    print(f"hold classes: {total} hold buffers on {sum(r[1] for r in rows)} endpoints")
+    print(f"hold classes: {total} hold buffers on {sum(r[1] for r in rows)} endpoints, none on a spare's path")
     for label, endpoints, count in rows:
         print(f"  {label:22s} {endpoints:6d} endpoints {count:6d} buffers")
     print(f"  scan inputs fed from a flop on the same clock leaf: {same_leaf['same leaf']}, "

@@ -150,7 +150,7 @@ def parse_netlist(path):
     return top, ports, instances
 
 
-def trace_chains(instances):
+def trace_chains(instances, spare_prefix):
     """Follow each chain from scan_in to scan_out through flops, buffers and inverters."""
     loads = {}
     for name, (master, pins) in instances.items():
@@ -200,8 +200,12 @@ def trace_chains(instances):
             parity ^= 1
             ends = follow(instances[end][1].get("QN", ""), set())
         chains.append({"length": length, "parity": parity, "problem": problem})
-    flops = sum(1 for master, pins in instances.values() if master.startswith("SDF"))
-    return chains, len(on_chain), flops
+    flops = sum(1 for name, (master, pins) in instances.items()
+                if master.startswith("SDF") and not name.startswith(spare_prefix))
+    spares = sum(1 for name, (master, pins) in instances.items()
+                 if master.startswith("SDF") and name.startswith(spare_prefix))
+    spares_on_chain = sorted(name for name in on_chain if name.startswith(spare_prefix))
+    return chains, len(on_chain) - len(spares_on_chain), flops, spares, spares_on_chain
 
 
 def write_cell_models(masters, work, lib_dir, timeout):
@@ -324,6 +328,7 @@ def main():
     parser.add_argument("--macro-models", nargs="*", default=sorted(glob.glob(os.path.join(ROOT, "tb/macros/*.v"))))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--lef-dir", default=os.path.join(flow_home, "platforms/asap7/lef"))
     parser.add_argument("--lib-dir", default=os.path.join(flow_home, "platforms/asap7/lib/NLDM"))
@@ -351,11 +356,13 @@ def main():
         fail(f"scan ports are not {CHAIN_COUNT} bits wide")
 
     # Chain lengths and inversions
-    chains, chained, flops = trace_chains(instances)
+    chains, chained, flops, spares, spares_on_chain = trace_chains(instances, args.spare_prefix)
     for index, chain in enumerate(chains):
         state = chain["problem"] or ("inverting" if chain["parity"] else "not inverting")
         report(f"chain {index}: {chain['length']} flops, {state}")
-    report(f"{chained} of {flops} scan flops lie on the chains")
+    report(f"{chained} of {flops} scan flops lie on the chains, {spares} spare flops apart")
+    if spares_on_chain:
+        fail(f"spare flops on the chains: {spares_on_chain[:3]}")
 
     # Cell models
     masters = {master for master, pins in instances.values()}

@@ -15,7 +15,7 @@ def fail(text):
 
 
 def read_components(path):
-    """Master of each component, checked against the section's count."""
+    """Name and master of each component, checked against the section's count."""
     declared = None
     masters = []
     statement = ""
@@ -34,7 +34,7 @@ def read_components(path):
             words = statement.split()
             if len(words) < 3 or words[0] != "-":
                 fail(f"unparsed component: {statement[:100]}")
-            masters.append(words[2])
+            masters.append((words[1], words[2]))
             statement = ""
         else:
             fail(f"no complete COMPONENTS section in {path}")
@@ -49,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", help="placed or final DEF")
     parser.add_argument("--limit", type=float, default=35.0, help="highest SLVT share in percent")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     try:
@@ -57,25 +58,37 @@ def main():
         fail(str(error))
     print(f"slvt_share: {len(masters)} components in {args.def_path}", flush=True)
 
-    # Count logic cells by flavour
+    # Count logic cells by flavour, spares apart
     counts = {"L": 0, "R": 0, "SL": 0}
+    spares = {"L": 0, "R": 0, "SL": 0}
     skipped = 0
-    for master in masters:
+    for name, master in masters:
         match = STANDARD_CELL.match(master)
         if not match or PHYSICAL_CELL.match(master):
             skipped += 1
             continue
-        counts[match.group(1)] += 1
+        if name.startswith(args.spare_prefix):
+            spares[match.group(1)] += 1
+        else:
+            counts[match.group(1)] += 1
     total = sum(counts.values())
+    spare_total = sum(spares.values())
     if total == 0:
         fail("no standard cells")
-    share = 100.0 * counts["SL"] / total
-    print(f"slvt_share: {total} standard cells ({skipped} fill, tap, decap and macros left out): "
-          f"LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}", flush=True)
+    print(f"slvt_share: {total + spare_total} standard cells ({skipped} fill, tap, decap and macros left out)",
+          flush=True)
+    print(f"slvt_share: design {total}: LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}", flush=True)
+    print(f"slvt_share: spares {spare_total}: LVT {spares['L']}, RVT {spares['R']}, SLVT {spares['SL']}",
+          flush=True)
 
-    if share > args.limit:
-        fail(f"SLVT share {share:.1f}% is above {args.limit:g}%")
-    print(f"slvt_share: PASS, SLVT share {share:.1f}% (limit {args.limit:g}%)", flush=True)
+    # Judge the higher of the shares with and without the spares
+    share = 100.0 * counts["SL"] / total
+    share_with_spares = 100.0 * (counts["SL"] + spares["SL"]) / (total + spare_total)
+    worst = max(share, share_with_spares)
+    if worst > args.limit:
+        fail(f"SLVT share {worst:.1f}% is above {args.limit:g}%")
+    print(f"slvt_share: PASS, SLVT share {share:.1f}% of the design's cells, {share_with_spares:.1f}% "
+          f"with the spares (limit {args.limit:g}%)", flush=True)
     return 0
 
 
