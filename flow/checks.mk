@@ -10,9 +10,9 @@ STA ?= sta
 # The final DEF once it exists, else the placed one
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
-.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply
+.PHONY: checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
 
-checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply
+checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
 
 # Four-state reset simulation of the RTL
 check-reset-x:
@@ -25,6 +25,13 @@ check-scan-shift:
 # Hold the share of SLVT cells
 check-slvt-share:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_DEF)
+
+# Spare cell clusters, their reach over the rows and their isolation
+SPARE_REPORT ?= $(CHECKS_ROOT)/runs/spare_cells.rst
+
+spare-report:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/spare_cells.py --def $(CHECKS_DEF) --config $(CHECKS_ROOT)/flow/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(SPARE_REPORT)
 
 # Stall reach from the ready register, at the slow corner in func mode
 STALL_NETLIST ?= $(LAYOUT_BUILD)/final/6_final.v
