@@ -199,16 +199,9 @@ proc build_cluster { x y } {
     }
   }
 
-  # Keep repair and the tree away
+  # Measure the cluster's box
   set box_x1 {}
   foreach inst $insts {
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        $net setDoNotTouch 1
-      }
-    }
     set box [$inst getBBox]
     if { $box_x1 eq {} } {
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] box_x1 box_y1 box_x2 box_y2
@@ -297,16 +290,105 @@ while { 1 } {
   cover [build_cluster [lindex $best 1] [lindex $best 2]]
 }
 
+set added [expr {[llength $spare_clusters] - $tiled}]
+
+# Drop the clusters that others cover
+# Each cluster in turn goes if every sample within the limit of its centre
+# lies within the limit of another cluster that stays.
+set staying {}
+for { set cluster 0 } { $cluster < [llength $spare_clusters] } { incr cluster } {
+  lappend staying $cluster
+}
+foreach cluster $staying {
+  lassign [lindex $spare_clusters $cluster] centre_x centre_y
+  set others {}
+  foreach other $staying {
+    lassign [lindex $spare_clusters $other] x y
+    if { $other != $cluster && hypot($x - $centre_x, $y - $centre_y) <= 2 * $limit } {
+      lappend others [list $x $y]
+    }
+  }
+  set needed 0
+  foreach x $spare_sample_x y $spare_sample_y {
+    if { hypot($x - $centre_x, $y - $centre_y) > $limit } {
+      continue
+    }
+    set needed 1
+    foreach other $others {
+      if { hypot($x - [lindex $other 0], $y - [lindex $other 1]) <= $limit } {
+        set needed 0
+        break
+      }
+    }
+    if { $needed } {
+      break
+    }
+  }
+  if { !$needed } {
+    set staying [lsearch -all -inline -not -exact $staying $cluster]
+  }
+}
+
+# Remove the dropped clusters and number the others again
+set dropped 0
+set centres {}
+for { set cluster 0 } { $cluster < [llength $spare_clusters] } { incr cluster } {
+  set number [lsearch -exact $staying $cluster]
+  set pattern "$spare_prefix${cluster}_*"
+  if { $number < 0 } {
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] } {
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach suffix {low gclk} {
+      odb::dbNet_destroy [$block findNet "$spare_prefix${cluster}_$suffix"]
+    }
+    incr dropped
+    continue
+  }
+  lappend centres [lindex $spare_clusters $cluster]
+  if { $number == $cluster } {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      $inst rename [string replace [$inst getName] 0 [string length "$spare_prefix$cluster"] "$spare_prefix${number}_"]
+    }
+  }
+  foreach suffix {low gclk} {
+    [$block findNet "$spare_prefix${cluster}_$suffix"] rename "$spare_prefix${number}_$suffix"
+  }
+}
 global_connect
+
+# Keep repair and the tree away
 set spares 0
 foreach inst [$block getInsts] {
-  if { [string match $spare_prefix* [$inst getName]] } {
-    incr spares
+  if { ![string match $spare_prefix* [$inst getName]] } {
+    continue
   }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      $net setDoNotTouch 1
+    }
+  }
+  incr spares
+}
+
+# Measure the reach of the clusters that stay
+set spare_distance [lrepeat [llength $spare_sample_x] 1e12]
+foreach centre $centres {
+  cover $centre
 }
 set worst 0
 foreach value $spare_distance {
   set worst [expr {max($worst, $value)}]
 }
-utl::report [format "Spare cells: %d in %d clusters (%d on the tile grid), every row sample within %.1f um of a cluster" \
-  $spares [llength $spare_clusters] $tiled [expr {$worst / $dbu}]]
+if { $worst > $limit } {
+  utl::error FLW 955 [format "A row sample lies %.1f um from the nearest spare cluster" [expr {$worst / $dbu}]]
+}
+utl::report [format "Spare cells: %d in %d clusters (%d on the tile grid, %d added, %d dropped), every row sample within %.1f um of a cluster" \
+  $spares [llength $centres] $tiled $added $dropped [expr {$worst / $dbu}]]
