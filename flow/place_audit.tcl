@@ -24,22 +24,42 @@ set setup_log [sta::with_output_to_variable setup_text {
 }]
 # An asynchronous input's first flop has only its set_max_delay bound and
 # no hold check, so an endpoint counts as unconstrained only without a setup path
+# Spare flops have their clock tied low, which this timer counts as
+# unclocked. Their clock pins are counted apart, and any other unclocked pin
+# fails.
+set spare_pattern "$::env(SPARE_PREFIX)*"
 set listing ""
+set unclocked_declared 0
+set unclocked_listed 0
+set spare_clocks 0
 foreach line [split $setup_text "\n"] {
-  if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line match verb what]} {
+  if {[regexp {^Warning: There (is|are) ([0-9]+) (.*)\.$} $line match verb count what]} {
     set listing $what
-    if {$what ne "unconstrained endpoints"} {
+    if {$what eq "unclocked register/latch pins"} {
+      set unclocked_declared $count
+    } elseif {$what ne "unconstrained endpoints"} {
       lappend failures "$mode check_setup: $line"
     }
   } elseif {$listing eq "unconstrained endpoints" && [regexp {^\s+(\S+)$} $line match pin]} {
     if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
       lappend failures "$mode unconstrained endpoint: $pin"
     }
+  } elseif {$listing eq "unclocked register/latch pins" && [regexp {^\s+(\S+)$} $line match pin]} {
+    incr unclocked_listed
+    if {[string match $spare_pattern $pin]} {
+      incr spare_clocks
+    } else {
+      lappend failures "$mode unclocked register pin: $pin"
+    }
   } elseif {[string trim $line] ne ""} {
     set listing ""
   }
 }
+if {$unclocked_listed != $unclocked_declared} {
+  lappend failures "$mode check_setup: $unclocked_declared unclocked register pins declared, $unclocked_listed listed"
+}
 puts "$mode: check_setup\n$setup_text"
+puts "$mode: $spare_clocks unclocked register pins of spare flops, [expr {$unclocked_listed - $spare_clocks}] others"
 
 # Check the placement
 if {[catch {check_placement -verbose} message]} {
