@@ -62,8 +62,8 @@ export MONITOR_ROUTE_EDGE = north
 # grid and the scan swap, ahead of placement. Every point of the rows lies
 # within the reach (um) of a cluster's centre. Clusters start on a grid of
 # tiles of 28.1 by 22.2 um, whose half diagonal of 17.9 um leaves room for a
-# cluster pushed off its tile's centre by a macro, and more are added where
-# points are still out of reach.
+# cluster pushed off its tile's centre by a macro. More are added where
+# points are still out of reach, and those that others cover are dropped.
 export SPARE_PREFIX = spare_
 export SPARE_REACH = 20
 export SPARE_TILES = 8 5
