@@ -54,6 +54,38 @@ given at SS and hold at FF.
 
 Power on the workload run is 45.7 mW at SS (estimate, sign-off `power`).
 
+## Spare cells
+
+Release 1.2 adds 660 spare cells for metal-only changes, in 33 clusters of 20 fixed in the rows
+ahead of placement, so that every point of the rows outside the macros, the keep-out and the
+monitor route lies within 20 um of a cluster (18.84 um at most, Euclidean). A cluster holds
+inverters, NAND, NOR, AOI, OAI, XOR and XNOR gates, two AO32 gates as multiplexers, a BUFx12 of
+the clock tree's kind, a scan flop and a clock gate. Its own tie cell holds every input low, the flop's clock
+among them, and the outputs are open. Every spare is named `spare_*`, stays off the scan chains
+and is kept from repair by dont_touch (records [Spare cells](runs/spare_cells_record.rst) and
+[Spare cell report](runs/spare_cells.rst)). `make spare-report` checks the reach and that no net
+joins a spare to the design.
+
+Sign-off and the project's checks count the spares among the cells. On the layout built with
+them, which passed sign-off's `size`, `structure`, `placement`, `grid`, `equiv`, `lvs`, `timing`,
+`power` and `gatesim`, the scan shift, the placed-design audit and the views check, their share
+of each such figure is:
+
+| Figure | Layout with spares | Spares |
+|---|---|---|
+| Placed cells (sign-off `placement`, `make final-check`) | 44,611 | 660 (1.48%) |
+| Cell area (sign-off `placement`) | 7,766.2 um2 | 88.0 um2 (1.13%) |
+| Routed utilization (sign-off `placement`) | 59.0% | 0.35 points |
+| Flops (`make final-check`, `make check-scan-shift`) | 10,231 on the 8 chains, 33 spare flops off them | 33 (0.32%) |
+| Clock gates (`make final-check`) | 647 | 33 (5.1%) |
+| SLVT share (`make check-slvt-share`) | 9.3% of the design's cells, 9.2% of all | none SLVT |
+| Leakage at SS (sign-off `power`) | 2.038 mW | 0.0049 mW (0.24%) |
+| Power on the workload at SS (sign-off `power`) | 45.66 mW | 0.0049 mW (0.01%) |
+
+Sign-off's register count (10,231) and its timed endpoints (54,803) hold no spare. The hand-off
+abstract is the same with and without the spares, and the Liberty models differ only in area
+(88.0 um2). The figures of the table above (Targets and results) are release 1.1's, without spares.
+
 ## Release 1.1
 
 Release 1.1 is commit d243465. It keeps release 1.0's RTL function, outline, keep-out and
@@ -186,7 +218,7 @@ The design is signed off at release 1.1. Known weaknesses:
   listed, so which four are new was not established.
 - The scan shift simulation takes about ten minutes, so it runs in `make signoff` and not in CI.
 - The reset X check, the scan shift simulation, the SLVT check, the stall reach check, the port
-  slack check, the monitor supply check and the monitor trial are the project's own checks for targets that sign-off does not measure; the
+  slack check, the monitor supply check, the monitor trial and the spare cell report are the project's own checks for targets that sign-off does not measure; the
   floorplan check and the placed-design audit hold the floorplan and scan targets in CI.
 
 RTL freeze: commit 08a8e8e, five lanes, outline 226.8 by 113.4 um (die 25,719 um2, core 224.64 by
@@ -200,10 +232,10 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `rtl/` | The RTL, one module a file; `terceira_enc.v` is the top |
 | `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench |
 | `model/` | The Python reference model and the generator of the test vectors |
-| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, and the formal checks of open mutant survivors (`tests/formal/`) |
+| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, and the formal checks of open mutant survivors (`tests/formal/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
-| `flow/` | Floorplan, monitor route, power grid, scan, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, views check |
+| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
+| `scripts/` | The project's own checks of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, spare cells, views check |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
@@ -221,8 +253,8 @@ sign-off's early checks on the placed design.
 `make signoff` rebuilds every result from a clean checkout to GDS, including the repair stage on
 the routed database (`make eco`), writes and checks the hand-off views, counts the hold buffers by
 class, runs the project's own checks (output FIFO bound, placed-design audit, floorplan and scan
-targets, reset X, scan shift, SLVT share, stall reach, port slack and the supply drop at the monitor
-pins) and then the whole sign-off.
+targets, reset X, scan shift, SLVT share, stall reach, port slack, the supply drop at the monitor
+pins and the spare cell report) and then the whole sign-off.
 It fails when any of them fails. `make handoff` alone writes the views for SoC integration into
 `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift` at the slow and the
 fast corner, the routed netlist, SPEF, the SDC of both modes and the pin order), checks them as an
