@@ -246,6 +246,10 @@ Each group ran with ``signoff run signoff/terceira_enc.toml --only GROUPS``:
    * - ``rtl``
      - Passed, with 1,101 of 31,750 compare points resting on 20,000 random cycles as in release
        1.1 (1,097 there).
+   * - ``routing,drc,macros,crossings``
+     - All passed. ``routing`` found no open among the 49,310 signal nets, the spares' tie nets
+       among them, no short and no router violation, and ``drc`` no marker in the judged rules
+       (wire length 291,060 um against 298,163 in release 1.1).
    * - ``power,gatesim``
      - Both passed. ``gatesim`` ran its 12 tests on the synthesized and the routed netlist, from
        four start states each. In ``power`` the spares draw leakage alone, 4.9 uW of 45.66 mW.
@@ -285,9 +289,8 @@ Open
   would count it as the design's, and the spare report would then find its cluster short.
 - The clusters are placed by distance alone, without regard to congestion or pin access around
   them.
-- Sign-off's ``routing``, ``drc``, ``ir``, ``macros``, ``crossings`` and ``antenna`` checks and
-  the function checks were not run on the layout with spares, nor a whole sign-off. The router's
-  own check found no violation after routing and after the repair on the routed database.
+- Sign-off's ``ir`` and ``antenna`` checks and the function checks were not run on the layout
+  with spares, nor a whole sign-off.
 - The CI script runs the floorplan and scan check and the early checks on the placed design with
   spares, but not the spare report, which ``make checks`` runs on the routed layout.
 - A changed flop or clock gate has to be clocked from a nearby leaf of the clock tree, which has

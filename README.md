@@ -67,9 +67,9 @@ and is kept from repair by dont_touch (records [Spare cells](runs/spare_cells_re
 joins a spare to the design.
 
 Sign-off and the project's checks count the spares among the cells. On the layout built with
-them, which passed sign-off's `size`, `structure`, `placement`, `grid`, `equiv`, `lvs`, `timing`,
-`power` and `gatesim`, the scan shift, the placed-design audit and the views check, their share
-of each such figure is:
+them, which passed sign-off's `size`, `structure`, `placement`, `grid`, `equiv`, `rtl`, `lvs`,
+`timing`, `power`, `gatesim`, `routing`, `drc`, `macros` and `crossings`, the scan shift, the
+placed-design audit and the views check, their share of each such figure is:
 
 | Figure | Layout with spares | Spares |
 |---|---|---|
