@@ -272,11 +272,11 @@ Failing cases
 The check was run with the release 1.1 views (its netlist, SPEF, constraints and models, with the
 abstract and pin order of this layout, which the pin order check held to the release 1.1 DEF with
 no difference), and with a copy of this layout's shift FF model whose ``hresetn`` hold tables were
-raised by 5 ps:
+raised by 5 ps. ROUTER stands for the router's program (``LAYOUT_PNR``):
 
 .. code-block:: text
 
-   python3 scripts/handoff_timing.py --sta sta --threads 4 --writer /usr/local/bin/laypnr \
+   python3 scripts/handoff_timing.py --sta sta --threads 4 --writer ROUTER \
      --writer-lefs build/handoff/work/lefs.txt --views VIEWS --design terceira_enc --work WORK \
      --session flow/handoff_check.tcl --tech-lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef \
      --mode func --mode shift --corner slow=build/handoff/work/libraries_slow.txt \
