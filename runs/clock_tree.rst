@@ -104,3 +104,96 @@ margin at both corners. Global routing added 1,218 more, mostly at SRAM inputs (
 
 Not checked here: the skew between gated and free branches beyond the figures above, and the
 clock slew in the shift mode, whose tree is the same.
+
+Macro clock trunk (release 1.2)
+-------------------------------
+
+Up to release 1.1 the macro clocks branched off the register tree at the net of the second tree
+buffer below the port, wherever the tree builder had put that buffer. In release 1.1 it moved
+16 um south, the macro clocks arrived 6 to 17 ps later at FF, and hold buffers rose from 1,095 to
+1,606 (record Monitor route). The branch point is now planned from the floorplan, where the
+macros and the clock port are fixed.
+
+Before the tree is built, every ungated macro clock pin and the clock pin of every gate that
+clocks a macro leave the clock net, so the tree builder balances the registers alone. After the
+tree, a trunk of fixed buffers clocks them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Place
+     - Feeds
+   * - ``macro_clock_root`` (BUFx24)
+     - beside the ``clk`` port on the south edge
+     - the hub
+   * - ``macro_clock_hub`` (BUFx24)
+     - on the core's centre line, halfway between the regfiles' east edge and the parameter
+       memory's west edge (128.3, 56.4 um)
+     - the three group buffers
+   * - ``macro_clock_banks`` (BUFx24)
+     - on the centre line below the banks' centroid (44.4, 56.4 um)
+     - the gates of the seven banks
+   * - ``macro_clock_east_north`` (BUFx16f)
+     - at the centroid of the upper regfile's gates and the parameter memory's pin
+     - those three pins
+   * - ``macro_clock_east_south`` (BUFx16f)
+     - at the centroid of the lower regfile's gates
+     - those two pins
+
+Every macro is three trunk buffers and at most one gate from the port. The trunk buffers stand
+on free sites nearest to their planned points, fixed, and with their nets and the macro gates are
+kept out of repair. The macro gates become ICGx8DC: the netlist's ICGx2 drove the 25 fF macro
+clock pin with a slew of 87 ps at FF.
+
+Runs on one netlist, each a whole layout; slack and skew from sign-off's timing group, hold
+buffers from ``make hold-classes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Macro clocks at FF (ps)
+     - Register skew at SS (ps)
+     - Setup at SS (ps)
+     - Hold buffers (scan, SRAM, other)
+   * - Release 1.1 (rebuilt)
+     - 97.5 to 139.5
+     - 48.2
+     - +23.0
+     - 1,606 (232, 200, 1,171)
+   * - Trunk with four levels, ICGx2
+     - 89.0 to 145.3
+     - not run
+     - not run
+     - 1,557 (154, 825, 578)
+   * - Trunk of three levels, ICGx4
+     - 81.9 to 125.3
+     - not run
+     - not run
+     - 1,085 (153, 345, 587)
+   * - Trunk of three levels, ICGx8DC, setup repaired to 10 ps (commit caea8aa)
+     - 82.4 to 122.9
+     - 23.5
+     - +33.1
+     - 1,082 (158, 282, 642)
+   * - Hold repaired to just under zero ahead of routing (commit e84e86a)
+     - not measured
+     - 23.5
+     - +31.6
+     - 896 (117, 274, 505)
+
+The register skew fell because the gates of the macros are no longer sinks of the register tree:
+the tree builder's own skew estimate went from 64.5 ps to 21.4 ps with no other change. Two
+tries were dropped. A skew bound of 15 ps in the tree builder lengthened the register tree by
+30 ps, so the parameter memory's read data reached its registers too early, and 399 buffers went
+on those paths (1,176 in all). A hold margin of 2 ps ahead of routing took 1,143 buffers, since
+the router pads ends that meet hold narrowly whenever the margin is above zero.
+
+The macro clocks stay put when the placement moves. The same netlist placed at a density of 0.64
+in place of 0.60, and the spare cells added later, which move all of the placement, each moved
+the macro clock pins by at most 1.6 ps at FF (``make clock-arrival``).
+
+The arrivals of the dropped tries were read in a scratch timing session of the flow's database at
+FF, and the others by ``make clock-arrival``, which times the routed netlist in OpenSTA. Not
+checked here: other seeds of the global placement.
