@@ -24,7 +24,10 @@ help:
 	@echo "make handoff        GDS, LEF, Liberty in both modes at both corners, netlist, SPEF, SDC, pin order,"
 	@echo "                    the views check and the monitor trial"
 	@echo "make monitor-trial  route a stand-in monitor out of the keep-out at the top"
-	@echo "make checks         the project's own checks of the layout, the monitor supply among them"
+	@echo "make checks         the project's own checks of the layout, the monitor supply and spare cells among them"
+	@echo "make spare-report   spare cell clusters and their reach over the rows, into runs/spare_cells.rst"
+	@echo "make hold-classes   hold buffers of the routed design by class of endpoint"
+	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
 
 # Synthesis, equivalence and the layout stages
