@@ -268,3 +268,47 @@ alone, and showed these faults.
      - The reason is the measured M5 wiring of the release 1.0 layout on each side of the keep-out
        (103 um north against 364 um south in the route's gap).
      - the specification (Floorplan), Monitor route record
+
+Release 1.2
+-----------
+
+The review of release 1.1 found one fault in its hand-off views, and two gaps that keep its base
+layers from carrying later changes. Release 1.2 fixes all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In mode ``shift`` at FF, with the ports driven ideally, ``hresetn`` misses its 0 ps hold
+       budget by 0.3 ps in both timers and in the hand-off model. The flow repaired hold only under
+       the SDC's driving cells, which delay the data by about 12 ps, while the models are written
+       without them.
+     - serious
+     - The repair stage on the routed database also times modes ``func`` and ``shift`` without
+       the driving cells at both corners and repairs the misses found there.
+     - the views check in ``make handoff`` (every input of the four models holds with an ideal
+       driver; Views check record)
+   * - R2
+     - The block has no spare cells, so a functional fix after the base layers needs a whole new
+       layout.
+     - serious
+     - 33 clusters of 20 spare cells are fixed in the rows ahead of placement, within 20 um of
+       every point of the rows, with tied inputs and open outputs, off the scan chains and out of
+       repair.
+     - ``make spare-report`` in ``make checks`` and CI; the floorplan, scan shift, SLVT and hold
+       class checks count the spares apart (Spare cells record)
+   * - R3
+     - The macro clocks branch off the register tree at whichever buffer the tree builder puts two
+       levels below the port. In release 1.1 that buffer moved 16 um, the macro clocks arrived 6 to
+       17 ps later at FF, and hold buffers rose from 1,095 to 1,606.
+     - minor
+     - A trunk of fixed buffers planned from the macros and the clock port clocks every macro and
+       macro gate, and the register tree is built without them.
+     - ``make clock-arrival`` and ``make hold-classes`` in ``make signoff`` (Clock tree record,
+       Macro clock trunk)
