@@ -26,6 +26,7 @@ help:
 	@echo "make monitor-trial  route a stand-in monitor out of the keep-out at the top"
 	@echo "make checks         the project's own checks of the layout, the monitor supply and spare cells among them"
 	@echo "make spare-report   spare cell clusters and their reach over the rows, into runs/spare_cells.rst"
+	@echo "make spare-picture  the spare cell clusters among the macros, into runs/spares.png"
 	@echo "make hold-classes   hold buffers of the routed design by class of endpoint"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
@@ -77,7 +78,7 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Everything from the RTL to GDS, the whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture handoff hold-classes clock-arrival
+signoff: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
 	status=0; \
 	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \

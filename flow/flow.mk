@@ -44,7 +44,7 @@ define layout_def
 endef
 
 .PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing
-.PHONY: grt grt-timing route eco final final-timing routed-picture hold-classes
+.PHONY: grt grt-timing route eco final final-timing routed-picture spare-picture hold-classes
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
 floorplan: $(LAYOUT_BUILD)/floorplan.def
@@ -153,6 +153,17 @@ $(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOU
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
 	  LAYOUT_PICTURE=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
+# Picture of the spare cell clusters in the routed rows
+SPARE_PREFIX ?= $(shell sed -n 's/^export SPARE_PREFIX = //p' $(LAYOUT_SETTINGS))
+
+spare-picture: $(LAYOUT_ROOT)/runs/spares.png
+
+$(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/spare_picture.tcl)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
+	  LAYOUT_PICTURE=$@ SPARE_PREFIX=$(SPARE_PREFIX) \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/spare_picture.tcl
 
 # Count the routed design's hold buffers by class of endpoint
 hold-classes: $(LAYOUT_FINAL)/6_final.gds
