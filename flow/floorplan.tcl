@@ -223,3 +223,8 @@ set_io_pin_constraint -pin_names wr_ready -region [format "right:%.3f-%.3f" [exp
 set_io_pin_constraint -pin_names [ports_matching {h* clk rst_n scan_* test_mode}] \
   -region [format "bottom:%.3f-%.3f" [expr {$core_x1 + 0.45 * $core_width}] [expr {$core_x1 + 0.95 * $core_width}]]
 place_pins -hor_layers M4 -ver_layers M5
+
+# Hold every signal pin where release 1.1 put it
+# The SoC routes to the pins of the released abstract. The pins are fixed,
+# so the pin placement after the first global placement leaves them alone.
+source [file join [file dirname [info script]] pins.tcl]

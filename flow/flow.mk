@@ -23,7 +23,7 @@ LAYOUT_YOSYS ?= $(shell command -v yosys)
 LAYOUT_VIEWER ?= $(shell command -v openroad)
 
 LAYOUT_SETTINGS = $(LAYOUT_ROOT)/flow/config.mk
-LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl pdn.tcl post_pdn.tcl monitor_route.tcl scan_swap.tcl spare_cells.tcl)
+LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl post_pdn.tcl monitor_route.tcl scan_swap.tcl spare_cells.tcl)
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/work/results/asap7/terceira_enc/base
 # The constraints' layout mode leaves scan_en and test_mode free
 LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

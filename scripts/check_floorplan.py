@@ -315,6 +315,32 @@ def main():
             wrong.append(f"{name} on {actual}")
     check(pins and not wrong, f"{len(pins)} ports on their edges" + (f", wrong: {wrong[:6]}" if wrong else ""))
 
+    # Pins at their fixed places
+    pin_file = os.path.join(os.path.dirname(os.path.abspath(args.config)), "pins.tcl")
+    fixed = {}
+    for line in open(pin_file):
+        if line.startswith("#") or not line.strip():
+            continue
+        match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size", line)
+        if not match:
+            check(False, f"unread line in {pin_file}: {line.strip()}")
+            continue
+        fixed[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    from pin_order import read_def as read_pin_shapes
+    shapes = {pin["name"]: pin["shapes"] for pin in read_pin_shapes(args.def_file)[2] if pin["use"] == "SIGNAL"}
+    moved = []
+    for name, (layer, x, y) in fixed.items():
+        placed = shapes.get(name, [])
+        if len(placed) != 1:
+            moved.append(f"{name} has {len(placed)} shapes")
+            continue
+        placed_layer, (x1, y1, x2, y2) = placed[0]
+        if placed_layer != layer or abs((x1 + x2) / 2 - x) > 0.0005 or abs((y1 + y2) / 2 - y) > 0.0005:
+            moved.append(f"{name} at ({(x1 + x2) / 2:.3f}, {(y1 + y2) / 2:.3f}) on {placed_layer}")
+    moved += [f"{name} not in the pin file" for name in sorted(set(shapes) - set(fixed))]
+    check(fixed and not moved, f"{len(fixed)} signal pins at their fixed places ({os.path.basename(pin_file)})"
+          + (f", {len(moved)} not: {moved[:4]}" if moved else ""))
+
     # Macros
     macros = [(name, master, location) for name, (master, location) in components.items()
               if master.startswith("fakeram") or master.startswith("fakeregfile")]
