@@ -7,9 +7,9 @@ result words through a valid/ready write port, both on the core clock ``clk`` (8
 configured over AHB-Lite on the fabric clock ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
 What the block does at its ports is specified in the Terceira-ENC interface.
 
-The figures on this page come from the release 1.1 layout, which ``make signoff`` builds from a
-clean checkout (README, Release 1.1), from the whole sign-off run on that layout (Whole sign-off
-record, release 1.1 run) and from the views check that ``make handoff`` runs on it. Each table names
+The figures on this page come from the release 1.2 layout, which ``make signoff`` builds from a
+clean checkout (README, Release 1.2), from the whole sign-off run on that layout (Whole sign-off
+record, release 1.2 run) and from the views check that ``make handoff`` runs on it. Each table names
 its source.
 
 
@@ -113,7 +113,7 @@ Every signal pin is a single shape on the die edge, on M5 along the south edge a
 east and west edges. The north edge has no pins. Positions are pin centres in um from the
 south-west corner, along x for the south edge and along y for the others.
 
-.. list-table:: Pins by edge (``terceira_enc.pins``, release 1.1 layout)
+.. list-table:: Pins by edge (``terceira_enc.pins``, release 1.2 layout, the same as release 1.1's)
    :header-rows: 1
    :widths: 34 10 8 24 24
 
@@ -224,7 +224,7 @@ cell. The block's own share, from its M9 straps down, is in the table, and the r
 grid up to the straps. The drop counts the SRAM power that the specification states, so it is an
 estimate.
 
-.. list-table:: Static drop at SS, 0.63 V (Whole sign-off record, release 1.1 run, ``ir``)
+.. list-table:: Static drop at SS, 0.63 V (Whole sign-off record, release 1.2 run, ``ir``)
    :header-rows: 1
    :widths: 16 28 20 36
 
@@ -233,11 +233,11 @@ estimate.
      - Limit
      - Left for your grid
    * - VDD
-     - 0.91% (5.72 mV)
+     - 0.90% (5.70 mV)
      - 2.5%
-     - 1.59%
+     - 1.60%
    * - VSS
-     - 0.83% (5.23 mV)
+     - 0.83% (5.21 mV)
      - 2.5%
      - 1.67%
 
@@ -248,7 +248,7 @@ Clocks and port budgets
 Each clock has one tree inside the block, built from its pin. The clocks are asynchronous, so declare
 them so at the top (``set_clock_groups -asynchronous``), and time no path between them there.
 
-.. list-table:: Clocks (func SDC, models and views check on the release 1.1 layout)
+.. list-table:: Clocks (func SDC, models and views check on the release 1.2 layout)
    :header-rows: 1
    :widths: 10 12 14 16 16 16 16
 
@@ -262,28 +262,28 @@ them so at the top (``set_clock_groups -asynchronous``), and time no path betwee
    * - ``clk``
      - 867 ps
      - 26 and 8 ps
-     - 135.8 to 281.2 ps
-     - 91.3 to 181.8 ps
-     - 222.6 to 262.6 ps
-     - 139.8 to 164.2 ps
+     - 108.5 to 241.5 ps
+     - 72.1 to 148.1 ps
+     - 200.2 to 236.0 ps
+     - 123.4 to 144.1 ps
    * - ``hclk``
      - 2,500 ps
      - 75 and 8 ps
-     - 79.0 to 90.1 ps
-     - 50.4 to 57.4 ps
-     - 78.9 to 93.1 ps
-     - 50.0 to 58.5 ps
+     - 81.3 to 102.1 ps
+     - 49.7 to 62.8 ps
+     - 82.4 to 96.1 ps
+     - 52.2 to 60.5 ps
 
 The insertion delays are the models' shortest and longest clock tree paths, the same in func and
 shift (rising edge, ideal edge at the pin, no derate). The shortest paths of ``clk`` are those of
-the SRAMs, whose clocks branch off the tree two buffers below the pin so that they arrive ahead of
-the registers (Hold repair by class record). The reference register is the register whose clock
-arrives nearest the mean of all registers: ``u_out_port.g_pending.pending[14][21]`` on ``clk`` and
-``u_ahb.row_buffer[14]`` on ``hclk``. Its arrival is given early and late with the 5% derate, for an
-ideal edge at the pin. With the SDC's own BUFx2 driving the clock pin, the clock arrives later by
-that driver's delay: sign-off reads a mean arrival at the registers of 267.2 ps for ``clk`` and
-133.5 ps for ``hclk`` at SS, and the registers at the ports lie within 21.6 ps of that mean on
-``clk`` and 3.8 ps on ``hclk`` (``clocks``).
+the SRAMs, which are clocked by a trunk of three fixed buffers from the pin, apart from the register
+tree, so that they arrive ahead of the registers (Clock tree record, Macro clock trunk). The
+reference register is the register whose clock arrives nearest the mean of all registers:
+``u_mac_array.g_lane[4].low_product[5][3]`` on ``clk`` and ``u_ahb.hs_wdata[72]`` on ``hclk``. Its
+arrival is given early and late with the 5% derate, for an ideal edge at the pin. With the SDC's own
+BUFx2 driving the clock pin, the clock arrives later by that driver's delay: sign-off reads a mean
+arrival at the registers of 251.1 ps for ``clk`` and 128.1 ps for ``hclk`` at SS, and the registers
+at the ports lie within 11.2 ps of that mean on ``clk`` and 9.9 ps on ``hclk`` (``clocks``).
 
 A port budget is the share of the cycle that the SoC takes outside the block. For an input, it is the
 latest (maximum) and earliest (minimum) arrival of the signal at the block's pin, counted from the
@@ -359,18 +359,26 @@ present under 2 fF, but some present more.
 
    * - Port
      - Pin capacitance (fF)
-   * - ``hclk``
-     - 8.47
+   * - ``hwdata[26]``
+     - 12.99
    * - ``s_axis_tvalid``
-     - 8.29
-   * - ``s_axis_tuser``
-     - 5.79
+     - 8.12
+   * - ``hwdata[16]``
+     - 6.29
+   * - ``wr_ready``
+     - 5.94
+   * - ``hclk``
+     - 5.52
    * - ``scan_en``
-     - 4.75
+     - 4.98
+   * - ``clk``
+     - 3.66
 
 The minimum input budget of 0 ps was met at sign-off with the SDC's driver, a BUFx2 driving 4 fF, in
-front of every input, and also without it: with ideal drivers the flat timing of the views check
-finds the worst input hold at FF on the scan inputs, at +1.9 ps (``scan_in[7]``).
+front of every input, and also without it. The views check times every input of the four models
+with an ideal driver and fails on any hold miss: the worst input hold is +8.9 ps, on ``hresetn`` in
+mode ``shift`` at FF, and +11.7 ps in mode ``func`` at FF (``haddr[9]``). The repair on the routed
+database repairs hold with the ports driven ideally as well as with the SDC's drivers.
 
 
 Resets
@@ -420,7 +428,7 @@ both domains. ``scan_en`` high selects the scan path of every flop and opens the
 clock gate, and it has its own buffer tree. Shift runs at 100 MHz, with both clocks at 10 ns and
 every port given 4 ns of the cycle (shift SDC).
 
-.. list-table:: Scan chains (scan shift check on the release 1.1 layout)
+.. list-table:: Scan chains (scan shift check on the release 1.2 layout)
    :header-rows: 1
    :widths: 14 14 22 20 30
 
@@ -517,9 +525,9 @@ Estimates
 ---------
 
 The kit's SRAM views are typical only, so the same view stands in every model and every figure that
-rests on SRAM timing or power is an estimate. These are the block's internal setup slack (+23.0 ps at
-SS) and hold through the SRAMs, its power (45.7 mW on the workload at SS) and the static drop in the
-Power table (Whole sign-off record, release 1.1 run). No port path passes through an SRAM (flat timing of
+rests on SRAM timing or power is an estimate. These are the block's internal setup slack (+29.2 ps at
+SS) and hold through the SRAMs, its power (45.4 mW on the workload at SS) and the static drop in the
+Power table (Whole sign-off record, release 1.2 run). No port path passes through an SRAM (flat timing of
 the func SDC at SS), so the port figures of the models do not rest on the SRAM views.
 
 
@@ -553,7 +561,7 @@ exceptions), and those are left out at the top, since no port path starts or end
 from ``rst_n`` through to ``s_axis_tready`` or ``wr_valid`` is compared as that output's figure, not
 as the input's.
 
-.. list-table:: Views check on the release 1.0 and release 1.1 candidate layouts (model minus flat, ps)
+.. list-table:: Views check on the release 1.0, 1.1 candidate and 1.2 layouts (model minus flat, ps)
    :header-rows: 1
    :widths: 10 8 8 8 22 22 22
 
@@ -620,12 +628,41 @@ as the input's.
      - 0.25, ``wr_data`` late
      - 0.25, ``scan_out`` late
      - 9.95, ``hwdata`` hold
+   * - 1.2
+     - func
+     - SS
+     - 454
+     - 0.65, ``haddr`` setup
+     - 0.35, ``scan_out`` late
+     - 17.38, ``s_axis_tvalid`` hold
+   * - 1.2
+     - func
+     - FF
+     - 454
+     - 0.27, ``s_axis_tready`` early
+     - 0.14, ``scan_out`` late
+     - 9.58, ``s_axis_tvalid`` hold
+   * - 1.2
+     - shift
+     - SS
+     - 458
+     - 0.65, ``haddr`` setup
+     - 0.35, ``scan_out`` late
+     - 17.38, ``s_axis_tvalid`` hold
+   * - 1.2
+     - shift
+     - FF
+     - 458
+     - 0.27, ``s_axis_tready`` early
+     - 0.14, ``scan_out`` late
+     - 9.58, ``s_axis_tvalid`` hold
 
 The release 1.0 figures are from the routed layout built from commit e46dee5, with its own abstract
 and pin order, since that layout has no monitor route to open. The 1.1 candidate figures are from
 the layout whose monitor route moved some placement and routing. Every model passed on both. The
 release 1.1 build from a clean checkout gave the candidate's routed DEF and abstract byte for byte,
-and its views check the same figures, so the candidate's figures are release 1.1's.
+and its views check the same figures, so the candidate's figures are release 1.1's. The release 1.2
+figures are from its release run.
 
 The views check on the release 1.1 candidate layout first failed on the setup of both resets in
 func (model looser by 2.12 ps at SS and 2.33 ps at FF) and on the early arrival at ``wr_valid`` in
@@ -757,7 +794,7 @@ timer with its default activity and the SRAMs at their stated power. That power 
 sign-off's workload power, so the check's worst drop of the block is higher than sign-off's, and
 every figure rests on the typical-only SRAM views, so they are estimates.
 
-.. list-table:: Static drop at SS, 0.63 V, monitor supply check (release 1.1 run)
+.. list-table:: Static drop at SS, 0.63 V, monitor supply check (release 1.2 run)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -767,17 +804,17 @@ every figure rests on the typical-only SRAM views, so they are estimates.
      - Worst in the block, 1 mW
      - Limit at the pins
    * - VDD
-     - 1.64 mV (0.26%)
-     - 2.60 mV (0.41%)
-     - 8.20 mV (1.30%)
+     - 2.15 mV (0.34%)
+     - 2.79 mV (0.44%)
+     - 8.64 mV (1.37%)
      - 2.0%
    * - VSS
-     - 1.47 mV (0.23%)
-     - 2.32 mV (0.37%)
-     - 9.20 mV (1.46%)
+     - 2.03 mV (0.32%)
+     - 2.59 mV (0.41%)
+     - 8.74 mV (1.39%)
      - 2.0%
 
-The monitor's 1 mW adds about 1 mV at its pins and 0.2 mV at the block's worst cell.
+The monitor's 1 mW adds about 0.6 mV at its pins and 0.1 mV at the block's worst cell.
 
 ``make handoff`` also routes a stand-in of the monitor out of the keep-out at the top, as your
 router would, and fails if the abstract leaves it no clean route. The stand-in fills the keep-out
@@ -842,16 +879,13 @@ Open items
   you to confirm (Connecting the monitor). The trial's stand-in monitor is the project's own, and
   its supply vias are placed, not routed, so their current is not checked.
 * The SRAM views are typical only (Estimates).
-* On the AHB write data the models of both modes are up to 16.5 ps tighter in hold than OpenSTA's
-  flat timing at SS, which is on the safe side, because the router's timer times the two inputs of
-  an AO32 gate on one net as switching together (Views check).
+* The models of both modes are up to 17.4 ps tighter in hold than OpenSTA's flat timing at SS, on
+  ``s_axis_tvalid``, which is on the safe side (Views check).
 * The GDS holds the SRAMs as empty cells.
-* On the release 1.1 layout, flat timing in shift at FF gives ``hresetn`` a hold slack of
-  -0.32 ps (OpenSTA) with the ports driven ideally, against the minimum budget of 0 ps. The models
-  agree with it, so the views check passes, and the figure with the SDC's driver was not looked at.
-* Hold buffers are 1,606 of the 43,983 placed cells, most of them on short register paths between
-  subtrees of the clock tree, and 200 at SRAM inputs (Hold repair by class and Monitor route
-  records).
+* Hold buffers are 795 of the 43,239 placed cells of the design, most of them on short register
+  paths between subtrees of the clock tree, and 177 at SRAM inputs (Clock tree record).
+* The routed netlist holds 660 spare cells (``spare_*``) for metal-only changes, with inputs tied
+  low and outputs open. They lie on no timing path, and change the models only in area.
 * The scan shift simulation runs in ``make signoff`` only, and the reset X check, the scan shift
   simulation and the SLVT check are the project's own checks, not sign-off's (README, Status).
 * Five mutants that survived sign-off's draws have neither a test nor a proof of equivalence

@@ -191,8 +191,68 @@ on those paths (1,176 in all). A hold margin of 2 ps ahead of routing took 1,143
 the router pads ends that meet hold narrowly whenever the margin is above zero.
 
 The macro clocks stay put when the placement moves. The same netlist placed at a density of 0.64
-in place of 0.60, and the spare cells added later, which move all of the placement, each moved
-the macro clock pins by at most 1.6 ps at FF (``make clock-arrival``).
+in place of 0.60 moved the macro clock pins by at most 1.5 ps at FF, and the spare cells and the
+held pins of the release, which move all of the placement, by at most 1.6 ps (``make
+clock-arrival``).
+
+Against the earlier releases, ``make clock-arrival`` on the routed netlists of the release 1.0
+and 1.1 layouts, each rebuilt from its commit on this machine, and in the release 1.2 run gives
+the early arrivals at FF in mode ``func`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Bank 0
+     - 128.8
+     - 139.5
+     - 122.4
+   * - Bank 1
+     - 126.7
+     - 134.1
+     - 121.3
+   * - Bank 2
+     - 117.6
+     - 127.0
+     - 123.4
+   * - Bank 3
+     - 112.9
+     - 113.0
+     - 123.9
+   * - Bank 4
+     - 122.3
+     - 122.8
+     - 109.2
+   * - Bank 5
+     - 115.8
+     - 121.0
+     - 107.9
+   * - Bank 6
+     - 116.0
+     - 122.4
+     - 107.5
+   * - Parameter memory
+     - 83.2
+     - 97.5
+     - 82.5
+   * - Upper regfile, read and write
+     - 103.0, 102.7
+     - 113.0, 113.5
+     - 94.6, 94.7
+   * - Lower regfile, read and write
+     - 112.9, 117.0
+     - 117.9, 117.8
+     - 87.8, 88.0
+   * - Registers of ``clk``: earliest, mean, latest
+     - 134.4, 146.4, 160.3
+     - 134.2, 148.8, 171.6
+     - 130.4, 136.7, 148.5
+
+The north banks now arrive about 14 ps after the south banks, whose gates lie nearer the banks'
+buffer on the centre line. Every macro clock still arrives before the earliest register.
 
 The arrivals of the dropped tries were read in a scratch timing session of the flow's database at
 FF, and the others by ``make clock-arrival``, which times the routed netlist in OpenSTA. Not
