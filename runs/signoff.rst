@@ -1,10 +1,10 @@
 Whole sign-off
 ==============
 
-Whole runs of the sign-off command were made on four routed five-lane layouts: two on the first
-layouts, the release 1.0 runs on the layout of the hold repair by class, and the release 1.1 runs
-on the layout with the monitor route, each of the last two rebuilt by ``make signoff`` from a clean
-checkout.
+Whole runs of the sign-off command were made on the routed five-lane layouts: two on the first
+layouts, the release 1.0 runs on the layout of the hold repair by class, the release 1.1 runs on
+the layout with the monitor route, and the release 1.2 runs on the layout with the spare cells,
+each of the last three rebuilt by ``make signoff`` from a clean checkout.
 
 First run
 ---------
@@ -303,6 +303,88 @@ What was not run or not judged: the drc check ran the deck on 56 of the die's 27
 not judge 51,300 markers in 13 rules that stock blocks also break. The router reported the same 10
 uncounted M4 spacing markers at the keep-out's edge as release 1.0. Paths, power and drop through
 the SRAMs rest on their typical-only views, so those figures are estimates.
+
+
+Release 1.2 run
+---------------
+
+Release 1.2 adds the spare cells, the macro clock trunk, the fixed pins and the hold repair with
+ideal port drivers (records Spare cells, Clock tree, Pin freeze and Views check). Its run is ``make
+signoff`` on a clean checkout of commit b3f9546 with an empty build folder, which took 40 minutes.
+It rebuilt the layout, wrote and checked the hand-off views, passed every project check, and ended
+its whole sign-off as follows:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  slack        36 of 36 items passed, 156 s
+   PASS  lvs          7 of 7 items passed, 242 s
+   PASS  routing      6 of 6 items passed, 301 s
+   PASS  drc          3 of 3 items passed, 604 s
+   PASS  gatesim      24 of 24 items passed, 662 s
+   PASS  mutants      2 of 2 items passed, 686 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  rtl          7 of 7 items passed, 888 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=67.3 synth_cells=38581 die_area_um2=25719 core_area_um2=24989
+     cell_area_um2=7703.8 wire_length_um=2.9715e+05 power_mw=45.444 period_ns=0.867
+     setup_slack_ns=0.029202 hold_slack_ns=0.00823 timed_endpoints=54803 exceptions=9
+     excepted_endpoints=710 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check compared the testbench and the test vectors, now locked, with their locked copies.
+On the same build the whole sign-off ended with SIGNOFF PASS twice more:
+
+.. code-block:: text
+
+   --record:  N/A   record       14 figures were written to runs/signoff.csv, not compared
+              SIGNOFF PASS terceira_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release: SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record run wrote the figures of this build to ``runs/signoff.csv``, in place of release 1.1's,
+and the release run's report gives the verdict PASS with the release flag set and no check left
+out. The rows of ``signoff/pending`` are the project's own (mutant survivors and the FIFO bound in
+mutant runs), and sign-off judges none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +29.2
+     - +158.9
+     - +219.6
+   * - Setup, shift
+     - +665.9
+     - +733.2
+     - +769.4
+   * - Hold, func and shift
+     - +26.8
+     - +14.1
+     - +8.2
+   * - Output hold, func and shift
+     - +84.6
+     - +54.8
+     - +38.5
+
+The worst setup path at SS runs inside the attention unit (``u_attention.g_pair[1].pair[0]`` to
+``u_attention.sum3_low[17]``), and the worst hold at FF is a scan input in the output port's pending
+buffer (``u_out_port.g_pending.pending[13][25]`` to ``pending[9][27]``). The register skew at SS is
+25.7 ps, port skew at SS 11.2 ps on ``clk`` and 9.9 ps on ``hclk`` in mode ``func``, and the largest
+clock slew 18.0 ps.
+
+A first candidate, commit 5654342, also ended its ``make signoff`` with SIGNOFF PASS (setup +34.4 ps,
+hold +8.1 ps, clock skew 33.0 ps, 889 hold buffers), but its pins had moved from release 1.1's (record
+Pin freeze), so its ``--record`` run was stopped and the release was built again with the pins held.
+
+What was not run or not judged: the drc check ran the deck on 56 of the die's 276 windows and did
+not judge 51,127 markers in 15 rules that stock blocks also break. Paths, power and drop through the
+SRAMs rest on their typical-only views, so those figures are estimates.
 
 
 Release 1.0 rebuild

@@ -12,79 +12,170 @@ fabric clock. The block is built at five lanes: a weight-stationary array of 8 r
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.1 run: `make signoff` on a clean checkout of
-commit d243465 with an empty build folder, which rebuilt the layout from the RTL, wrote and
+Every figure in the table comes from the release 1.2 run: `make signoff` on a clean checkout of
+commit b3f9546 with an empty build folder, which rebuilt the layout from the RTL, wrote and
 checked the hand-off views, passed every project check and ended its whole sign-off with SIGNOFF
-PASS (record [Whole sign-off](runs/signoff.rst), release 1.1 run). The last column names the
+PASS (record [Whole sign-off](runs/signoff.rst), release 1.2 run). The last column names the
 sign-off check or the make target of that run. The whole sign-off was then run on the same build
-with `--record` and with `--release` (Release 1.1 below). Paths and power through the SRAMs rest on
+with `--record` and with `--release` (Release 1.2 below). Paths and power through the SRAMs rest on
 their typical-only views, so those figures are estimates. Slack is in ps. At the ports, setup is
-given at SS and hold at FF.
+given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are given apart.
 
 | Target (the specification's) | Result | Check |
 |---|---|---|
-| Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +23.0 (SS), +165.1 (TT), +220.0 (FF) in mode `func` (estimate) | sign-off `slack` |
-| Hold at SS, TT and FF | `func` +22.2, +13.3, +7.5; `shift` +22.2, +13.3, +7.5 | sign-off `slack` |
+| Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +29.2 (SS), +158.9 (TT), +219.6 (FF) in mode `func` (estimate) | sign-off `slack` |
+| Hold at SS, TT and FF | `func` +26.8, +14.1, +8.2; `shift` +26.8, +14.1, +8.2 | sign-off `slack` |
 | Fabric clock 400 MHz, asynchronous to the core clock | met in every mode and corner; six crossings listed, each through a synchronizer or qualified by one | sign-off `slack`, `crossings` |
 | Uncertainty: setup 26 ps core, 75 ps fabric; hold 8 ps | applied in both modes, included in every slack here | sign-off `sdc`, `slack` |
-| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +177.8 (SS), hold +26.9 (FF); `s_axis_tready`: setup +201.7 (SS), hold +92.3 (FF) | `make check-ports` |
-| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +59.2, hold +29.6; outputs: setup +81.0, hold +41.2 | `make check-ports` |
-| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +831.3, hold +13.7; outputs: setup +1,164.1, hold +46.0 | `make check-ports` |
-| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +205.7, hold +8.8; `scan_out`: setup +348.1, hold +39.7 | `make check-ports` |
-| Skew at the port registers | `clk` 21.6 ps (at most 43.35), `hclk` 3.8 ps (at most 125) at SS | sign-off `clocks` |
-| Modes: functional and scan shift at 100 MHz | `shift` setup +672.8 (SS), +736.2 (TT), +773.0 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
-| Full scan and clock gating | 10,231 of 10,231 flops on 8 chains (seven of 1,415 to 1,416 on `clk`, one of 324 on `hclk`); 614 clock gates in the routed netlist | `make check-scan-shift`, `make final-check` |
-| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met: 532 clock-gate enables (11 of 11 macro gates) and 357 register data pins reached with no register between, 7,832 registers frozen, worst slack +147.7 ps at SS | `make check-stall` |
+| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +173.1 (SS), hold +27.2 (FF); `s_axis_tready`: setup +126.5 (SS), hold +117.4 (FF) | `make check-ports` |
+| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +42.3, hold +33.9; outputs: setup +110.9, hold +43.9 | `make check-ports` |
+| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +824.8, hold +20.2; outputs: setup +1,177.0, hold +40.8 | `make check-ports` |
+| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +252.6, hold +22.4; `scan_out`: setup +333.2, hold +39.2 | `make check-ports` |
+| Skew at the port registers | `clk` 11.2 ps (at most 43.35), `hclk` 9.9 ps (at most 125) at SS in mode `func` | sign-off `clocks` |
+| Modes: functional and scan shift at 100 MHz | `shift` setup +665.9 (SS), +733.2 (TT), +769.4 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
+| Full scan and clock gating | 10,231 of 10,231 flops on 8 chains (seven of 1,415 to 1,416 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 614 clock gates in the routed netlist, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
+| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met: 532 clock-gate enables (11 of 11 macro gates) and 357 register data pins reached with no register between, 7,832 registers frozen, worst slack +182.9 ps at SS | `make check-stall` |
 | 110 cycles a pixel or fewer, sustained | 67.3 on the workload run: a short revolution with `wr_ready` low in bursts of 1 to 6 cycles between high runs of 1 to 24 (about 22% of cycles low), and `s_axis_tvalid` low for 1 to 6 cycles after 12% of pixels; output bit-exact | sign-off `bench`, goal `bench_cycles_per_pixel` |
-| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.2 cycles a pixel) and four (74.5) | `make lanes` on the testbench of d243465 |
-| About 50,000 placed cells, ten SRAM macros | 43,983 placed cells (38,581 synthesized); seven 256x64, two 128x64 and one 256x128 macros | `make check-slvt-share`, sign-off `size`, `macros` |
-| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.4% from the netlist, 58.6% routed | sign-off `goals`, `make final-check` |
+| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.2 cycles a pixel) and four (74.5) | `make lanes` (CI) |
+| About 50,000 placed cells, ten SRAM macros | 43,899 placed cells: 43,239 of the design and 660 spares (1.5%); 38,581 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
+| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.4% from the netlist, 58.7% routed (the spares take 0.35 points of it) | sign-off `goals`, `make final-check` |
 | Keep-out 15 x 15 um at 40% of the width from the west edge, no cells, M1 to M4 blocked | met, with M5 blocked as well; the abstract leaves M1 to M5 open there for the monitor | `make final-check`, `make handoff` |
-| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.41% on VDD and 0.37% on VSS, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
+| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.44% on VDD and 0.41% on VSS, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
 | Edges: stream west, write port east, AHB-Lite and both clocks south | 233 ports on their edges | `make final-check` |
 | Layers: signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | sign-off `routing`, `make final-check` |
-| SLVT at most 35% of cells | 8.5% (3,723 of 43,983) | `make check-slvt-share` |
-| Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.91%, VSS 0.83% (estimate) | sign-off `ir` |
-| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF; the four models lie within 0.65 ps of the router's flat timing, and against OpenSTA's are looser by at most 0.28 ps and tighter by up to 16.5 ps in hold on the AHB write data, where the router's timer times two gate inputs on one net as switching together | `make handoff` |
+| SLVT at most 35% of cells | 9.4% of the design's cells (4,085 of 43,239); 9.3% with the spares, none of which is SLVT | `make check-slvt-share` |
+| Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.90%, VSS 0.83% (estimate) | sign-off `ir` |
+| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF; the four models lie within 0.65 ps of the router's flat timing, and against OpenSTA's are looser by at most 0.35 ps and tighter by up to 17.4 ps in hold (`s_axis_tvalid`); every input of the four models holds with an ideal driver, the worst by +8.9 ps (`hresetn` in mode `shift` at FF) | `make handoff` |
 | No control output unknown after reset | met | `make check-reset-x` |
-| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 51,300 markers in 13 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
+| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 51,127 markers in 15 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
 | Equivalence | netlist proved equal to the RTL | `make eq`, sign-off `equiv`, `rtl` |
 | Coverage and mutants at the bars | 99.50% lines, 98.83% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
 | Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each | sign-off `gatesim` |
 
-Power on the workload run is 45.7 mW at SS (estimate, sign-off `power`).
+Power on the workload run is 45.4 mW at SS (estimate, sign-off `power`).
 
-## Spare cells
+## Release 1.2
 
-Release 1.2 adds 660 spare cells for metal-only changes, in 33 clusters of 20 fixed in the rows
-ahead of placement, so that every point of the rows outside the macros, the keep-out and the
-monitor route lies within 20 um of a cluster (18.84 um at most, Euclidean). A cluster holds
-inverters, NAND, NOR, AOI, OAI, XOR and XNOR gates, two AO32 gates as multiplexers, a BUFx12 of
-the clock tree's kind, a scan flop and a clock gate. Its own tie cell holds every input low, the flop's clock
-among them, and the outputs are open. Every spare is named `spare_*`, stays off the scan chains
-and is kept from repair by dont_touch (records [Spare cells](runs/spare_cells_record.rst) and
-[Spare cell report](runs/spare_cells.rst)). `make spare-report` checks the reach and that no net
-joins a spare to the design.
+Release 1.2 is commit b3f9546. It keeps release 1.1's RTL function, outline, keep-out, monitor
+route and targets, and changes the base layers once more:
 
-Sign-off and the project's checks count the spares among the cells. On the layout built with
-them, which passed sign-off's `size`, `structure`, `placement`, `grid`, `equiv`, `rtl`, `lvs`,
-`timing`, `power`, `gatesim`, `routing`, `drc`, `macros` and `crossings`, the scan shift, the
-placed-design audit and the views check, their share of each such figure is:
+- 660 spare cells for metal-only changes, in 33 clusters of 20 fixed in the rows ahead of
+  placement, so that every point of the rows outside the macros, the keep-out and the monitor
+  route lies within 20 um of a cluster (18.84 um at most, Euclidean; picture
+  [spares.png](runs/spares.png); records [Spare cells](runs/spare_cells_record.rst) and
+  [Spare cell report](runs/spare_cells.rst));
+- the macro clocks on a trunk of fixed buffers planned from the macros and the clock port, in
+  place of a branch at whichever buffer the tree builder put two levels below the port, which
+  takes hold buffers from 1,606 to 795 and the register skew from 48.2 to 25.7 ps (record
+  [Clock tree](runs/clock_tree.rst), Macro clock trunk);
+- every signal pin held at its place in release 1.1, since the spare cells moved the placement
+  that the pins follow (record [Pin freeze](runs/pin_freeze.rst));
+- hold repaired on the routed database also with the ports driven ideally, as the hand-off models
+  are timed, so that every input of the four models holds with an ideal driver, which the views
+  check now checks (record [Views check](runs/views_check.rst)).
 
-| Figure | Layout with spares | Spares |
+The testbench and the test vectors are locked as released, and sign-off's lock check holds them.
+Later commits change only records and documentation.
+
+Signed off:
+
+- `make signoff` on a clean checkout of b3f9546 with an empty build folder (40 minutes) ended its
+  whole sign-off with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults
+  not applicable). The lock check passed with the testbench locked, and the die area goal
+  (25,719 um2) is among the goals that passed. On the same build the whole sign-off ended with
+  SIGNOFF PASS again with `--record` (28 passed, record not applicable since it wrote
+  `runs/signoff.csv`) and with `--release` (29 passed, release flag set, nothing open; record
+  [Whole sign-off](runs/signoff.rst), release 1.2 run).
+- The project's own checks passed in the same `make signoff`: output FIFO bound, placed-design
+  audit, floorplan and scan targets on the placed and the routed design, four-state reset check,
+  scan shift through all eight chains, SLVT share, stall reach, port slack, monitor supply drop,
+  the spare cell report, hold classes, clock arrival, the views check and the monitor trial.
+
+### Targets of this release
+
+| Target | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Spare cells, every row point within 20 um of a cluster | none | none | 660 in 33 clusters, 18.84 um at most |
+| Hold buffers (`make hold-classes`): scan inputs, SRAM inputs, scan and test ports, other | 1,095: 211, 25, 0, 859 | 1,606: 232, 200, 3, 1,171 | 795: 96, 177, 0, 522 |
+| Clock skew at SS (sign-off `clock_skew_ns`) | 35.9 ps | 48.2 ps | 25.7 ps |
+| Placed cells without the spares, at most 43,742 | 43,742 | 43,983 | 43,239 |
+| Setup slack at SS, at least +21.8 ps | +21.8 ps | +23.0 ps | +29.2 ps |
+| Worst input hold with an ideal driver in the four models | not checked | -0.34 ps (`hresetn`, shift FF) | +8.9 ps (`hresetn`, shift FF) |
+
+The macro clock pins arrive at FF between 82.5 and 123.9 ps, against 83.2 to 128.8 ps in release
+1.0 and 97.5 to 139.5 ps in release 1.1, all before the earliest register (130.4 ps). A layout of
+the same netlist placed at another density moved them by at most 1.5 ps, and the spare cells with
+the held pins by at most 1.6 ps (record Clock tree, Macro clock trunk, with the pin by pin table).
+
+### Figures that moved from release 1.1
+
+Release 1.1's figures are those of its release run (commit d243465), and release 1.2's those of
+its release run (commit b3f9546); both were built by `make signoff` from a clean checkout.
+Figures not listed did not move.
+
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Placed cells (sign-off `placement`, `make final-check`) | 44,611 | 660 (1.48%) |
-| Cell area (sign-off `placement`) | 7,766.2 um2 | 88.0 um2 (1.13%) |
-| Routed utilization (sign-off `placement`) | 59.0% | 0.35 points |
-| Flops (`make final-check`, `make check-scan-shift`) | 10,231 on the 8 chains, 33 spare flops off them | 33 (0.32%) |
-| Clock gates (`make final-check`) | 647 | 33 (5.1%) |
-| SLVT share (`make check-slvt-share`) | 9.3% of the design's cells, 9.2% of all | none SLVT |
-| Leakage at SS (sign-off `power`) | 2.038 mW | 0.0049 mW (0.24%) |
-| Power on the workload at SS (sign-off `power`) | 45.66 mW | 0.0049 mW (0.01%) |
+| Setup, func, SS / TT / FF (ps) | +23.0 / +165.1 / +220.0 | +29.2 / +158.9 / +219.6 |
+| Hold, func and shift, SS / TT / FF (ps) | +22.2 / +13.3 / +7.5 | +26.8 / +14.1 / +8.2 |
+| Setup, shift, SS / TT / FF (ps) | +672.8 / +736.2 / +773.0 | +665.9 / +733.2 / +769.4 |
+| Output hold, func and shift, SS / TT / FF (ps) | +84.9 / +56.0 / +39.5 | +84.6 / +54.8 / +38.5 |
+| Clock skew at SS, mean register latency at SS (ps) | 48.2, 267.2 | 25.7, 251.1 |
+| Skew at the port registers, `clk` / `hclk` at SS in func (ps) | 21.6 / 3.8 | 11.2 / 9.9 |
+| Macro clock pins at FF (ps, `make clock-arrival`) | 97.5 to 139.5 | 82.5 to 123.9 |
+| Port slack, stream inputs, setup SS / hold FF (ps) | +177.8 / +26.9 | +173.1 / +27.2 |
+| Port slack, `s_axis_tready`, setup SS / hold FF (ps) | +201.7 / +92.3 | +126.5 / +117.4 |
+| Port slack, write port input, setup / hold (ps) | +59.2 / +29.6 | +42.3 / +33.9 |
+| Port slack, write port outputs, setup / hold (ps) | +81.0 / +41.2 | +110.9 / +43.9 |
+| Port slack, AHB inputs, setup / hold (ps) | +831.3 / +13.7 | +824.8 / +20.2 |
+| Port slack, AHB outputs, setup / hold (ps) | +1,164.1 / +46.0 | +1,177.0 / +40.8 |
+| Port slack, `scan_in` / `scan_out` in func, setup (ps) | +205.7 / +348.1 | +252.6 / +333.2 |
+| Port slack, `scan_in` / `scan_out` in func, hold (ps) | +8.8 / +39.7 | +22.4 / +39.2 |
+| Stall reach, worst slack (ps) | +147.7 | +182.9 |
+| Placed cells | 43,983 | 43,899 (43,239 and 660 spares) |
+| Hold buffers: scan inputs, SRAM inputs, scan and test ports, other | 232, 200, 3, 1,171 (1,606) | 96, 177, 0, 522 (795) |
+| Clock gates in the routed netlist | 614 | 614 and 33 spares |
+| Cell area (um2), routed utilization | 7,678.8, 58.6% | 7,703.8 (88.0 of it spares), 58.7% |
+| Wire length (um), vias | 298,163, 430,552 | 297,151, 426,232 |
+| SLVT share | 8.5% (3,723 cells) | 9.4% of the design's cells (4,085), 9.3% with the spares |
+| Power on the workload at SS (mW) | 45.74 | 45.44 |
+| Static drop, VDD / VSS | 0.91% / 0.83% | 0.90% / 0.83% |
+| Drop at the monitor pins with 1 mW, VDD / VSS | 0.41% / 0.37% | 0.44% / 0.41% |
+| Views check, largest difference from the router's flat timing (ps) | 0.65 (SS), 0.25 (FF) | 0.65 (SS), 0.27 (FF) |
+| Worst input hold with an ideal driver, four models (ps) | -0.34 (`hresetn`, shift FF) | +8.9 (`hresetn`, shift FF) |
+| DRC markers in rules that stock blocks break, not judged | 51,300 in 13 rules | 51,127 in 15 rules |
 
-Sign-off's register count (10,231) and its timed endpoints (54,803) hold no spare. The hand-off
-abstract is the same with and without the spares, and the Liberty models differ only in area
-(88.0 um2). The figures of the table above (Targets and results) are release 1.1's, without spares.
+### Power by kind
+
+Sign-off's `power` check of the release 1.2 run gives, on the workload run at SS in mode `func`
+(estimate, since the SRAMs' power is their stated figure):
+
+| Kind | Power (mW) | Share |
+|---|---|---|
+| Macros | 28.99 | 63.8% |
+| Clock | 6.57 | 14.4% |
+| Sequential | 6.40 | 14.1% |
+| Combinational | 3.49 | 7.7% |
+| Total | 45.44 | 100% |
+| Leakage, within the four kinds above | 2.03 | 4.5% |
+
+### Spare cells in the counted figures
+
+Sign-off and the project's checks count the spares among the cells. Their share of each such
+figure in the release 1.2 run:
+
+| Figure | Release 1.2 | Spares |
+|---|---|---|
+| Placed cells (sign-off `placed_cells`, `make final-check`) | 43,899 | 660 (1.5%) |
+| Cell area (sign-off `cell_area_um2`) | 7,703.8 um2 | 88.0 um2 (1.1%) |
+| Routed utilization (sign-off `utilisation_pct`) | 58.7% | 0.35 points |
+| Flops (`make check-scan-shift`, `make final-check`) | 10,231 on the chains, and 33 spare flops | 33 |
+| Clock gates (`make final-check`) | 647 | 33 |
+| SLVT share (`make check-slvt-share`) | 9.3% of all cells, 9.4% of the design's | none is SLVT |
+
+Sign-off's register count (10,231) and its timed endpoints (54,803) hold no spare, and no hold
+buffer lies on a spare's path (`make hold-classes`). On the layout of the spare cell record the
+spares drew 0.005 mW of leakage at SS, and the hand-off abstract was the same with and without
+them, the Liberty models differing only in area.
 
 ## Release 1.1
 
@@ -105,8 +196,9 @@ It also brings:
 - the testbench run `reset_release`, which releases `rst_n` and `hresetn` at random phases of both
   clocks (record [Reset release](runs/reset_release.rst)).
 
-Later commits change only records, documentation, the pending list and the formal checks of the
-open mutant survivors (`tests/formal/`), which no build step runs.
+To rebuild release 1.1, check out d243465 into a folder of its own beside this one, with an empty
+build folder, and run `make signoff` there, as for release 1.0 below. Its views have the func
+models under their own names beside the shift models, and no spare cells.
 
 Signed off:
 
@@ -180,7 +272,7 @@ Open, and not part of what is signed off:
 
 ## Status
 
-The design is signed off at release 1.1. Known weaknesses:
+The design is signed off at release 1.2. Known weaknesses:
 
 - Of the seven mutants that survived release 1.0's two draws (sign-off's own and a review draw
   with seed 2), two are now caught by new checks in the fabric reset and stalls runs. Five stay
@@ -200,18 +292,28 @@ The design is signed off at release 1.1. Known weaknesses:
   synchronizer cycle of a release close to an edge is judged as either outcome, as the interface
   allows, but not simulated as metastability. Sign-off allows twelve testbench runs, so
   `reset_release` took the place of `reset_both`, whose random-start resets it runs first.
-- In mode `shift` at FF, with ideal drive at the ports, `hresetn` misses its 0 ps hold budget by
-  0.3 ps in both timers and in the model. With the SDC's driving cell sign-off finds hold met.
-- Hold buffers are 1,606 of the 43,983 placed cells, against 1,095 in release 1.0 and 10,606
-  before the hold repair rework (record Hold repair by class). 1,171 of them serve short register
-  paths between subtrees of the clock tree. With the monitor route the clock reaches the macros 6
-  to 17 ps later at FF than in release 1.0, so 200 buffers serve SRAM inputs against 25. The tree
-  builder placed the buffer where the macro clocks branch 16 um further south, which made the
-  branch net 187 um long against 133 um (record Monitor route).
+- Hold buffers are 795 of the 43,239 placed cells of the design. 453 of them are put in by the
+  repair stage on the routed database, since hold is repaired only to just under zero ahead of
+  routing (the router pads narrow ends at any margin above zero), and that stage routes 1,086 nets
+  again. 522 buffers serve short register paths between subtrees of the clock tree, and 177 serve
+  SRAM inputs, most of them at the north banks, whose clocks arrive about 14 ps after the south
+  banks' (record Clock tree, Macro clock trunk).
+- The register skew at SS is 25.7 ps against release 1.0's 35.9 ps. On the same flow it read
+  23.5 ps before the spare cells and 33.0 ps with them before the pins were held, so the margin
+  depends on placement.
+- The spare cells' reach is a Euclidean 20 um from a cluster's centre to points along the middle
+  of each row. Along the tracks the farthest point lies 26.3 um from a cluster and 27.1 um from
+  the nearest XOR2x2. No metal-only change has been made on them, and the project has no script to
+  rewire one. A spare flop or clock gate would take its clock from a nearby leaf of the tree,
+  which has no spare branch. Checks tell the spares apart by their name prefix `spare_` alone
+  (record [Spare cells](runs/spare_cells_record.rst)).
+- The ideal-driver scenes of the repair stage time the nets that the layout repair just changed
+  with their wires from before it. Every scene is timed again from a fresh extraction after
+  routing, and the views check and sign-off time the final layout.
 - Sign-off's `rtl` check notes that 1,097 of its 31,750 compare points rest on 20,000 random
-  cycles, not a proof. `make eq` proves the whole netlist equal to the RTL.
+  cycles, not a proof (1,097 in release 1.2). `make eq` proves the whole netlist equal to the RTL.
 - Excepted endpoints rose from 706 to 710 between the layouts of 5a717b3 and release 1.0, with
-  the same nine exceptions, and stayed at 710 in release 1.1. They are, for the maximum delay and the hold false path
+  the same nine exceptions, and stayed at 710 in releases 1.1 and 1.2. They are, for the maximum delay and the hold false path
   alike, 7 from the resets (three synchronizer first stages and four pins of the reset bypass
   gates, two of them on one gate whose two inputs share a net) and 33 and 141 between the clocks
   in mode `func`, and the same 33 and 141 in mode `shift`. The endpoints of 5a717b3 were not
