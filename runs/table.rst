@@ -205,7 +205,43 @@ Whole sign-off runs
      - -
      - 0
      - 7,679
+   * - Macro clock trunk, ICGx8DC, setup repaired to 10 ps (commit caea8aa), sign-off's timing
+       group only
+     - GDS
+     - +33.1
+     - 0
+     - +23.4 / +8.1
+     - -
+     - 0
+     - -
+   * - Hold repaired to just under zero ahead of routing (commit e84e86a), sign-off's timing group
+       only
+     - GDS
+     - +31.6
+     - 0
+     - +27.8 / +7.9
+     - -
+     - 0
+     - -
+   * - Release 1.2 candidate 5654342 with spare cells, pins moved, SIGNOFF PASS
+     - GDS
+     - +34.4
+     - 0
+     - +27.8 / +8.1
+     - -
+     - 0
+     - 7,689
+   * - Release 1.2 run, clean checkout of b3f9546, SIGNOFF PASS (also with --record and --release)
+     - GDS
+     - +29.2
+     - 0
+     - +26.8 / +8.2
+     - -
+     - 0
+     - 7,704
 
 The whole runs are described in the record Whole sign-off, the layout runs of the hold repair in
 the record Hold repair by class, and those of the monitor route in the record Monitor route. The
-run with ideal port drivers is described in the record Views check, Inputs with an ideal driver.
+run with ideal port drivers is described in the record Views check, Inputs with an ideal driver,
+and the runs of release 1.2 in the records Clock tree (Macro clock trunk), Pin freeze and Whole
+sign-off.
