@@ -159,11 +159,11 @@ SPARE_PREFIX ?= $(shell sed -n 's/^export SPARE_PREFIX = //p' $(LAYOUT_SETTINGS)
 
 spare-picture: $(LAYOUT_ROOT)/runs/spares.png
 
-$(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/spare_picture.tcl)
+$(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
-	  LAYOUT_PICTURE=$@ SPARE_PREFIX=$(SPARE_PREFIX) \
-	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/spare_picture.tcl
+	  LAYOUT_PICTURE=$@ LAYOUT_KEEP_PREFIX=$(SPARE_PREFIX) \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 # Count the routed design's hold buffers by class of endpoint
 hold-classes: $(LAYOUT_FINAL)/6_final.gds

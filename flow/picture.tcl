@@ -26,5 +26,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Keep only the macros and the cells of one prefix, for the spare cell picture
+# The clusters cannot be told apart among the placed cells and the wires.
+if { [info exists ::env(LAYOUT_KEEP_PREFIX)] } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] && ![string match "$::env(LAYOUT_KEEP_PREFIX)*" [$inst getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Draw cells, macros, blockages and pins
 save_image -resolution 0.2 -display_option {{Misc/Scale bar} true} $::env(LAYOUT_PICTURE)

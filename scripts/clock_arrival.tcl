@@ -1,40 +1,8 @@
 # Macro clock arrival
 
-proc say { text } {
-  puts "clock arrival: $text"
-  flush stdout
-}
-
-proc setting { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    error "clock arrival: $name is not set"
-  }
-  return $::env($name)
-}
-
-set netlist [setting CLOCK_NETLIST]
-set spef [setting CLOCK_SPEF]
-set sdc [setting CLOCK_SDC]
-set libraries [setting CLOCK_LIBS]
-set corner [setting CLOCK_CORNER]
-set ::env(SIGNOFF_MODE) func
-foreach file [concat $libraries [list $netlist $spef $sdc]] {
-  if { ![file readable $file] } {
-    error "clock arrival: missing input $file"
-  }
-}
-
-# Read the routed design with the constraints of mode func
-foreach library $libraries {
-  read_liberty $library
-}
-read_verilog $netlist
-link_design terceira_enc
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-report_worst_slack -min -digits 2
+set report "clock arrival"
+set prefix CLOCK
+source [file join [file dirname [info script]] routed_design.tcl]
 
 # Report the early arrival at every macro clock pin
 set macros [get_cells -filter "ref_name =~ fake*"]

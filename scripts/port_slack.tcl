@@ -1,41 +1,8 @@
 # Port slack by interface
 
-proc say { text } {
-  puts "port slack: $text"
-  flush stdout
-}
-
-proc setting { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    error "port slack: $name is not set"
-  }
-  return $::env($name)
-}
-
-set netlist [setting PORT_NETLIST]
-set spef [setting PORT_SPEF]
-set sdc [setting PORT_SDC]
-set libraries [setting PORT_LIBS]
-set corner [setting PORT_CORNER]
-set ::env(SIGNOFF_MODE) [setting PORT_MODE]
-foreach file [concat $libraries [list $netlist $spef $sdc]] {
-  if { ![file readable $file] } {
-    error "port slack: missing input $file"
-  }
-}
-
-# Read the routed design with the constraints of the mode
-foreach library $libraries {
-  read_liberty $library
-}
-read_verilog $netlist
-link_design terceira_enc
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
+set report "port slack"
+set prefix PORT
+source [file join [file dirname [info script]] routed_design.tcl]
 
 # Interfaces by port name
 set interfaces {
