@@ -75,7 +75,8 @@ route and targets, and changes the base layers once more:
   check now checks (record [Views check](runs/views_check.rst)).
 
 The testbench and the test vectors are locked as released, and sign-off's lock check holds them.
-Later commits change only records and documentation.
+Later commits change only records, documentation and the run's pictures, and join the scripts of
+the port slack and clock arrival reports and of the two pictures, which give the same results.
 
 Signed off:
 
@@ -337,7 +338,7 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, and the formal checks of open mutant survivors (`tests/formal/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
 | `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, spare cells, views check |
+| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
