@@ -409,6 +409,37 @@ was rebuilt the same way and gave the same figures. It served as release 1.0 in 
 the Monitor route record.
 
 
+Rebuilds of releases 1.0 and 1.1
+--------------------------------
+
+During the work on release 1.2 both earlier releases were rebuilt on this machine, each from a
+clean checkout of its commit beside the project's with an empty build folder: synthesis and the
+layout first, then the other steps of its ``make signoff`` (equivalence, pictures, hand-off views
+and views check, hold classes, output FIFO bound, placed-design audit, floorplan checks and the
+project's checks), all of which passed, and then the whole sign-off on that build:
+
+.. code-block:: text
+
+   78c1d69 (release 1.0):
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 56 locked files are missing or changed: tb/tb_terceira_enc.sv
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=7650.4 wire_length_um=2.9039e+05 power_mw=45.621 period_ns=0.867
+     setup_slack_ns=0.021823 hold_slack_ns=0.008485 timed_endpoints=54803 ...
+   SIGNOFF FAIL terceira_enc (not signed off): 28 passed; failed: lock; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+
+   d243465 (release 1.1):
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=7678.8 wire_length_um=2.9816e+05 power_mw=45.74 period_ns=0.867
+     setup_slack_ns=0.023014 hold_slack_ns=0.007493 timed_endpoints=54803 ...
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both builds gave the figures of their release runs, and ``make hold-classes`` gave 1,095 and 1,606
+hold buffers. The testbench is now locked as release 1.1 and later have it, with the run
+``reset_release`` that release 1.1 added, so release 1.0's testbench differs from the locked copy
+and its lock check fails. Every other check passed on release 1.0's build.
+
 Review draws
 ------------
 

@@ -178,6 +178,37 @@ buffer lies on a spare's path (`make hold-classes`). On the layout of the spare 
 spares drew 0.005 mW of leakage at SS, and the hand-off abstract was the same with and without
 them, the Liberty models differing only in area.
 
+## Rebuilding releases 1.0 and 1.1
+
+Each release rebuilds from its commit with `make signoff`, in a clean checkout of its own beside
+this one, with an empty build folder:
+
+```
+git worktree add ../terceira-1.1 d243465    # release 1.1
+git worktree add ../terceira-1.0 78c1d69    # release 1.0
+cd ../terceira-1.1
+make signoff
+```
+
+Both builds still work with the installed tools. During the work on release 1.2, clean checkouts
+of both commits were built on this machine with the steps of their `make signoff` (synthesis,
+equivalence, layout, views and views check, hold classes and every project check, all of which
+passed), and the whole sign-off was then run on each build (record [Whole sign-off](runs/signoff.rst),
+rebuilds of releases 1.0 and 1.1):
+
+| Figure | Release 1.0 rebuilt | Release 1.1 rebuilt |
+|---|---|---|
+| Whole sign-off | 28 checks passed; `lock` failed, since the testbench now locked is release 1.1's | SIGNOFF PASS, 29 checks passed |
+| Setup at SS, hold at FF (ps) | +21.8, +8.5 | +23.0, +7.5 |
+| Cell area (um2), wire length (um), power (mW) | 7,650.4, 290,389, 45.62 | 7,678.8, 298,163, 45.74 |
+| Placed cells | 43,742 | 43,983 |
+| Hold buffers (`make hold-classes`) | 1,095 | 1,606 |
+| `record` against the release's own `runs/signoff.csv` | passed | passed |
+
+Each rebuild gave the figures of its release run. Release 1.0's testbench lacks the run
+`reset_release` that release 1.1 added, so it differs from the locked copy, and only that check
+failed.
+
 ## Release 1.1
 
 Release 1.1 is commit d243465. It keeps release 1.0's RTL function, outline, keep-out and
@@ -197,9 +228,8 @@ It also brings:
 - the testbench run `reset_release`, which releases `rst_n` and `hresetn` at random phases of both
   clocks (record [Reset release](runs/reset_release.rst)).
 
-To rebuild release 1.1, check out d243465 into a folder of its own beside this one, with an empty
-build folder, and run `make signoff` there, as for release 1.0 below. Its views have the func
-models under their own names beside the shift models, and no spare cells.
+Its views have the func models under their own names beside the shift models, and no spare cells
+(Rebuilding releases 1.0 and 1.1).
 
 Signed off:
 
@@ -244,21 +274,11 @@ both were built by `make signoff` from a clean checkout. Figures not listed did 
 
 ## Release 1.0
 
-Release 1.0 is commit 78c1d69. To rebuild it, check out that commit into a folder of its own, with
-an empty build folder, and run `make signoff` there:
-
-```
-git worktree add ../terceira-1.0 78c1d69
-cd ../terceira-1.0
-make signoff
-```
-
-That build still works with the installed tools: a clean checkout of 78c1d69 rebuilt the release
-1.0 layout and views, passed every project check, and ended its whole sign-off with SIGNOFF PASS
-with the same figures as its release run (setup +21.8 ps, hold +8.5 ps, 43,742 placed cells,
-wire length 290,389 um, power 45.62 mW; record [Whole sign-off](runs/signoff.rst), release 1.0
-rebuild). Release 1.0's views have the func models under the names `terceira_enc_slow.lib` and
-`terceira_enc_fast.lib` and an abstract that is closed above the keep-out.
+Release 1.0 is commit 78c1d69 (Rebuilding releases 1.0 and 1.1). A rebuild before the testbench
+was locked ended its whole sign-off with SIGNOFF PASS and the figures of its release run (record
+[Whole sign-off](runs/signoff.rst), release 1.0 rebuild). Release 1.0's views have the func models
+under the names `terceira_enc_slow.lib` and `terceira_enc_fast.lib` and an abstract that is closed
+above the keep-out.
 
 Open, and not part of what is signed off:
 
