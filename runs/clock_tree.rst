@@ -251,7 +251,7 @@ the early arrivals at FF in mode ``func`` (ps):
      - 134.2, 148.8, 171.6
      - 130.4, 136.7, 148.5
 
-The north banks now arrive about 14 ps after the south banks, whose gates lie nearer the banks'
+The north banks now arrive about 15 ps after the south banks, whose gates lie nearer the banks'
 buffer on the centre line. Every macro clock still arrives before the earliest register.
 
 The arrivals of the dropped tries were read in a scratch timing session of the flow's database at

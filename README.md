@@ -317,8 +317,8 @@ The design is signed off at release 1.2. Known weaknesses:
   repair stage on the routed database, since hold is repaired only to just under zero ahead of
   routing (the router pads narrow ends at any margin above zero), and that stage routes 1,086 nets
   again. 522 buffers serve short register paths between subtrees of the clock tree, and 177 serve
-  SRAM inputs, most of them at the north banks, whose clocks arrive about 14 ps after the south
-  banks' (record Clock tree, Macro clock trunk).
+  SRAM inputs, 219 of whose 279 endpoints are at the north banks, whose clocks arrive about 15 ps
+  after the south banks' (record Clock tree, Macro clock trunk).
 - The register skew at SS is 25.7 ps against release 1.0's 35.9 ps. On the same flow it read
   23.5 ps before the spare cells and 33.0 ps with them before the pins were held, so the margin
   depends on placement.
@@ -331,8 +331,8 @@ The design is signed off at release 1.2. Known weaknesses:
 - The ideal-driver scenes of the repair stage time the nets that the layout repair just changed
   with their wires from before it. Every scene is timed again from a fresh extraction after
   routing, and the views check and sign-off time the final layout.
-- Sign-off's `rtl` check notes that 1,097 of its 31,750 compare points rest on 20,000 random
-  cycles, not a proof (1,097 in release 1.2). `make eq` proves the whole netlist equal to the RTL.
+- In release 1.2, sign-off's `rtl` check notes that 1,097 of its 31,750 compare points rest on
+  20,000 random cycles, not a proof. `make eq` proves the whole netlist equal to the RTL.
 - Excepted endpoints rose from 706 to 710 between the layouts of 5a717b3 and release 1.0, with
   the same nine exceptions, and stayed at 710 in releases 1.1 and 1.2. They are, for the maximum delay and the hold false path
   alike, 7 from the resets (three synchronizer first stages and four pins of the reset bypass
