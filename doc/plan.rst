@@ -545,12 +545,27 @@ supply pins, which the monitor reaches from M4 through its own vias. The block's
 pins, with the monitor's 1 mW drawn there, must stay within 2.0%, which leaves 0.5% of the 2.5%
 limit to the monitor's own grid.
 
-Every clock gate is placed beside its loads before the clock tree is built. The clocks of the
-activation banks and the regfiles hang on their gates, which are sinks of the register tree. The
-parameter SRAM's ungated clock pin is taken off the clock port's net and gets a buffer of its own
-beside the pin, driven from the net of the nearest leaf buffer, so it also hangs on the register
-tree. In the routed layout the clock arrives at the SRAM clock pins at 262 to 275 ps at the slow
-corner, and at the registers at 259 ps on average.
+Every clock gate is placed beside its loads before the clock tree is built. The macro clocks are
+then taken off the clock net: every ungated macro clock pin, and the clock pin of every gate that
+clocks a macro. The register tree is built without them, and a trunk of fixed buffers planned from
+the floorplan clocks them ahead of the registers: a buffer beside the ``clk`` port, a hub on the
+core's centre line halfway between the regfiles and the parameter SRAM, a buffer on the centre
+line below the banks' centroid for the seven bank gates, and a buffer at the centroid of the east
+macros' clock pins on each side of the centre line. The macro gates are ICGx8DC, since each
+drives a macro clock pin of 25 fF. Repair leaves the trunk and the macro gates alone. In the
+release 1.2 layout the macro clock pins see the clock at 82 to 124 ps at FF, and the earliest
+register at 130 ps (Clock tree record, Macro clock trunk).
+
+The signal pins stay where release 1.1 placed them, since the SoC routes to them. The floorplan
+fixes each one at its release 1.1 centre, layer and size (Pin freeze record).
+
+Spare cells for metal-only changes stand in clusters of 20 fixed in the rows before placement:
+three INVx1, one each of NAND2x1, NOR2x1, NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x2 and XNOR2x2 and two AO32x1 as multiplexers (RVT), and a BUFx12, an SDFHx1 and an ICGx2
+(LVT), with a TIELO that holds every input low, the flop's clock among them, and a TIEHI. Every
+point of the rows outside the macros with their halos, the keep-out and the monitor route lies
+within 20 um of a cluster's centre. The spares are named ``spare_*``, stay off the scan chains and
+out of repair, and lie on no timing path (Spare cells record).
 
 Macros are placed in R0 or MY on the manufacturing grid, with a halo for the hold buffers at their
 pins. The power grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh whose M9
