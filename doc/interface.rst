@@ -248,9 +248,9 @@ a 32-bit word (``hsize`` 3'b010) on a word address. Reserved bits read 0 and ign
      - read and write
    * - 0x00C
      - STATUS
-     - [0] framing error, [1] start error, [8] busy
+     - [0] framing error, [1] start error, [2] saturated, [8] busy
      - 0
-     - bits 0 and 1 sticky, write 1 to clear, bit 8 read only
+     - bits 0 to 2 sticky, write 1 to clear, bit 8 read only
    * - 0x1000 to 0x1FFF
      - PARAM
      - row r word k at 0x1000 + 16r + 4k, word k = row bits [32k+31:32k]
@@ -260,6 +260,33 @@ a 32-bit word (``hsize`` 3'b010) on a word address. Reserved bits read 0 and ign
 STATUS bit 8 (busy) is 1 while an enabled revolution is being received or computed, while a pixel
 waits in the input register, and while result words are still held in the block. Between its
 pixels a disabled revolution leaves busy at 0. A value written to bit 8 is ignored.
+
+STATUS bit 2 (saturated) is set when requantization clips a result at 127, that is, when its value
+r before clipping is above 127 (Terceira-ENC specification, Saturation flag). A result clipped at 0
+does not set it. Use it to find requantization scales and shifts that are set too high. The bit is
+in release 1.3 and later, and it reads 0 in releases 1.0 to 1.2.
+
+.. list-table:: Saturated flag where events meet
+   :header-rows: 1
+   :widths: 45 55
+
+   * - In the same ``clk`` cycle
+     - Outcome
+   * - a clip and a write of 1 to bit 2
+     - the flag is set, since a set wins over the clear
+   * - a write of 0 to bit 2
+     - the flag keeps its value
+   * - a clip and a read of STATUS
+     - the read returns the flag from before the clip, and the next read returns 1
+   * - a clip while ``rst_n`` holds the core in reset
+     - the flag stays 0
+   * - ``hresetn`` low
+     - the flag keeps its value, since the fabric reset leaves the core's registers alone
+
+Each value counts once as it enters the last requantization register, so a clipped value that the
+write port holds in a stall does not set the flag again after a clear. After an abort, the flag
+can also reflect values of the broken revolution that were computed but never sent. These are at
+most one word a beam, at three and five lanes only (Terceira-ENC specification, Saturation flag).
 
 The limits of BEAMS and STEPS apply to the field value alone (bits 7:0 and 12:0), and the reserved
 bits above a field are ignored, so a write of 0x108 to BEAMS ends with OKAY and sets B = 8.
@@ -389,7 +416,8 @@ silicon a change close to a clock edge can take one edge more.
      - What it clears and what it keeps
      - Minimum length and reason
    * - ``rst_n`` alone
-     - Clears the registers (CTRL, BEAMS, STEPS and STATUS to their reset values), the stream
+     - Clears the registers (CTRL, BEAMS, STEPS and STATUS to their reset values, the saturated
+       flag included), the stream
        counters, every revolution, the pipeline, the output FIFO with its words, the pending
        words and the attention state. The gate chain restarts. The parameter memory is neither
        read nor written during the reset and keeps its contents, and the fabric side keeps its own.

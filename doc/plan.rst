@@ -283,6 +283,57 @@ address never meet at one edge while B is at least 3. An assertion in the partia
 this in every simulation.
 
 
+Saturation flag
+---------------
+
+From release 1.3 STATUS bit 2 (saturated) tells firmware that requantization scales or shifts are
+set too high. The flag is sticky. It is set when a value that loads R5 is clipped at 127, that is,
+when r is above 127 while r is not negative. A write of 1 to the bit clears it, and a set in the
+same cycle as that write wins. ``rst_n`` clears it through the core's reset synchronizer, and
+``hresetn`` leaves it alone. Release 1.2 reads the bit as 0.
+
+The flag is defined on values as they load R5, so the stall, which holds R5, lets each value count
+once. Idle lanes of the last group carry zero weights, bias, scale and shift, so they never clip.
+In normal running every value that loads R5 leaves in a word, and the flag is set exactly when a
+sent word holds a channel clipped at 127.
+
+After an abort the flush discards the channels that wait in the pending buffer (Order of
+computation). Their values have loaded R5, so they can set the flag too. This happens at three and
+five lanes only, since at four lanes each group sends its own word. The discarded channels belong
+to at most one word a beam: for each beam, the first word of that beam in the broken revolution's
+emission order that did not leave, word 0 of the next output step where the beam's last sent word
+was word 7. A test must therefore accept, after an abort, a flag between two bounds. It must be
+set if a sent word holds a clipped channel, and it may be set only if a sent word or one of those
+discarded words holds one.
+
+.. list-table:: Flag logic
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Definition
+   * - clip
+     - OR over the lanes of (R5 load and r not negative and r above 127)
+   * - clear
+     - core register write of STATUS with write data bit 2 high
+   * - next state
+     - core reset released and (clip or (flag and not clear))
+   * - STATUS bit 2
+     - the flag, through the read multiplexer's STATUS term
+
+Release 1.3 adds the flag as a metal-only change on the base layers of release 1.2. Nets of the
+release 1.2 netlist whose function equals one of the terms above are tapped, each shown equal by
+an equivalence proof, and the rest of the logic is mapped onto spare cells. The spare flop has no
+reset, and the core's resets are synchronous, so the reset is part of the next-state logic. The
+flop takes its clock from a ``clk`` leaf that no clock gate switches off while the core runs,
+chosen for the least skew to the registers that it reads and feeds. It then joins a ``clk`` scan
+chain between two consecutive flops of that leaf, never the ``hclk`` chain, so both new scan links
+stay within one leaf and are timed in shift at FF before routing. Its scan enable comes from the
+nearest ``scan_en`` buffer. Only the connections of spare cells, their tie cells and the tapped
+nets change. The changed nets are routed on M2 to M5, and every other wire, M6 to M9 and the vias
+above M5 stay as release 1.2 has them.
+
+
 Storage
 -------
 
