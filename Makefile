@@ -36,6 +36,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Reference model and vectors
 vectors:

@@ -1,0 +1,28 @@
+# Change 1: saturation flag on release 1.2's base layers
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD ?= build/eco1
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
+ECO_SOURCES = $(shell cd $(ECO_ROOT) && find rtl tb tests model -type f | sort) design.json
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+ECO_DESIGN_PATHS = .files |= map($$root + .) | .inc |= map($$root + .) | .bench.files |= map($$root + .) \
+  | .bench.inc |= map($$root + .) | .bench.data |= map($$root + .) | .model = $$root + .model
+
+# Copy the released sources and apply the change's patches
+# The copy's design file names its files from the checkout's root, where
+# sign-off runs.
+$(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES) $(patsubst $(ECO_ROOT)/%,%,$(ECO_PATCHES)))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cd $(ECO_ROOT) && cp -r rtl tb tests model design.json $(abspath $(ECO_SRC))/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: $$(basename $$patch)"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	jq --arg root "$(ECO_SRC)/" '$(ECO_DESIGN_PATHS)' $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.tmp
+	mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
