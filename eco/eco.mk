@@ -26,3 +26,85 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES) $(patsubst $(ECO_ROOT)/%,%,$
 	done
 	jq --arg root "$(ECO_SRC)/" '$(ECO_DESIGN_PATHS)' $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.tmp
 	mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
+
+# Layout of the change on release 1.2's routed database
+# Each stage keeps its own database. The change's flow runs have a work
+# folder of their own, so release 1.2's build stays as it is.
+ECO_LAYOUT = $(abspath $(ECO_BUILD))
+ECO_BASE = $(LAYOUT_FINAL)
+ECO_TAPS ?= $(ECO_LAYOUT)/taps.txt
+ECO_RESULTS = $(ECO_LAYOUT)/work/results/asap7/terceira_enc/base
+# The flag's clock leaf lies within the reach (um) of the spare flop, and
+# every touched net keeps below the held layers.
+ECO_LEAF_REACH ?= 25
+ECO_TOP_LAYER ?= M5
+ECO_MAKE = $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) WORK_HOME=$(ECO_LAYOUT)/work
+
+.PHONY: eco-edit
+
+eco-edit: $(ECO_LAYOUT)/edit.def
+
+# Wire the spares and tap the nets
+$(ECO_LAYOUT)/edit.def: $(ECO_BASE)/6_final.gds $(ECO_TAPS) $(call stamp,$(ECO_ROOT)/flow/eco1_edit.tcl)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco1_base.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco1_base.sdc
+	SIGNOFF_MODE=func $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_edit \
+	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TAPS=$(ECO_TAPS) ECO1_BASE_SPEF=$(ECO_BASE)/6_final.spef ECO1_LEAF_REACH=$(ECO_LEAF_REACH) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  > $(ECO_LAYOUT)/edit.log 2>&1 || { grep -E "ERROR|change 1" $(ECO_LAYOUT)/edit.log | tail -20; exit 1; }
+	grep "^change 1" $(ECO_LAYOUT)/edit.log
+	$(call layout_def,$(ECO_LAYOUT)/edit.odb,$@)
+
+.PHONY: eco-route
+
+eco-route: $(ECO_LAYOUT)/route.def
+
+# Route the changed nets with every other net held, then put their wires
+# into the edited DEF
+$(ECO_LAYOUT)/route.def: $(ECO_LAYOUT)/edit.def $(call stamp,$(ECO_ROOT)/flow/eco1_route.tcl $(ECO_ROOT)/flow/eco1_splice.py)
+	$(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_route \
+	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  > $(ECO_LAYOUT)/route.log 2>&1 || { grep -E "ERROR|eco route" $(ECO_LAYOUT)/route.log | tail -20; exit 1; }
+	grep -E "^eco route|Number of violations" $(ECO_LAYOUT)/route.log | tail -4
+	$(PYTHON) $(ECO_ROOT)/flow/eco1_splice.py --edited $< --routed $(ECO_LAYOUT)/route_scratch.def \
+	  --base $(ECO_BASE)/6_final.def --nets $(ECO_LAYOUT)/changed_nets.txt --out $@
+
+.PHONY: eco-final
+
+eco-final: $(ECO_LAYOUT)/final/6_final.gds
+
+# Final database, netlist, parasitics and GDS of the change
+$(ECO_LAYOUT)/final/6_final.gds: $(ECO_LAYOUT)/route.def $(call stamp,$(ECO_ROOT)/flow/eco1_final.tcl $(ECO_ROOT)/flow/final_report.tcl)
+	$(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_final.tcl RUN_LOG_NAME_STEM=eco1_final ECO1_DIR=$(ECO_LAYOUT) \
+	  > $(ECO_LAYOUT)/final.log 2>&1 || { tail -20 $(ECO_LAYOUT)/final.log; exit 1; }
+	grep "^eco final" $(ECO_LAYOUT)/final.log
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
+	mkdir -p $(@D)
+	cp $(addprefix $(ECO_RESULTS)/6_final.,odb v sdc spef) $(@D)/
+	cp $(ECO_RESULTS)/6_final.gds $@
+	$(call layout_def,$(@D)/6_final.odb,$(@D)/6_final.def)
+
+# Slack of the change's new paths, in func and shift at both corners
+# At the edited stage the wires are estimated from the placement, after
+# routing they are extracted.
+eco_timing = for mode in func shift; do for corner in slow fast; do \
+	  SIGNOFF_MODE=$$mode $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_timing.tcl \
+	    RUN_LOG_NAME_STEM=eco1_timing_$(1)_$$mode_$$corner ECO1_DIR=$(ECO_LAYOUT) ECO1_STAGE=$(1) \
+	    ECO1_CORNER=$$corner ECO1_ODB=$(2) ECO1_SPEF=$(3) ECO1_CONSTRAINTS=$(LAYOUT_SDC) \
+	    > $(ECO_LAYOUT)/timing_$(1)_$$mode_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/timing_$(1)_$$mode_$$corner.log; exit 1; }; \
+	  grep "^eco timing" $(ECO_LAYOUT)/timing_$(1)_$$mode_$$corner.log; \
+	done; done > $(4).tmp && mv $(4).tmp $(4) && cat $(4)
+
+.PHONY: eco-place-timing eco-timing
+
+eco-place-timing: $(ECO_LAYOUT)/place_timing.rpt
+eco-timing: $(ECO_LAYOUT)/final_timing.rpt
+
+$(ECO_LAYOUT)/place_timing.rpt: $(ECO_LAYOUT)/edit.def $(call stamp,$(ECO_ROOT)/flow/eco1_timing.tcl $(LAYOUT_SDC))
+	$(call eco_timing,edit,$(ECO_LAYOUT)/edit.odb,,$@)
+
+$(ECO_LAYOUT)/final_timing.rpt: $(ECO_LAYOUT)/final/6_final.gds $(call stamp,$(ECO_ROOT)/flow/eco1_timing.tcl $(LAYOUT_SDC))
+	$(call eco_timing,final,$(ECO_LAYOUT)/final/6_final.odb,$(ECO_LAYOUT)/final/6_final.spef,$@)

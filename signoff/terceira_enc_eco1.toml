@@ -96,3 +96,33 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives both resets straight into both domains while the clocks are stopped between patterns"
+
+# Change 1 is metal-only on release 1.2's routed database
+[frozen]
+start = "build/flow/final/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_22_SDFHx1_0"]
+reason = "the saturation flag's spare flop takes its clock pin from a clk leaf of the tree, so that leaf gains one sink"
+
+# No cell of the base layers changes, and only nets whose connections
+# change are rerouted (Change 1 record)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 38
