@@ -108,3 +108,70 @@ $(ECO_LAYOUT)/place_timing.rpt: $(ECO_LAYOUT)/edit.def $(call stamp,$(ECO_ROOT)/
 
 $(ECO_LAYOUT)/final_timing.rpt: $(ECO_LAYOUT)/final/6_final.gds $(call stamp,$(ECO_ROOT)/flow/eco1_timing.tcl $(LAYOUT_SDC))
 	$(call eco_timing,final,$(ECO_LAYOUT)/final/6_final.odb,$(ECO_LAYOUT)/final/6_final.spef,$@)
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_ROOT)/runs/eco1.png
+
+# Picture of the changed nets and the cells on them
+$(ECO_ROOT)/runs/eco1.png: $(ECO_LAYOUT)/final/6_final.gds $(call stamp,$(ECO_ROOT)/flow/eco1_picture.tcl)
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(ECO_LAYOUT)/final/6_final.def \
+	  LAYOUT_PICTURE=$@ ECO1_DIR=$(ECO_LAYOUT) \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(ECO_ROOT)/flow/eco1_picture.tcl
+
+# The project's own checks on the changed layout
+# Each check reads the list of the spares that the change used, so that
+# they count as design cells.
+ECO_FINAL = $(ECO_LAYOUT)/final
+ECO_SPARES = $(ECO_LAYOUT)/spares_used.txt
+ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_LAYOUT)/checks CHECKS_DEF=$(ECO_FINAL)/6_final.def \
+  STALL_NETLIST=$(ECO_FINAL)/6_final.v STALL_SPEF=$(ECO_FINAL)/6_final.spef MONITOR_FINAL=$(ECO_FINAL) \
+  SPARE_REPORT=$(ECO_ROOT)/runs/eco1_spare_cells.rst SPARES_USED=$(ECO_SPARES)
+ECO_RTL_PATCHED = $(shell cd $(ECO_ROOT) && sed -n 's|^+++ b/\(rtl/[^ \t]*\).*|\1|p' eco/*.patch | sort -u)
+
+.PHONY: eco-checks eco-reset-x eco-final-check eco-hold-classes eco-handoff
+
+eco-reset-x: $(ECO_SRC)/design.json
+	cd $(ECO_ROOT) && tools/reset_x.sh --work $(ECO_LAYOUT)/checks/reset_x \
+	  $(foreach file,$(ECO_RTL_PATCHED),--replace $(file)=$(ECO_SRC)/$(file))
+
+eco-final-check: $(ECO_FINAL)/6_final.gds
+	$(PYTHON) $(ECO_ROOT)/scripts/check_floorplan.py --def $(ECO_FINAL)/6_final.def --config $(LAYOUT_SETTINGS) \
+	  --netlist $(ECO_LAYOUT)/synth/LANES$(LANES)/terceira_enc.synth.v --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --spares-used $(ECO_SPARES)
+
+eco-hold-classes: $(ECO_FINAL)/6_final.gds
+	$(PYTHON) $(ECO_ROOT)/scripts/hold_classes.py --netlist $(ECO_FINAL)/6_final.v \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(ECO_LAYOUT)/hold_classes.rst --spares-used $(ECO_SPARES)
+
+eco-handoff: $(ECO_FINAL)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_LAYOUT)/handoff HANDOFF_FINAL=$(ECO_FINAL)
+
+eco-checks: $(ECO_FINAL)/6_final.gds
+	status=0; \
+	for target in check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report clock-arrival; do \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_VARS) || { echo "eco-checks: $$target FAIL"; status=1; }; \
+	done; \
+	for target in eco-reset-x eco-final-check eco-hold-classes; do \
+	  $(MAKE) --no-print-directory $$target || { echo "eco-checks: $$target FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The change from its patches to its whole sign-off
+.PHONY: eco-signoff
+
+eco-signoff: eco-src eco-synth eco-eq eco-final eco-place-timing eco-timing eco-final-eq eco-picture eco-handoff
+	status=0; \
+	for target in eco-taps-proof eco-lanes eco-checks eco-abstract; do \
+	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAIL"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/terceira_enc_eco1.toml --out build/signoff/eco1-full || status=1; \
+	exit $$status
+
+# Hold the change's abstract to release 1.2's, block by block
+.PHONY: eco-abstract
+
+eco-abstract: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
+	$(MAKE) --no-print-directory eco-handoff
+	$(PYTHON) $(ECO_ROOT)/scripts/abstract_compare.py --before $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
+	  --after $(ECO_LAYOUT)/handoff/$(HANDOFF_DESIGN).lef
