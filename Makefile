@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/terceira_enc.toml
 
-.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff
+.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff-base signoff
 
 help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
@@ -29,7 +29,11 @@ help:
 	@echo "make spare-picture  the spare cell clusters among the macros, into runs/spares.png"
 	@echo "make hold-classes   hold buffers of the routed design by class of endpoint"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
-	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
+	@echo "make signoff-base   release 1.2 from the RTL to GDS, then its whole sign-off and the own checks"
+	@echo "make eco-src        change 1's patches applied to a copy of the sources in build/eco1/src"
+	@echo "make eco-final      change 1 on release 1.2's routed database: spares wired, nets routed, final views"
+	@echo "make eco-signoff    change 1 from its patches to its own checks and its whole sign-off"
+	@echo "make signoff        release 1.2 and then change 1, each with its whole sign-off and the own checks"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -78,11 +82,18 @@ final-check: final
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_FINAL)/6_final.def --config $(LAYOUT_SETTINGS) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
-# Everything from the RTL to GDS, the whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
+# Release 1.2 from the RTL to GDS, its whole sign-off and the own checks
+signoff-base: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
 	status=0; \
 	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	exit $$status
+
+# Release 1.2, then change 1 on its routed database, each with its whole sign-off
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
