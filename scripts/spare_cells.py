@@ -11,6 +11,8 @@ import textwrap
 
 import numpy
 
+import spares_used
+
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MACRO_CELL = re.compile(r"^(fakeram|fakeregfile)")
 SAMPLE_STEP = 0.5
@@ -115,6 +117,7 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's and the macros' LEF files")
     parser.add_argument("--out", help="report in reStructuredText")
+    parser.add_argument("--spares-used", help="list of the spares that a change uses, one instance a line")
     args = parser.parse_args()
 
     for path in (args.def_path, args.config, args.lef_dir):
@@ -131,6 +134,15 @@ def main():
     words = settings["SPARE_CELLS"].split()
     mix = collections.Counter({master: int(count) for master, count in zip(words[0::2], words[1::2])})
     mix[settings["SPARE_TIE"]] += 1
+
+    used = {}
+    if args.spares_used:
+        used, problems = spares_used.read_list(args.spares_used)
+        for problem in problems:
+            print(f"spare cells: FAIL {problem}", flush=True)
+        if problems:
+            fail(f"{len(problems)} faults in the list of used spares")
+        report(f"{len(used)} spares used by the change, from {args.spares_used}")
 
     sizes, directions = read_lef(args.lef_dir)
     report(f"reading {args.def_path}")
@@ -237,8 +249,19 @@ def main():
     spares = sum(len(cells) for cells in clusters.values())
     placed = sum(1 for master, location in components.values()
                  if not PHYSICAL_CELL.match(master) and not MACRO_CELL.match(master))
-    report(f"{spares} spare cells in {len(clusters)} clusters; {placed} placed cells, "
-           f"{placed - spares} of the design and {spares} spares ({100.0 * spares / placed:.2f}%)")
+    if not used:
+        report(f"{spares} spare cells in {len(clusters)} clusters; {placed} placed cells, "
+               f"{placed - spares} of the design and {spares} spares ({100.0 * spares / placed:.2f}%)")
+
+    # Check the list against the layout
+    # A used spare counts as a cell of the design.
+    if used:
+        masters = {name: master for name, (master, location) in components.items()}
+        failures += spares_used.list_problems(used, masters, prefix)
+        left = spares - len([name for name in used if name in masters and name.startswith(prefix)])
+        report(f"{spares} spare cells in {len(clusters)} clusters; {placed} placed cells, "
+               f"{placed - left} of the design with {spares - left} used spares, and {left} spares left "
+               f"({100.0 * left / placed:.2f}%)")
 
     # Check each cluster's mix and size
     centres = {}
@@ -254,74 +277,110 @@ def main():
 
     # Check that each spare's nets stay inside its cluster
     # Every input is on the cluster's tie net, every output but the clock
-    # gate's is open, and no net joins a spare to the design.
-    pins_of = collections.defaultdict(dict)
-    for statement in sections["NETS"]:
-        words = statement.split()
-        net = words[1].replace("\\", "")
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+?)\s*(?:\+\s*SYNTHESIZED\s*)?\)", statement.split("+ ROUTED")[0])
-        members = [instance.replace("\\", "") for instance, pin in connections]
-        spare_members = [member for member in members if member.startswith(prefix)]
-        if not spare_members:
-            continue
-        clusters_on_net = {re.match(re.escape(prefix) + r"(\d+)_", member).group(1) for member in spare_members}
-        if len(spare_members) != len(members) or len(clusters_on_net) != 1:
-            failures.append(f"net {net} joins spares of {sorted(clusters_on_net)} to "
-                            f"{[member for member in members if not member.startswith(prefix)][:3]}")
-        for instance, pin in connections:
-            instance = instance.replace("\\", "")
-            if instance.startswith(prefix):
-                pins_of[instance][pin] = net
-    tie = settings["SPARE_TIE"]
-    for index, cells in sorted(clusters.items()):
-        tie_nets = {pins_of[name].get("L") for name, (master, location) in cells.items() if master == tie}
-        tie_nets.discard(None)
-        if len(tie_nets) != 1:
-            failures.append(f"cluster {index} has {len(tie_nets)} tie nets")
-            continue
-        tie_net = tie_nets.pop()
-        for name, (master, location) in cells.items():
-            for pin, direction in directions.get(master, {}).items():
-                net = pins_of[name].get(pin)
-                if direction == "INPUT" and net != tie_net:
-                    failures.append(f"{name}/{pin} is on {net}, not on the cluster's tie net")
-                elif direction == "OUTPUT" and master != tie and net is not None and not master.startswith("ICG"):
-                    failures.append(f"{name}/{pin} drives {net}")
+    # gate's is open, and no net joins a spare to the design. A used spare
+    # may be joined to anything.
+    if used:
+        pins_of, members_of = spares_used.def_connections(sections["NETS"])
+        failures += spares_used.wiring_problems(used, masters, pins_of, members_of, directions, prefix,
+                                                settings["SPARE_TIE"])
+    else:
+        pins_of = collections.defaultdict(dict)
+        for statement in sections["NETS"]:
+            words = statement.split()
+            net = words[1].replace("\\", "")
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+?)\s*(?:\+\s*SYNTHESIZED\s*)?\)", statement.split("+ ROUTED")[0])
+            members = [instance.replace("\\", "") for instance, pin in connections]
+            spare_members = [member for member in members if member.startswith(prefix)]
+            if not spare_members:
+                continue
+            clusters_on_net = {re.match(re.escape(prefix) + r"(\d+)_", member).group(1) for member in spare_members}
+            if len(spare_members) != len(members) or len(clusters_on_net) != 1:
+                failures.append(f"net {net} joins spares of {sorted(clusters_on_net)} to "
+                                f"{[member for member in members if not member.startswith(prefix)][:3]}")
+            for instance, pin in connections:
+                instance = instance.replace("\\", "")
+                if instance.startswith(prefix):
+                    pins_of[instance][pin] = net
+        tie = settings["SPARE_TIE"]
+        for index, cells in sorted(clusters.items()):
+            tie_nets = {pins_of[name].get("L") for name, (master, location) in cells.items() if master == tie}
+            tie_nets.discard(None)
+            if len(tie_nets) != 1:
+                failures.append(f"cluster {index} has {len(tie_nets)} tie nets")
+                continue
+            tie_net = tie_nets.pop()
+            for name, (master, location) in cells.items():
+                for pin, direction in directions.get(master, {}).items():
+                    net = pins_of[name].get(pin)
+                    if direction == "INPUT" and net != tie_net:
+                        failures.append(f"{name}/{pin} is on {net}, not on the cluster's tie net")
+                    elif direction == "OUTPUT" and master != tie and net is not None and not master.startswith("ICG"):
+                        failures.append(f"{name}/{pin} drives {net}")
 
     # Reach of the clusters and of each kind
-    centre_array = numpy.array([(x, y) for x, y, box in centres.values()])
+    # After a change, only the clusters that keep a spare besides their tie
+    # count, and each kind's reach is taken from the spares left.
+    live = {index for index, cells in clusters.items()
+            if any(name not in used and master != settings["SPARE_TIE"] for name, (master, location) in cells.items())}
+    centre_array = numpy.array([(x, y) for index, (x, y, box) in centres.items() if index in live])
     reach_of_point = numpy.full(len(points), numpy.inf)
     for centre in centre_array:
         reach_of_point = numpy.minimum(reach_of_point, numpy.hypot(points[:, 0] - centre[0], points[:, 1] - centre[1]))
     worst = int(numpy.argmax(reach_of_point))
     cluster_reach = float(reach_of_point[worst])
     worst_point = points[worst]
-    report(f"farthest row point from a cluster's centre: {cluster_reach:.2f} um at "
-           f"({worst_point[0]:.2f} {worst_point[1]:.2f}), bound {reach:g} um")
+    if used:
+        report(f"{len(live)} of {len(clusters)} clusters keep spares; farthest row point from their centres: "
+               f"{cluster_reach:.2f} um at ({worst_point[0]:.2f} {worst_point[1]:.2f}), bound {reach:g} um")
+    else:
+        report(f"farthest row point from a cluster's centre: {cluster_reach:.2f} um at "
+               f"({worst_point[0]:.2f} {worst_point[1]:.2f}), bound {reach:g} um")
     if cluster_reach > reach:
         failures.append(f"row point ({worst_point[0]:.2f} {worst_point[1]:.2f}) lies {cluster_reach:.2f} um "
                         f"from the nearest cluster, more than {reach:g} um")
     kinds = collections.defaultdict(list)
+    kinds_left = collections.defaultdict(list)
     for cells in clusters.values():
-        for master, location in cells.values():
-            kinds[master].append(((location[1] + location[3]) / 2, (location[2] + location[4]) / 2))
-    kind_reach = {}
-    for master, centres_of_kind in sorted(kinds.items()):
+        for name, (master, location) in cells.items():
+            centre = ((location[1] + location[3]) / 2, (location[2] + location[4]) / 2)
+            kinds[master].append(centre)
+            if name not in used:
+                kinds_left[master].append(centre)
+
+    def farthest(centres_of_kind):
         nearest = numpy.full(len(points), numpy.inf)
         for x, y in centres_of_kind:
             nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - x, points[:, 1] - y))
-        kind_reach[master] = float(nearest.max())
-        report(f"{master}: {len(centres_of_kind)} cells, farthest row point {kind_reach[master]:.2f} um")
+        return float(nearest.max())
+
+    kind_reach = {}
+    reach_left = {}
+    for master, centres_of_kind in sorted(kinds.items()):
+        kind_reach[master] = farthest(centres_of_kind)
+        if not used:
+            report(f"{master}: {len(centres_of_kind)} cells, farthest row point {kind_reach[master]:.2f} um")
+            continue
+        reach_left[master] = farthest(kinds_left[master])
+        beyond = ", beyond the bound" if reach_left[master] > reach else ""
+        report(f"{master}: {len(centres_of_kind)} cells, {len(centres_of_kind) - len(kinds_left[master])} used, "
+               f"farthest row point {kind_reach[master]:.2f} um, {reach_left[master]:.2f} um from those left{beyond}")
 
     if args.out:
         write_report(args, clusters, centres, mix, kinds, kind_reach, cluster_reach, reach, spares, placed)
+        if used:
+            write_change(args, used, clusters, kinds, kinds_left, kind_reach, reach_left, live, cluster_reach, reach)
         report(f"wrote {args.out}")
     for failure in failures[:20]:
         print(f"spare cells: FAIL {failure}", flush=True)
     if failures:
         fail(f"{len(failures)} failures")
-    print(f"spare cells: PASS, {spares} spares in {len(clusters)} clusters, every row point within "
-          f"{cluster_reach:.2f} um of a cluster", flush=True)
+    if used:
+        print(f"spare cells: PASS, {spares} spares in {len(clusters)} clusters, {len(used)} used and "
+              f"{spares - len(used)} left, every row point within {cluster_reach:.2f} um of a cluster that "
+              f"keeps spares", flush=True)
+    else:
+        print(f"spare cells: PASS, {spares} spares in {len(clusters)} clusters, every row point within "
+              f"{cluster_reach:.2f} um of a cluster", flush=True)
     return 0
 
 
@@ -356,6 +415,31 @@ def write_report(args, clusters, centres, mix, kinds, kind_reach, cluster_reach,
         lines += [f"   * - {index}", f"     - {x:.2f}", f"     - {y:.2f}",
                   f"     - {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}", f"     - {cells_text}"]
     with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+
+def write_change(args, used, clusters, kinds, kinds_left, kind_reach, reach_left, live, cluster_reach, reach):
+    """Add the spares that a change uses, and the reach of those left, to the report."""
+    lines = ["", "Spares after the change", "-----------------------", ""]
+    lines += textwrap.wrap(
+        f"The change uses {len(used)} spares, listed in {os.path.basename(args.spares_used)}. "
+        f"{len(live)} clusters keep a spare besides their tie, and every point of the rows lies within "
+        f"{cluster_reach:.2f} um of one of them (bound {reach:g} um). The reach of each kind is taken again "
+        f"from the cells left. It is reported, not bounded.", 100) + [""]
+    lines += [".. list-table:: Spares by kind after the change", "   :header-rows: 1", "",
+              "   * - Cell", "     - Used", "     - Left", "     - Farthest row point (um)",
+              "     - After the change (um)"]
+    for master in sorted(kinds, key=lambda name: (-reach_left[name], name)):
+        after = f"{reach_left[master]:.2f}" if kinds_left[master] else "none left"
+        lines += [f"   * - {short(master)}", f"     - {len(kinds[master]) - len(kinds_left[master])}",
+                  f"     - {len(kinds_left[master])}", f"     - {kind_reach[master]:.2f}", f"     - {after}"]
+    lines += ["", ".. list-table:: Spares used", "   :header-rows: 1", "",
+              "   * - Instance", "     - Cluster", "     - Use"]
+    for name, (master, note) in sorted(used.items()):
+        cluster = [index for index, cells in clusters.items() if name in cells]
+        lines += [f"   * - {name}", f"     - {cluster[0] if cluster else ''}", f"     - {note}"]
+    with open(args.out, "a") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
