@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import spares_used
+
 KEEPOUT_SIZE = 15.0
 KEEPOUT_X_FRACTION = 0.4
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
@@ -131,6 +133,7 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
     parser.add_argument("--netlist", required=True, help="synthesized netlist the outline was sized from")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--spares-used", help="list of the spares that a change uses, one instance a line")
     args = parser.parse_args()
 
     failures = []
@@ -193,14 +196,28 @@ def main():
     print(f"INFO  placed utilization {100.0 * placed_area / core_area:.2f}% "
           f"({len(components)} instances, {placed_area:.0f} um2 on {core_area:.0f} um2)")
 
-    # Placed cells, spares apart
+    # Spares used by a change
+    # A used spare counts as a cell of the design from here on.
     spare_prefix = settings.get("SPARE_PREFIX", "spare_")
-    spares = {name for name in components if name.startswith(spare_prefix)}
+    used = {}
+    if args.spares_used:
+        used, problems = spares_used.read_list(args.spares_used)
+        masters = {name.replace("\\", ""): master for name, (master, location) in components.items()}
+        problems += spares_used.list_problems(used, masters, spare_prefix)
+        pins_of, members_of = spares_used.def_connections(statements.get("NETS", []))
+        problems += spares_used.wiring_problems(used, masters, pins_of, members_of,
+                                                spares_used.read_directions(args.lef_dir), spare_prefix,
+                                                settings.get("SPARE_TIE", "TIELOx1_ASAP7_75t_L"))
+        check(not problems, f"{len(used)} used spares in {args.spares_used}, listed as they are wired"
+              + (f": {problems[:4]}" if problems else ""))
+
+    # Placed cells, spares apart
+    spares = {name for name in components if name.startswith(spare_prefix) and name not in used}
     placed_cells = [name for name, (master, location) in components.items()
                     if not re.match(r"(FILLER|TAPCELL|DECAP|fakeram|fakeregfile)", master)]
     spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
     print(f"INFO  placed cells {len(placed_cells):,}: {len(placed_cells) - len(spares):,} of the design "
-          f"+ {len(spares):,} spares ({spare_area:.1f} um2)")
+          + (f"with {len(used)} used spares " if used else "") + f"+ {len(spares):,} spares ({spare_area:.1f} um2)")
     gates = [name for name, (master, location) in components.items() if master.startswith("ICG")]
     spare_gates = [name for name in gates if name in spares]
     print(f"INFO  clock gates {len(gates) - len(spare_gates):,} + {len(spare_gates)} spares")
@@ -416,7 +433,7 @@ def main():
     check(not plain and chained == flops,
           f"every flop is a scan flop on a chain ({len(chained)} of {len(flops)}, {len(plain)} plain), "
           f"{len(spare_flops)} spare flops apart")
-    check(not chained & spares, f"no spare on a chain"
+    check(not chained & spares, f"no {'unused ' if used else ''}spare on a chain"
           + (f", found {sorted(chained & spares)[:3]}" if chained & spares else ""))
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan checks pass")

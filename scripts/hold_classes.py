@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import spares_used
+
 PORT_CLASSES = ("scan_in", "scan_en", "test_mode")
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "fakeram", "fakeregfile")
 MAX_DEPTH = 40
@@ -97,6 +99,8 @@ def main():
     parser.add_argument("--pattern", default=r"^hold\d+$", help="names of hold buffers")
     parser.add_argument("--out", help="table in reStructuredText")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--spares-used", help="list of the spares that a change uses, one instance a line")
+    parser.add_argument("--spare-tie", default="TIELOx1_ASAP7_75t_L", help="master of the clusters' tie cells")
     args = parser.parse_args()
 
     for path in (args.netlist, args.lef_dir):
@@ -106,9 +110,28 @@ def main():
     directions = read_directions(lef_files)
     print(f"hold classes: read {len(lef_files)} LEF files, {len(directions)} masters")
     ports, instances = read_netlist(args.netlist)
-    spares = {name for name in instances if name.startswith(args.spare_prefix)}
-    print(f"hold classes: read {len(instances)} instances ({len(instances) - len(spares)} of the design, "
-          f"{len(spares)} spares) and {len(ports)} ports")
+
+    # Check the list of used spares, which count as the design's cells
+    used = {}
+    if args.spares_used:
+        used, problems = spares_used.read_list(args.spares_used)
+        masters = {spares_used.plain_name(name): cell for name, (cell, pins) in instances.items()}
+        problems += spares_used.list_problems(used, masters, args.spare_prefix)
+        pins_of, members_of = spares_used.netlist_connections(instances, ports)
+        problems += spares_used.wiring_problems(used, masters, pins_of, members_of,
+                                                spares_used.read_directions(args.lef_dir), args.spare_prefix,
+                                                args.spare_tie)
+        for problem in problems:
+            print(f"hold classes: {problem}")
+        if problems:
+            fail(f"{len(problems)} faults in the list of used spares {args.spares_used}")
+    spares = {name for name in instances if name.startswith(args.spare_prefix) and name not in used}
+    if used:
+        print(f"hold classes: read {len(instances)} instances ({len(instances) - len(spares)} of the design with "
+              f"{len(used)} used spares, {len(spares)} spares left) and {len(ports)} ports")
+    else:
+        print(f"hold classes: read {len(instances)} instances ({len(instances) - len(spares)} of the design, "
+              f"{len(spares)} spares) and {len(ports)} ports")
 
     # Connect drivers and loads
     driver = {}
@@ -218,7 +241,8 @@ def main():
     rows = []
     for label in CLASS_ORDER:
         rows.append((label, len(endpoint_class[label]), buffer_class[label]))
-    print(f"hold classes: {total} hold buffers on {sum(r[1] for r in rows)} endpoints, none on a spare's path")
+    spare_path = "the path of a spare left" if used else "a spare's path"
+    print(f"hold classes: {total} hold buffers on {sum(r[1] for r in rows)} endpoints, none on {spare_path}")
     for label, endpoints, count in rows:
         print(f"  {label:22s} {endpoints:6d} endpoints {count:6d} buffers")
     print(f"  scan inputs fed from a flop on the same clock leaf: {same_leaf['same leaf']}, "

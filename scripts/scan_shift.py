@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+import spares_used
+
 CHAIN_COUNT = 8
 EXTRA_BITS = 16
 CLOCK_PORTS = ("clk", "hclk")
@@ -150,7 +152,7 @@ def parse_netlist(path):
     return top, ports, instances
 
 
-def trace_chains(instances, spare_prefix):
+def trace_chains(instances, spare_prefix, used=()):
     """Follow each chain from scan_in to scan_out through flops, buffers and inverters."""
     loads = {}
     for name, (master, pins) in instances.items():
@@ -200,12 +202,14 @@ def trace_chains(instances, spare_prefix):
             parity ^= 1
             ends = follow(instances[end][1].get("QN", ""), set())
         chains.append({"length": length, "parity": parity, "problem": problem})
-    flops = sum(1 for name, (master, pins) in instances.items()
-                if master.startswith("SDF") and not name.startswith(spare_prefix))
-    spares = sum(1 for name, (master, pins) in instances.items()
-                 if master.startswith("SDF") and name.startswith(spare_prefix))
-    spares_on_chain = sorted(name for name in on_chain if name.startswith(spare_prefix))
-    return chains, len(on_chain) - len(spares_on_chain), flops, spares, spares_on_chain
+    # A used spare flop is one of the design's
+    spare_flops = {name for name, (master, pins) in instances.items()
+                   if master.startswith("SDF") and name.startswith(spare_prefix) and name not in used}
+    flops = sum(1 for name, (master, pins) in instances.items() if master.startswith("SDF")) - len(spare_flops)
+    spares_on_chain = sorted(on_chain & spare_flops)
+    used_off_chain = sorted(name for name in used if name in instances
+                            and instances[name][0].startswith("SDF") and name not in on_chain)
+    return chains, len(on_chain) - len(spares_on_chain), flops, len(spare_flops), spares_on_chain, used_off_chain
 
 
 def write_cell_models(masters, work, lib_dir, timeout):
@@ -329,6 +333,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--spares-used", help="list of the spares that a change uses, one instance a line")
+    parser.add_argument("--spare-tie", default="TIELOx1_ASAP7_75t_L", help="master of the clusters' tie cells")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--lef-dir", default=os.path.join(flow_home, "platforms/asap7/lef"))
     parser.add_argument("--lib-dir", default=os.path.join(flow_home, "platforms/asap7/lib/NLDM"))
@@ -355,14 +361,40 @@ def main():
     if ports["scan_in"][1] != CHAIN_COUNT or ports["scan_out"][1] != CHAIN_COUNT:
         fail(f"scan ports are not {CHAIN_COUNT} bits wide")
 
+    # Check the list of used spares against the netlist
+    used = {}
+    if args.spares_used:
+        used, problems = spares_used.read_list(args.spares_used)
+        masters = {spares_used.plain_name(name): master for name, (master, pins) in instances.items()}
+        problems += spares_used.list_problems(used, masters, args.spare_prefix)
+        port_bits = [name if width == 1 else f"{name}[{bit}]"
+                     for name, (direction, width) in ports.items() for bit in range(width)]
+        pins_of, members_of = spares_used.netlist_connections(instances, port_bits)
+        problems += spares_used.wiring_problems(used, masters, pins_of, members_of,
+                                                spares_used.read_directions(args.lef_dir), args.spare_prefix,
+                                                args.spare_tie)
+        for problem in problems:
+            report(problem)
+        if problems:
+            fail(f"{len(problems)} faults in the list of used spares {args.spares_used}")
+        report(f"{len(used)} spares used by the change, from {args.spares_used}")
+
     # Chain lengths and inversions
-    chains, chained, flops, spares, spares_on_chain = trace_chains(instances, args.spare_prefix)
+    chains, chained, flops, spares, spares_on_chain, used_off_chain = trace_chains(instances, args.spare_prefix, used)
     for index, chain in enumerate(chains):
         state = chain["problem"] or ("inverting" if chain["parity"] else "not inverting")
         report(f"chain {index}: {chain['length']} flops, {state}")
-    report(f"{chained} of {flops} scan flops lie on the chains, {spares} spare flops apart")
+    if used:
+        used_flops = sum(1 for name in used if instances.get(name, ("",))[0].startswith("SDF"))
+        report(f"{chained} of {flops} scan flops lie on the chains, {used_flops} used spare flops among them, "
+               f"{spares} spare flops apart")
+    else:
+        report(f"{chained} of {flops} scan flops lie on the chains, {spares} spare flops apart")
     if spares_on_chain:
-        fail(f"spare flops on the chains: {spares_on_chain[:3]}")
+        fail(f"spare flops on the chains: {spares_on_chain[:3]}"
+             + (" (not in the list of used spares)" if used else ""))
+    if used_off_chain:
+        fail(f"used spare flops off the chains: {used_off_chain[:3]}")
 
     # Cell models
     masters = {master for master, pins in instances.values()}
