@@ -28,6 +28,9 @@ help:
 	@echo "make spare-report   spare cell clusters and their reach over the rows, into runs/spare_cells.rst"
 	@echo "make spare-picture  the spare cell clusters among the macros, into runs/spares.png"
 	@echo "make hold-classes   hold buffers of the routed design by class of endpoint"
+	@echo "make spare-use-faults  the spare checks on a copy of the routed design with spares wired in,"
+	@echo "                    with and without the list of used spares and with faulty lists"
+	@echo "                    (SPARES_USED=FILE gives the list to the checks that count spares apart)"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
 
@@ -74,9 +77,11 @@ place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
 	done
 
 # Floorplan and scan targets on the routed design
+FINAL_CHECK_DEF ?= $(LAYOUT_FINAL)/6_final.def
+
 final-check: final
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_FINAL)/6_final.def --config $(LAYOUT_SETTINGS) \
-	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_CHECK_DEF) --config $(LAYOUT_SETTINGS) \
+	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
 # Everything from the RTL to GDS, the whole sign-off and the own checks
 signoff: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival

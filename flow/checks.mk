@@ -11,6 +11,7 @@ STA ?= sta
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
 .PHONY: clock-arrival checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
+.PHONY: spare-use-faults
 
 checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
 
@@ -20,18 +21,30 @@ check-reset-x:
 
 # Shift a pattern through every scan chain of the layout
 check-scan-shift:
-	cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py --def $(CHECKS_DEF) --work $(CHECKS_BUILD)/scan
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py --def $(CHECKS_DEF) --work $(CHECKS_BUILD)/scan $(SPARES_USED_OPTION)
 
 # Hold the share of SLVT cells
 check-slvt-share:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_DEF)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_DEF) $(SPARES_USED_OPTION)
 
 # Spare cell clusters, their reach over the rows and their isolation
 SPARE_REPORT ?= $(CHECKS_ROOT)/runs/spare_cells.rst
 
 spare-report:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/spare_cells.py --def $(CHECKS_DEF) --config $(CHECKS_ROOT)/flow/config.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(SPARE_REPORT)
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(SPARE_REPORT) $(SPARES_USED_OPTION)
+
+# The spare checks on a copy of the routed design with spares wired in, with
+# and without the list of used spares, with faulty lists, and on the faulty
+# copies of the release that they failed before
+SPARE_USE_DEF ?= $(LAYOUT_BUILD)/final/6_final.def
+SPARE_USE_NETLIST ?= $(LAYOUT_BUILD)/final/6_final.v
+SPARE_USE_SYNTH ?= $(LAYOUT_NETLIST)
+
+spare-use-faults:
+	cd $(CHECKS_ROOT) && $(PYTHON) tests/spare_use_faults.py --def $(abspath $(SPARE_USE_DEF)) \
+	  --netlist $(abspath $(SPARE_USE_NETLIST)) --synth-netlist $(abspath $(SPARE_USE_SYNTH)) \
+	  --config flow/config.mk --lef-dir $(FLOW_HOME)/platforms/asap7/lef --work $(CHECKS_BUILD)/spare_use
 
 # Stall reach from the ready register, at the slow corner in func mode
 STALL_NETLIST ?= $(LAYOUT_BUILD)/final/6_final.v

@@ -13,6 +13,10 @@ LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/terceira_enc.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed.png
 PYTHON ?= python3
+# Spares that a change has put to use, one instance a line; the checks that
+# tell spares apart count them as the design's cells
+SPARES_USED ?=
+SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(abspath $(SPARES_USED)))
 
 # Tools
 # The place-and-route program comes from tools/, the picture from the open
@@ -166,13 +170,16 @@ $(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOU
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 # Count the routed design's hold buffers by class of endpoint
+HOLD_NETLIST ?= $(LAYOUT_FINAL)/6_final.v
+HOLD_REPORT ?= $(LAYOUT_BUILD)/hold_classes.rst
+
 hold-classes: $(LAYOUT_FINAL)/6_final.gds
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_classes.py --netlist $(LAYOUT_FINAL)/6_final.v \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(LAYOUT_BUILD)/hold_classes.rst
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_classes.py --netlist $(HOLD_NETLIST) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(HOLD_REPORT) $(SPARES_USED_OPTION)
 
 place-check: $(LAYOUT_BUILD)/place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \
-	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
 # Report placed timing at the slow corner
 place-timing: $(LAYOUT_BUILD)/place_timing.rpt
