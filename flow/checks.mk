@@ -28,7 +28,9 @@ check-slvt-share:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_DEF) $(SPARES_USED_OPTION)
 
 # Spare cell clusters, their reach over the rows and their isolation
-SPARE_REPORT ?= $(CHECKS_ROOT)/runs/spare_cells.rst
+# With a list of used spares the report goes beside the list, so that the
+# release's own report stays as it is.
+SPARE_REPORT ?= $(if $(SPARES_USED),$(dir $(abspath $(SPARES_USED)))spare_cells.rst,$(CHECKS_ROOT)/runs/spare_cells.rst)
 
 spare-report:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/spare_cells.py --def $(CHECKS_DEF) --config $(CHECKS_ROOT)/flow/config.mk \

@@ -171,15 +171,17 @@ $(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOU
 
 # Count the routed design's hold buffers by class of endpoint
 HOLD_NETLIST ?= $(LAYOUT_FINAL)/6_final.v
-HOLD_REPORT ?= $(LAYOUT_BUILD)/hold_classes.rst
+HOLD_REPORT ?= $(if $(SPARES_USED),$(dir $(abspath $(SPARES_USED)))hold_classes.rst,$(LAYOUT_BUILD)/hold_classes.rst)
 
 hold-classes: $(LAYOUT_FINAL)/6_final.gds
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_classes.py --netlist $(HOLD_NETLIST) \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(HOLD_REPORT) $(SPARES_USED_OPTION)
 
+# A metal-only change leaves the placed design as it was, so this check takes
+# no list of used spares.
 place-check: $(LAYOUT_BUILD)/place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \
-	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
+	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Report placed timing at the slow corner
 place-timing: $(LAYOUT_BUILD)/place_timing.rpt
