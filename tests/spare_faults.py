@@ -29,7 +29,7 @@ def drop_cluster(args):
         kept = [statement for statement in statements if not statement.split()[1].startswith(prefix)]
         removed += len(statements) - len(kept)
         body = "".join(kept)
-        head = re.sub(r"%s \d+ ;" % section, f"{section} {len(kept)} ;", text[:start])
+        head = re.sub(r"\n%s \d+ ;" % section, f"\n{section} {len(kept)} ;", text[:start])
         text = head + body + text[end:]
     if removed == 0:
         sys.exit(f"spare faults: no cell or net named {prefix}*")
@@ -48,7 +48,15 @@ def splice_chain(args):
                 return index
         sys.exit(f"spare faults: no net matches {pattern}")
 
+    # Follow the chain's input through its buffers to the first flop
     head = statements[find(r"^\s*- scan_in_buffered_%d\s" % args.chain)]
+    for step in range(8):
+        if any(pin == "SI" for instance, pin in connections(head)):
+            break
+        buffers = [instance for instance, pin in connections(head) if pin == "A"]
+        if len(buffers) != 1:
+            sys.exit(f"spare faults: chain {args.chain} splits before its first flop")
+        head = statements[find(r"\(\s*%s\s+Y\s*\)" % re.escape(buffers[0]))]
     first = [instance for instance, pin in connections(head) if pin == "SI"][0]
     link = find(r"\(\s*%s\s+QN\s*\)" % re.escape(first))
     second = [instance for instance, pin in connections(statements[link]) if pin == "SI"][0]
@@ -56,7 +64,7 @@ def splice_chain(args):
     statements[tie] = re.sub(r"\(\s*%s\s+SI\s*\)" % re.escape(args.spare), "", statements[tie])
     statements[link] = statements[link].replace(f"( {second} SI )", f"( {args.spare} SI )", 1)
     statements.insert(link + 1, f"    - spliced_spare ( {args.spare} QN ) ( {second} SI ) + USE SIGNAL ;\n")
-    head_text = re.sub(r"NETS \d+ ;", f"NETS {len(statements)} ;", text[:start])
+    head_text = re.sub(r"\nNETS \d+ ;", f"\nNETS {len(statements)} ;", text[:start])
     open(args.out, "w").write(head_text + "".join(statements) + text[end:])
     print(f"spare faults: {args.spare} put between {first} and {second} on chain {args.chain}")
 
