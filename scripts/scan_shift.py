@@ -386,8 +386,8 @@ def main():
         report(f"chain {index}: {chain['length']} flops, {state}")
     if used:
         used_flops = sum(1 for name in used if instances.get(name, ("",))[0].startswith("SDF"))
-        report(f"{chained} of {flops} scan flops lie on the chains, {used_flops} used spare flops among them, "
-               f"{spares} spare flops apart")
+        report(f"{chained} of {flops} scan flops lie on the chains ({used_flops} used spare flops counted with "
+               f"them), {spares} spare flops apart")
     else:
         report(f"{chained} of {flops} scan flops lie on the chains, {spares} spare flops apart")
     if spares_on_chain:
