@@ -132,7 +132,7 @@ def main():
         for check in CHECKS:
             tag = f"{number}_{check.replace(' ', '_')}"
             if check == "scan shift" and expected[check] == "pass":
-                report(f"{case}: {check}: shifting through every chain, about eight minutes")
+                report(f"{case}: {check}: shifting through every chain, some minutes")
             status, text, seconds = run(command(check, args, layout, case_list, tag),
                                         os.path.join(args.work, f"{tag}.log"))
             outputs[(case, check)] = text

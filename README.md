@@ -355,10 +355,10 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `rtl/` | The RTL, one module a file; `terceira_enc.v` is the top |
 | `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench |
 | `model/` | The Python reference model and the generator of the test vectors |
-| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, and the formal checks of open mutant survivors (`tests/formal/`) |
+| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), and the formal checks of open mutant survivors (`tests/formal/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
 | `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins |
+| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
