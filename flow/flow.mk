@@ -13,8 +13,8 @@ LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/terceira_enc.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed.png
 PYTHON ?= python3
-# Spares that a change has put to use, one instance a line; the checks that
-# tell spares apart count them as the design's cells
+# Spares that a change has put to use, one instance a line. The checks that
+# tell spares apart count them as the design's cells.
 SPARES_USED ?=
 SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(abspath $(SPARES_USED)))
 
