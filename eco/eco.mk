@@ -34,7 +34,9 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES) $(patsubst $(ECO_ROOT)/%,%,$
 # Self-test of the patched model, and the mutants it must catch
 eco-model-test: eco-src
 	$(PYTHON) $(ECO_SRC)/tests/test_model.py
-	$(PYTHON) $(ECO_SRC)/tests/test_model.py --mutant all | grep "^mutant"
+	$(PYTHON) $(ECO_SRC)/tests/test_model.py --mutant all > $(ECO_BUILD)/model_mutants.log \
+	  || { cat $(ECO_BUILD)/model_mutants.log; exit 1; }
+	grep "^mutant" $(ECO_BUILD)/model_mutants.log
 
 # Workload and saturation runs at three and four lanes, from the checkout's root
 eco-lanes: eco-src
