@@ -196,7 +196,7 @@
 +    "edge_low": (-1, -1, 1, 0), # r = -x - 1, 127 at x = -128
 +}
 +
-+# Inputs with a channel of each sign that can clip
++# Inputs at which some channel clips at 127, and at -128
 +SATURATION_HIGH = {c % 8 for c, kind in SATURATION_TYPES.items() if kind in ("high", "round")}
 +SATURATION_LOW = {c % 8 for c, kind in SATURATION_TYPES.items() if kind == "low"}
 +
