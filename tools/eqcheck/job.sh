@@ -18,6 +18,8 @@ shift 4
 [ -f "$netlist" ] || { echo "job.sh: no netlist $netlist" >&2; exit 1; }
 [ -f "$hints/hints.lec" ] || { echo "job.sh: no hints in $hints" >&2; exit 1; }
 
+# The layout's repair adds RVT and SLVT cells that synthesis never maps, so
+# a routed netlist needs their libraries too.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs="$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
@@ -28,6 +30,11 @@ $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+$lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+$lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+$lib_dir/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+$lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 $lib_dir/fakeram_256x64.lib
 $lib_dir/fakeram_256x128.lib
 $lib_dir/fakeregfile_128x64.lib"
@@ -51,8 +58,9 @@ gatesyn ref --top terceira_enc -G LANES=$lanes $lib_words \
   -o "$folder/in/ref.v" "$@"
 
 # Copy the netlist with the scan outputs turned into inner wires
+# The routed netlist names one port a line in its header.
 echo "job: netlist $netlist"
-sed -e '/^module terceira_enc(/,/);/s/, *scan_out//' \
+sed -e '/^module terceira_enc *(/,/);/{s/, *scan_out//;/^ *scan_out,$/d;}' \
     -e 's/^\( *\)output \(\[7:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
     "$netlist" > "$folder/in/net.v"
 if grep -q "output.*scan_out" "$folder/in/net.v"; then
