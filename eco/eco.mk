@@ -26,3 +26,16 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES) $(patsubst $(ECO_ROOT)/%,%,$
 	done
 	jq --arg root "$(ECO_SRC)/" '$(ECO_DESIGN_PATHS)' $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.tmp
 	mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
+
+# Taps of the change in release 1.2's routed netlist
+RELEASE_FINAL ?= build/flow/final
+ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
+
+.PHONY: eco-tap-table
+
+eco-tap-table: $(ECO_TAP_TABLE)
+
+$(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(RELEASE_FINAL)/6_final.v $(RELEASE_FINAL)/6_final.def
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_taps.py find --netlist $(RELEASE_FINAL)/6_final.v --def $(RELEASE_FINAL)/6_final.def \
+	  --out $@ $(RTL_FILES)
