@@ -1,7 +1,7 @@
 #!/bin/sh
 # Equivalence job for a Terceira-ENC netlist
 #
-# [INCLUDES=folders] tools/eqcheck/job.sh LANES NETLIST HINTS FOLDER -- RTL files..
+# [INCLUDES=folders] [BUDGET_S=seconds] tools/eqcheck/job.sh LANES NETLIST HINTS FOLDER -- RTL files..
 #
 # Writes FOLDER/in/ref.v (the RTL as gatesyn's reference), FOLDER/in/net.v
 # (the netlist), FOLDER/in/hints and FOLDER/job.yaml. eqcheck refuses paths
@@ -96,7 +96,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/hints']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: ${BUDGET_S:-3600}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
