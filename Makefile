@@ -30,6 +30,10 @@ help:
 	@echo "make hold-classes   hold buffers of the routed design by class of endpoint"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make signoff        every result from the RTL to GDS, then the whole sign-off and the own checks"
+	@echo "make eco-tap-table  nets of release 1.2's routed netlist that change 1 taps, into build/eco1/taps.txt"
+	@echo "make eco-taps       equivalence of each tap with its term of the RTL"
+	@echo "make eco-synth      synthesis of the patched copy in build/eco1/src"
+	@echo "make eco-eq         equivalence of that netlist with the patched RTL"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -37,6 +41,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # Reference model and vectors
 vectors:
