@@ -30,8 +30,9 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES) $(patsubst $(ECO_ROOT)/%,%,$
 # Taps of the change in release 1.2's routed netlist
 RELEASE_FINAL ?= build/flow/final
 ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
+ECO_STANDIN = $(ECO_BUILD)/standin
 
-.PHONY: eco-tap-table
+.PHONY: eco-tap-table eco-standin
 
 eco-tap-table: $(ECO_TAP_TABLE)
 
@@ -39,3 +40,12 @@ $(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(RELEASE_FINAL
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_taps.py find --netlist $(RELEASE_FINAL)/6_final.v --def $(RELEASE_FINAL)/6_final.def \
 	  --out $@ $(RTL_FILES)
+
+# Stand-in for the changed routed netlist, until the layout stage writes it
+# It wires spare cells to the taps as the layout stage would, with no
+# placement or routing, so that the proof of the routed netlist can be run.
+eco-standin: $(ECO_STANDIN)/6_final.v
+
+$(ECO_STANDIN)/6_final.v: $(ECO_TAP_TABLE) $(call stamp,scripts/eco_standin.py) $(RELEASE_FINAL)/6_final.v
+	$(PYTHON) scripts/eco_standin.py --netlist $(RELEASE_FINAL)/6_final.v --taps $(ECO_TAP_TABLE) \
+	  --out $@ --spares $(ECO_STANDIN)/spares_used.txt
