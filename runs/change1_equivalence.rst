@@ -1,0 +1,247 @@
+Change 1 taps and equivalence
+=============================
+
+Change 1 adds the saturation flag (STATUS bit 2) as a metal-only change on release 1.2's routed
+database. Its logic reads nets of the release 1.2 netlist whose function equals a term of the flag
+logic, and the rest is built from spare cells. This record gives the taps, the proof of each tap,
+the synthesis and equivalence of the patched RTL, and the proof of a changed routed netlist.
+
+Taps
+----
+
+``make eco-tap-table`` writes the tap table ``build/eco1/taps.txt``, one line a term, as
+``term net driver_instance``. The finder (``scripts/eco_taps.py``) gives a copy of the release
+RTL's top each term as an output, by hierarchical reference, and lets Yosys cut
+the copy at its registers and macros. It then draws 4,096 random values for every register,
+input and macro output, half of them sign- or zero-extended from a random width so that clips
+and compares see both outcomes, and simulates both the terms and every net of the routed netlist
+(cell functions from the Liberty files, a flop's QN as the complement of its register). A net
+whose 4,096 values equal a term's is a candidate, and the candidate whose driver lies nearest the
+median of the chosen drivers is taken. The other candidates stay in the table as comments.
+
+Two terms are matched in a special way. A sat term only has to agree with the clip where the
+lane's value is not negative, so it is matched, and proved, as its product with the lane's nsign
+tap. The hs_rdata[2] flop sits behind a clock gate, so rdata2 is defined as the value that the
+flop loads, and 0 while it holds, which is what the netlist's D pin carries. The finder takes
+that D pin where it is among the candidates.
+
+.. list-table:: Taps of change 1 in the release 1.2 routed netlist
+   :header-rows: 1
+
+   * - Term
+     - RTL (release 1.2)
+     - Net
+     - Driver
+     - Candidates
+     - Proof
+   * - load5
+     - ``u_requant.load5``
+     - ``_13418_``
+     - ``_45476_`` (AND3, clock gate enable of R5)
+     - 1
+     - proved, 18 s
+   * - nsign0 .. nsign4
+     - ``~g_lane[l].rounded[41]``
+     - ``net1296``, ``_06163_``, ``_06205_``, ``net1299``, ``_06289_``
+     - rebuffers of lanes 0 and 3, the QN of ``rounded[41]`` of lanes 1, 2 and 4
+     - 2 each
+     - proved, 16 to 19 s
+   * - sat0 .. sat4
+     - nsign and sat equal ``~shifted[41] & saturate``
+     - ``_13836_``, ``_28335_``, ``_14017_``, ``_28545_``, ``_14224_``
+     - ``_45889_``, ``_58887_``, ``_46070_``, ``_59097_``, ``_46269_``
+     - 1 each
+     - proved, 14 to 17 s
+   * - wd2
+     - ``u_core_regs.write_word[2]``
+     - ``_12768_``
+     - ``_44826_`` (INV of ``command_data[98]``'s QN)
+     - 1
+     - proved, 15 s
+   * - w3
+     - ``u_core_regs.word == 3``
+     - ``_23018_``
+     - ``_53751_``
+     - 1
+     - proved, 14 s
+   * - regwr
+     - ``u_core_regs.register_write``
+     - ``_23019_``
+     - ``_53752_``
+     - 1
+     - proved, 15 s
+   * - nrst
+     - ``~u_core_regs.rst_n``
+     - ``net1588``
+     - ``rebuffer1588``
+     - 4 (``net1585``, ``net1590`` and ``_12625_`` as well)
+     - proved, 14 s
+   * - startsel
+     - state is START and no parameter access
+     - ``_13598_``
+     - ``_45653_``
+     - 1
+     - proved, 15 s
+   * - rdata2
+     - load value of ``hs_rdata[2]``, 0 while it holds
+     - ``_43527_``
+     - ``_71260_`` (D pin of ``hs_rdata[2]``)
+     - 1
+     - proved, 15 s
+
+Every term has a single net, so none has to be built from spares. The finder ran in 13 s.
+
+Proofs
+------
+
+``make eco-taps`` runs one equivalence job a tap. The release RTL's top gets the term as an
+output and a copy of the routed netlist the tapped net (for a sat term, the AND of it and the
+lane's nsign tap), and the checker proves the two whole designs equal with ``scan_en`` held at
+0 and release 1.2's synthesis hints. A tap counts as proved only where the job exits 0, and the
+target passes only where all are proved. The 17 jobs took 5 minutes:
+
+.. code-block:: text
+
+   taps: load5 _13418_ (_45476_) proved: Verdict: EQUIVALENT (exit 0), 18 s
+   taps: sat1 _28335_ (_58887_) proved: Verdict: EQUIVALENT (exit 0), 17 s
+   taps: rdata2 _43527_ (_71260_) proved: Verdict: EQUIVALENT (exit 0), 15 s
+   taps: 17 proved, 0 not proved, 0 left to the spare cells (build/eco1/taps/proofs.txt)
+
+``make eco-synth`` synthesizes the patched copy (``build/eco1/src``) with the release's script
+into ``build/eco1/synth/LANES5``, the netlist that the change's sign-off configuration names, and
+``make eco-eq`` proves it equal to the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Slack estimate
+     - Run time
+   * - Release 1.2
+     - 38,581
+     - 10,231
+     - -282.3 ps
+     - -
+   * - Patched RTL
+     - 38,516
+     - 10,232
+     - -290.2 ps
+     - 33 s synthesis, 14 s proof
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   eq: eqcheck exit 0
+
+``make eco-final-eq`` proves a changed routed netlist equal to the patched RTL. It reads
+``build/eco1/final/6_final.v`` and ``build/eco1/spares_used.txt``, which the layout stage
+writes, or the files that ``ECO_FINAL_NETLIST`` and ``ECO_SPARES`` name. The spare flop keeps
+its own name, so the job pairs the spare that the list marks ``saturated flag`` with
+``u_core_regs.saturated`` through its QN, inverted. The hints are release 1.2's synthesis stages
+with the logic of the two changed registers (``saturated`` and ``hs_rdata[2]``) taken from the
+stages of the patched RTL's synthesis. Neither set of stages serves alone: with the patched
+RTL's stages the proof ended without an answer after 661 s, since that synthesis built the
+attention products differently from release 1.2, and with release 1.2's stages unchanged after
+510 s.
+
+Until the layout stage runs, ``make eco-standin`` writes a stand-in
+(``build/eco1/standin/6_final.v`` and its ``spares_used.txt``): release 1.2's netlist with 12
+spare cells of clusters 21 and 22 wired to the taps, with no placement or routing. The flag is
+``spare_21_SDFHx1_0``, clocked from the ``clk`` leaf of ``u_core_regs.framing_error``, which holds
+the next state on D and the flag's complement on QN.
+
+.. list-table:: Flag logic of the stand-in
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+   * - ``spare_21_AOI22x1_0``, ``spare_22_AOI22x1_0``, ``spare_21_NAND2x1_0``
+     - clip of lanes 0 and 1, 2 and 3, and 4, inverted
+   * - ``spare_21_NAND3x1_0``
+     - clip of any lane
+   * - ``spare_22_NAND3x1_0``, ``spare_21_INVx1_0``
+     - write of 1 to STATUS bit 2
+   * - ``spare_21_NOR2x1_0``
+     - flag kept (flag and no clear)
+   * - ``spare_21_INVx1_1``
+     - core reset released
+   * - ``spare_21_AO32x1_0``
+     - next state: reset released and (load5 and clip, or kept)
+   * - ``spare_21_SDFHx1_0``, ``spare_21_INVx1_2``
+     - the flag and its true value
+   * - ``spare_21_AO32x1_1``
+     - new D of ``hs_rdata[2]``: rdata2, or startsel and w3 and the flag
+
+On the stand-in the proof passed in 31 s (26 s in the checker, 4 threads):
+
+.. code-block:: text
+
+   final: flag flop spare_21_SDFHx1_0
+   final: ladder stages cells adders mapped, u_core_regs.saturated on spare_21_SDFHx1_0 QN, inverted
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   final: "hints":"data only. With them: ladder: it served"
+   final: eqcheck exit 0
+
+Once the layout stage has written its netlist and spare list, you prove them with
+``make eco-final-eq`` and no variables.
+
+Faults
+------
+
+Each check was run once on a bad input. Every such job ended without an answer (exit 2) when the
+budget ran out, which fails the check as a difference would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Result
+   * - Tap table with the sat taps of lanes 1 and 2 swapped
+     - the tap proofs (600 s budget)
+     - sat1 and sat2 not proved after 503 s and 499 s, the other 15 proved, exit 1 (20 min 40 s)
+   * - Stand-in with lane 1's sat tap moved to lane 2's net (``_14017_``)
+     - ``make eco-final-eq``
+     - exit 2 after 8 min 25 s, one point undecided: the D input of ``u_core_regs.saturated``
+   * - Stand-in with no pairing line for the spare flop
+     - the same job, 300 s budget
+     - exit 2 after 4 min 18 s, one point undecided: the D input of ``u_core_regs.hs_rdata[2]``,
+       which reads the flag
+   * - Release 1.2's synthesized netlist against the patched RTL
+     - the job of ``make eq`` (600 s budget)
+     - exit 2 after 8 min 21 s, 21,382 points undecided
+
+.. code-block:: text
+
+   taps: sat1 _14017_ (_46070_) NOT proved: eqcheck exit 2, 503 s
+   taps: sat2 _28335_ (_58887_) NOT proved: eqcheck exit 2, 499 s
+   taps: 15 proved, 2 not proved, 0 left to the spare cells (build/eco1/fault/taps/proofs.txt)
+
+   final: "hints":"data only. With them: ladder: budget-exhausted: 1 compare points are not decided: _5908_[0]@1"
+   final: eqcheck exit 2
+   make: *** [tools/eco.mk:47: eco-final-eq] Error 2
+
+The third row shows that the pairing line is needed: without it the checker does not find the
+flag in the spare flop.
+
+Not checked
+-----------
+
+* The stand-in is no layout. Placement, routing, timing, the flop's clock leaf and scan link and
+  the tie cells of the used spares are the layout stage's, and its netlist has still to be
+  proved with ``make eco-final-eq``.
+* The proofs hold under the job's terms: ``scan_en`` at 0, no glitch check on clocks and resets,
+  clock gates read as enables, an x of the RTL free to take any value, and the RTL free to power
+  up in any state.
+* A sat tap is proved only in its product with the lane's nsign tap, and rdata2 only as the load
+  value with 0 while the flop holds. Other uses of these nets need their own proof.
+* The list of changed registers in the job of the routed netlist (``saturated`` and
+  ``hs_rdata[2]``) is fixed in the make file. A layout that changes other registers' logic needs
+  them added, or the proof ends without an answer. The hints cannot make a wrong netlist pass.
+* A wrong tap or netlist ends without an answer (exit 2) after the budget, not with a difference
+  (exit 1), so a failed run says only which proof failed, not why. The finder's values tell the
+  cause faster.
+* The finder reads an x of the RTL as 0 and draws registers that the netlist lacks at random.
+  Its candidates are only candidates, and the proofs decide.
