@@ -98,18 +98,13 @@ Proofs
 output and a copy of the routed netlist the tapped net (for a sat term, the AND of it and the
 lane's nsign tap), and the checker proves the two whole designs equal with ``scan_en`` held at
 0 and release 1.2's synthesis hints. A tap counts as proved only where the job exits 0, and the
-target passes only where all are proved. The 17 jobs took 5 minutes:
-
-.. code-block:: text
-
-   taps: load5 _13418_ (_45476_) proved: Verdict: EQUIVALENT (exit 0), 18 s
-   taps: sat1 _28335_ (_58887_) proved: Verdict: EQUIVALENT (exit 0), 17 s
-   taps: rdata2 _43527_ (_71260_) proved: Verdict: EQUIVALENT (exit 0), 15 s
-   taps: 17 proved, 0 not proved, 0 left to the spare cells (build/eco1/taps/proofs.txt)
+target passes only where all are proved. The 17 jobs took 5 minutes and proved every tap, and
+``build/eco1/taps/proofs.txt`` holds a line a tap. The checker's own lines from these runs are in
+the tools README, section Change 1 lines.
 
 ``make eco-synth`` synthesizes the patched copy (``build/eco1/src``) with the release's script
 into ``build/eco1/synth/LANES5``, the netlist that the change's sign-off configuration names, and
-``make eco-eq`` proves it equal to the patched RTL:
+``make eco-eq`` proves it equal to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +124,6 @@ into ``build/eco1/synth/LANES5``, the netlist that the change's sign-off configu
      - 10,232
      - -290.2 ps
      - 33 s synthesis, 14 s proof
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   eq: eqcheck exit 0
 
 ``make eco-final-eq`` proves a changed routed netlist equal to the patched RTL. It reads
 ``build/eco1/final/6_final.v`` and ``build/eco1/spares_used.txt``, which the layout stage
@@ -174,15 +164,8 @@ the next state on D and the flag's complement on QN.
    * - ``spare_21_AO32x1_1``
      - new D of ``hs_rdata[2]``: rdata2, or startsel and w3 and the flag
 
-On the stand-in the proof passed in 31 s (26 s in the checker, 4 threads):
-
-.. code-block:: text
-
-   final: flag flop spare_21_SDFHx1_0
-   final: ladder stages cells adders mapped, u_core_regs.saturated on spare_21_SDFHx1_0 QN, inverted
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   final: "hints":"data only. With them: ladder: it served"
-   final: eqcheck exit 0
+On the stand-in the proof passed in 31 s (26 s in the checker, 4 threads), with the flag on
+``spare_21_SDFHx1_0`` and the hints serving.
 
 Once the layout stage has written its netlist and spare list, you prove them with
 ``make eco-final-eq`` and no variables.
@@ -212,16 +195,6 @@ budget ran out, which fails the check as a difference would.
    * - Release 1.2's synthesized netlist against the patched RTL
      - the job of ``make eq`` (600 s budget)
      - exit 2 after 8 min 21 s, 21,382 points undecided
-
-.. code-block:: text
-
-   taps: sat1 _14017_ (_46070_) NOT proved: eqcheck exit 2, 503 s
-   taps: sat2 _28335_ (_58887_) NOT proved: eqcheck exit 2, 499 s
-   taps: 15 proved, 2 not proved, 0 left to the spare cells (build/eco1/fault/taps/proofs.txt)
-
-   final: "hints":"data only. With them: ladder: budget-exhausted: 1 compare points are not decided: _5908_[0]@1"
-   final: eqcheck exit 2
-   make: *** [tools/eco.mk:47: eco-final-eq] Error 2
 
 The third row shows that the pairing line is needed: without it the checker does not find the
 flag in the spare flop.
