@@ -36,6 +36,13 @@ help:
 	@echo "make eco-src        change 1's patches applied to a copy of the sources in build/eco1/src"
 	@echo "make eco-final      change 1 on release 1.2's routed database: spares wired, nets routed, final views"
 	@echo "make eco-signoff    change 1 from its patches to its own checks and its whole sign-off"
+	@echo "make eco-tap-table  nets of release 1.2's routed netlist that change 1 taps, into build/eco1/taps.txt"
+	@echo "make eco-taps       equivalence of each tap with its term of the RTL"
+	@echo "make eco-synth      synthesis of the patched copy in build/eco1/src"
+	@echo "make eco-eq         equivalence of that netlist with the patched RTL"
+	@echo "make eco-standin    stand-in for the changed routed netlist, from spare cells and the taps"
+	@echo "make eco-final-eq   equivalence of the changed routed netlist with the patched RTL"
+	@echo "                    (ECO_FINAL_NETLIST and ECO_SPARES name another netlist and spare list)"
 	@echo "make signoff        release 1.2 and then change 1, each with its whole sign-off and the own checks"
 
 # Synthesis, equivalence and the layout stages
@@ -44,6 +51,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # Reference model and vectors
 vectors:

@@ -48,7 +48,6 @@ eco-lanes: eco-src
 # folder of their own, so release 1.2's build stays as it is.
 ECO_LAYOUT = $(abspath $(ECO_BUILD))
 ECO_BASE = $(LAYOUT_FINAL)
-ECO_TAPS ?= $(ECO_LAYOUT)/taps.txt
 ECO_RESULTS = $(ECO_LAYOUT)/work/results/asap7/terceira_enc/base
 # The flag's clock leaf lies within the reach (um) of the spare flop, and
 # every touched net keeps below the held layers.
@@ -61,12 +60,12 @@ ECO_MAKE = $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) WORK_HOME=$(ECO_LAYOUT)
 eco-edit: $(ECO_LAYOUT)/edit.def
 
 # Wire the spares and tap the nets
-$(ECO_LAYOUT)/edit.def: $(ECO_BASE)/6_final.gds $(ECO_TAPS) $(call stamp,$(ECO_ROOT)/flow/eco1_edit.tcl)
+$(ECO_LAYOUT)/edit.def: $(ECO_BASE)/6_final.gds $(ECO_LAYOUT)/taps.txt $(call stamp,$(ECO_ROOT)/flow/eco1_edit.tcl)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco1_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco1_base.sdc
 	SIGNOFF_MODE=func $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_edit \
-	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TAPS=$(ECO_TAPS) ECO1_BASE_SPEF=$(ECO_BASE)/6_final.spef ECO1_LEAF_REACH=$(ECO_LEAF_REACH) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TAPS=$(ECO_LAYOUT)/taps.txt ECO1_BASE_SPEF=$(ECO_BASE)/6_final.spef ECO1_LEAF_REACH=$(ECO_LEAF_REACH) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
 	  > $(ECO_LAYOUT)/edit.log 2>&1 || { grep -E "ERROR|change 1" $(ECO_LAYOUT)/edit.log | tail -20; exit 1; }
 	grep "^change 1" $(ECO_LAYOUT)/edit.log
 	$(call layout_def,$(ECO_LAYOUT)/edit.odb,$@)
@@ -178,7 +177,7 @@ eco-checks: $(ECO_FINAL)/6_final.gds
 
 eco-signoff: eco-src eco-synth eco-eq eco-final eco-place-timing eco-timing eco-final-eq eco-picture eco-handoff
 	status=0; \
-	for target in eco-taps-proof eco-lanes eco-checks eco-abstract; do \
+	for target in eco-taps eco-lanes eco-checks eco-abstract; do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run signoff/terceira_enc_eco1.toml --out build/signoff/eco1-full || status=1; \
@@ -191,3 +190,26 @@ eco-abstract: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
 	$(MAKE) --no-print-directory eco-handoff
 	$(PYTHON) $(ECO_ROOT)/scripts/abstract_compare.py --before $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
 	  --after $(ECO_LAYOUT)/handoff/$(HANDOFF_DESIGN).lef
+
+# Taps of the change in release 1.2's routed netlist
+RELEASE_FINAL ?= build/flow/final
+ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
+ECO_STANDIN = $(ECO_BUILD)/standin
+
+.PHONY: eco-tap-table eco-standin
+
+eco-tap-table: $(ECO_TAP_TABLE)
+
+$(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(RELEASE_FINAL)/6_final.v $(RELEASE_FINAL)/6_final.def
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_taps.py find --netlist $(RELEASE_FINAL)/6_final.v --def $(RELEASE_FINAL)/6_final.def \
+	  --out $@ $(RTL_FILES)
+
+# Stand-in for the changed routed netlist, until the layout stage writes it
+# It wires spare cells to the taps as the layout stage would, with no
+# placement or routing, so that the proof of the routed netlist can be run.
+eco-standin: $(ECO_STANDIN)/6_final.v
+
+$(ECO_STANDIN)/6_final.v: $(ECO_TAP_TABLE) $(call stamp,scripts/eco_standin.py) $(RELEASE_FINAL)/6_final.v
+	$(PYTHON) scripts/eco_standin.py --netlist $(RELEASE_FINAL)/6_final.v --taps $(ECO_TAP_TABLE) \
+	  --out $@ --spares $(ECO_STANDIN)/spares_used.txt
