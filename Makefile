@@ -40,7 +40,6 @@ help:
 	@echo "make eco-taps       equivalence of each tap with its term of the RTL"
 	@echo "make eco-synth      synthesis of the patched copy in build/eco1/src"
 	@echo "make eco-eq         equivalence of that netlist with the patched RTL"
-	@echo "make eco-standin    stand-in for the changed routed netlist, from spare cells and the taps"
 	@echo "make eco-final-eq   equivalence of the changed routed netlist with the patched RTL"
 	@echo "                    (ECO_FINAL_NETLIST and ECO_SPARES name another netlist and spare list)"
 	@echo "make signoff        release 1.2 and then change 1, each with its whole sign-off and the own checks"

@@ -60,12 +60,12 @@ ECO_MAKE = $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) WORK_HOME=$(ECO_LAYOUT)
 eco-edit: $(ECO_LAYOUT)/edit.def
 
 # Wire the spares and tap the nets
-$(ECO_LAYOUT)/edit.def: $(ECO_BASE)/6_final.gds $(ECO_LAYOUT)/taps.txt $(call stamp,$(ECO_ROOT)/flow/eco1_edit.tcl)
+$(ECO_LAYOUT)/edit.def: $(ECO_BASE)/6_final.gds $(ECO_TAP_TABLE) $(call stamp,$(ECO_ROOT)/flow/eco1_edit.tcl)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco1_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco1_base.sdc
 	SIGNOFF_MODE=func $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_edit \
-	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TAPS=$(ECO_LAYOUT)/taps.txt ECO1_BASE_SPEF=$(ECO_BASE)/6_final.spef ECO1_LEAF_REACH=$(ECO_LEAF_REACH) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO1_DIR=$(ECO_LAYOUT) ECO1_TAPS=$(abspath $(ECO_TAP_TABLE)) ECO1_BASE_SPEF=$(ECO_BASE)/6_final.spef ECO1_LEAF_REACH=$(ECO_LEAF_REACH) ECO1_TOP_LAYER=$(ECO_TOP_LAYER) \
 	  > $(ECO_LAYOUT)/edit.log 2>&1 || { grep -E "ERROR|change 1" $(ECO_LAYOUT)/edit.log | tail -20; exit 1; }
 	grep "^change 1" $(ECO_LAYOUT)/edit.log
 	$(call layout_def,$(ECO_LAYOUT)/edit.odb,$@)
@@ -192,24 +192,13 @@ eco-abstract: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
 	  --after $(ECO_LAYOUT)/handoff/$(HANDOFF_DESIGN).lef
 
 # Taps of the change in release 1.2's routed netlist
-RELEASE_FINAL ?= build/flow/final
 ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
-ECO_STANDIN = $(ECO_BUILD)/standin
 
-.PHONY: eco-tap-table eco-standin
+.PHONY: eco-tap-table
 
 eco-tap-table: $(ECO_TAP_TABLE)
 
-$(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(RELEASE_FINAL)/6_final.v $(RELEASE_FINAL)/6_final.def
+$(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(LAYOUT_FINAL)/6_final.gds
 	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_taps.py find --netlist $(RELEASE_FINAL)/6_final.v --def $(RELEASE_FINAL)/6_final.def \
-	  --out $@ $(RTL_FILES)
-
-# Stand-in for the changed routed netlist, until the layout stage writes it
-# It wires spare cells to the taps as the layout stage would, with no
-# placement or routing, so that the proof of the routed netlist can be run.
-eco-standin: $(ECO_STANDIN)/6_final.v
-
-$(ECO_STANDIN)/6_final.v: $(ECO_TAP_TABLE) $(call stamp,scripts/eco_standin.py) $(RELEASE_FINAL)/6_final.v
-	$(PYTHON) scripts/eco_standin.py --netlist $(RELEASE_FINAL)/6_final.v --taps $(ECO_TAP_TABLE) \
-	  --out $@ --spares $(ECO_STANDIN)/spares_used.txt
+	$(PYTHON) scripts/eco_taps.py find --netlist $(LAYOUT_FINAL)/6_final.v --def $(LAYOUT_FINAL)/6_final.def \
+	  --top-layer $(ECO_TOP_LAYER) --out $@ $(RTL_FILES)

@@ -30,7 +30,11 @@ START = "u_core_regs.state == 3'd1 && !u_core_regs.parameter_access"
 # The hs_rdata[2] flop sits behind a clock gate, so its D pin (rdata2) is
 # defined as the value that it loads, and 0 while it holds. A sat term is tapped on its own but only its product with the lane's nsign
 # tap is used, so it is compared as that product.
-TERMS = [("load5", "u_requant.load5", None)]
+TERMS = [
+    ("nvalid4", "~u_requant.r4_valid", None),
+    ("nbeat4", "~u_requant.r4_beat[28]", None),
+    ("stall", "u_requant.stall", None),
+]
 for lane in range(LANES):
     TERMS.append((f"nsign{lane}", f"~u_requant.g_lane[{lane}].rounded[41]", None))
 for lane in range(LANES):
@@ -38,7 +42,7 @@ for lane in range(LANES):
                   f"~u_requant.g_lane[{lane}].shifted[41] & u_requant.g_lane[{lane}].saturate",
                   f"nsign{lane}"))
 TERMS += [
-    ("wd2", "u_core_regs.write_word[2]", None),
+    ("nwd2", "~u_core_regs.write_word[2]", None),
     ("w3", "u_core_regs.word == 2'd3", None),
     ("regwr", "u_core_regs.register_write", None),
     ("nrst", "~u_core_regs.rst_n", None),
@@ -486,6 +490,32 @@ def placements(def_path):
     return places
 
 
+# Read the highest metal of each routed net from the DEF
+# A tapped net is routed again, so one with wires above the change's top
+# layer cannot be tapped without touching the held layers.
+
+def routed_levels(def_path):
+    levels = {}
+    inside = False
+    name = None
+    with open(def_path, errors="replace") as layout:
+        for line in layout:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                found = re.match(r"\s*- (\S+)", line)
+                if found:
+                    name = found.group(1).replace("\\", "")
+                    levels[name] = 0
+                for metal in re.findall(r"(?:ROUTED|NEW) M(\d+)", line):
+                    levels[name] = max(levels[name], int(metal))
+    if not levels:
+        fail(f"no routed nets in {def_path}")
+    return levels
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -533,11 +563,15 @@ def find(args):
     nets, drivers, loads, free = simulate_netlist(ports, instances, cells, values, generator)
     report(f"{len(nets)} nets simulated, {len(free)} of them free")
     places = placements(args.def_path)
+    levels = routed_levels(args.def_path)
+    top_level = int(args.top_layer.lstrip("M"))
+    high = set(net for net, level in levels.items() if level > top_level)
+    report(f"{len(high)} nets have wires above {args.top_layer} and are not tapped")
 
     # Collect candidates of each term
     by_value = {}
     for net, value in nets.items():
-        if net in drivers:
+        if net in drivers and net.replace("\\", "") not in high:
             by_value.setdefault(value, []).append(net)
     candidates = {}
     complements = {}
@@ -568,7 +602,8 @@ def find(args):
                 else:
                     target = terms[name]
                     candidates[name] = [net for net, value in nets.items()
-                                        if net in drivers and value & mask == target]
+                                        if net in drivers and net.replace("\\", "") not in high
+                                        and value & mask == target]
             options = candidates[name]
             if name in PREFERRED_LOAD:
                 instance, pin = PREFERRED_LOAD[name]
@@ -677,6 +712,7 @@ def main():
     search.add_argument("--def", dest="def_path", required=True)
     search.add_argument("--rtl-dir", default="rtl")
     search.add_argument("--seed", type=int, default=1)
+    search.add_argument("--top-layer", default="M5")
     search.add_argument("--out", required=True)
     search.add_argument("rtl", nargs="+")
 
