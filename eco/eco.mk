@@ -5,6 +5,7 @@ ECO_BUILD ?= build/eco1
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
 ECO_SOURCES = $(shell cd $(ECO_ROOT) && find rtl tb tests model -type f | sort) design.json
+ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
 
 .PHONY: eco-src eco-model-test eco-lanes
 
@@ -192,7 +193,6 @@ eco-abstract: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
 	  --after $(ECO_LAYOUT)/handoff/$(HANDOFF_DESIGN).lef
 
 # Taps of the change in release 1.2's routed netlist
-ECO_TAP_TABLE ?= $(ECO_BUILD)/taps.txt
 
 .PHONY: eco-tap-table
 
