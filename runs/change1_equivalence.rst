@@ -34,62 +34,69 @@ that D pin where it is among the candidates.
      - Driver
      - Candidates
      - Proof
-   * - load5
-     - ``u_requant.load5``
-     - ``_13418_``
-     - ``_45476_`` (AND3, clock gate enable of R5)
-     - 1
-     - proved, 18 s
+   * - nvalid4, nbeat4, stall
+     - ``~r4_valid``, ``~r4_beat[28]`` and ``stall`` of ``u_requant``, the R5 load's inputs
+     - ``_02179_``, ``_00031_``, ``net3868``
+     - QN of ``r4_valid`` and of ``r4_beat[28]``, ``rebuffer3868``
+     - 1, 1, 2
+     - proved, 12 to 15 s
    * - nsign0 .. nsign4
      - ``~g_lane[l].rounded[41]``
      - ``net1296``, ``_06163_``, ``_06205_``, ``net1299``, ``_06289_``
      - rebuffers of lanes 0 and 3, the QN of ``rounded[41]`` of lanes 1, 2 and 4
      - 2 each
-     - proved, 16 to 19 s
+     - proved, 11 to 14 s
    * - sat0 .. sat4
      - nsign and sat equal ``~shifted[41] & saturate``
      - ``_13836_``, ``_28335_``, ``_14017_``, ``_28545_``, ``_14224_``
      - ``_45889_``, ``_58887_``, ``_46070_``, ``_59097_``, ``_46269_``
      - 1 each
-     - proved, 14 to 17 s
-   * - wd2
-     - ``u_core_regs.write_word[2]``
-     - ``_12768_``
-     - ``_44826_`` (INV of ``command_data[98]``'s QN)
+     - proved, 12 to 14 s
+   * - nwd2
+     - ``~u_core_regs.write_word[2]``
+     - ``_07164_``
+     - QN of ``command_data[98]``
      - 1
-     - proved, 15 s
+     - proved, 14 s
    * - w3
      - ``u_core_regs.word == 3``
      - ``_23018_``
      - ``_53751_``
      - 1
-     - proved, 14 s
+     - proved, 12 s
    * - regwr
      - ``u_core_regs.register_write``
      - ``_23019_``
      - ``_53752_``
      - 1
-     - proved, 15 s
+     - proved, 11 s
    * - nrst
      - ``~u_core_regs.rst_n``
-     - ``net1588``
-     - ``rebuffer1588``
-     - 4 (``net1585``, ``net1590`` and ``_12625_`` as well)
-     - proved, 14 s
+     - ``_12625_``
+     - ``_44679_`` (the AO22 of the core reset and ``test_mode``)
+     - 1
+     - proved, 11 s
    * - startsel
      - state is START and no parameter access
      - ``_13598_``
      - ``_45653_``
      - 1
-     - proved, 15 s
+     - proved, 11 s
    * - rdata2
      - load value of ``hs_rdata[2]``, 0 while it holds
      - ``_43527_``
      - ``_71260_`` (D pin of ``hs_rdata[2]``)
      - 1
-     - proved, 15 s
+     - proved, 11 s
 
-Every term has a single net, so none has to be built from spares. The finder ran in 13 s.
+Every term has a single net, so none has to be built from spares. The finder ran in 10 s.
+
+A tapped net is routed again, and the change keeps its wires below M6, so the finder leaves out
+the 3,210 nets of release 1.2 with wires above M5. That rule changed four terms of the first
+table. The R5 load (``_13418_``, the enable of R5's clock gates) runs on M6 and M7, so the
+change builds it from its three inputs with a spare NOR3. The write data bit ``_12768_`` and the
+reset nets ``net1585`` and ``net1588`` reach M6, so the change taps the QN of
+``command_data[98]`` with a spare inverter, and the core reset's AO22 ahead of its buffers.
 
 Proofs
 ------
@@ -98,7 +105,7 @@ Proofs
 output and a copy of the routed netlist the tapped net (for a sat term, the AND of it and the
 lane's nsign tap), and the checker proves the two whole designs equal with ``scan_en`` held at
 0 and release 1.2's synthesis hints. A tap counts as proved only where the job exits 0, and the
-target passes only where all are proved. The 17 jobs took 5 minutes and proved every tap, and
+target passes only where all are proved. The 19 jobs of the final table took 4 minutes and proved every tap, and
 ``build/eco1/taps/proofs.txt`` holds a line a tap. The checker's own lines from these runs are in
 the tools README, section Change 1 lines.
 
@@ -136,39 +143,18 @@ RTL's stages the proof ended without an answer after 661 s, since that synthesis
 attention products differently from release 1.2, and with release 1.2's stages unchanged after
 510 s.
 
-Until the layout stage runs, ``make eco-standin`` writes a stand-in
-(``build/eco1/standin/6_final.v`` and its ``spares_used.txt``): release 1.2's netlist with 12
-spare cells of clusters 21 and 22 wired to the taps, with no placement or routing. The flag is
-``spare_21_SDFHx1_0``, clocked from the ``clk`` leaf of ``u_core_regs.framing_error``, which holds
-the next state on D and the flag's complement on QN.
+Before the layout stage existed, a development script wrote a stand-in for the changed netlist:
+release 1.2's netlist with 12 spare cells of clusters 21 and 22 wired to the first table's taps,
+with no placement or routing. The proof passed on it in 31 s, and the faults below were run on
+it. The script was dropped once the layout stage wrote the real netlist.
 
-.. list-table:: Flag logic of the stand-in
-   :header-rows: 1
+On the layout stage's netlist (``build/eco1/final/6_final.v``, the spare flop
+``spare_22_SDFHx1_0``) ``make eco-final-eq`` passed in 28 s:
 
-   * - Spare cell
-     - Function
-   * - ``spare_21_AOI22x1_0``, ``spare_22_AOI22x1_0``, ``spare_21_NAND2x1_0``
-     - clip of lanes 0 and 1, 2 and 3, and 4, inverted
-   * - ``spare_21_NAND3x1_0``
-     - clip of any lane
-   * - ``spare_22_NAND3x1_0``, ``spare_21_INVx1_0``
-     - write of 1 to STATUS bit 2
-   * - ``spare_21_NOR2x1_0``
-     - flag kept (flag and no clear)
-   * - ``spare_21_INVx1_1``
-     - core reset released
-   * - ``spare_21_AO32x1_0``
-     - next state: reset released and (load5 and clip, or kept)
-   * - ``spare_21_SDFHx1_0``, ``spare_21_INVx1_2``
-     - the flag and its true value
-   * - ``spare_21_AO32x1_1``
-     - new D of ``hs_rdata[2]``: rdata2, or startsel and w3 and the flag
+::
 
-On the stand-in the proof passed in 31 s (26 s in the checker, 4 threads), with the flag on
-``spare_21_SDFHx1_0`` and the hints serving.
-
-Once the layout stage has written its netlist and spare list, you prove them with
-``make eco-final-eq`` and no variables.
+  final: "hints":"data only. With them: ladder: it served"
+  final: eqcheck exit 0
 
 Faults
 ------
@@ -202,9 +188,8 @@ flag in the spare flop.
 Not checked
 -----------
 
-* The stand-in is no layout. Placement, routing, timing, the flop's clock leaf and scan link and
-  the tie cells of the used spares are the layout stage's, and its netlist has still to be
-  proved with ``make eco-final-eq``.
+* The faults of the routed netlist's proof were run on the stand-in, not on the layout stage's
+  netlist.
 * The proofs hold under the job's terms: ``scan_en`` at 0, no glitch check on clocks and resets,
   clock gates read as enables, an x of the RTL free to take any value, and the RTL free to power
   up in any state.
