@@ -156,9 +156,11 @@ eco-final-check: $(ECO_FINAL)/6_final.gds
 	  --netlist $(ECO_LAYOUT)/synth/LANES$(LANES)/terceira_enc.synth.v --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  --spares-used $(ECO_SPARES)
 
+ECO_HOLD_REPORT ?= $(ECO_LAYOUT)/hold_classes.rst
+
 eco-hold-classes: $(ECO_FINAL)/6_final.gds
 	$(PYTHON) $(ECO_ROOT)/scripts/hold_classes.py --netlist $(ECO_FINAL)/6_final.v \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(ECO_LAYOUT)/hold_classes.rst --spares-used $(ECO_SPARES)
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(ECO_HOLD_REPORT) --spares-used $(ECO_SPARES)
 
 eco-handoff: $(ECO_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_LAYOUT)/handoff HANDOFF_FINAL=$(ECO_FINAL)
@@ -178,7 +180,7 @@ eco-checks: $(ECO_FINAL)/6_final.gds
 
 eco-signoff: eco-src eco-synth eco-eq eco-final eco-place-timing eco-timing eco-final-eq eco-picture eco-handoff
 	status=0; \
-	for target in eco-taps eco-lanes eco-checks eco-abstract; do \
+	for target in eco-model-test eco-taps eco-lanes eco-checks eco-spare-faults eco-abstract; do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run signoff/terceira_enc_eco1.toml --out build/signoff/eco1-full || status=1; \
@@ -202,3 +204,28 @@ $(ECO_TAP_TABLE): $(call stamp,scripts/eco_taps.py $(RTL_FILES)) $(LAYOUT_FINAL)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_taps.py find --netlist $(LAYOUT_FINAL)/6_final.v --def $(LAYOUT_FINAL)/6_final.def \
 	  --top-layer $(ECO_TOP_LAYER) --out $@ $(RTL_FILES)
+
+# Each spare check fails on the change's layout when the list leaves out
+# the flag's spare flop or the read multiplexer
+ECO_SPARE_FAULTS = $(ECO_LAYOUT)/spare_faults
+
+.PHONY: eco-spare-faults
+
+eco-spare-faults: $(ECO_FINAL)/6_final.gds
+	mkdir -p $(ECO_SPARE_FAULTS)
+	status=0; \
+	for omitted in SDFHx1 AO32x1_0; do \
+	  list=$(ECO_SPARE_FAULTS)/without_$$omitted.txt; \
+	  grep -v "^spare_[0-9]*_$$omitted" $(ECO_SPARES) > $$list; \
+	  for target in check-scan-shift check-slvt-share spare-report eco-final-check eco-hold-classes; do \
+	    if $(MAKE) --no-print-directory $$target $(ECO_CHECK_VARS) SPARES_USED=$$list ECO_SPARES=$$list \
+	        SPARE_REPORT=$(ECO_SPARE_FAULTS)/spare_cells.rst CHECKS_BUILD=$(ECO_SPARE_FAULTS)/checks \
+	        ECO_HOLD_REPORT=$(ECO_SPARE_FAULTS)/hold_classes.rst \
+	        > $(ECO_SPARE_FAULTS)/$$target.$$omitted.log 2>&1; then \
+	      echo "eco-spare-faults: $$target passed without $$omitted: FAIL"; status=1; \
+	    else \
+	      echo "eco-spare-faults: $$target fails without $$omitted, as it must"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status

@@ -13,3 +13,17 @@ terceira_enc,setup_slack_ns,0.029202
 terceira_enc,synth_cells,38581
 terceira_enc,timed_endpoints,54803
 terceira_enc,wire_length_um,297151
+terceira_enc_eco1,bench_cycles_per_pixel,67.3
+terceira_enc_eco1,cell_area_um2,7703.77
+terceira_enc_eco1,core_area_um2,24989
+terceira_enc_eco1,die_area_um2,25719.1
+terceira_enc_eco1,excepted_endpoints,710
+terceira_enc_eco1,exceptions,9
+terceira_enc_eco1,hold_slack_ns,0.00823
+terceira_enc_eco1,max_delays_ns,0.867
+terceira_enc_eco1,period_ns,0.867
+terceira_enc_eco1,power_mw,45.4492
+terceira_enc_eco1,setup_slack_ns,0.023366
+terceira_enc_eco1,synth_cells,38516
+terceira_enc_eco1,timed_endpoints,54808
+terceira_enc_eco1,wire_length_um,298008
