@@ -94,7 +94,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 foreach term {nsign0 nsign1 nsign2 nsign3 nsign4 sat0 sat1 sat2 sat3 sat4 nvalid4 nbeat4 stall
-  nwd2 w3 regwr nrst startsel rdata2} {
+  nwd2 w3 regwr rst startsel rdata2} {
   if { ![dict exists $taps $term] } {
     stop "no tap for $term"
   }
@@ -422,6 +422,7 @@ set no_set [spare $flag_cluster OAI21x1 0 "no set"]
 set write_data [spare $flag_cluster INVx1 0 "write data bit 2"]
 set keep [spare $flag_cluster AO32x1 1 "clear or flag low"]
 set next_state [spare $flag_cluster AOI21x1 0 "next state"]
+set reset_inverter [spare $flag_cluster INVx1 2 "core reset"]
 set flag_register [spare $flag_cluster SDFHx1 0 "saturated flag"]
 set flag_buffer [spare $flag_cluster INVx1 1 "flag to the read multiplexer"]
 set read_mux [spare $read_cluster AO32x1 0 "STATUS bit 2 read term"]
@@ -477,10 +478,13 @@ hook $keep A3 [tap regwr]
 hook $keep B1 $flag_n_net
 hook $keep B2 $flag_n_net
 hook $keep Y $keep_net
+set reset_net [new_net eco1_reset]
+hook $reset_inverter A [tap rst]
+hook $reset_inverter Y $reset_net
 set next_net [new_net eco1_next]
 hook $next_state A1 $no_set_net
 hook $next_state A2 $keep_net
-hook $next_state B [tap nrst]
+hook $next_state B $reset_net
 hook $next_state Y $next_net
 hook $flag_register D $next_net
 hook $flag_register CLK $leaf

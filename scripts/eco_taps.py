@@ -45,7 +45,7 @@ TERMS += [
     ("nwd2", "~u_core_regs.write_word[2]", None),
     ("w3", "u_core_regs.word == 2'd3", None),
     ("regwr", "u_core_regs.register_write", None),
-    ("nrst", "~u_core_regs.rst_n", None),
+    ("rst", "u_core_regs.rst_n", None),
     ("startsel", START, None),
     ("rdata2", f"({START}) ? u_core_regs.register_value[2] : "
                "(u_core_regs.state == 3'd3 && u_core_regs.pm_rvalid_ahb) ? "

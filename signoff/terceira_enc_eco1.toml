@@ -125,4 +125,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 37
