@@ -70,12 +70,12 @@ that D pin where it is among the candidates.
      - ``_53752_``
      - 1
      - proved, 11 s
-   * - nrst
-     - ``~u_core_regs.rst_n``
-     - ``_12625_``
-     - ``_44679_`` (the AO22 of the core reset and ``test_mode``)
-     - 1
-     - proved, 11 s
+   * - rst
+     - ``u_core_regs.rst_n``
+     - ``net3825``
+     - ``rebuffer3825`` (an inverter of the core reset tree)
+     - 2
+     - proved, 12 s
    * - startsel
      - state is START and no parameter access
      - ``_13598_``
@@ -96,7 +96,12 @@ the 3,210 nets of release 1.2 with wires above M5. That rule changed four terms 
 table. The R5 load (``_13418_``, the enable of R5's clock gates) runs on M6 and M7, so the
 change builds it from its three inputs with a spare NOR3. The write data bit ``_12768_`` and the
 reset nets ``net1585`` and ``net1588`` reach M6, so the change taps the QN of
-``command_data[98]`` with a spare inverter, and the core reset's AO22 ahead of its buffers.
+``command_data[98]`` with a spare inverter, and the core reset at its active level with another.
+The first layout tapped the core reset's own AO22 (``_12625_``), which also starts the reset path
+of the stream and write port outputs. Its new 100 um branch took their setup at SS from +126.5
+and +110.9 ps to +15.7 and +9.6 ps. The finder takes the candidate nearest the other taps and
+does not weigh slack, so the term became the reset at its active level, whose nearest candidate
+(``net3825``) has 461 ps of slack through it.
 
 Proofs
 ------
@@ -109,9 +114,15 @@ target passes only where all are proved. The 19 jobs of the final table took 4 m
 ``build/eco1/taps/proofs.txt`` holds a line a tap. The checker's own lines from these runs are in
 the tools README, section Change 1 lines.
 
-``make eco-synth`` synthesizes the patched copy (``build/eco1/src``) with the release's script
-into ``build/eco1/synth/LANES5``, the netlist that the change's sign-off configuration names, and
-``make eco-eq`` proves it equal to the patched RTL.
+``make eco-synth`` synthesizes the patched copy (``build/eco1/src``) into
+``build/eco1/synth/LANES5``, the netlist that the change's sign-off configuration names, and
+``make eco-eq`` proves it equal to the patched RTL. The first build used the release's script
+alone. Synthesis keeps the better of two efforts, and on the patched RTL the other one stood and
+built the attention unit's products differently, so that sign-off's ``equiv`` left 73 registers
+of ``u_attention.g_hidden`` undecided after 805 s. The release RTL is now built again to write its
+choices, checked byte for byte against release 1.2's netlist, and the patched copy is built like
+it. The release's effort stood again, 200 of 207 operators were built as in release 1.2, and
+``equiv`` passed in 80 s.
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +137,16 @@ into ``build/eco1/synth/LANES5``, the netlist that the change's sign-off configu
      - 10,231
      - -282.3 ps
      - -
-   * - Patched RTL
+   * - Patched RTL, first build
      - 38,516
      - 10,232
      - -290.2 ps
      - 33 s synthesis, 14 s proof
+   * - Patched RTL, built like release 1.2
+     - 38,312
+     - 10,232
+     - -282.6 ps
+     - 31 s and 30 s synthesis, 10 s proof
 
 ``make eco-final-eq`` proves a changed routed netlist equal to the patched RTL. It reads
 ``build/eco1/final/6_final.v`` and ``build/eco1/spares_used.txt``, which the layout stage
