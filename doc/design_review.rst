@@ -312,3 +312,55 @@ layers from carrying later changes. Release 1.2 fixes all three.
        macro gate, and the register tree is built without them.
      - ``make clock-arrival`` and ``make hold-classes`` in ``make signoff`` (Clock tree record,
        Macro clock trunk)
+
+
+Change 1
+--------
+
+Release 1.3 adds the saturation flag as a metal-only change on the base layers of release 1.2
+(Terceira-ENC specification, Saturation flag). The review of the change's plan found three cases,
+and the change carries the fix of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The flag's clock leaf is chosen for functional skew and the flop then joins the nearest
+       chain, so its chain neighbours sit on other leaves. At FF an SDFHx1 gives about 27 ps from
+       clock to output against 6.8 ps of SI hold and 8 ps of uncertainty, and links between
+       leaves were measured down to -14.2 ps. Only spare inverters and one buffer a cluster are
+       left for delay. On the ``hclk`` chain, hold between the two clocks is not timed in shift,
+       so a miss would go unreported.
+     - serious
+     - The layout stage first picks a live ``clk`` leaf, then puts the flop between two
+       consecutive flops of that leaf's own segment of a ``clk`` chain, and times both new links
+       in shift at FF before routing.
+     - ``make eco-place-timing`` and ``make eco-timing`` (both links in shift at FF), sign-off's
+       slack in shift at FF on the changed layout, and the scan shift simulation through the
+       changed chain in ``make eco-checks`` (Change 1 record)
+   * - C2
+     - At three and five lanes a word's channels come from two groups, and computed channels wait
+       in the pending buffer. An abort flushes them, so a clip in channel 17 sets the flag while no
+       sent word holds a clipped value.
+     - serious
+     - The flag is defined on values computed at R5, and the specification gives the range that an
+       abort allows, at most one word a beam.
+     - the patched testbench's abort run at three, four and five lanes with clips before and after
+       the abort (Change 1 record)
+   * - C3
+     - Release 1.2's own checks reject a used spare. The scan shift check fails on a spare flop on
+       a chain, the floorplan and placement checks count one flop too many, the spare report fails
+       on a spare input off its tie, and the hold class check fails on a hold buffer on a path
+       into a spare, so the changed chain would never be simulated.
+     - serious
+     - The layout stage writes the list of the spares that it used, under their own names, and
+       every own check reads it. Used spares count as design cells, the changed chain is one flop
+       longer with one more inversion, and the remaining spares are judged for reach and mix.
+     - every own check passing on the changed layout in ``make signoff``, and failing once on a
+       list that omits a used spare (``make spare-use-faults``; Change 1 record)

@@ -12,6 +12,12 @@ clean checkout (README, Release 1.2), from the whole sign-off run on that layout
 record, release 1.2 run) and from the views check that ``make handoff`` runs on it. Each table names
 its source.
 
+Release 1.3 changes only metal below M6 of that layout, to add STATUS bit 2 (Terceira-ENC
+interface, Registers). Its abstract is the same as release 1.2's, pin for pin and shape for shape,
+so the floorplan, pins, power and budgets below hold for it unchanged. ``make eco-handoff`` writes
+its views into ``build/eco1/handoff/`` from ``build/eco1/final/``, and the same views check runs
+on them. Use release 1.3's netlist, SPEF, GDS and Liberty models with that abstract.
+
 
 Views
 -----

@@ -333,6 +333,13 @@ nearest ``scan_en`` buffer. Only the connections of spare cells, their tie cells
 nets change. The changed nets are routed on M2 to M5, and every other wire, M6 to M9 and the vias
 above M5 stay as release 1.2 has them.
 
+The change's testbench, model and vectors are patches to the released ones. Every run checks each
+STATUS read against the flag's bounds, and the AHB run goes on to a saturation run: clips in
+chosen channels of every lane and of the last group, values of exactly 127, a clip held by a
+stall with a clear meanwhile, clears swept over a burst, each reset alone with an access right
+after it, and two aborts with clips before and after them. The saturation run also runs at three
+and four lanes.
+
 
 Storage
 -------

@@ -114,3 +114,16 @@ Reads close to a clip or a clear, where the window and the counted words disagre
 either value. A clear in the same cycle as a set is among the swept clears, but the bench cannot
 tell which one it was, so the sweep checks each read against the bounds and that both values
 occur.
+
+Layout
+------
+
+The layout change runs on release 1.2's routed database in ``build/flow/final`` and never writes
+into release 1.2's build. ``make eco-tap-table`` finds the nets that carry the flag logic's terms,
+and ``make eco-taps`` proves each. ``make eco-edit`` wires spares onto them, ``make eco-route``
+routes the changed nets on M2 to M5 with every other net held and splices their wiring into the
+edited DEF, and ``make eco-final`` writes the database, netlist, parasitics and GDS into
+``build/eco1/final``. ``make eco-signoff`` runs all of it, the project's checks on the changed
+layout with the list of used spares, the hand-off views and the change's whole sign-off. The
+Change 1 record gives the spares, taps, nets and slack.
+
