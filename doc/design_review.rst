@@ -362,5 +362,6 @@ and the change carries the fix of each.
      - The layout stage writes the list of the spares that it used, under their own names, and
        every own check reads it. Used spares count as design cells, the changed chain is one flop
        longer with one more inversion, and the remaining spares are judged for reach and mix.
-     - every own check passing on the changed layout in ``make signoff``, and failing once on a
-       list that omits a used spare (``make spare-use-faults``; Change 1 record)
+     - every own check passing on the changed layout in ``make signoff``, and failing on lists
+       that omit a used spare (``make eco-spare-faults`` on the changed layout, ``make
+       spare-use-faults`` on a test layout; Change 1 record, Spare use record)
