@@ -127,3 +127,20 @@ edited DEF, and ``make eco-final`` writes the database, netlist, parasitics and 
 layout with the list of used spares, the hand-off views and the change's whole sign-off. The
 Change 1 record gives the spares, taps, nets and slack.
 
+
+Open
+----
+
+* The bench cannot tell a set that wins over a clear in the same cycle from a clear that wins,
+  since every read comes through the handshake. The swept clears check each read against its
+  bounds and that both values occur.
+* Reads close to a clip or a clear accept either value: 17 of 71 in the saturation run, 3 of 273
+  in framing, 1 of 83 in reset_fabric and 2 of 10 in reset_release.
+* The bounds assume that a clipped value loads R5 at most six words ahead of the next word to
+  leave, or a beam count further for early channels. This follows from the specification and was
+  not measured.
+* 81 mutations of the lines that ``rtl.patch`` changes were run through the bench, and 76 were
+  caught. Three survivors in the flag's register were left undecided by a proof in 600 s each;
+  one needs a clip while the core reset is low, and one swaps the clip bit of one lane in the OR.
+  Neither of the last two has a proof.
+* A clip while ``rst_n`` holds the core in reset is not exercised, and only seed 1 was run.

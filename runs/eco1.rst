@@ -216,25 +216,25 @@ Against release 1.2
      - Release 1.2
      - Release 1.3
      - Check
-   * - Setup at SS, func (register, output)
-     - +29.2, +29.2
-     - +29.2, +23.4
+   * - Setup at SS, TT, FF, func
+     - +29.2, +158.9, +219.6
+     - +29.2, +158.8, +219.7
      - sign-off ``slack``
-   * - Hold at FF, func and shift
-     - +8.2
-     - +8.2
+   * - Hold at SS, TT, FF, func and shift
+     - +26.8, +14.1, +8.2
+     - +26.8, +14.1, +8.2
      - sign-off ``slack``
    * - Register skew at SS
      - 25.7 ps
      - 25.7 ps
      - sign-off ``clocks``
-   * - Port register skew at SS (``clk``)
-     - 17.3 ps
-     - 17.3 ps
+   * - Port register skew at SS in func, ``clk`` and ``hclk``
+     - 11.2, 9.9 ps
+     - 11.1, 9.9 ps
      - sign-off ``clocks``
    * - Clock slew, worst
      - 18.0 ps
-     - 20.0 ps
+     - 20.1 ps (the flag's clock pin)
      - sign-off ``clocks``
    * - Power at SS
      - 45.44 mW
@@ -254,7 +254,7 @@ Against release 1.2
      - ``make spare-report``
    * - Wire length, vias
      - 297,151 um, 426,232
-     - 298,008 um, 426,731
+     - 297,954 um, 426,729
      - sign-off ``routing``
    * - Wire on M6 and M7
      - 48,715 and 19,320 um
@@ -277,9 +277,9 @@ Against release 1.2
      - 8, 10,232
      - ``make check-scan-shift``
 
-The output setup figure is the wr_valid path from the core reset synchronizer. It is +23.4 ps in
-the development run whose record fills this table, against +29.2 ps in release 1.2. [Release
-figures to be confirmed.]
+Sign-off's worst paths are those of release 1.2 in every mode and corner. The change adds five
+timed endpoints (54,808 against 54,803) and one crossing point (1,524), and the patched RTL built
+like release 1.2 has 38,302 cells against 38,581.
 
 Failed on the way
 -----------------

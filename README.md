@@ -12,8 +12,9 @@ fabric clock. The block is built at five lanes: a weight-stationary array of 8 r
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.2 run: `make signoff` on a clean checkout of
-commit b3f9546 with an empty build folder, which rebuilt the layout from the RTL, wrote and
+Release 1.3 (Release 1.3 below) adds STATUS bit 2 as a metal-only change on the layout of
+release 1.2, and moves only the figures listed there. Every figure in the table comes from the
+release 1.2 run: `make signoff` on a clean checkout of commit b3f9546 with an empty build folder, which rebuilt the layout from the RTL, wrote and
 checked the hand-off views, passed every project check and ended its whole sign-off with SIGNOFF
 PASS (record [Whole sign-off](runs/signoff.rst), release 1.2 run). The last column names the
 sign-off check or the make target of that run. The whole sign-off was then run on the same build
@@ -53,6 +54,88 @@ given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are
 | Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each | sign-off `gatesim` |
 
 Power on the workload run is 45.4 mW at SS (estimate, sign-off `power`).
+
+## Release 1.3
+
+Release 1.3 is commit 80e19e8. It adds STATUS bit 2, a sticky flag that is set when
+requantization clips a result at 127 (Terceira-ENC specification, Saturation flag; Terceira-ENC
+interface, Registers), as a metal-only change on the base layers of release 1.2. Release 1.2's
+RTL, scripts and routed database stay as they are, and `make` still builds them:
+
+- the RTL, model and testbench changes are patches in `eco/` ([eco/README.rst](eco/README.rst)),
+  which `make eco-src` applies to a copy of the sources in `build/eco1/src`;
+- the layout change is a run of scripted stages on release 1.2's routed database. Nets of release
+  1.2's netlist that carry the flag logic's terms are tapped, each proved equal to its term, and
+  13 spare cells of two clusters are wired to them. The 37 nets whose connections change are
+  routed on M2 to M5 with every other net held, so that no cell moves and M6 to M9 and the vias
+  above M5 stay as they were (record [Change 1](runs/eco1.rst), picture
+  [eco1.png](runs/eco1.png), record [Change 1 taps and equivalence](runs/change1_equivalence.rst));
+- the change has its own sign-off configuration, `signoff/terceira_enc_eco1.toml`, with the
+  block's locked limits, a `[frozen]` table that starts at release 1.2's routed DEF, and goals of
+  no cell added, removed, moved or resized and no net rerouted beyond the 37 whose connections
+  change.
+
+Signed off:
+
+- `make signoff` on a clean checkout of 80e19e8 with an empty build folder (80 minutes) built
+  release 1.2 and ended its whole sign-off with SIGNOFF PASS (29 checks passed), then built the
+  change and ended the change's whole sign-off with SIGNOFF PASS (30 checks passed; antenna,
+  rebuilt, levels and faults not applicable). The lock check passed in both configurations, with
+  the testbench and vectors locked as released. On the same build the change's whole sign-off
+  ended with SIGNOFF PASS again with `--record` and with `--release` (record
+  [Whole sign-off](runs/signoff.rst), release 1.3 run).
+- Every own check passed on both layouts in the same `make signoff`. On the changed layout: the
+  tap proofs, the patched model's self-test, the workload and saturation runs at three and four
+  lanes, scan shift through the changed chain, four-state reset of the patched RTL, SLVT share,
+  stall reach, port slack, monitor supply drop, floorplan and scan targets, the spare cell
+  report, hold classes, clock arrival, the views check and the monitor trial, each spare check
+  failing on lists that leave out a used spare, and the abstract held to release 1.2's.
+
+### Targets of this release
+
+| Target | Result | Check |
+|---|---|---|
+| STATUS bit 2 as the specification gives it | 12 testbench runs pass on the patched RTL, the synthesized and the routed netlist; the AHB run goes on to the saturation run, which also passes at three and four lanes; 29 of 30 and 18 of 20 mutants caught, 99.50% lines and 98.84% branches | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make eco-lanes`, `make eco-model-test` |
+| Metal only: no cell added, removed, moved or resized, fill unchanged | 0, 0, 0, 0; base layers and placement unchanged | sign-off `frozen`, `goals` |
+| Nets rerouted at most those whose connections change | 37 of 37 (listed in the Change 1 record) | goal `nets_rerouted` |
+| M6 to M9 and the vias above M5 held; clock tree, ports, pins, pin order and outline kept | no change on V5 to M9; one clock pin added to the tree, the flag's, as the listed exception | sign-off `frozen` |
+| The flag's flop on a live `clk` leaf, between two consecutive flops of that leaf on a `clk` chain | `clknet_leaf_73_clk`, 0.9 ps from the mean arrival of the 87 registers it reads and feeds; chain 3, now 1,417 flops | Change 1 record, `make check-scan-shift` |
+| Both new scan links timed in shift at FF before routing | hold +30.3 and +38.3 ps at placement, +32.4 and +37.4 ps routed | `make eco-place-timing`, `make eco-timing` |
+| Timing met with spare cells only | the set path at SS +32.4 ps at placement, +42.1 ps routed; the block's setup at SS +29.2 ps and hold at FF +8.2 ps as in release 1.2 | `make eco-timing`, sign-off `slack` |
+| `equiv` against the patched RTL synthesized again, `rtl` against the patched RTL | both passed; the routed netlist also proved equal to the patched RTL, and each of 19 taps to its term | sign-off `equiv`, `rtl`; `make eco-final-eq`, `make eco-taps` |
+| Used spares listed and read by every own check | 13 spares listed; every check passes with the list, and each spare check fails on two lists that leave out a used spare | `make eco-checks`, `make eco-spare-faults` |
+| Spare report after the change | 13 used and 647 left; every row point within 18.84 um of a cluster that keeps spares; each kind's reach from the cells left, at most 30.1 um (AOI22x1) around cluster 22 | [runs/eco1_spare_cells.rst](runs/eco1_spare_cells.rst) |
+| Hand-off views of release 1.3, abstract unchanged | GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC and pin order written and checked; 235 pins and 51 obstruction shapes equal to release 1.2's | `make eco-handoff`, `make eco-abstract` |
+
+### Figures that moved from release 1.2
+
+Release 1.2's figures are those of its release run (commit b3f9546), and release 1.3's those of
+its release run (commit 80e19e8). Figures not listed did not move, among them every setup and
+hold slack of sign-off, the port skew at SS, the drop, the hold buffers and the placed cells.
+Paths and power through the SRAMs rest on their typical-only views, so those figures are
+estimates.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Registers, flops on the chains | 10,231 | 10,232 (the flag's spare flop on chain 3) |
+| Spare cells used, left | 0, 660 | 13, 647 |
+| Synthesized cells (the patched RTL built like release 1.2) | 38,581 | 38,302 |
+| Register skew at SS, largest clock slew | 25.7 ps, 18.0 ps | 25.7 ps, 20.1 ps (at the flag's clock pin) |
+| Wire length, vias | 297,151 um, 426,232 | 297,954 um, 426,729 |
+| Wire on M6 and M7 | 48,715 and 19,320 um | 48,715 and 19,320 um |
+| Power on the workload at SS | 45.44 mW | 45.45 mW |
+| Port slack at SS, stream and write outputs, setup | +126.5, +110.9 ps | +125.9, +110.2 ps |
+| Stall reach | 357 register data pins, 7,832 registers frozen | 358, 7,833 (the flag's flop) |
+| DRC markers in rules that stock blocks break, not judged | 51,127 | 51,135 |
+| Timed endpoints | 54,803 | 54,808 |
+
+### Building release 1.2 alone
+
+`make signoff-base` builds release 1.2 from the RTL to GDS, runs its own checks and its whole
+sign-off (`signoff run signoff/terceira_enc.toml`), as `make signoff` did at release 1.2. `make
+signoff` runs `make signoff-base` first and then `make eco-signoff`, which builds the change on
+the routed database that `make signoff-base` leaves in `build/flow/final`. Release 1.2 also
+rebuilds from its own commit, b3f9546, as the next section shows for releases 1.0 and 1.1.
 
 ## Release 1.2
 
@@ -293,7 +376,7 @@ Open, and not part of what is signed off:
 
 ## Status
 
-The design is signed off at release 1.2. Known weaknesses:
+The design is signed off at release 1.3, on the base layers of release 1.2. Known weaknesses:
 
 - Of the seven mutants that survived release 1.0's two draws (sign-off's own and a review draw
   with seed 2), two are now caught by new checks in the fabric reset and stalls runs. Five stay
@@ -344,6 +427,25 @@ The design is signed off at release 1.2. Known weaknesses:
   slack check, the monitor supply check, the monitor trial and the spare cell report are the project's own checks for targets that sign-off does not measure; the
   floorplan check and the placed-design audit hold the floorplan and scan targets in CI.
 
+- Change 1's tap finder takes the candidate net nearest the other taps and weighs neither slack
+  nor load. Its first choice for the core reset lay on the reset path of the stream and write
+  outputs and took their setup to +15.7 and +9.6 ps; the reset is now tapped on a net with 461 ps
+  of slack through it (record Change 1). Port slack and sign-off time the rest.
+- The saturation run cannot tell a set that wins over a clear in the same cycle from a clear that
+  wins, since reads come through the handshake, and reads close to a clip or a clear accept either
+  value (17 of 71 in the saturation run). Of 81 mutations of the flag's RTL lines, 5 survived: 3
+  undecided by a proof in 600 s each, 2 argued harmless without a proof ([eco/README.rst](eco/README.rst),
+  Open).
+- The faults of the routed netlist's own proof were run on a stand-in netlist from a development
+  script, not on the layout stage's netlist (record Change 1 taps and equivalence).
+- After the change, eight kinds of spare cell reach farther than 20 um around cluster 22, up to
+  30.1 um for AOI22x1; the report gives the reach of each kind and does not bound it.
+- The final database of release 1.3 is read back from the spliced DEF, which carries no
+  dont_touch; the stage sets it again on the spares and their tie nets. Its abstract lists the
+  supply pins in another order than release 1.2's, so the two are compared block by block.
+- `make spare-use-faults` takes 14 minutes and runs outside CI and `make signoff`;
+  `make eco-spare-faults` runs the same checks on the changed layout in `make signoff`.
+
 RTL freeze: commit 08a8e8e, five lanes, outline 226.8 by 113.4 um (die 25,719 um2, core 224.64 by
 111.24 um). One RTL change followed, commit 80c126b, which cut the output FIFO to the three
 entries that the stall rule needs (records RTL freeze and Output FIFO depth).
@@ -362,6 +464,7 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
+| `eco/` | Change 1: the patches to the RTL, model, testbench and design file, and its make rules |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
 ## Tests
@@ -369,7 +472,9 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 The test command is `bash .ci/run`. It runs the model self-test, checks that the committed vectors equal
 the generator's output, tests the macro models, runs sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks (`signoff run signoff/terceira_enc.toml --only lock,design,bench,coverage,mutants`),
-the workload run at three and four lanes, synthesis, the equivalence check of the netlist, the flow
+the workload run at three and four lanes, change 1's `lock`, `design` and `bench` checks on the
+patched copy (`signoff run signoff/terceira_enc_eco1.toml --only lock,design,bench`), synthesis,
+the equivalence check of the netlist, the flow
 through placement with the constraint, macro and supply audit, the floorplan and scan check, and
 sign-off's early checks on the placed design.
 
@@ -377,7 +482,9 @@ sign-off's early checks on the placed design.
 the routed database (`make eco`), writes and checks the hand-off views, counts the hold buffers by
 class, runs the project's own checks (output FIFO bound, placed-design audit, floorplan and scan
 targets, reset X, scan shift, SLVT share, stall reach, port slack, the supply drop at the monitor
-pins and the spare cell report) and then the whole sign-off.
+pins and the spare cell report) and then the whole sign-off. It then builds change 1 on that
+routed database (`make eco-signoff`) and runs the same checks on the changed layout with the list
+of used spares, and the change's whole sign-off.
 It fails when any of them fails. `make handoff` alone writes the views for SoC integration into
 `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift` at the slow and the
 fast corner, the routed netlist, SPEF, the SDC of both modes and the pin order), checks them as an
@@ -389,4 +496,4 @@ integrator uses them, and routes a stand-in monitor out of the keep-out at a top
 The project needs these installed tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts
 with the ASAP7 platform, the synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout, Python 3 and
-`jq`. `.ci/run` installs `jq` if it is missing.
+`jq` and `patch`. `.ci/run` installs `jq` and `patch` if they are missing.
