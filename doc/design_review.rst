@@ -364,4 +364,4 @@ and the change carries the fix of each.
        longer with one more inversion, and the remaining spares are judged for reach and mix.
      - every own check passing on the changed layout in ``make signoff``, and failing on lists
        that omit a used spare (``make eco-spare-faults`` on the changed layout, ``make
-       spare-use-faults`` on a test layout; Change 1 record, Spare use record)
+       spare-use-faults`` on a test layout; records Change 1 and Spares used by a change)

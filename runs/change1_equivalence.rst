@@ -165,12 +165,8 @@ with no placement or routing. The proof passed on it in 31 s, and the faults bel
 it. The script was dropped once the layout stage wrote the real netlist.
 
 On the layout stage's netlist (``build/eco1/final/6_final.v``, the spare flop
-``spare_22_SDFHx1_0``) ``make eco-final-eq`` passed in 28 s:
-
-::
-
-  final: "hints":"data only. With them: ladder: it served"
-  final: eqcheck exit 0
+``spare_22_SDFHx1_0``) ``make eco-final-eq`` passed in 28 s, with the hints serving and the
+checker's exit 0 (its lines are in the tools README, Change 1 lines).
 
 Faults
 ------

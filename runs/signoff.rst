@@ -3,8 +3,9 @@ Whole sign-off
 
 Whole runs of the sign-off command were made on the routed five-lane layouts: two on the first
 layouts, the release 1.0 runs on the layout of the hold repair by class, the release 1.1 runs on
-the layout with the monitor route, and the release 1.2 runs on the layout with the spare cells,
-each of the last three rebuilt by ``make signoff`` from a clean checkout.
+the layout with the monitor route, the release 1.2 runs on the layout with the spare cells, and
+the release 1.3 runs on that layout with change 1, each of the last four rebuilt by ``make
+signoff`` from a clean checkout.
 
 First run
 ---------
@@ -407,6 +408,56 @@ the whole sign-off ended as the release run did:
 The release 1.0 layout of the later commit e46dee5, whose changes are records and documentation,
 was rebuilt the same way and gave the same figures. It served as release 1.0 in the comparison of
 the Monitor route record.
+
+
+Release 1.3 run
+---------------
+
+Release 1.3 adds STATUS bit 2 as a metal-only change on release 1.2's routed database (record
+Change 1), with its own configuration, ``signoff/terceira_enc_eco1.toml``. Its run is ``make
+signoff`` on a clean checkout of commit 80e19e8 with an empty build folder, which took 80 minutes.
+It built release 1.2 and ended that whole sign-off with SIGNOFF PASS (29 passed, the figures of
+the release 1.2 run), then built the change, passed every project check on the changed layout,
+and ended the change's whole sign-off as follows:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  frozen       16 of 16 items passed, 161 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 258 s
+   PASS  routing      6 of 6 items passed, 278 s
+   PASS  drc          3 of 3 items passed, 627 s
+   PASS  mutants      2 of 2 items passed, 683 s
+   PASS  gatesim      24 of 24 items passed, 696 s
+   PASS  rtl          7 of 7 items passed, 854 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=67.3 synth_cells=38302 die_area_um2=25719 core_area_um2=24989
+     cell_area_um2=7703.8 wire_length_um=2.9795e+05 power_mw=45.449 period_ns=0.867
+     setup_slack_ns=0.029202 hold_slack_ns=0.00823 timed_endpoints=54808 exceptions=9
+     excepted_endpoints=710 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check compared the locked limits of the change and the testbench and vectors, locked as
+released, with the project's copies. The frozen check found no change on the base layers, the
+placement, the ports, pins, pin order and outline, or on V5 to M9, and one on the clock tree, the
+flag's clock pin, which ``frozen.except`` lists. The goals held every cell count at 0 and the
+rerouted nets at 37. The record check compared the figures with the change's rows of
+``runs/signoff.csv``, written by a development run of the change (record Change 1).
+On the same build the change's whole sign-off ended with SIGNOFF PASS twice more:
+
+.. code-block:: text
+
+   RECORD_LINES
+
+Every setup and hold slack is that of release 1.2, in every mode and corner, with the same worst
+paths. The register skew at SS is 25.7 ps and the largest clock slew 20.1 ps, at the flag's clock
+pin. What was not run or not judged is as in release 1.2's run: the drc check ran the deck on 56
+of the die's 276 windows and did not judge 51,135 markers in 15 rules that stock blocks also
+break, and paths, power and drop through the SRAMs rest on their typical-only views.
 
 
 Rebuilds of releases 1.0 and 1.1

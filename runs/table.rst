@@ -239,9 +239,28 @@ Whole sign-off runs
      - -
      - 0
      - 7,704
+   * - Change 1, first layout, core reset tapped at its AO22 (sign-off with --record, then equiv
+       failed on the first synthesis of the patched RTL)
+     - GDS
+     - +23.4
+     - 0
+     - +26.8 / +8.2
+     - -
+     - 0
+     - 7,704
+   * - Release 1.3 run, clean checkout of 80e19e8: release 1.2 and change 1, each SIGNOFF PASS
+       (change 1 also with --record and --release)
+     - GDS
+     - +29.2
+     - 0
+     - +26.8 / +8.2
+     - -
+     - 0
+     - 7,704
 
 The whole runs are described in the record Whole sign-off, the layout runs of the hold repair in
 the record Hold repair by class, and those of the monitor route in the record Monitor route. The
 run with ideal port drivers is described in the record Views check, Inputs with an ideal driver,
 and the runs of release 1.2 in the records Clock tree (Macro clock trunk), Pin freeze and Whole
-sign-off.
+sign-off. The runs of change 1 are described in the records Change 1 and Change 1 taps and
+equivalence.
