@@ -223,40 +223,47 @@ proc new_net { name } {
   return $net
 }
 
-# Find the clock leaves that no gate switches off
-# The walk follows buffers and inverters from the clk port and stops at
-# every clock gate, so its leaves are live whenever the core runs.
-set live_leaves {}
-set frontier [list [[$block findBTerm clk] getNet]]
-set seen [dict create]
-while { [llength $frontier] > 0 } {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  if { [dict exists $seen [$net getName]] } {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [$iterm isOutputSignal] } {
+# Walk a buffer tree from a port
+# The walk follows the cells whose masters match the pattern and gives each
+# net that drives the named pin of a flop.
+proc tree_nets { port masters pin } {
+  set nets {}
+  set frontier [list [[$::block findBTerm $port] getNet]]
+  set seen [dict create]
+  while { [llength $frontier] > 0 } {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if { [dict exists $seen [$net getName]] } {
       continue
     }
-    if { [is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
-      incr sinks
-    } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-          lappend frontier [$out getNet]
+    dict set seen [$net getName] 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [is_flop $inst] && [[$iterm getMTerm] getName] eq $pin } {
+        incr loads
+      } elseif { [regexp $masters [[$inst getMaster] getName]] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend frontier [$out getNet]
+          }
         }
       }
     }
+    if { $loads > 0 } {
+      lappend nets $net
+    }
   }
-  if { $sinks > 0 } {
-    lappend live_leaves $net
-  }
+  return $nets
 }
+
+# Find the clock leaves that no gate switches off
+# The walk follows buffers and inverters from the clk port and stops at
+# every clock gate, so its leaves are live whenever the core runs.
+set live_leaves [tree_nets clk {^(BUF|INV|CKINV)} CLK]
 puts "change 1: [llength $live_leaves] clk leaves without a clock gate"
 
 # Choose the flag's leaf
@@ -375,32 +382,8 @@ puts [format "change 1: chain link %s to %s, %.1f um around the spare flop" [$ch
 # The tree holds inverter pairs. A net that drives scan enables carries
 # scan_en, so only such nets are taken.
 set best ""
-set frontier [list [[$block findBTerm scan_en] getNet]]
-set seen [dict create]
-while { [llength $frontier] > 0 } {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  if { [dict exists $seen [$net getName]] } {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set enables 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    if { [[$iterm getMTerm] getName] eq "SE" && [is_flop $inst] } {
-      incr enables
-    } elseif { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-          lappend frontier [$out getNet]
-        }
-      }
-    }
-  }
-  if { $enables > 0 && [within_layers $net] } {
+foreach net [tree_nets scan_en {^(BUF|INV)} SE] {
+  if { [within_layers $net] } {
     set driver [driver_of $net]
     set gap [distance [location $driver] $flop_place]
     if { $best eq "" || $gap < $best_gap } {
