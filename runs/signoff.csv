@@ -23,7 +23,7 @@ terceira_enc_eco1,hold_slack_ns,0.00823
 terceira_enc_eco1,max_delays_ns,0.867
 terceira_enc_eco1,period_ns,0.867
 terceira_enc_eco1,power_mw,45.4492
-terceira_enc_eco1,setup_slack_ns,0.023366
-terceira_enc_eco1,synth_cells,38516
+terceira_enc_eco1,setup_slack_ns,0.029202
+terceira_enc_eco1,synth_cells,38302
 terceira_enc_eco1,timed_endpoints,54808
-terceira_enc_eco1,wire_length_um,298008
+terceira_enc_eco1,wire_length_um,297954
