@@ -239,8 +239,8 @@ Whole sign-off runs
      - -
      - 0
      - 7,704
-   * - Change 1, first layout, core reset tapped at its AO22 (sign-off with --record, then equiv
-       failed on the first synthesis of the patched RTL)
+   * - Change 1, first layout, core reset tapped at its AO22: whole sign-off with --record, 28
+       passed, equiv undecided against the first synthesis of the patched RTL
      - GDS
      - +23.4
      - 0
