@@ -447,11 +447,16 @@ placement, the ports, pins, pin order and outline, or on V5 to M9, and one on th
 flag's clock pin, which ``frozen.except`` lists. The goals held every cell count at 0 and the
 rerouted nets at 37. The record check compared the figures with the change's rows of
 ``runs/signoff.csv``, written by a development run of the change (record Change 1).
-On the same build the change's whole sign-off ended with SIGNOFF PASS twice more:
+On the same build the change's whole sign-off ended with SIGNOFF PASS twice more. The record run
+renewed the change's rows of ``runs/signoff.csv``, and the release run's report gives the verdict
+PASS with the release flag set and no check left out:
 
 .. code-block:: text
 
-   RECORD_LINES
+   --record:  N/A   record       14 figures were written to runs/signoff.csv, not compared
+              SIGNOFF PASS terceira_enc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   --release: PASS  record       16 of 16 items passed, 0 s
+              SIGNOFF PASS terceira_enc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every setup and hold slack is that of release 1.2, in every mode and corner, with the same worst
 paths. The register skew at SS is 25.7 ps and the largest clock slew 20.1 ps, at the flag's clock

@@ -82,7 +82,8 @@ Signed off:
   change and ended the change's whole sign-off with SIGNOFF PASS (30 checks passed; antenna,
   rebuilt, levels and faults not applicable). The lock check passed in both configurations, with
   the testbench and vectors locked as released. On the same build the change's whole sign-off
-  ended with SIGNOFF PASS again with `--record` and with `--release` (record
+  ended with SIGNOFF PASS again with `--record` (29 passed, record not applicable since it wrote
+  `runs/signoff.csv`) and with `--release` (30 passed, release flag set, nothing open; record
   [Whole sign-off](runs/signoff.rst), release 1.3 run).
 - Every own check passed on both layouts in the same `make signoff`. On the changed layout: the
   tap proofs, the patched model's self-test, the workload and saturation runs at three and four
