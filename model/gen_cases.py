@@ -65,6 +65,74 @@ def junk(rng, count):
     return [(0, 1 if k == 2 else 0, model.pack_pixel(random_pixel(rng))) for k in range(count)]
 
 
+# Saturation case: channel c reads input c % 8 through the centre tap alone, and its type sets
+# the input value at which it clips. A trigger pixel drives one input to 127 or -128.
+
+SATURATION_TYPES = {
+    0: "low", 24: "high", 17: "high", 26: "low", 19: "high", 27: "low",
+    4: "low", 12: "high", 23: "low", 31: "round",
+}
+
+# Weight, bias, scale and shift of each type at gate 256
+SATURATION_SETTINGS = {
+    "high": (1, 1, 1, 0),       # r = x + 1, clips at x = 127 only
+    "low": (-1, 0, 2, 1),       # r = -x, clips at x = -128 only
+    "round": (1, 128, 1, 1),    # r = (x + 129) >> 1, 127.5 rounds up to a clip at x = 127 only
+    "edge_high": (1, 0, 4, 2),  # r = x, 127 at x = 127
+    "edge_low": (-1, -1, 1, 0), # r = -x - 1, 127 at x = -128
+}
+
+# Inputs at which some channel clips at 127, and at -128
+SATURATION_HIGH = {c % 8 for c, kind in SATURATION_TYPES.items() if kind in ("high", "round")}
+SATURATION_LOW = {c % 8 for c, kind in SATURATION_TYPES.items() if kind == "low"}
+
+
+def saturation_params(rng):
+    parts = {"weight": [[[0] * model.INPUTS for _ in range(model.TAPS)] for _ in range(model.CHANNELS)],
+             "bias": [], "scale": [], "shift": [],
+             "w1": [[rng.randrange(-128, 128) for _ in range(32)] for _ in range(8)],
+             "b1": [rng.randrange(-2000, 2000) for _ in range(8)],
+             "w2": [[0] * 8 for _ in range(32)], "b2": [2048] * 32}
+    for c in range(model.CHANNELS):
+        kind = SATURATION_TYPES.get(c, "edge_high" if (c // 8) % 2 == 0 else "edge_low")
+        weight, bias, scale, shift = SATURATION_SETTINGS[kind]
+        parts["weight"][c][4][c % 8] = weight
+        parts["bias"].append(bias)
+        parts["scale"].append(scale)
+        parts["shift"].append(shift)
+    filler = [rng.getrandbits(128) for _ in range(model.ROWS)]
+    return build_rows(parts, filler)
+
+
+def quiet_pixel(rng, edges):
+    """A pixel that clips no channel; with edges, some inputs sit where a channel gives 127."""
+    pixel = []
+    for i in range(model.INPUTS):
+        top = 126 if i in SATURATION_HIGH else 127
+        bottom = -127 if i in SATURATION_LOW else -128
+        pick = rng.randrange(8) if edges else 7
+        pixel.append(top if pick == 0 else bottom if pick == 1 else rng.randrange(bottom, top + 1))
+    return pixel
+
+
+def saturation_offer(rng, beams, count, triggers, edges=False, steps=None, extra=0):
+    """Pixels of one revolution with trigger values {(step, beam): {input: value}}."""
+    if steps is None:
+        steps = count
+    lines = []
+    for s in range(steps + (1 if extra else 0)):
+        for b in range(beams if s < steps else extra):
+            pixel = quiet_pixel(rng, edges)
+            for i, value in triggers.get((s, b), {}).items():
+                pixel[i] = value
+            lines.append((1 if s == 0 and b == 0 else 0, 1 if b == beams - 1 else 0, model.pack_pixel(pixel)))
+    return lines
+
+
+def every_beam(steps, beams, inputs):
+    return {(s, b): dict(inputs) for s in steps for b in range(beams)}
+
+
 def case_plan(name, rng):
     """Register settings and offered pixels of each revolution of a case."""
     plan = []
@@ -109,6 +177,24 @@ def case_plan(name, rng):
         add(1, 1, 8, 16, offer(rng, 8, 16))
         add(1, 1, 8, 16, offer(rng, 8, 16, steps=11, bad_beam=7))
         add(1, 2, 8, 16, offer(rng, 8, 16))
+    elif name == "saturation":
+        # No clip, with values that give 127 exactly
+        add(1, 2, 8, 16, saturation_offer(rng, 8, 16, {}, edges=True))
+        # One clipped value every other output step, each in its own channel
+        solo = {(2, 0): {0: -128}, (4, 7): {7: 127}, (6, 3): {4: 127}, (8, 5): {7: -128},
+                (10, 2): {3: 127}, (12, 6): {4: -128}, (14, 1): {1: 127}, (0, 4): {2: -128}}
+        add(1, 1, 8, 16, saturation_offer(rng, 8, 16, solo))
+        # Channel 31 clipped in every beam of every output step
+        add(1, 1, 8, 16, saturation_offer(rng, 8, 16, every_beam(range(16), 8, {7: 127})))
+        # Two aborts by an early start after nine steps and three beams, each followed by a
+        # revolution without a clip. Clips at output 1 come before the abort, and those at output 4
+        # (channels 4 and 27) and outputs 6 and 7 (channel 26) near it or after it.
+        broken = {(1, 2): {0: 127}}
+        broken.update(every_beam([4], 8, {4: -128, 3: -128}))
+        broken.update(every_beam([6, 7], 8, {2: -128}))
+        for _ in range(2):
+            add(1, 1, 8, 16, saturation_offer(rng, 8, 16, broken, steps=9, extra=3))
+            add(1, 2, 8, 16, saturation_offer(rng, 8, 16, {}))
     else:
         raise ValueError(name)
 
@@ -275,7 +361,10 @@ def generate(name):
     rng = random.Random(seed)
     configs, lines = case_plan(name, rng)
     revolutions, _ = model.decode_stream(lines, configs)
-    rows = choose_params(rng, revolutions)
+    if name == "saturation":
+        rows = saturation_params(rng)
+    else:
+        rows = choose_params(rng, revolutions)
 
     params, revolutions, status, blocks, words = model.run_case(rows, configs, lines)
     folder = os.path.join(ROOT, name)
@@ -292,14 +381,14 @@ def generate(name):
               [(tuser << 65) | (tlast << 64) | data for tuser, tlast, data in lines], 17)
     for lanes in model.LANE_CHOICES:
         write_hex(os.path.join(folder, "expected_l%d.hex" % lanes),
-                  [(kind << 54) | (addr << 32) | data for kind, addr, data in words[lanes]], 14)
+                  [model.encode_word(*word) for word in words[lanes]], 15)
     counts = [len(configs), len(lines)] + [len(words[lanes]) for lanes in model.LANE_CHOICES]
     write_hex(os.path.join(folder, "counts.hex"), counts, 8)
 
     results = [y for block in blocks for c in range(32) for y in block.results[c]]
     gates = [g for block in blocks if block.gates is not None for g in block.gates]
     restarts = sum(1 for block in blocks if block.gates is None)
-    optional = sum(1 for kind, _, _ in words[4] if kind == model.OPTIONAL)
+    optional = sum(1 for kind, _, _, _ in words[4] if kind == model.OPTIONAL)
     print("case %s (seed %08x): %d revolutions, %d stream lines, %d words (%d optional) at each lane count"
           % (name, seed, len(configs), len(lines), len(words[4]), optional))
     for rev in revolutions:
@@ -308,10 +397,14 @@ def generate(name):
     print("  results: " + spread(results, [(0, 0), (1, 31), (32, 63), (64, 95), (96, 126), (127, 127)]))
     print("  gates:   " + spread(gates, [(0, 0), (1, 63), (64, 127), (128, 191), (192, 255), (256, 256)])
           + "  (+%d steps at the restart gate 256)" % restarts)
+    print("  words with a clipped channel: " + ", ".join(
+        "%d at LANES %d (%d early)" % (sum(1 for word in words[lanes] if word[3]), lanes,
+                                      sum(1 for word in words[lanes] if word[3] & 2))
+        for lanes in model.LANE_CHOICES))
     return name, len(configs), len(lines), [len(words[lanes]) for lanes in model.LANE_CHOICES], optional
 
 
-CASES = ("workload", "dil1", "minbeams", "config_change", "framing", "short", "aborts")
+CASES = ("workload", "dil1", "minbeams", "config_change", "framing", "short", "aborts", "saturation")
 
 
 def main():

@@ -141,6 +141,11 @@ def requantize(acc, bias, scale, shift, gate):
     return result
 
 
+def saturates(acc, bias, scale, shift, gate):
+    """True where requantization clips r at 127, which sets STATUS bit 2."""
+    return round_shift((acc + bias) * combined_scale(scale, gate), shift) > 127
+
+
 # Attention
 
 def attention(params, results):
@@ -197,6 +202,18 @@ def requantize_step(params, acc, gates):
     return results
 
 
+def saturation_step(params, acc, gates):
+    """Clipped channels of one output step, by channel and beam.
+
+    Channels past 31 carry zero parameters in the block, so they never clip and are left out.
+    """
+    clips = []
+    for c in range(CHANNELS):
+        gate = 256 if gates is None else gates[c]
+        clips.append([saturates(value, params.bias[c], params.scale[c], params.shift[c], gate) for value in acc[c]])
+    return clips
+
+
 # Order of computation
 
 def emission_order(dilation, count):
@@ -239,6 +256,17 @@ def step_words(lanes, beams):
     return [(w, b) for _, _, w in word_plan(lanes) for b in range(beams)]
 
 
+def early_channels(lanes):
+    """Channels of each word whose values load R5 in an earlier pass than the one that sends it.
+
+    They wait in the pending buffer, and at five lanes word 4 waits there whole.
+    """
+    early = {}
+    for g, t, w in word_plan(lanes):
+        early[w] = [c for c in range(4 * w, 4 * w + 4) if t != 8 or c // lanes != g]
+    return early
+
+
 def word_address(output, beam, word):
     return ((output & 0xFFF) << 10) | ((beam & 0x7F) << 3) | (word & 0x7)
 
@@ -248,6 +276,17 @@ def word_data(results, beam, word):
     for k in range(4):
         data |= results[4 * word + k][beam] << (8 * k)
     return data
+
+
+def word_clips(clips, beam, word, early):
+    """Clip bits of a word: bit 0 for a clipped channel loaded as the word is sent, bit 1 for an early one."""
+    late_clip = any(clips[c][beam] for c in range(4 * word, 4 * word + 4) if c not in early)
+    early_clip = any(clips[c][beam] for c in early)
+    return int(late_clip) | (int(early_clip) << 1)
+
+
+def encode_word(kind, addr, data, clip):
+    return (clip << 56) | (kind << 54) | (addr << 32) | data
 
 
 # Stream framing
@@ -368,12 +407,13 @@ def decode_stream(lines, configs):
 # Result words
 
 class Block:
-    def __init__(self, revolution, output, results, gates, kind):
+    def __init__(self, revolution, output, results, gates, kind, clips=None):
         self.revolution = revolution
         self.output = output
         self.results = results
         self.gates = gates
         self.kind = kind
+        self.clips = clips
 
 
 def guaranteed_outputs(previous, broken):
@@ -412,8 +452,9 @@ def compute_blocks(params, revolutions, cache=None):
                 if key not in cache:
                     cache[key] = accumulate(params, rev.steps, o, rev.dilation, rev.beams, rev.count)
                 results = requantize_step(params, cache[key], gates)
+                clips = saturation_step(params, cache[key], gates)
                 members[index].append(len(blocks))
-                blocks.append(Block(index, o, results, gates, kind))
+                blocks.append(Block(index, o, results, gates, kind, clips))
                 gates = attention(params, results)[0]
 
         if rev.fault is not None:
@@ -430,12 +471,59 @@ def compute_blocks(params, revolutions, cache=None):
 
 
 def expected_words(revolutions, blocks, lanes):
+    """(kind, address, data, clip bits) of every word in emission order."""
     words = []
+    early = early_channels(lanes)
     for block in blocks:
         beams = revolutions[block.revolution].beams
         for w, b in step_words(lanes, beams):
-            words.append((block.kind, word_address(block.output, b, w), word_data(block.results, b, w)))
+            words.append((block.kind, word_address(block.output, b, w), word_data(block.results, b, w),
+                          word_clips(block.clips, b, w, early[w])))
     return words
+
+
+# Saturation flag
+
+def discarded_words(words, sent, lanes, first, last):
+    """Words among words[first:last] whose channels an abort can leave in the pending buffer.
+
+    The range is a run of optional words: the broken revolution, and any outputs of the one
+    before that the abort may cut. For each beam it is the first word of that beam that did not
+    leave. At four lanes each group sends its own word, so there is none.
+    """
+    if lanes == 4:
+        return []
+    found = []
+    beams = set()
+    for index in range(first, last):
+        beam = (words[index][1] >> 3) & 0x7F
+        if sent[index] or beam in beams:
+            continue
+        beams.add(beam)
+        found.append(index)
+    return found
+
+
+def flag_bounds(words, sent, lanes):
+    """Lowest and highest STATUS bit 2 once every sent word has left, counted from a reset.
+
+    A sent word with a clipped channel must have set the flag. A word that an abort discarded
+    may have set it too.
+    """
+    low = any(words[i][3] for i in range(len(words)) if sent[i])
+    high = low
+    index = 0
+    while index < len(words):
+        if words[index][0] != OPTIONAL:
+            index += 1
+            continue
+        end = index
+        while end < len(words) and words[end][0] == OPTIONAL:
+            end += 1
+        for i in discarded_words(words, sent, lanes, index, end):
+            high = high or bool(words[i][3])
+        index = end
+    return int(low), int(high)
 
 
 def run_case(params_rows, configs, lines):
@@ -501,12 +589,13 @@ def main(argv):
 
     failed = False
     for lanes in LANE_CHOICES:
-        optional = sum(1 for kind, _, _ in words[lanes] if kind == OPTIONAL)
-        line = "  LANES %d: %d words, %d optional" % (lanes, len(words[lanes]), optional)
+        optional = sum(1 for kind, _, _, _ in words[lanes] if kind == OPTIONAL)
+        clipped = sum(1 for _, _, _, clip in words[lanes] if clip)
+        line = "  LANES %d: %d words, %d optional, %d with a clipped channel" % (lanes, len(words[lanes]), optional, clipped)
         path = os.path.join(args.case, "expected_l%d.hex" % lanes)
         if os.path.exists(path):
             stored = read_hex(path)
-            computed = [(kind << 54) | (addr << 32) | data for kind, addr, data in words[lanes]]
+            computed = [encode_word(*word) for word in words[lanes]]
             if stored == computed:
                 line += ", matches expected_l%d.hex" % lanes
             else:

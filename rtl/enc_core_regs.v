@@ -24,6 +24,7 @@ module enc_core_regs (
   output reg  [12:0]  cfg_steps,
   input  wire         err_framing,
   input  wire         err_start,
+  input  wire         clip,
   input  wire         busy
 );
 
@@ -48,6 +49,7 @@ module enc_core_regs (
   reg [127:0] command_data;
   reg         framing_error;
   reg         start_error;
+  reg         saturated;
 
   // Synchronize the request
   enc_sync u_req_sync (
@@ -122,7 +124,7 @@ module enc_core_regs (
   assign register_value = (word == 2'd0) ? {30'd0, cfg_dilation, cfg_enable} :
                           (word == 2'd1) ? {24'd0, cfg_beams} :
                           (word == 2'd2) ? {19'd0, cfg_steps} :
-                                           {23'd0, busy, 6'd0, start_error, framing_error};
+                                           {23'd0, busy, 5'd0, saturated, start_error, framing_error};
 
   always @(posedge clk) begin
     if (state == STATE_START && !parameter_access)
@@ -168,6 +170,16 @@ module enc_core_regs (
       start_error <= 1'b1;
     else if (register_write && word == 2'd3 && write_word[1])
       start_error <= 1'b0;
+  end
+
+  // Saturation flag: set by a clip at R5, cleared by a written 1, a set wins
+  always @(posedge clk) begin
+    if (!rst_n)
+      saturated <= 1'b0;
+    else if (clip)
+      saturated <= 1'b1;
+    else if (register_write && word == 2'd3 && write_word[2])
+      saturated <= 1'b0;
   end
 
 endmodule

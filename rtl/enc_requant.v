@@ -15,7 +15,8 @@ module enc_requant #(
   output reg                  r5_valid,
   output reg  [LANES*8-1:0]   r5_y,
   output reg  [30:0]          r5_beat,
-  output wire                 rq_busy
+  output wire                 rq_busy,
+  output wire                 r5_clip
 );
 
   `include "enc_defs.vh"
@@ -34,6 +35,7 @@ module enc_requant #(
   wire load3;
   wire load4;
   wire load5;
+  wire [LANES-1:0] clip;
 
   // Move every beat, load data for tap 8 only
   assign load1 = !stall & p1_valid & p1_beat[BEAT_LAST];
@@ -136,9 +138,15 @@ module enc_requant #(
         if (load5)
           r5_y[lane*8 +: 8] <= shifted[41] ? 8'd0 : (saturate ? 8'd127 : {1'b0, shifted[6:0]});
       end
+
+      // A value above 127 is clipped as it loads R5
+      assign clip[lane] = load5 & !shifted[41] & saturate;
     end
   endgenerate
 
   assign rq_busy = r1_valid | r2_valid | r3_valid | r4_valid | r5_valid;
+
+  // Some lane clips a value at 127 as it loads R5
+  assign r5_clip = |clip;
 
 endmodule

@@ -131,6 +131,7 @@ module terceira_enc #(
   wire [LANES*8-1:0]  r5_y;
   wire [30:0]         r5_beat;
   wire                rq_busy;
+  wire                r5_clip;
   wire                out_busy;
 
   // Reset synchronizers
@@ -344,7 +345,8 @@ module terceira_enc #(
     .r5_valid (r5_valid),
     .r5_y     (r5_y),
     .r5_beat  (r5_beat),
-    .rq_busy  (rq_busy)
+    .rq_busy  (rq_busy),
+    .r5_clip  (r5_clip)
   );
 
   // Channel attention
@@ -435,6 +437,7 @@ module terceira_enc #(
     .cfg_steps     (cfg_steps),
     .err_framing   (err_framing),
     .err_start     (err_start),
+    .clip          (r5_clip),
     .busy          (busy)
   );
 

@@ -1,18 +1,26 @@
 #!/usr/bin/env bash
-# Testbench workload run at three and four lanes
+# Testbench runs at three and four lanes
 set -u
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=${ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
+design=${DESIGN:-$root/design.json}
 build=${BUILD_DIR:-$root/build/tb/lanes}
-test_name=${TEST:-workload}
+tests=${TESTS:-${TEST:-workload}}
 lane_counts=${LANE_COUNTS:-"3 4"}
 failed=0
 
 mkdir -p "$build"
 
-# Take the RTL files and include folders from the design description
-files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") || exit 1
-includes=$(python3 -c 'import json,sys; print(" ".join("-I" + d for d in json.load(open(sys.argv[1])).get("inc") or []))' "$root/design.json") || exit 1
+# Take the RTL and bench files, include folders and bench defines from the design description,
+# whose paths start at the root
+read_design() {
+  python3 -c "import json,sys; d=json.load(open(sys.argv[1])); $1" "$design"
+}
+files=$(read_design 'print(" ".join(d["files"]))') || exit 1
+includes=$(read_design 'print(" ".join("-I" + p for p in d.get("inc") or []))') || exit 1
+bench_files=$(read_design 'print(" ".join(d["bench"]["files"]))') || exit 1
+defines=$(read_design 'print(" ".join("-D%s=%s" % item for item in (d["bench"].get("defines") or {}).items()))') || exit 1
+macros=$(dirname "${bench_files%% *}")/macros
 
 # The kit's clock-gate model relies on timing checks, so a plain latch stands in for it here
 cat > "$build/clock_gate_cell.v" <<'EOF'
@@ -33,25 +41,28 @@ for lanes in $lane_counts; do
   echo "LANES $lanes: building"
   if ! (cd "$root" && verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-UNOPTFLAT --top-module tb_terceira_enc --Mdir "$dir/obj" -o bench \
-        -GLANES="$lanes" -DBENCH_SETS_LANES $includes \
-        "$build/clock_gate_cell.v" tb/macros/fakeram_256x64.v tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v \
-        $files tb/tb_terceira_enc.sv) > "$dir/build.log" 2>&1; then
+        -GLANES="$lanes" -DBENCH_SETS_LANES $defines $includes \
+        "$build/clock_gate_cell.v" $macros/fakeram_256x64.v $macros/fakeram_256x128.v $macros/fakeregfile_128x64.v \
+        $files $bench_files) > "$dir/build.log" 2>&1; then
     echo "LANES $lanes: FAIL (build, see $dir/build.log)"
     failed=1
     continue
   fi
 
-  # Run from the project root, where the vectors are
-  echo "LANES $lanes: running +test=$test_name"
-  (cd "$root" && "$dir/obj/bench" "+test=$test_name" +period_ns=0.867) > "$dir/run.log" 2>&1
-  verdict=$(grep -v -E '^(- |FIGURE |SIGNOFF |$)' "$dir/run.log" | tail -n 1)
-  figure=$(grep '^FIGURE ' "$dir/run.log" | tail -n 1)
-  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$dir/run.log"; then
-    echo "LANES $lanes: PASS ${figure}"
-  else
-    echo "LANES $lanes: FAIL ($(grep -m 1 ' ERROR ' "$dir/run.log" || echo "$verdict"); see $dir/run.log)"
-    failed=1
-  fi
+  # Run from the root, where the vectors are
+  for test_name in $tests; do
+    log=$dir/run_$test_name.log
+    echo "LANES $lanes: running +test=$test_name"
+    (cd "$root" && "$dir/obj/bench" "+test=$test_name" +period_ns=0.867) > "$log" 2>&1
+    verdict=$(grep -v -E '^(- |FIGURE |SIGNOFF |$)' "$log" | tail -n 1)
+    figure=$(grep '^FIGURE ' "$log" | tail -n 1)
+    if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      echo "LANES $lanes: $test_name PASS ${figure}"
+    else
+      echo "LANES $lanes: $test_name FAIL ($(grep -m 1 ' ERROR ' "$log" || echo "$verdict"); see $log)"
+      failed=1
+    fi
+  done
 done
 
 if [ $failed -ne 0 ]; then

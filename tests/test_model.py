@@ -363,10 +363,111 @@ def test_end_to_end_word():
         y = max(0, min(127, (value + (1 << 19)) >> 20))
         expected |= y << (8 * k)
     address = (output << 10) | (beam << 3) | word
-    found = [d for kind, a, d in words[4] if a == address]
+    found = [d for kind, a, d, _ in words[4] if a == address]
     assert found == [expected], (found, hex(expected))
-    assert words[3] == words[4] == words[5]
+    assert [word[:3] for word in words[3]] == [word[:3] for word in words[4]] == [word[:3] for word in words[5]]
     assert len(words[4]) == 16 * beams * 8
+
+
+# Saturation flag
+
+def test_saturation_threshold():
+    assert not model.saturates(127, 0, 1, 0, 256)              # r = 127 is not clipped
+    assert model.saturates(128, 0, 1, 0, 256)
+    assert not model.saturates(254, 0, 1, 1, 256)              # 127 exactly
+    assert not model.saturates(253, 0, 1, 1, 256)              # 126.5 rounds to 127
+    assert model.saturates(255, 0, 1, 1, 256)                  # 127.5 rounds to 128
+    assert not model.saturates(-100000, 0, 0xFFFF, 0, 256)     # clipped at 0
+    assert not model.saturates(100000, 0, 0xFFFF, 0, 0)        # gate 0
+    assert model.saturates(1 << 20, (1 << 23) - 1, 0xFFFF, 8, 256)
+    for acc in range(-300, 300):
+        clipped = model.saturates(acc, 5, 3, 2, 200)
+        assert clipped == (model.round_shift((acc + 5) * model.combined_scale(3, 200), 2) > 127)
+        assert not clipped or model.requantize(acc, 5, 3, 2, 200) == 127
+
+
+def test_early_channels():
+    early = model.early_channels(5)
+    assert early[4] == [16, 17, 18, 19]                         # stored whole
+    assert early[1] == [4] and early[3] == [12, 13, 14] and early[7] == [28, 29]
+    assert early[0] == [] and early[5] == []
+    assert all(not channels for channels in model.early_channels(4).values())
+    assert model.early_channels(3)[0] == [0, 1, 2] and model.early_channels(3)[2] == [8]
+
+
+def one_clip_case(channel, step, beam, abort=False):
+    """Channel c reads input 0 at the centre tap; only pixel (step, beam) clips the given channel."""
+    parts = blank_parts()
+    for c in range(32):
+        parts["weight"][c][4][0] = 1
+        parts["scale"][c] = 1
+        parts["b2"][c] = 2048                     # gate 256 throughout
+    parts["bias"][channel] = 1
+    params = make_params(parts)
+    lines = revolution_lines(8, 16, value=20, steps=9 if abort else None)
+    position = 8 * step + beam
+    lines[position] = pixel_line(lines[position][0], lines[position][1], 127)
+    pieces = [(1, 1, 8, 16, lines)]
+    if abort:
+        pieces[0] = (1, 1, 8, 16, lines + [pixel_line(0, 0, 20)] * 3)
+        pieces.append((1, 1, 8, 16, revolution_lines(8, 16, value=20)))
+    configs, lines = stream_case(pieces)
+    revolutions, _ = model.decode_stream(lines, configs)
+    blocks = model.compute_blocks(params, revolutions)
+    return {lanes: model.expected_words(revolutions, blocks, lanes) for lanes in model.LANE_CHOICES}
+
+
+def test_flag_from_words():
+    words = one_clip_case(31, 5, 7)
+    for lanes in model.LANE_CHOICES:
+        clipped = [(addr, clip) for _, addr, _, clip in words[lanes] if clip]
+        assert clipped == [(model.word_address(5, 7, 7), 1)], (lanes, clipped)
+        assert model.flag_bounds(words[lanes], [True] * len(words[lanes]), lanes) == (1, 1)
+    words = one_clip_case(19, 5, 2)
+    assert [clip for _, _, _, clip in words[5] if clip] == [2]     # word 4 waits whole at five lanes
+    assert [clip for _, _, _, clip in words[4] if clip] == [1]
+    assert [clip for _, _, _, clip in words[3] if clip] == [1]     # channel 19 sends word 4 at three lanes
+    words = one_clip_case(4, 5, 2)
+    assert [clip for _, _, _, clip in words[3] if clip] == [2]
+    assert [clip for _, _, _, clip in words[5] if clip] == [2]
+
+
+def sent_prefix(words, count):
+    """Required words and the first count optional words leave."""
+    sent = []
+    seen = 0
+    for kind, _, _, _ in words:
+        if kind == model.OPTIONAL:
+            sent.append(seen < count)
+            seen += 1
+        else:
+            sent.append(True)
+    return sent
+
+
+def test_abort_flag_bounds():
+    # Broken revolution: outputs 1 to 7; channel 4 clips at output 3, beam 6, in word 1
+    words = one_clip_case(4, 3, 6, abort=True)
+    target = model.word_address(3, 6, 1)
+    for lanes in model.LANE_CHOICES:
+        optional = [addr for kind, addr, _, _ in words[lanes] if kind == model.OPTIONAL]
+        assert len(optional) == 7 * 64
+        position = optional.index(target)
+        # Sent: the flag is set
+        assert model.flag_bounds(words[lanes], sent_prefix(words[lanes], position + 1), lanes) == (1, 1)
+        # First unsent word of beam 6: only at three and five lanes may it have set the flag
+        high = 0 if lanes == 4 else 1
+        for count in (position, position - 5, position - 7):
+            assert model.flag_bounds(words[lanes], sent_prefix(words[lanes], count), lanes) == (0, high), (lanes, count)
+        # Second unsent word of beam 6 or later: the flag stays clear
+        for count in (position - 8, position - 20, 0):
+            assert model.flag_bounds(words[lanes], sent_prefix(words[lanes], count), lanes) == (0, 0), (lanes, count)
+    # Beam whose last sent word is word 7: word 0 of the next output step is the one discarded
+    words = one_clip_case(0, 4, 2, abort=True)
+    optional = [addr for kind, addr, _, _ in words[5] if kind == model.OPTIONAL]
+    last = optional.index(model.word_address(3, 2, 7))
+    assert model.flag_bounds(words[5], sent_prefix(words[5], last + 1), 5) == (0, 1)
+    assert model.flag_bounds(words[5], sent_prefix(words[5], last), 5) == (0, 0)
 
 
 def test_stored_cases_match_model():
@@ -382,7 +483,7 @@ def test_stored_cases_match_model():
         assert counts[:2] == [len(configs), len(lines)], name
         for position, lanes in enumerate(model.LANE_CHOICES):
             stored = model.read_hex(os.path.join(folder, "expected_l%d.hex" % lanes))
-            computed = [(kind << 54) | (addr << 32) | data for kind, addr, data in words[lanes]]
+            computed = [model.encode_word(*word) for word in words[lanes]]
             assert stored == computed, "%s expected_l%d.hex differs from the model" % (name, lanes)
             assert counts[2 + position] == len(stored), name
 
@@ -423,11 +524,28 @@ def upper_word_late(lanes):
     return plan
 
 
-ORIGINAL = {"round_shift": model.round_shift, "accumulate": model.accumulate, "word_plan": model.word_plan}
+def saturates_below_zero(acc, bias, scale, shift, gate):
+    result = model.round_shift((acc + bias) * model.combined_scale(scale, gate), shift)
+    return result > 127 or result < 0
+
+
+def saturates_at_127(acc, bias, scale, shift, gate):
+    return model.round_shift((acc + bias) * model.combined_scale(scale, gate), shift) >= 127
+
+
+def every_unsent_word(words, sent, lanes, first, last):
+    return [] if lanes == 4 else [index for index in range(first, last) if not sent[index]]
+
+
+ORIGINAL = {"round_shift": model.round_shift, "accumulate": model.accumulate, "word_plan": model.word_plan,
+            "saturates": model.saturates, "discarded_words": model.discarded_words}
 MUTANTS = {
     "round_half_even": ("round_shift", round_half_even),
     "beam_wrap": ("accumulate", wrapping_accumulate),
     "upper_word_late": ("word_plan", upper_word_late),
+    "clip_at_zero_sets": ("saturates", saturates_below_zero),
+    "clip_at_127_sets": ("saturates", saturates_at_127),
+    "any_unsent_word": ("discarded_words", every_unsent_word),
 }
 
 
