@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/terceira_enc.toml
 
-.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff-base signoff
+.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff
 
 help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
@@ -32,25 +32,13 @@ help:
 	@echo "                    with and without the list of used spares and with faulty lists"
 	@echo "                    (SPARES_USED=FILE gives the list to the checks that count spares apart)"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
-	@echo "make signoff-base   release 1.2 from the RTL to GDS, then its whole sign-off and the own checks"
-	@echo "make eco-src        change 1's patches applied to a copy of the sources in build/eco1/src"
-	@echo "make eco-final      change 1 on release 1.2's routed database: spares wired, nets routed, final views"
-	@echo "make eco-signoff    change 1 from its patches to its own checks and its whole sign-off"
-	@echo "make eco-tap-table  nets of release 1.2's routed netlist that change 1 taps, into build/eco1/taps.txt"
-	@echo "make eco-taps       equivalence of each tap with its term of the RTL"
-	@echo "make eco-synth      synthesis of the patched copy in build/eco1/src"
-	@echo "make eco-eq         equivalence of that netlist with the patched RTL"
-	@echo "make eco-final-eq   equivalence of the changed routed netlist with the patched RTL"
-	@echo "                    (ECO_FINAL_NETLIST and ECO_SPARES name another netlist and spare list)"
-	@echo "make signoff        release 1.2 and then change 1, each with its whole sign-off and the own checks"
+	@echo "make signoff        the block from the RTL to GDS, its whole sign-off and the own checks"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
-include tools/eco.mk
 
 # Reference model and vectors
 vectors:
@@ -94,18 +82,11 @@ final-check: final
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_CHECK_DEF) --config $(LAYOUT_SETTINGS) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
-# Release 1.2 from the RTL to GDS, its whole sign-off and the own checks
-signoff-base: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
+# The block from the RTL to GDS, its whole sign-off and the own checks
+signoff: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
 	status=0; \
 	for target in fifo-bound place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
-	exit $$status
-
-# Release 1.2, then change 1 on its routed database, each with its whole sign-off
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
