@@ -82,7 +82,7 @@ module core_regs_tb;
     checks = checks + 1;
     if (got !== want) begin
       errors = errors + 1;
-      $display("%0t ns  ERROR %0s: STATUS %h, expected %h", $time, what, got, want);
+      $display("%t  ERROR %0s: STATUS %h, expected %h", $time, what, got, want);
     end
   endtask
 
@@ -99,40 +99,35 @@ module core_regs_tb;
   // The request is seen two edges after it rises and taken at the third.
   task automatic access(input write, input [12:0] addr, input [31:0] data,
                         input integer clip_offset, output [31:0] rdata);
-    integer cycles;
+    integer cycle;
+    reg done;
     @(negedge clk);
     hs_req = 1'b1;
     hs_write = write;
     hs_addr = addr;
     hs_wdata = {data, 96'h0};
-    fork
+    done = 1'b0;
+    for (cycle = 0; cycle < 80 && !done; cycle = cycle + 1) begin
+      if (cycle > 0)
+        @(negedge clk);
       if (clip_offset != NO_CLIP)
-        clip_pulse(3 + clip_offset);
-      begin
-        repeat (3) @(negedge clk);
-        if (addr[12] == 1'b0 && write && dut.register_write !== 1'b1) begin
-          errors = errors + 1;
-          $display("%0t ns  ERROR the bench's count of the handshake misses the register write", $time);
-        end
+        clip = cycle == 3 + clip_offset;
+      if (cycle == 3 && !addr[12] && write && dut.register_write !== 1'b1) begin
+        errors = errors + 1;
+        $display("%t  ERROR the bench's count of the handshake misses the register write", $time);
       end
-    join_none
-    cycles = 0;
-    while (hs_ack !== 1'b1 && cycles < 40) begin
-      @(negedge clk);
-      cycles = cycles + 1;
+      if (hs_req && hs_ack === 1'b1) begin
+        rdata = hs_rdata;
+        hs_req = 1'b0;
+      end else if (!hs_req && hs_ack === 1'b0 && (clip_offset == NO_CLIP || cycle > 3 + clip_offset)) begin
+        done = 1'b1;
+      end
     end
-    if (hs_ack !== 1'b1) begin
-      $display("%0t ns  ERROR no acknowledge", $time);
+    if (!done) begin
+      $display("%t  ERROR the handshake did not complete", $time);
       $display("BENCH FAIL");
       $finish;
     end
-    rdata = hs_rdata;
-    hs_req = 1'b0;
-    while (hs_ack !== 1'b0 && cycles < 80) begin
-      @(negedge clk);
-      cycles = cycles + 1;
-    end
-    wait fork;
     repeat (2) @(negedge clk);
   endtask
 
@@ -162,6 +157,8 @@ module core_regs_tb;
   reg [31:0] value;
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
+
     // Reset from power-up
     $display("core_regs: reset");
     core_reset(4);
@@ -257,15 +254,10 @@ module core_regs_tb;
 
     // A clip held over the whole clear
     $display("core_regs: clip held over a clear");
-    fork
-      begin
-        @(negedge clk);
-        clip = 1'b1;
-        repeat (14) @(negedge clk);
-        clip = 1'b0;
-      end
-      write_word(ADDR_STATUS, 32'h00000004, NO_CLIP);
-    join
+    @(negedge clk);
+    clip = 1'b1;
+    write_word(ADDR_STATUS, 32'h00000004, NO_CLIP);
+    clip = 1'b0;
     expect_saturated = 1'b1;
     read_status(32'h0, "clip held over a clear");
 

@@ -81,7 +81,7 @@ module flag_top_tb;
     end
     if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
       errors = errors + 1;
-      $display("%0t ns  ERROR %0s of %h ended with ready %b, response %b", $time,
+      $display("%t  ERROR %0s of %h ended with ready %b, response %b", $time,
                write ? "write" : "read", addr, hreadyout, hresp);
     end
     rdata = hrdata;
@@ -95,7 +95,7 @@ module flag_top_tb;
     checks = checks + 1;
     if (value !== want) begin
       errors = errors + 1;
-      $display("%0t ns  ERROR %0s: STATUS %h, expected %h", $time, what, value, want);
+      $display("%t  ERROR %0s: STATUS %h, expected %h", $time, what, value, want);
     end else begin
       $display("flag_top: %0s: STATUS %h", what, value);
     end
@@ -152,6 +152,8 @@ module flag_top_tb;
   integer lane;
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
+
     // Both resets from power-up
     $display("flag_top: reset");
     repeat (10) @(negedge hclk);

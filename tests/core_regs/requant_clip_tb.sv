@@ -92,7 +92,7 @@ module requant_clip_tb;
     checks = checks + 1;
     if (r5_clip !== expected) begin
       errors = errors + 1;
-      $display("%0t ns  ERROR r5_clip %b, expected %b (R4 valid %b, last %b, clip %b, stall %b)",
+      $display("%t  ERROR r5_clip %b, expected %b (R4 valid %b, last %b, clip %b, stall %b)",
                $time, r5_clip, expected, stage_valid[4], stage_last[4], stage_clip[4], stall);
     end
     if (expected)
@@ -143,6 +143,7 @@ module requant_clip_tb;
   integer value;
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     for (lane = 0; lane < LANES; lane = lane + 1)
       lane_alone[lane] = 0;
 
