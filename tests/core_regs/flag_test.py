@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import json
 import os
 import re
@@ -341,12 +342,12 @@ def run_mutants(args):
             rows.append((mutant, verdict, results))
 
     table = os.path.join(build, "mutants.csv")
-    with open(table, "w") as handle:
-        handle.write("mutant,file,item,change,verdict," + ",".join(benches()) + "\n")
+    with open(table, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["mutant", "file", "item", "change", "verdict"] + list(benches()))
         for mutant, verdict, results in rows:
-            cells = [results[name][0] if name in results else "" for name in benches()]
-            handle.write(f"{mutant['name']},{mutant['file']},\"{mutant['item']}\",{mutant['change']},{verdict},"
-                         + ",".join(cells) + "\n")
+            writer.writerow([mutant["name"], mutant["file"], mutant["item"], mutant["change"], verdict]
+                            + [results[name][0] if name in results else "" for name in benches()])
     counts = {verdict: sum(1 for row in rows if row[1] == verdict)
               for verdict in ("caught", "survived", "error")}
     report(f"table in {table}")
