@@ -310,11 +310,11 @@ def run_mutants(args):
             return 1
     for path, lines in sorted(added.items()):
         for line in lines:
-            if not line or line.startswith("//"):
+            if not line or line.startswith("//") or line == "end":
                 continue
             count = sum(1 for mutant in mutants if mutant["file"] == path and mutant["line"] in line)
             report(f"line {path}: {line}: " + (f"{count} mutants" if count else
-                   "0 mutants, since it holds no operator, constant or register of its own"))
+                   "0 mutants, since it only declares or connects a signal, which is mutated where it is read"))
 
     # The benches must pass on the RTL first
     if run_design(args) != 0:
