@@ -133,7 +133,9 @@ Open
 
 * The bench cannot tell a set that wins over a clear in the same cycle from a clear that wins,
   since every read comes through the handshake. The swept clears check each read against its
-  bounds and that both values occur.
+  bounds and that both values occur. On the main RTL, the directed bench of the core registers
+  puts a clip in the clear's own cycle and checks that the set wins (record Saturation flag
+  tests).
 * Reads close to a clip or a clear accept either value: 17 of 71 in the saturation run, 3 of 273
   in framing, 1 of 83 in reset_fabric and 2 of 10 in reset_release.
 * The bounds assume that a clipped value loads R5 at most six words ahead of the next word to
@@ -142,5 +144,8 @@ Open
 * 81 mutations of the lines that ``rtl.patch`` changes were run through the bench, and 76 were
   caught. Three survivors in the flag's register were left undecided by a proof in 600 s each;
   one needs a clip while the core reset is low, and one swaps the clip bit of one lane in the OR.
-  Neither of the last two has a proof.
-* A clip while ``rst_n`` holds the core in reset is not exercised, and only seed 1 was run.
+  Neither of the last two has a proof. On the main RTL, 178 mutants drawn again over the same
+  lines, those kinds among them, are all caught by the directed benches (record Saturation flag
+  tests).
+* A clip while ``rst_n`` holds the core in reset is not exercised by the bench, and only seed 1
+  was run. The directed bench of the core registers drives such clips at the unit's reset input.

@@ -436,7 +436,11 @@ The design is signed off at release 1.3, on the base layers of release 1.2. Know
   wins, since reads come through the handshake, and reads close to a clip or a clear accept either
   value (17 of 71 in the saturation run). Of 81 mutations of the flag's RTL lines, 5 survived: 3
   undecided by a proof in 600 s each, 2 argued harmless without a proof ([eco/README.rst](eco/README.rst),
-  Open).
+  Open). On the main RTL, directed benches of the core registers, the clip output and the top
+  level (`make core-regs-test`, in CI) check that the set wins, clips while the core reset is low
+  and each lane's clip bit, and catch all 178 mutants drawn again over those lines
+  (`make flag-mutants`). The top-level bench forces requantization's R4 to make a clip (record
+  [Saturation flag tests](runs/flag_test.rst)).
 - The faults of the routed netlist's own proof were run on a stand-in netlist from a development
   script, not on the layout stage's netlist (record Change 1 taps and equivalence).
 - After the change, eight kinds of spare cell reach farther than 20 um around cluster 22, up to
@@ -458,7 +462,7 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `rtl/` | The RTL, one module a file; `terceira_enc.v` is the top |
 | `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench |
 | `model/` | The Python reference model and the generator of the test vectors |
-| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), and the formal checks of open mutant survivors (`tests/formal/`) |
+| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), the formal checks of open mutant survivors (`tests/formal/`), and the saturation flag's directed benches and mutants (`tests/core_regs/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
 | `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
 | `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
@@ -473,7 +477,8 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 The test command is `bash .ci/run`. It runs the model self-test, checks that the committed vectors equal
 the generator's output, tests the macro models, runs sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks (`signoff run signoff/terceira_enc.toml --only lock,design,bench,coverage,mutants`),
-the workload run at three and four lanes, change 1's `lock`, `design` and `bench` checks on the
+the workload run at three and four lanes, the saturation flag's directed benches
+(`make core-regs-test`), change 1's `lock`, `design` and `bench` checks on the
 patched copy (`signoff run signoff/terceira_enc_eco1.toml --only lock,design,bench`), synthesis,
 the equivalence check of the netlist, the flow
 through placement with the constraint, macro and supply audit, the floorplan and scan check, and
