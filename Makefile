@@ -39,6 +39,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
+include tests/core_regs/core_regs.mk
 
 # Reference model and vectors
 vectors:
