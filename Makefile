@@ -51,6 +51,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 include tools/eco.mk
+include flow/power.mk
 
 # Reference model and vectors
 vectors:
