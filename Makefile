@@ -40,6 +40,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include tests/core_regs/core_regs.mk
+include flow/power.mk
 
 # Reference model and vectors
 vectors:
