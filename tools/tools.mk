@@ -35,14 +35,33 @@ synth: $(SYNTH_NETLIST)
 synth-lanes: $(foreach lanes,3 4 5,$(SYNTH_ROOT)/LANES$(lanes)/$(SYNTH_TOP).synth.v)
 
 # Synthesize at the slow corner, one netlist per lane count
+# gatesyn keeps the better of two efforts. On the RTL since release 1.3 the
+# medium build stands, whose attention products leave about 70 registers
+# undecided in sign-off's equivalence. Release 1.2's RTL is therefore built
+# again from its commit to write its choices, and every netlist is built like
+# it (synthesize -like), which keeps the high-effort operators where they are
+# unchanged.
 RTL_HEADERS = $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES)))
+SYNTH_LIKE_COMMIT ?= b3f9546
+SYNTH_LIKE_ROOT = $(SYNTH_ROOT)/like
+SYNTH_CHOICES = $(SYNTH_LIKE_ROOT)/choices.txt
 
-$(SYNTH_ROOT)/LANES%/$(SYNTH_TOP).synth.v: $(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl)
+$(SYNTH_CHOICES): $(call stamp,$(SYNTH_SDC) tools/synth.tcl tools/synth_like.tcl)
+	rm -rf $(SYNTH_LIKE_ROOT)
+	mkdir -p $(SYNTH_LIKE_ROOT)/src $(SYNTH_LIKE_ROOT)/LANES5
+	git archive $(SYNTH_LIKE_COMMIT) rtl design.json | tar -x -C $(SYNTH_LIKE_ROOT)/src
+	cd $(SYNTH_LIKE_ROOT)/src && $(GATESYN) $(CURDIR)/tools/synth_like.tcl lanes 5 out ../LANES5 \
+	  sdc $(CURDIR)/$(SYNTH_SDC) threads $(SYNTH_THREADS) choices $(abspath $@).tmp include rtl \
+	  -- $$(jq -r '.files[]' design.json) > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
+	grep -h "FLOW-047" $(SYNTH_LIKE_ROOT)/synth.log
+	mv $@.tmp $@
+
+$(SYNTH_ROOT)/LANES%/$(SYNTH_TOP).synth.v: $(SYNTH_CHOICES) $(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl tools/synth_like.tcl)
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl lanes $* out $(@D) sdc $(SYNTH_SDC) \
+	$(GATESYN) tools/synth_like.tcl lanes $* out $(@D) sdc $(SYNTH_SDC) like $(SYNTH_CHOICES) \
 	  $(foreach folder,$(RTL_INCLUDES),include $(folder)) threads $(SYNTH_THREADS) \
 	  -- $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040\|SEQ-011" $(@D)/synth.log
+	grep -h "FLOW-040\|FLOW-047\|FLOW-063\|SEQ-011" $(@D)/synth.log
 	cat $(@D)/counts.txt
 
 # Prove the netlist equal to the RTL; only exit 0 of eqcheck passes
