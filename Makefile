@@ -50,6 +50,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include bench/paced/paced.mk
 include tools/eco.mk
 
 # Reference model and vectors

@@ -1,0 +1,47 @@
+# Paced bench: power at the sensor's pace and with the block idle
+
+PACED_CONFIG := signoff/terceira_enc_paced.toml
+PACED_DESIGN := build/paced/design.json
+PACED_OUT ?= build/signoff
+PACED_FINAL ?= build/flow/final
+PACED_NETLIST ?= build/synth/LANES5
+PACED_RUNS := paced idle_enabled idle_disabled
+
+.PHONY: paced-vectors paced-vectors-check paced-design paced-bench paced-power
+
+# Regenerate tests/paced from the reference model
+paced-vectors:
+	$(PYTHON) model/gen_paced.py
+
+# Compare the committed vectors with a fresh copy from the generator
+paced-vectors-check:
+	rm -rf build/paced/vectors
+	$(PYTHON) model/gen_paced.py --out build/paced/vectors > /dev/null
+	diff -r -q tests/paced build/paced/vectors && echo "paced-vectors-check: tests/paced equals the generator's output"
+
+paced-design: $(PACED_DESIGN)
+
+# Take the RTL and everything else from design.json, and put in the paced bench
+PACED_BENCH = {"top": "tb_paced", "files": ["bench/paced/tb_paced.sv"], "inc": [], "data": ["tests/paced"], \
+  "seconds": 20, "plusargs": ["+test=paced", "+test=idle_enabled", "+test=idle_disabled"]}
+
+$(PACED_DESIGN): design.json bench/paced/paced.mk
+	mkdir -p $(@D)
+	jq '.bench = $(PACED_BENCH)' design.json > $@.tmp
+	mv $@.tmp $@
+
+# Sign-off's bench checks on the RTL with the paced runs
+paced-bench: $(PACED_DESIGN)
+	$(SIGNOFF) run $(PACED_CONFIG) --only lock,design,bench --out $(PACED_OUT)/paced-bench
+
+# Power of each run on a routed layout; PACED_FINAL and PACED_NETLIST name another layout
+paced-power: $(PACED_DESIGN)
+	status=0; \
+	for run in $(PACED_RUNS); do \
+	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run $(PACED_CONFIG) --only power -D run=$$run -D final=$(PACED_FINAL) -D netlist=$(PACED_NETLIST) \
+	    --out $$out > $$out.log 2>&1 || status=1; \
+	  echo "paced-power: $$run $$(tail -n 1 $$out.log) in $$(( $$(date +%s) - start )) s, $$(jq -r '.figures.power_mw // "no power_mw"' $$out/report.json 2>/dev/null) mW ($$out)"; \
+	done; \
+	exit $$status
