@@ -7,7 +7,7 @@ PACED_FINAL ?= build/flow/final
 PACED_NETLIST ?= build/synth/LANES5
 PACED_RUNS := paced idle_enabled idle_disabled
 
-.PHONY: paced-vectors paced-vectors-check paced-design paced-bench paced-power
+.PHONY: paced-vectors paced-vectors-check paced-config paced-design paced-bench paced-power
 
 # Regenerate tests/paced from the reference model
 paced-vectors:
@@ -18,6 +18,10 @@ paced-vectors-check:
 	rm -rf build/paced/vectors
 	$(PYTHON) model/gen_paced.py --out build/paced/vectors > /dev/null
 	diff -r -q tests/paced build/paced/vectors && echo "paced-vectors-check: tests/paced equals the generator's output"
+
+# Keep the paced configuration's layout, modes, macros and crossings those of the block's
+paced-config:
+	$(PYTHON) bench/paced/check_config.py $(CONFIG) $(PACED_CONFIG)
 
 paced-design: $(PACED_DESIGN)
 
