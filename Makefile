@@ -41,6 +41,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/core_regs/core_regs.mk
 include flow/power.mk
+include bench/paced/paced.mk
 
 # Reference model and vectors
 vectors:
