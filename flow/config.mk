@@ -87,13 +87,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_repair.tcl
 
 # Clock tree
-# The tree is built of strong buffers, with wires estimated on M5, and
-# leaves of twelve sinks. Options of the router's own tree builder come in
-# CTS_TOOL_ARGS from the tool settings.
+# Leaves of 24 sinks on buffers from BUFx4f up, with wires estimated on M5.
+# Leaves of twelve sinks on BUFx12 and up took 6.4 mW of clock power at the
+# workload's activity after the tree; these took 4.0 mW, with 28 ps of skew
+# against 24 and as many hold buffers. Options of the router's own tree
+# builder come in CTS_TOOL_ARGS from the tool settings.
 export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_size 12 $(CTS_TOOL_ARGS)
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 24 $(CTS_TOOL_ARGS)
 # Timing is repaired after the tree from the project's constraints, with the
 # tree counted as built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

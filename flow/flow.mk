@@ -47,7 +47,7 @@ define layout_def
 	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
-.PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing
+.PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing cts-power
 .PHONY: grt grt-timing route eco final final-timing routed-picture spare-picture hold-classes
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
@@ -79,6 +79,20 @@ $(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(call stamp,$(addprefix $(LA
 	$(LAYOUT_MAKE) do-cts
 	cp $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_BUILD)/cts.odb
 	$(call layout_def,$(LAYOUT_BUILD)/cts.odb,$@)
+
+# Power after the tree with the activity of a gate-level run
+# The activity comes from sign-off's power check run on the tree-built DEF,
+# whose simulation ends before its extraction, which finds no routed wire.
+# The stated macro power is that of the specification's ten macros.
+STAGE_POWER_ACTIVITY ?= build/signoff/power-cts/activity/activity.tcl
+STAGE_POWER_MACRO_MW ?= 13.4
+
+cts-power: $(LAYOUT_BUILD)/cts.def
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_BUILD)/cts.def LAYOUT_STAGE_SDC=$(LAYOUT_RESULTS)/4_cts.sdc \
+	  LAYOUT_ACTIVITY=$(abspath $(STAGE_POWER_ACTIVITY)) LAYOUT_STATED_MACRO_MW=$(STAGE_POWER_MACRO_MW) \
+	  $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_ROOT)/flow/stage_power.tcl > $(LAYOUT_BUILD)/cts_power.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/cts_power.log; exit 1; }
+	grep "^stage power" $(LAYOUT_BUILD)/cts_power.log
 
 # Report the timing of a stage at both corners
 define stage_timing
