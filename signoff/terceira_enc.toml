@@ -11,6 +11,11 @@ synth = "$netlist/terceira_enc.synth.v"
 def = "$final/6_final.def"
 gds = "$final/6_final.gds"
 
+# Power on the workload at SS, 10% below release 1.3's 45.45 mW
+[[goal]]
+figure = "power_mw"
+max = 40.9
+
 # Functional mode, scan held off
 [[mode]]
 name = "func"

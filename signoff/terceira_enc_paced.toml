@@ -19,6 +19,12 @@ workload = "test=$run"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
 
+# Power at the sensor's pace at SS, 10% below release 1.3's 39.62 mW on
+# the paced run
+[[goal]]
+figure = "power_mw"
+max = 35.65
+
 # Functional mode, scan held off
 [[mode]]
 name = "func"

@@ -5,7 +5,7 @@ import sys
 import tomllib
 
 # Entries that only the paced configuration sets
-OWN_TABLES = ("design", "power")
+OWN_TABLES = ("design", "power", "goal")
 OWN_VARS = ("run",)
 
 

@@ -39,13 +39,18 @@ paced-bench: $(PACED_DESIGN)
 	$(SIGNOFF) run $(PACED_CONFIG) --only lock,design,bench --out $(PACED_OUT)/paced-bench
 
 # Power of each run on a routed layout; PACED_FINAL and PACED_NETLIST name another layout
+# The three runs go side by side, each sign-off in its own folder.
 paced-power: $(PACED_DESIGN)
 	status=0; \
 	for run in $(PACED_RUNS); do \
 	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
-	  start=$$(date +%s); \
-	  $(SIGNOFF) run $(PACED_CONFIG) --only power -D run=$$run -D final=$(PACED_FINAL) -D netlist=$(PACED_NETLIST) \
-	    --out $$out > $$out.log 2>&1 || status=1; \
-	  echo "paced-power: $$run $$(tail -n 1 $$out.log) in $$(( $$(date +%s) - start )) s, $$(jq -r '.figures.power_mw // "no power_mw"' $$out/report.json 2>/dev/null) mW ($$out)"; \
+	  $(SIGNOFF) run $(PACED_CONFIG) --only power,goals -D run=$$run -D final=$(PACED_FINAL) -D netlist=$(PACED_NETLIST) \
+	    --out $$out > $$out.log 2>&1 & \
+	done; \
+	wait; \
+	for run in $(PACED_RUNS); do \
+	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
+	  grep -q "^PASS  power" $$out.log || status=1; \
+	  echo "paced-power: $$run: $$(grep -E '^(PASS|FAIL|ERROR) +(power|goals)' $$out.log | tr -s ' ' | tr '\n' ';') $$(jq -r '.figures.power_mw // "no power_mw"' $$out/report.json 2>/dev/null) mW ($$out)"; \
 	done; \
 	exit $$status
