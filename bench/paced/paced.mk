@@ -41,6 +41,7 @@ paced-bench: $(PACED_DESIGN)
 # Power of each run on a routed layout; PACED_FINAL and PACED_NETLIST name another layout
 # The three runs go side by side, each sign-off in its own folder.
 paced-power: $(PACED_DESIGN)
+	mkdir -p $(PACED_OUT)
 	status=0; \
 	for run in $(PACED_RUNS); do \
 	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
