@@ -39,7 +39,9 @@ paced-bench: $(PACED_DESIGN)
 	$(SIGNOFF) run $(PACED_CONFIG) --only lock,design,bench --out $(PACED_OUT)/paced-bench
 
 # Power of each run on a routed layout; PACED_FINAL and PACED_NETLIST name another layout
-# The three runs go side by side, each sign-off in its own folder.
+# The three runs go side by side, each sign-off in its own folder. With --only
+# the goals check also reports the locked goals whose figures these runs do not
+# make, so only the power goal's item is judged here.
 paced-power: $(PACED_DESIGN)
 	mkdir -p $(PACED_OUT)
 	status=0; \
@@ -51,7 +53,8 @@ paced-power: $(PACED_DESIGN)
 	wait; \
 	for run in $(PACED_RUNS); do \
 	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
-	  grep -q "^PASS  power" $$out.log || status=1; \
-	  echo "paced-power: $$run: $$(grep -E '^(PASS|FAIL|ERROR) +(power|goals)' $$out.log | tr -s ' ' | tr '\n' ';') $$(jq -r '.figures.power_mw // "no power_mw"' $$out/report.json 2>/dev/null) mW ($$out)"; \
+	  goal=$$(jq -r '.checks.goals.items[] | select(.name == "power_mw") | .status + " " + .text' $$out/report.json 2>/dev/null); \
+	  grep -q "^PASS  power" $$out.log && [ "$${goal%% *}" = pass ] || status=1; \
+	  echo "paced-power: $$run: $$(grep -E '^(PASS|FAIL|ERROR) +power ' $$out.log | tr -s ' '), goal power_mw: $${goal:-not judged} ($$out)"; \
 	done; \
 	exit $$status
