@@ -20,6 +20,7 @@ help:
 	@echo "make place          floorplan, power grid, scan and placement"
 	@echo "make place-check    floorplan and scan targets on the placed design"
 	@echo "make early          sign-off's early checks on the placed design"
+	@echo "make vt             SLVT cells with slack swapped to LVT on the routed database"
 	@echo "make final          clock tree, routing, fill and GDS"
 	@echo "make handoff        GDS, LEF, Liberty in both modes at both corners, netlist, SPEF, SDC, pin order,"
 	@echo "                    the views check and the monitor trial"

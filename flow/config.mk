@@ -122,5 +122,13 @@ export ECO_HOLD_MARGIN = 2
 # keeps its target's margin at sign-off
 export ECO_SETUP_MARGIN = 25
 
+# Vt swap on the routed database
+# An SLVT cell goes to its LVT twin only where the worst setup slack through
+# it at SS stays at or above this margin (ps), so that the swapped paths end
+# above the repair stage's 25 ps and sign-off's extraction has room below.
+export VT_SETUP_MARGIN = 40
+# Cells swapped between two checks of setup and hold
+export VT_BATCH = 250
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS_DIR)/final_report.tcl

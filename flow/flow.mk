@@ -48,7 +48,7 @@ define layout_def
 endef
 
 .PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing
-.PHONY: grt grt-timing route eco final final-timing routed-picture spare-picture hold-classes
+.PHONY: grt grt-timing route eco vt final final-timing routed-picture spare-picture hold-classes
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
 floorplan: $(LAYOUT_BUILD)/floorplan.def
@@ -127,6 +127,33 @@ $(LAYOUT_BUILD)/eco.def: $(LAYOUT_BUILD)/route.def $(call stamp,$(LAYOUT_ROOT)/f
 	grep "^eco" $(LAYOUT_BUILD)/eco/eco.log
 	cp $(LAYOUT_BUILD)/eco/eco.odb $(LAYOUT_BUILD)/eco.odb
 	$(call layout_def,$(LAYOUT_BUILD)/eco.odb,$@)
+
+# SLVT cells with slack swapped to their LVT twins on the routed database
+# The swap keeps every footprint, pin and wire, so the placement and the
+# wiring of the DEF must equal the repaired layout's once the flavors are
+# read alike.
+vt: $(LAYOUT_BUILD)/vt.def
+
+$(LAYOUT_BUILD)/vt.def: $(LAYOUT_BUILD)/eco.def $(call stamp,$(LAYOUT_ROOT)/flow/vt_swap.tcl $(LAYOUT_SETTINGS))
+	mkdir -p $(LAYOUT_BUILD)/vt
+	cp $(LAYOUT_BUILD)/eco.odb $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) VT_DIR=$(LAYOUT_BUILD)/vt run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt > $(LAYOUT_BUILD)/vt/vt.log 2>&1 \
+	  || { grep -E "^vt|ERROR" $(LAYOUT_BUILD)/vt/vt.log | tail -20; exit 1; }
+	grep "^vt" $(LAYOUT_BUILD)/vt/vt.log
+	cp $(LAYOUT_BUILD)/vt/vt.odb $(LAYOUT_BUILD)/vt.odb
+	$(call layout_def,$(LAYOUT_BUILD)/vt.odb,$(LAYOUT_BUILD)/vt/vt.def)
+	for section in COMPONENTS NETS SPECIALNETS; do \
+	  for stage in eco vt/vt; do \
+	    sed -n "/^$$section /,/^END $$section/{s/_ASAP7_75t_SL /_ASAP7_75t_L /;p}" $(LAYOUT_BUILD)/$$stage.def \
+	      > $(LAYOUT_BUILD)/vt/$$(basename $$stage).$$section; \
+	  done; \
+	  cmp -s $(LAYOUT_BUILD)/vt/eco.$$section $(LAYOUT_BUILD)/vt/vt.$$section \
+	    || { echo "vt: $$section differ from eco.def beyond the cells' flavors"; exit 1; }; \
+	  rm $(LAYOUT_BUILD)/vt/eco.$$section $(LAYOUT_BUILD)/vt/vt.$$section; \
+	done
+	echo "vt: placement, nets and supply wiring as in eco.def"
+	mv $(LAYOUT_BUILD)/vt/vt.def $@
 
 # Final database, DEF, netlist and GDS
 # The flow's own final DEF leaves out the routing obstructions, those of the
