@@ -163,8 +163,8 @@ LAYOUT_FINAL = $(LAYOUT_BUILD)/final
 
 final: $(LAYOUT_FINAL)/6_final.gds
 
-$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/eco.def $(call stamp,$(LAYOUT_ROOT)/flow/final_report.tcl)
-	cp $(LAYOUT_BUILD)/eco.odb $(LAYOUT_RESULTS)/5_route.odb
+$(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/vt.def $(call stamp,$(LAYOUT_ROOT)/flow/final_report.tcl)
+	cp $(LAYOUT_BUILD)/vt.odb $(LAYOUT_RESULTS)/5_route.odb
 	$(LAYOUT_MAKE) do-finish do-gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $(addprefix $(LAYOUT_RESULTS)/6_final.,odb v sdc spef) $(LAYOUT_FINAL)/
