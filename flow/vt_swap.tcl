@@ -17,12 +17,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $vt_dir/vt.spef
 
-# Time modes func and shift at both corners
+# Time modes func, shift and layout at both corners
 # Mode func takes over the scenes slow and fast of the loaded libraries.
-# Each mode reads the sign-off constraints with its own SIGNOFF_MODE.
+# Each mode reads the constraints with its own SIGNOFF_MODE. Mode layout,
+# the flow's own, times scan_en with the core clock, and is kept too, so
+# that the flow's reports of the final layout hold the margin.
 set ::clock_tree_built 1
-set scenes [dict create func {slow fast} shift {shift_slow shift_fast}]
-foreach signoff_mode {func shift} {
+set modes {func shift layout}
+set scenes [dict create func {slow fast} shift {shift_slow shift_fast} layout {layout_slow layout_fast}]
+foreach signoff_mode $modes {
   set_mode $signoff_mode
   foreach corner {slow fast} scene [dict get $scenes $signoff_mode] {
     if { $signoff_mode ne "func" } {
@@ -100,7 +103,7 @@ proc master_shapes { master } {
 
 # Record the layout as it comes
 set before [dict create]
-foreach signoff_mode {func shift} {
+foreach signoff_mode $modes {
   dict set before $signoff_mode [list [worst max $signoff_mode] [worst min $signoff_mode]]
 }
 set leakage_before [leakage before]
@@ -177,7 +180,7 @@ utl::report "vt: [lindex $count_before 0] SLVT cells, [llength $candidates] cand
 # Setup at SS may not fall below the margin, or below its value before the
 # swap where that is lower. Hold at FF keeps the repair stage's margin.
 proc timing_broken { } {
-  foreach signoff_mode {func shift} {
+  foreach signoff_mode $::modes {
     lassign [dict get $::before $signoff_mode] setup hold
     if { [worst max $signoff_mode] < min($::margin, $setup) || [worst min $signoff_mode] < min($::hold_margin, $hold) } {
       return 1
@@ -233,11 +236,38 @@ while { [llength $candidates] } {
   }
 }
 
-# Time the result afresh
-foreach signoff_mode {func shift} {
-  foreach scene [dict get $scenes $signoff_mode] {
-    read_spef -corner $scene $vt_dir/vt.spef
+proc read_wires { } {
+  foreach signoff_mode $::modes {
+    foreach scene [dict get $::scenes $signoff_mode] {
+      read_spef -corner $scene $::vt_dir/vt.spef
+    }
   }
+}
+
+# Time the result afresh, and take back what falls below the margin
+# The timing from a fresh read of the wires has been seen 0.3 ps below the
+# swaps' own, so cells that it puts below the margin go back to SLVT.
+read_wires
+set taken_back 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set low {}
+  set kept {}
+  foreach item $swapped {
+    if { [setup_slack [lindex $item 0]] < $margin } {
+      lappend low $item
+    } else {
+      lappend kept $item
+    }
+  }
+  if { ![llength $low] } {
+    break
+  }
+  foreach item $low {
+    swap {*}$item
+  }
+  set swapped $kept
+  incr taken_back [llength $low]
+  read_wires
 }
 set through 1e30
 set swap_file [open $vt_dir/swaps.txt w]
@@ -252,12 +282,12 @@ set leakage_after [leakage after]
 set count_after [slvt_count]
 
 # Report the swap
-utl::report [format "vt: %d cells swapped in %d batches, %d refused at the margin of %s ps, %d batches undone" \
-  [llength $swapped] $batches $refused $margin $undone]
+utl::report [format "vt: %d cells swapped in %d batches, %d refused at the margin of %s ps, %d batches undone, %d taken back after fresh timing" \
+  [llength $swapped] $batches $refused $margin $undone $taken_back]
 utl::report [format "vt: SLVT share %.1f%% (%d of %d cells) before, %.1f%% (%d) after" \
   [expr {100.0 * [lindex $count_before 0] / [lindex $count_before 1]}] {*}$count_before \
   [expr {100.0 * [lindex $count_after 0] / [lindex $count_after 1]}] [lindex $count_after 0]]
-foreach signoff_mode {func shift} {
+foreach signoff_mode $modes {
   lassign [dict get $before $signoff_mode] setup hold
   utl::report [format "vt: %s worst setup at SS %+.1f ps before, %+.1f after; worst hold at FF %+.1f before, %+.1f after" \
     $signoff_mode $setup [worst max $signoff_mode] $hold [worst min $signoff_mode]]
