@@ -141,8 +141,7 @@ $(LAYOUT_BUILD)/vt.def: $(LAYOUT_BUILD)/eco.def $(call stamp,$(LAYOUT_ROOT)/flow
 	  RUN_LOG_NAME_STEM=5_5_vt > $(LAYOUT_BUILD)/vt/vt.log 2>&1 \
 	  || { grep -E "^vt|ERROR" $(LAYOUT_BUILD)/vt/vt.log | tail -20; exit 1; }
 	grep "^vt" $(LAYOUT_BUILD)/vt/vt.log
-	cp $(LAYOUT_BUILD)/vt/vt.odb $(LAYOUT_BUILD)/vt.odb
-	$(call layout_def,$(LAYOUT_BUILD)/vt.odb,$(LAYOUT_BUILD)/vt/vt.def)
+	$(call layout_def,$(LAYOUT_BUILD)/vt/vt.odb,$(LAYOUT_BUILD)/vt/vt.def)
 	for section in COMPONENTS NETS SPECIALNETS; do \
 	  for stage in eco vt/vt; do \
 	    sed -n "/^$$section /,/^END $$section/{s/_ASAP7_75t_SL /_ASAP7_75t_L /;p}" $(LAYOUT_BUILD)/$$stage.def \
@@ -153,6 +152,7 @@ $(LAYOUT_BUILD)/vt.def: $(LAYOUT_BUILD)/eco.def $(call stamp,$(LAYOUT_ROOT)/flow
 	  rm $(LAYOUT_BUILD)/vt/eco.$$section $(LAYOUT_BUILD)/vt/vt.$$section; \
 	done
 	echo "vt: placement, nets and supply wiring as in eco.def"
+	cp $(LAYOUT_BUILD)/vt/vt.odb $(LAYOUT_BUILD)/vt.odb
 	mv $(LAYOUT_BUILD)/vt/vt.def $@
 
 # Final database, DEF, netlist and GDS

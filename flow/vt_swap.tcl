@@ -300,10 +300,14 @@ if { [llength $swapped] } {
 }
 
 # Judge the result
+set faults {}
 if { $through < $margin } {
-  utl::error FLW 973 [format "Setup through a swapped cell is %+.1f ps, below the margin of %s ps" $through $margin]
+  lappend faults [format "setup through a swapped cell is %+.1f ps, below the margin of %s ps" $through $margin]
 }
 if { [timing_broken] } {
-  utl::error FLW 974 "Setup at SS or hold at FF is below its margin after the swap"
+  lappend faults "setup at SS or hold at FF is below its floor"
+}
+if { [llength $faults] } {
+  utl::error FLW 973 "Vt swap failed: [join $faults {, and }]"
 }
 orfs_write_db $vt_dir/vt.odb
