@@ -460,7 +460,7 @@ entries that the stall rule needs (records RTL freeze and Output FIFO depth).
 | `model/` | The Python reference model and the generator of the test vectors |
 | `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), and the formal checks of open mutant survivors (`tests/formal/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
-| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
+| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
 | `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
@@ -480,7 +480,8 @@ through placement with the constraint, macro and supply audit, the floorplan and
 sign-off's early checks on the placed design.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, including the repair stage on
-the routed database (`make eco`), writes and checks the hand-off views, counts the hold buffers by
+the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it (`make vt`),
+writes and checks the hand-off views, counts the hold buffers by
 class, runs the project's own checks (output FIFO bound, placed-design audit, floorplan and scan
 targets, reset X, scan shift, SLVT share, stall reach, port slack, the supply drop at the monitor
 pins and the spare cell report) and then the whole sign-off. It then builds change 1 on that
