@@ -111,10 +111,10 @@ set count_before [slvt_count]
 
 # Pair each SLVT master with its LVT twin
 # A master is swapped only where the twin has the same size, pins and
-# obstructions, and both corners have the twin's timing. Fill and decap
-# cells have no timing and stay as they are. The obstructions
+# obstructions, and both corners have the twin's timing. The obstructions
 # differ in their implant layer alone, SLVTN and SLVTP against LVTN and
-# LVTP, which no router reads.
+# LVTP, which no router reads. Fill and decap cells have no timing and stay
+# as they are.
 set corner_libraries [dict create]
 foreach corner {slow fast} {
   dict set corner_libraries $corner {}
