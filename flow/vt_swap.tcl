@@ -156,7 +156,7 @@ foreach inst [$block getInsts] {
 }
 utl::report "vt: [dict size $twins] SLVT masters in use with an LVT twin of the same pins, [llength $unlike] without ([join $unlike]), [llength $physical] without timing left out"
 
-# Take SLVT cells off the clock network
+# Leave out SLVT cells on the clock network
 set candidates {}
 set clock_cells 0
 foreach inst [$block getInsts] {
@@ -212,8 +212,9 @@ while { [llength $candidates] } {
   }
   set ranked [lsort -real -decreasing -index 1 $ranked]
   set candidates [lmap item [lrange $ranked $batch_size end] { lindex $item 0 }]
+  set ranked [lrange $ranked 0 [expr {$batch_size - 1}]]
   set batch {}
-  foreach item [lrange $ranked 0 [expr {$batch_size - 1}]] {
+  foreach item $ranked {
     set inst [lindex $item 0]
     set master [$inst getMaster]
     swap $inst [dict get $twins [$master getName]]
@@ -233,6 +234,8 @@ while { [llength $candidates] } {
     utl::report "vt: batch $batches of [llength $batch] cells undone"
   } else {
     lappend swapped {*}$batch
+    utl::report [format "vt: batch %d, %d of %d cells swapped, slack before %.1f to %.1f ps, %d in all" \
+      $batches [llength $batch] [llength $ranked] [lindex $ranked 0 1] [lindex $ranked end 1] [llength $swapped]]
   }
 }
 
