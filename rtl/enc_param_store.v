@@ -3,6 +3,7 @@
 module enc_param_store (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         ahb_req,
   input  wire         ahb_write,
   input  wire [7:0]   ahb_row,
@@ -41,12 +42,13 @@ module enc_param_store (
   assign ram_addr = ahb_req ? ahb_row : (at_req ? at_row : wl_row);
 
   enc_sram_256x128 u_ram (
-    .clk   (clk),
-    .read  (ram_read),
-    .write (ram_write),
-    .addr  (ram_addr),
-    .wdata (ahb_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (ram_read),
+    .write   (ram_write),
+    .addr    (ram_addr),
+    .wdata   (ahb_wdata),
+    .rdata   (ram_rdata)
   );
 
   // Tag each read in flight

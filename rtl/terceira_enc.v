@@ -268,6 +268,7 @@ module terceira_enc #(
   enc_param_store u_param_store (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ahb_req       (ahb_req),
     .ahb_write     (ahb_write),
     .ahb_row       (ahb_row),
