@@ -36,6 +36,8 @@ module enc_act_store #(
   wire [BANKS-1:0]    bank_enable;
   wire [BANKS*8-1:0]  bank_addr;
   wire [BANKS*64-1:0] bank_rdata;
+  wire                pipe_enable;
+  wire                pipe_clk;
 
   integer index;
 
@@ -128,8 +130,19 @@ module enc_act_store #(
     .rdata   (bank_rdata[447:384])
   );
 
+  // Clock the stage only while a beat enters or holds it. The gate stays open
+  // through reset, so that the stage's synchronous resets act.
+  assign pipe_enable = !rst_n | (!stall & (a0_valid | flight_valid | a1_valid));
+
+  enc_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_enable),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Read in flight
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
       flight_select <= {BANKS{1'b0}};
@@ -139,7 +152,7 @@ module enc_act_store #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!stall)
       flight_beat <= a0_beat;
   end
@@ -152,14 +165,14 @@ module enc_act_store #(
   end
 
   // Activation register, one copy a lane
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!rst_n)
       a1_valid <= 1'b0;
     else if (!stall)
       a1_valid <= flight_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!stall) begin
       a1_act <= {LANES{selected}};
       a1_beat <= flight_beat;

@@ -6,6 +6,7 @@ module enc_mac_array #(
   input  wire                 clk,
   input  wire                 rst_n,
   input  wire                 stall,
+  input  wire                 scan_en,
   input  wire                 flush,
   input  wire                 a1_valid,
   input  wire [LANES*64-1:0]  a1_act,
@@ -51,6 +52,9 @@ module enc_mac_array #(
   reg [LANES*64-1:0] active;
   reg                m1_valid;
   reg [30:0]         m1_beat;
+
+  wire pipe_enable;
+  wire pipe_clk;
 
   wire       request_end;
   wire       request_pair;
@@ -181,8 +185,19 @@ module enc_mac_array #(
     end
   endgenerate
 
+  // Clock M1 to M3 only while a beat enters or holds them. The gate stays
+  // open through reset, so that the valid bits' synchronous resets act.
+  assign pipe_enable = !rst_n | (!stall & (a1_valid | m1_valid | m2_valid | m3_valid));
+
+  enc_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_enable),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Move valid and beat
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
@@ -194,7 +209,7 @@ module enc_mac_array #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!stall) begin
       m1_beat <= a1_beat;
       m2_beat <= m1_beat;
@@ -220,7 +235,7 @@ module enc_mac_array #(
         assign weight = active[lane*64 + row*8 +: 8];
 
         // M1 multiply by the unsigned low and signed high nibble
-        always @(posedge clk) begin
+        always @(posedge pipe_clk) begin
           if (!stall & a1_valid) begin
             low_product[row] <= $signed(activation) * $signed({1'b0, weight[3:0]});
             high_product[row] <= $signed(activation) * $signed(weight[7:4]);
@@ -228,7 +243,7 @@ module enc_mac_array #(
         end
 
         // M2 join the nibble products
-        always @(posedge clk) begin
+        always @(posedge pipe_clk) begin
           if (!stall & m1_valid)
             product[row] <= {high_product[row], 4'd0} + {{4{low_product[row][11]}}, low_product[row]};
         end
@@ -242,7 +257,7 @@ module enc_mac_array #(
       assign quad_sum[0] = pair_sum[0] + pair_sum[1];
       assign quad_sum[1] = pair_sum[2] + pair_sum[3];
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (!stall & m2_valid)
           m3_sum[lane*19 +: 19] <= quad_sum[0] + quad_sum[1];
       end

@@ -29,6 +29,8 @@ module enc_psum #(
   wire [127:0] read_word;
   wire [127:0] write_word;
   wire [SPARE-1:0] read_unused;
+  wire         pipe_enable;
+  wire         pipe_clk;
 
   // Read from the M2 beat, write from P1
   assign read = m2_valid & !m2_beat[BEAT_FIRST] & !stall;
@@ -68,15 +70,26 @@ module enc_psum #(
         else $error("partial sum read and write of beam %0d at one edge", read_address);
   end
 
+  // Clock P1 only while a beat enters or holds it. The gate stays open
+  // through reset, so that the valid bit's synchronous reset acts.
+  assign pipe_enable = !rst_n | (!stall & (m3_valid | p1_valid));
+
+  enc_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_enable),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Move valid and beat
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!rst_n)
       p1_valid <= 1'b0;
     else if (!stall)
       p1_valid <= m3_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!stall)
       p1_beat <= m3_beat;
   end
@@ -91,7 +104,7 @@ module enc_psum #(
       assign previous = m3_beat[BEAT_FIRST] ? 24'd0 : read_word[lane*24 +: 24];
       assign sum = m3_sum[lane*19 +: 19];
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (!stall & m3_valid)
           p1_acc[lane*24 +: 24] <= previous + {{5{sum[18]}}, sum};
       end

@@ -6,6 +6,7 @@ module enc_requant #(
   input  wire                 clk,
   input  wire                 rst_n,
   input  wire                 stall,
+  input  wire                 scan_en,
   input  wire                 p1_valid,
   input  wire [LANES*24-1:0]  p1_acc,
   input  wire [30:0]          p1_beat,
@@ -36,6 +37,8 @@ module enc_requant #(
   wire load4;
   wire load5;
   wire [LANES-1:0] clip;
+  wire pipe_enable;
+  wire pipe_clk;
 
   // Move every beat, load data for tap 8 only
   assign load1 = !stall & p1_valid & p1_beat[BEAT_LAST];
@@ -44,8 +47,19 @@ module enc_requant #(
   assign load4 = !stall & r3_valid & r3_beat[BEAT_LAST];
   assign load5 = !stall & r4_valid & r4_beat[BEAT_LAST];
 
+  // Clock R1 to R5 only while a beat enters or holds them. The gate stays
+  // open through reset, so that the valid bits' synchronous resets act.
+  assign pipe_enable = !rst_n | (!stall & (p1_valid | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid));
+
+  enc_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_enable),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Move valid and beat
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
@@ -61,7 +75,7 @@ module enc_requant #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (!stall) begin
       r1_beat <= p1_beat;
       r2_beat <= r1_beat;
@@ -98,7 +112,7 @@ module enc_requant #(
       assign shift = rq_shift[lane*5 +: 5];
 
       // R1 add the bias
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (load1)
           value <= {acc[23], acc} + {bias[23], bias};
       end
@@ -107,7 +121,7 @@ module enc_requant #(
       assign low_product = $signed(value) * $signed({1'b0, cs[7:0]});
       assign high_product = $signed(value) * $signed({1'b0, cs[15:8]});
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (load2) begin
           value_low <= low_product;
           value_high <= high_product;
@@ -117,7 +131,7 @@ module enc_requant #(
       // R3 join the products
       assign product = {value_high, 8'd0} + {{8{value_low[32]}}, value_low};
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (load3)
           scaled <= product;
       end
@@ -125,7 +139,7 @@ module enc_requant #(
       // R4 round half up, in 42 bits because the product nearly reaches 2^40
       assign half = (shift == 5'd0) ? 31'd0 : (31'd1 << (shift - 5'd1));
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (load4)
           rounded <= {scaled[40], scaled} + {11'd0, half};
       end
@@ -134,7 +148,7 @@ module enc_requant #(
       assign shifted = $signed(rounded) >>> shift;
       assign saturate = |shifted[40:7];
 
-      always @(posedge clk) begin
+      always @(posedge pipe_clk) begin
         if (load5)
           r5_y[lane*8 +: 8] <= shifted[41] ? 8'd0 : (saturate ? 8'd127 : {1'b0, shifted[6:0]});
       end
