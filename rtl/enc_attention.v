@@ -6,6 +6,7 @@ module enc_attention #(
   input  wire                clk,
   input  wire                rst_n,
   input  wire                stall,
+  input  wire                scan_en,
   input  wire                flush,
   input  wire                chain_restart,
   input  wire                r5_valid,
@@ -55,6 +56,8 @@ module enc_attention #(
 
   wire       pool_beat;
   wire       group_done;
+  wire       pool_enable;
+  wire       pool_clk;
   wire       restart_apply;
   wire       issue_advance;
   wire [5:0] following_base;
@@ -151,6 +154,8 @@ module enc_attention #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   wire [15:0] combined_scale;
+  wire        layer1_enable;
+  wire        layer1_clk;
 
   wire [63:0]        pooled;
   wire [7:0]         hidden_bus [0:7];
@@ -160,6 +165,16 @@ module enc_attention #(
   // Pool tap-8 results, once per beat since R5 holds its beat while stalled
   assign pool_beat = r5_valid & !stall & r5_beat[BEAT_LAST];
   assign group_done = pool_beat & r5_beat[BEAT_PASS_END];
+
+  // Clock the pool sums at tap-8 beats, at a flush and in reset
+  assign pool_enable = !rst_n | flush | pool_beat;
+
+  enc_clock_gate u_pool_gate (
+    .clk     (clk),
+    .enable  (pool_enable),
+    .scan_en (scan_en),
+    .gclk    (pool_clk)
+  );
 
   genvar lane;
   generate
@@ -175,7 +190,7 @@ module enc_attention #(
       assign pool_next = pool_sum + {6'd0, r5_y[8*lane+7:8*lane]};
 
       // Sum the beams of one group
-      always @(posedge clk) begin
+      always @(posedge pool_clk) begin
         if (!rst_n || flush)
           pool_sum <= 14'd0;
         else if (group_done)
@@ -328,16 +343,25 @@ module enc_attention #(
     end
   end
 
+  // Load the stage registers only beside a valid operation, so that
+  // their clocks stop between groups
   always @(posedge clk) begin
-    info1_kind <= issue_kind;
-    info1_lane <= issue_lane;
-    info1_channel <= issue_channel;
-    info1_final <= issue_kind == KIND_W2 && issue_lane == LAST_LANE;
-    info2_kind <= info1_kind;
-    info2_lane <= info1_lane;
-    info2_channel <= info1_channel;
-    info2_final <= info1_final;
-    info2_pooled <= pooled[8*info1_lane +: 8];
+    if (issue_active) begin
+      info1_kind <= issue_kind;
+      info1_lane <= issue_lane;
+      info1_channel <= issue_channel;
+      info1_final <= issue_kind == KIND_W2 && issue_lane == LAST_LANE;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (info1_valid) begin
+      info2_kind <= info1_kind;
+      info2_lane <= info1_lane;
+      info2_channel <= info1_channel;
+      info2_final <= info1_final;
+      info2_pooled <= pooled[8*info1_lane +: 8];
+    end
   end
 
   // Select the row half
@@ -366,13 +390,25 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    x1_kind <= info2_kind;
-    x1_lane <= info2_lane;
-    x1_final <= info2_final;
-    x1_dummy <= info2_dummy;
-    x1_bias2 <= bias2_stash;
-    x1_scale <= scale_stash;
+    if (data_valid) begin
+      x1_kind <= info2_kind;
+      x1_lane <= info2_lane;
+      x1_final <= info2_final;
+      x1_dummy <= info2_dummy;
+      x1_bias2 <= bias2_stash;
+      x1_scale <= scale_stash;
+    end
   end
+
+  // Clock the layer 1 sums in reset, at a restart and for the W1, B1 and hidden steps
+  assign layer1_enable = !rst_n | restart_apply | (x1_valid & ((x1_kind == KIND_W1) | (x1_kind == KIND_B1) | (x1_kind == KIND_HIDDEN)));
+
+  enc_clock_gate u_layer1_gate (
+    .clk     (clk),
+    .enable  (layer1_enable),
+    .scan_en (scan_en),
+    .gclk    (layer1_clk)
+  );
 
   genvar index;
   generate
@@ -390,16 +426,18 @@ module enc_attention #(
       assign bias1 = pm_rdata[16*index+15:16*index];
 
       always @(posedge clk) begin
-        if (info2_kind == KIND_B1)
-          term <= {bias1[15], bias1};
-        else if (info2_kind == KIND_W1 && info2_dummy)
-          term <= 17'd0;
-        else
-          term <= product;
+        if (data_valid) begin
+          if (info2_kind == KIND_B1)
+            term <= {bias1[15], bias1};
+          else if (info2_kind == KIND_W1 && info2_dummy)
+            term <= 17'd0;
+          else
+            term <= product;
+        end
       end
 
       // Accumulate layer 1 over the groups of a step
-      always @(posedge clk) begin
+      always @(posedge layer1_clk) begin
         if (!rst_n || restart_apply)
           layer1_sum <= 22'd0;
         else if (x1_valid && x1_kind == KIND_HIDDEN)
@@ -441,11 +479,13 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    sum2_lane <= x1_lane;
-    sum2_final <= x1_final;
-    sum2_dummy <= x1_dummy;
-    sum2_bias2 <= x1_bias2;
-    sum2_scale <= x1_scale;
+    if (x1_valid) begin
+      sum2_lane <= x1_lane;
+      sum2_final <= x1_final;
+      sum2_dummy <= x1_dummy;
+      sum2_bias2 <= x1_bias2;
+      sum2_scale <= x1_scale;
+    end
   end
 
   generate
@@ -453,7 +493,8 @@ module enc_attention #(
       reg signed [17:0] pair;
 
       always @(posedge clk) begin
-        pair <= $signed(term_bus[2*index]) + $signed(term_bus[2*index+1]);
+        if (x1_valid)
+          pair <= $signed(term_bus[2*index]) + $signed(term_bus[2*index+1]);
       end
 
       assign pair_bus[index] = pair;
@@ -469,13 +510,15 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    sum3_lane <= sum2_lane;
-    sum3_final <= sum2_final;
-    sum3_dummy <= sum2_dummy;
-    sum3_bias2 <= sum2_bias2;
-    sum3_scale <= sum2_scale;
-    sum3_low <= $signed(pair_bus[0]) + $signed(pair_bus[1]);
-    sum3_high <= $signed(pair_bus[2]) + $signed(pair_bus[3]);
+    if (sum2_valid) begin
+      sum3_lane <= sum2_lane;
+      sum3_final <= sum2_final;
+      sum3_dummy <= sum2_dummy;
+      sum3_bias2 <= sum2_bias2;
+      sum3_scale <= sum2_scale;
+      sum3_low <= $signed(pair_bus[0]) + $signed(pair_bus[1]);
+      sum3_high <= $signed(pair_bus[2]) + $signed(pair_bus[3]);
+    end
   end
 
   // Add the halves and the bias
@@ -487,11 +530,13 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    layer2_lane <= sum3_lane;
-    layer2_final <= sum3_final;
-    layer2_dummy <= sum3_dummy;
-    layer2_scale <= sum3_scale;
-    layer2_sum <= {{2{sum3_low[18]}}, sum3_low} + {{2{sum3_high[18]}}, sum3_high} + {{5{sum3_bias2[15]}}, sum3_bias2};
+    if (sum3_valid) begin
+      layer2_lane <= sum3_lane;
+      layer2_final <= sum3_final;
+      layer2_dummy <= sum3_dummy;
+      layer2_scale <= sum3_scale;
+      layer2_sum <= {{2{sum3_low[18]}}, sum3_low} + {{2{sum3_high[18]}}, sum3_high} + {{5{sum3_bias2[15]}}, sum3_bias2};
+    end
   end
 
   // Clamp (a2 >>> 4) + 128 to 0..256, or use 1.0 on a restarted chain
@@ -505,18 +550,20 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    gate_lane <= layer2_lane;
-    gate_final <= layer2_final;
-    gate_dummy <= layer2_dummy;
-    gate_scale <= layer2_scale;
-    if (!chain_valid)
-      gate_value <= 9'd256;
-    else if (gate_offset[16])
-      gate_value <= 9'd0;
-    else if (gate_offset[15:8] != 8'd0)
-      gate_value <= 9'd256;
-    else
-      gate_value <= {1'b0, gate_offset[7:0]};
+    if (layer2_valid) begin
+      gate_lane <= layer2_lane;
+      gate_final <= layer2_final;
+      gate_dummy <= layer2_dummy;
+      gate_scale <= layer2_scale;
+      if (!chain_valid)
+        gate_value <= 9'd256;
+      else if (gate_offset[16])
+        gate_value <= 9'd0;
+      else if (gate_offset[15:8] != 8'd0)
+        gate_value <= 9'd256;
+      else
+        gate_value <= {1'b0, gate_offset[7:0]};
+    end
   end
 
   // Multiply scale by gate as two 8x8 products
@@ -528,13 +575,15 @@ module enc_attention #(
   end
 
   always @(posedge clk) begin
-    scaled_lane <= gate_lane;
-    scaled_final <= gate_final;
-    scaled_dummy <= gate_dummy;
-    scaled_full <= gate_value[8];
-    scaled_scale <= gate_scale;
-    scaled_high <= gate_scale[15:8] * gate_value[7:0];
-    scaled_low <= gate_scale[7:0] * gate_value[7:0];
+    if (gate_valid) begin
+      scaled_lane <= gate_lane;
+      scaled_final <= gate_final;
+      scaled_dummy <= gate_dummy;
+      scaled_full <= gate_value[8];
+      scaled_scale <= gate_scale;
+      scaled_high <= gate_scale[15:8] * gate_value[7:0];
+      scaled_low <= gate_scale[7:0] * gate_value[7:0];
+    end
   end
 
   // Combine into cs = (scale * gate) >> 8

@@ -5,6 +5,7 @@ module enc_out_port #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                flush,
   input  wire                r5_valid,
   input  wire [LANES*8-1:0]  r5_y,
@@ -120,12 +121,26 @@ module enc_out_port #(
       // A tap-8 pass that completes two words stores the upper one whole.
       // It leaves with the same beam of the next group's tap-0 pass.
       if (TWO_WORDS) begin : g_stored
-        reg [127:0] stored;
+        reg  [127:0] stored;
+        wire         store_enable;
+        wire         store_clk;
 
         assign send_stored = r5_valid & r5_beat[BEAT_FIRST] & stored[beam];
         assign word_stored = |stored;
 
-        always @(posedge clk) begin
+        // Clock the flags in reset, at a flush, in a storing pass and at tap-0 beats.
+        // The gate opens at every tap-0 beat, not only where a flag is set, so that
+        // no 128-way read of the flags reaches its enable.
+        assign store_enable = !rst_n | flush | (!stall & r5_valid & ((tap_last & upper_complete) | r5_beat[BEAT_FIRST]));
+
+        enc_clock_gate u_store_gate (
+          .clk     (clk),
+          .enable  (store_enable),
+          .scan_en (scan_en),
+          .gclk    (store_clk)
+        );
+
+        always @(posedge store_clk) begin
           if (!rst_n | flush)
             stored <= 128'd0;
           else if (!stall & r5_valid & tap_last & upper_complete)

@@ -359,6 +359,7 @@ module terceira_enc #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .stall         (stall),
+    .scan_en       (scan_en),
     .flush         (flush),
     .chain_restart (chain_restart),
     .r5_valid      (r5_valid),
@@ -382,6 +383,7 @@ module terceira_enc #(
   ) u_out_port (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .flush    (flush),
     .r5_valid (r5_valid),
     .r5_y     (r5_y),
