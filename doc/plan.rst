@@ -527,9 +527,20 @@ Terceira-ENC interface.
 Each activation SRAM has its own clock gate, and each regfile has one on its read clock and one on
 its write clock. They use the kit's ICG cell with ``scan_en`` as the test enable. The enable of a
 bank gate is a read issued and not stalled, or a stream write. The regfile gates open for a read or
-a write that is not stalled. The datapath registers use plain enables, which synthesis turns into
-clock gates with the test enable tied low. The scan insertion connects those test enables to
-``scan_en``. The parameter SRAM has an ungated clock.
+a write that is not stalled. The parameter SRAM's gate opens for each read and write. It has no
+stall term, since the parameter store is outside the stall, and with no edge between accesses the
+macro keeps its read data.
+
+The datapath's pipeline stages sit behind one clock gate a unit: the activation register stage,
+M1 to M3, P1 and R1 to R5. A unit's gate opens while the core reset is asserted, so that every
+synchronous reset acts, and otherwise while a valid beat enters or sits in the unit and the stall
+is low. So the gates close when no pass runs and the pipeline is empty. The enables come from the
+valid registers and the stall with no register between, so the stall reaches each of them within
+the cycle. The output port, the weight loader, the attention unit and the parameter store are not
+behind these gates. The attention unit's pool and layer-1 sums and the output port's stored-word
+flags have gates of their own, which open only for the steps that load them. Every other register
+that holds uses a plain enable, which synthesis turns into a clock gate with the test enable tied
+low, and the scan insertion connects those test enables to ``scan_en``.
 
 Full scan has eight chains, seven on ``clk`` and one on ``hclk``, stitched by location in the
 layout. The RTL has the scan ports and ties ``scan_out`` to zero. The kit's scan flops have only

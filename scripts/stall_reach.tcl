@@ -80,8 +80,8 @@ say "ready register [get_full_name $ready] ([get_property $ready ref_name]), [di
 # regfiles, so every clock pin of a memory macro in the activation store and
 # the partial-sum unit must hang on a clock gate that the stall reaches. The
 # walk goes up from each pin through clock buffers and inverters, and the
-# first other cell must be a clock gate. The parameter SRAM is never stalled
-# and its clock is ungated, so its unit is not listed.
+# first other cell must be a clock gate. The parameter SRAM is never stalled,
+# and its gate has no stall term, so its unit is not listed.
 proc net_driver { pin } {
   set net [get_nets -quiet -of_objects $pin]
   if { $net eq "" } {
