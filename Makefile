@@ -33,7 +33,12 @@ help:
 	@echo "                    with and without the list of used spares and with faulty lists"
 	@echo "                    (SPARES_USED=FILE gives the list to the checks that count spares apart)"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
-	@echo "make signoff        the block from the RTL to GDS, its whole sign-off and the own checks"
+	@echo "make cts-power      power after the tree with a gate-level run's activity (STAGE_POWER_ACTIVITY)"
+	@echo "make abstract-compare  the abstract held to release 1.3's, block by block"
+	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
+	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
+	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
+	@echo "make signoff        the block from the RTL to GDS, the own checks, the whole sign-off and the power at the sensor's pace"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -87,10 +92,11 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
 # The block from the RTL to GDS, its whole sign-off and the own checks
-signoff: synth eq final final-timing routed-picture spare-picture handoff hold-classes clock-arrival
+signoff: synth eq final final-timing routed-picture spare-picture handoff abstract-compare hold-classes clock-arrival
 	status=0; \
-	for target in fifo-bound place-audit place-check final-check checks; do \
+	for target in fifo-bound lanes core-regs-test place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory paced-power || status=1; \
 	exit $$status

@@ -137,3 +137,13 @@ $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins $(HANDOFF_MODELS
 	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	cat $@.tmp
 	mv $@.tmp $@
+
+# Hold the abstract to release 1.3's, block by block
+# A block whose pins, shapes or obstructions move does not drop into the SoC
+# in place of release 1.3.
+ABSTRACT_REFERENCE ?= $(HANDOFF_ROOT)/tests/abstract/release_1.3.lef
+
+.PHONY: abstract-compare
+
+abstract-compare: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/abstract_compare.py --before $(ABSTRACT_REFERENCE) --after $<
