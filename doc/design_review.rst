@@ -365,3 +365,63 @@ and the change carries the fix of each.
      - every own check passing on the changed layout in ``make signoff``, and failing on lists
        that omit a used spare (``make eco-spare-faults`` on the changed layout, ``make
        spare-use-faults`` on a test layout; records Change 1 and Spares used by a change)
+
+Change 2
+--------
+
+Release 1.4 lowers the block's power on all layers, with change 1 taken into the RTL
+(Terceira-ENC specification, Clocks, resets and scan). The review of the plan found five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Operand isolation or a per-beat selection at the multiplier inputs adds about 30 ps to the
+       multiply stage, the stage with the least setup margin, and saves little, since the
+       products already load only on a valid beat that is not stalled.
+     - serious
+     - No operand isolation. The multipliers take every operand from a register, and the M1 to M3
+       stage sits behind a clock gate of its own instead.
+     - sign-off's setup at SS on the routed layout (+30.5 ps in the development run); in the
+       flow's routed report the adder tree's ends are at +30.4 ps and more, and no M1 or M2 end is
+       among the 20 worst (Power recovery record)
+   * - P2
+     - Gates that close when no pass runs also stop the synchronous resets, so the pipeline's
+       valid registers keep random values after a core reset while idle.
+     - serious
+     - Each datapath unit's gate opens while the synchronized core reset is asserted and while a
+       valid beat enters or sits in the unit, and the output port, weight loader, attention unit
+       and parameter store are not behind these gates.
+     - the four-state reset check (``make check-reset-x``) and sign-off's ``gatesim`` from random
+       starts and from all ones, on the synthesized and the routed netlist
+   * - P3
+     - With three taps accumulated a beam, words leave every third cycle in a group's last pass,
+       which the locked saturation and stalls runs are not timed for.
+     - serious
+     - The pass order is unchanged: release 1.4 does not accumulate taps in registers, so a
+       group's last pass sends one word a cycle.
+     - the locked saturation and stalls runs at three, four and five lanes (sign-off ``bench``,
+       ``make lanes``)
+   * - P4
+     - A rise of 10% in cell area does not fit the fixed outline, and three taps of active and
+       shadow weights alone add about 370 um2.
+     - serious
+     - The area cap is the floorplan check's band, about 400 um2 of synthesized cells. Release 1.4
+       adds no register for power and 77 um2 of cells.
+     - the floorplan check (``make final-check``, utilization of the netlist 52.65%) and
+       sign-off's ``size``
+   * - P5
+     - Tests outside the locked testbench do not count at a release, and a mutant that holds a
+       new power enable on changes no output.
+     - minor
+     - Coverage and mutants ran on the RTL with change 1 folded in before the power work and after
+       each of the three RTL changes, on the locked testbench alone. Every draw passed the bars,
+       with the three survivors that stand since release 1.2 and no new one.
+     - sign-off's ``coverage`` and ``mutants`` in the release run with ``--release``, and the runs
+       of each step (Power recovery record)
