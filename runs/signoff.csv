@@ -1,18 +1,18 @@
 name,figure,value
 terceira_enc,bench_cycles_per_pixel,67.3
-terceira_enc,cell_area_um2,7703.77
+terceira_enc,cell_area_um2,7556.14
 terceira_enc,core_area_um2,24989
 terceira_enc,die_area_um2,25719.1
-terceira_enc,excepted_endpoints,710
+terceira_enc,excepted_endpoints,706
 terceira_enc,exceptions,9
-terceira_enc,hold_slack_ns,0.00823
+terceira_enc,hold_slack_ns,0.008682
 terceira_enc,max_delays_ns,0.867
 terceira_enc,period_ns,0.867
-terceira_enc,power_mw,45.4441
-terceira_enc,setup_slack_ns,0.029202
-terceira_enc,synth_cells,38581
-terceira_enc,timed_endpoints,54803
-terceira_enc,wire_length_um,297151
+terceira_enc,power_mw,39.6369
+terceira_enc,setup_slack_ns,0.030542
+terceira_enc,synth_cells,38912
+terceira_enc,timed_endpoints,54944
+terceira_enc,wire_length_um,300213
 terceira_enc_eco1,bench_cycles_per_pixel,67.3
 terceira_enc_eco1,cell_area_um2,7703.77
 terceira_enc_eco1,core_area_um2,24989
