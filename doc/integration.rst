@@ -14,9 +14,51 @@ its source.
 
 Release 1.3 changes only metal below M6 of that layout, to add STATUS bit 2 (Terceira-ENC
 interface, Registers). Its abstract is the same as release 1.2's, pin for pin and shape for shape,
-so the floorplan, pins, power and budgets below hold for it unchanged. ``make eco-handoff`` writes
-its views into ``build/eco1/handoff/`` from ``build/eco1/final/``, and the same views check runs
-on them. Use release 1.3's netlist, SPEF, GDS and Liberty models with that abstract.
+so the floorplan, pins, power and budgets below hold for it unchanged.
+
+Release 1.4 is a new build on all layers with the same function, pins and outline and lower power.
+Its abstract is the same as release 1.3's block for block (235 pins and 51 obstruction shapes), so
+it drops into the SoC in place of release 1.3, and the floorplan, pins, supply straps and budgets
+below hold for it. Use release 1.4's netlist, SPEF, GDS and Liberty models with that abstract. Its
+clock tree has smaller leaf buffers, so the clock figures of the models moved, and its power fell.
+The figures below are those of the release 1.4 layout where this table gives them, and release
+1.2's elsewhere (views check and whole sign-off of the release 1.4 run).
+
+.. list-table:: Figures of release 1.4 that moved
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 and 1.3
+     - Release 1.4
+   * - ``clk`` insertion in the SS model, FF model
+     - 108.5 to 241.5 ps, 72.1 to 148.1 ps
+     - INS_CLK
+   * - ``hclk`` insertion in the SS model, FF model
+     - 81.3 to 102.1 ps, 49.7 to 62.8 ps
+     - INS_HCLK
+   * - ``clk`` reference register at SS, FF
+     - 200.2 to 236.0 ps, 123.4 to 144.1 ps
+     - REF_CLK
+   * - ``hclk`` reference register at SS, FF
+     - 82.4 to 96.1 ps, 52.2 to 60.5 ps
+     - REF_HCLK
+   * - Power on the workload at SS
+     - 45.4 mW
+     - POW_WORK
+   * - Power at the sensor's pace at SS (128 beams, a pixel every 110 cycles)
+     - 39.6 mW
+     - POW_PACED
+   * - Power enabled without a stream, and disabled, at SS
+     - 25.5 mW
+     - POW_IDLE
+   * - Static drop at SS, VDD and VSS
+     - 0.90% and 0.83%
+     - IR_DROP
+
+Every power figure rests on the typical-only SRAM views and their stated power, so it is an
+estimate. The gates that release 1.4 adds take ``scan_en`` as their test enable, like every clock
+gate of the block, so scan and the test modes are as below.
 
 
 Views

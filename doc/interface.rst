@@ -161,6 +161,13 @@ and the clock gates in front of them, at these instance paths.
        ``u_psum.u_hi``
      - ``ICGx2_ASAP7_75t_R``
      - read and write clock gates of each regfile
+   * - ``u_param_store.u_ram.u_clock_gate.u_icg``
+     - ``ICGx2_ASAP7_75t_R``
+     - clock gate of the parameter memory, from release 1.4
+
+The block draws POW_WORK at SS on the bench workload, POW_PACED at the sensor's pace and
+POW_IDLE enabled without a stream or disabled (Terceira-ENC specification, Power). The figures
+rest on the typical-only SRAM views and their stated power, so they are estimates.
 
 
 Stream input

@@ -679,6 +679,34 @@ The port budgets are 350 ps on the stream, 430 ps on the write port and its read
 AHB-Lite.
 
 
+Power
+-----
+
+Power is judged at SS by sign-off's power check on the routed netlist, at two operating points.
+The bench workload runs 16 beams back to back, so the datapath never rests, and its power may be
+at most 40.9 mW. At the sensor's pace (128 beams, one pixel offered every 110 cycles, ``wr_ready``
+high, one revolution with its seam outputs) the datapath has no pass for about 40% of the cycles,
+and the power may be at most 35.65 mW. Both limits are 10% below release 1.3's figures on the same
+runs (45.45 and 39.62 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, release 1.4 at SS
+     - Power
+   * - Workload
+     - POW_WORK
+   * - Sensor's pace
+     - POW_PACED
+   * - Enabled without a stream, and disabled
+     - POW_IDLE
+
+The SRAMs take most of it. Each view charges its energy on every clock edge, whatever the enables
+say, so every SRAM clock is gated per access, and the SRAMs' stated fixed power of 13.4 mW comes on
+top. The figures rest on the typical-only SRAM views, so they are estimates. The order of
+computation is that of release 1.3, so the minimum beam count, the partial-sum read-to-write
+distance and the attention deadline are unchanged.
+
 Verification
 ------------
 

@@ -125,6 +125,48 @@ it is kept, since it also saves 0.57 mW at the sensor's pace. The parameter gate
 out 2,400 cells larger in that step's synthesis (40,976 cells), which the later steps did not
 repeat, so its workload saving is understated.
 
+Function checks of each step
+----------------------------
+
+Sign-off's coverage and mutants ran on the RTL with change 1 folded in before the power work, and
+after each of the three RTL changes. Sign-off refuses ``--release`` together with ``--only`` ("a
+release runs every check"), so these runs are ``--only coverage,mutants``. The block's
+configuration names no other bench, so they count the locked testbench alone, as a release does.
+The release run's own coverage and mutants ran with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Lines
+     - Branches
+     - Mutants, all and control
+     - Survivors
+   * - Change 1 folded in (a38decf)
+     - 99.50%
+     - 98.84%
+     - 29 of 30, 18 of 20
+     - 12, 97, 99
+   * - Parameter SRAM gate (82cf594)
+     - 99.50%
+     - 98.84%
+     - 29 of 30, 18 of 20
+     - 12, 97, 99
+   * - Datapath unit gates (02463d0)
+     - 99.50%
+     - 97.68%
+     - 29 of 30, 18 of 20
+     - 12, 97, 99
+   * - Attention and output gates (38a4329, the release RTL)
+     - 99.51%
+     - 97.34%
+     - 29 of 30, 18 of 20
+     - 12, 98, 100 (the same two lines as 97 and 99)
+
+The survivors are those of release 1.2's draw (``signoff/pending``). The branches that the gates
+leave unreached are the stall arms inside the gated blocks, which only a gate that ``scan_en``
+holds open can reach.
+
 Release 1.4
 -----------
 
