@@ -48,7 +48,7 @@ def benches():
               ("fakeram_256x64.v", "fakeram_256x128.v", "fakeregfile_128x64.v")]
     return {
         "core_regs": (["rtl/enc_sync.v", REGS], []),
-        "requant_clip": ([REQUANT], []),
+        "requant_clip": (["rtl/enc_clock_gate.v", REQUANT], []),
         "flag_top": (every, macros),
     }
 
@@ -60,7 +60,7 @@ def run_bench(name, work, replace=None):
     os.makedirs(work, exist_ok=True)
     sources = [replace.get(path, os.path.join(ROOT, path)) for path in rtl]
     sources += [os.path.join(ROOT, path) for path in extra]
-    if name == "flag_top":
+    if name in ("requant_clip", "flag_top"):
         cell = os.path.join(work, "clock_gate_cell.v")
         with open(cell, "w") as handle:
             handle.write(CLOCK_GATE_CELL)

@@ -38,6 +38,7 @@ module requant_clip_tb;
     .clk      (clk),
     .rst_n    (rst_n),
     .stall    (stall),
+    .scan_en  (1'b0),
     .p1_valid (p1_valid),
     .p1_acc   (p1_acc),
     .p1_beat  (p1_beat),
