@@ -33,28 +33,28 @@ The figures below are those of the release 1.4 layout where this table gives the
      - Release 1.4
    * - ``clk`` insertion in the SS model, FF model
      - 108.5 to 241.5 ps, 72.1 to 148.1 ps
-     - INS_CLK
+     - 124.6 to 259.5 ps, 77.9 to 155.1 ps
    * - ``hclk`` insertion in the SS model, FF model
      - 81.3 to 102.1 ps, 49.7 to 62.8 ps
-     - INS_HCLK
+     - 90.1 to 101.6 ps, 53.7 to 61.5 ps
    * - ``clk`` reference register at SS, FF
      - 200.2 to 236.0 ps, 123.4 to 144.1 ps
-     - REF_CLK
+     - 219.6 to 260.0 ps, 134.0 to 157.4 ps
    * - ``hclk`` reference register at SS, FF
      - 82.4 to 96.1 ps, 52.2 to 60.5 ps
-     - REF_HCLK
+     - 87.8 to 103.5 ps, 53.3 to 62.1 ps
    * - Power on the workload at SS
      - 45.4 mW
-     - POW_WORK
+     - 39.6 mW
    * - Power at the sensor's pace at SS (128 beams, a pixel every 110 cycles)
      - 39.6 mW
-     - POW_PACED
+     - 32.4 mW
    * - Power enabled without a stream, and disabled, at SS
      - 25.5 mW
-     - POW_IDLE
+     - 17.9 mW
    * - Static drop at SS, VDD and VSS
      - 0.90% and 0.83%
-     - IR_DROP
+     - 0.91% and 0.83%
 
 Every power figure rests on the typical-only SRAM views and their stated power, so it is an
 estimate. The gates that release 1.4 adds take ``scan_en`` as their test enable, like every clock

@@ -165,8 +165,8 @@ and the clock gates in front of them, at these instance paths.
      - ``ICGx2_ASAP7_75t_R``
      - clock gate of the parameter memory, from release 1.4
 
-The block draws POW_WORK at SS on the bench workload, POW_PACED at the sensor's pace and
-POW_IDLE enabled without a stream or disabled (Terceira-ENC specification, Power). The figures
+The block draws 39.6 mW at SS on the bench workload, 32.4 mW at the sensor's pace and
+17.9 mW enabled without a stream or disabled (Terceira-ENC specification, Power). The figures
 rest on the typical-only SRAM views and their stated power, so they are estimates.
 
 

@@ -331,9 +331,11 @@ chain between two consecutive flops of that leaf, never the ``hclk`` chain, so b
 stay within one leaf and are timed in shift at FF before routing. Its scan enable comes from the
 nearest ``scan_en`` buffer. Only the connections of spare cells, their tie cells and the tapped
 nets change. The changed nets are routed on M2 to M5, and every other wire, M6 to M9 and the vias
-above M5 stay as release 1.2 has them.
+above M5 stay as release 1.2 has them. From release 1.4 the flag is built on all layers with the
+rest of the RTL.
 
-The change's testbench, model and vectors are patches to the released ones. Every run checks each
+Release 1.3 made the change's testbench, model and vectors patches to the released ones, and from
+release 1.4 they are the main testbench, model and vectors. Every run checks each
 STATUS read against the flag's bounds, and the AHB run goes on to a saturation run: clips in
 chosen channels of every lane and of the last group, values of exactly 127, a clip held by a
 stall with a clear meanwhile, clears swept over a burst, each reset alone with an access right
@@ -695,11 +697,11 @@ runs (45.45 and 39.62 mW).
    * - Run, release 1.4 at SS
      - Power
    * - Workload
-     - POW_WORK
+     - 39.6 mW
    * - Sensor's pace
-     - POW_PACED
+     - 32.4 mW
    * - Enabled without a stream, and disabled
-     - POW_IDLE
+     - 17.9 mW
 
 The SRAMs take most of it. Each view charges its energy on every clock edge, whatever the enables
 say, so every SRAM clock is gated per access, and the SRAMs' stated fixed power of 13.4 mW comes on

@@ -257,10 +257,53 @@ Whole sign-off runs
      - -
      - 0
      - 7,704
+   * - Release 1.4, change 1 in the RTL and the tree of 24-sink leaves (2da2974): sign-off slack,
+       clocks, electrical and power, 43.10 mW on the workload
+     - GDS
+     - +31.6
+     - 0
+     - +28.3 / +7.4
+     - -
+     - 0
+     - -
+   * - Release 1.4, the power gates and the swap to LVT (3915f2f): sign-off slack, clocks,
+       electrical, equiv and power, 39.64 mW on the workload and 32.43 at the sensor's pace
+     - GDS
+     - +30.5
+     - 0
+     - +25.6 / +8.7
+     - -
+     - 0
+     - 7,556
+   * - Release 1.4, clean checkout of e2868ac: SIGNOFF PASS, but the requantization clip bench
+       failed to build in the own checks
+     - GDS
+     - +30.5
+     - 0
+     - +25.6 / +8.7
+     - -
+     - 0
+     - 7,556
+   * - Release 1.4 run, clean checkout of 8c09012, SIGNOFF PASS (also with --record and --release)
+     - GDS
+     - +30.5
+     - 0
+     - +25.6 / +8.7
+     - -
+     - 0
+     - 7,556
+   * - Release 1.3 rebuilt from 80e19e8: release 1.2 and change 1, each failing only lock
+     - GDS
+     - +29.2
+     - 0
+     - +26.8 / +8.2
+     - -
+     - 0
+     - 7,704
 
 The whole runs are described in the record Whole sign-off, the layout runs of the hold repair in
 the record Hold repair by class, and those of the monitor route in the record Monitor route. The
 run with ideal port drivers is described in the record Views check, Inputs with an ideal driver,
 and the runs of release 1.2 in the records Clock tree (Macro clock trunk), Pin freeze and Whole
 sign-off. The runs of change 1 are described in the records Change 1 and Change 1 taps and
-equivalence.
+equivalence, and those of release 1.4 in the records Power recovery and Whole sign-off.

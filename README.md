@@ -12,58 +12,165 @@ fabric clock. The block is built at five lanes: a weight-stationary array of 8 r
 
 ## Targets and results
 
-Release 1.3 (Release 1.3 below) adds STATUS bit 2 as a metal-only change on the layout of
-release 1.2, and moves only the figures listed there. Every figure in the table comes from the
-release 1.2 run: `make signoff` on a clean checkout of commit b3f9546 with an empty build folder, which rebuilt the layout from the RTL, wrote and
-checked the hand-off views, passed every project check and ended its whole sign-off with SIGNOFF
-PASS (record [Whole sign-off](runs/signoff.rst), release 1.2 run). The last column names the
-sign-off check or the make target of that run. The whole sign-off was then run on the same build
-with `--record` and with `--release` (Release 1.2 below). Paths and power through the SRAMs rest on
+Every figure in the table comes from the release 1.4 run: `make signoff` on a clean checkout of
+commit 8c09012 with an empty build folder, which built the layout from the RTL, wrote and checked
+the hand-off views, passed every project check and ended its whole sign-off with SIGNOFF PASS
+(record [Whole sign-off](runs/signoff.rst), release 1.4 run). The last column names the sign-off
+check or the make target of that run. The whole sign-off was then run on the same build with
+`--record` and with `--release` (Release 1.4 below). Paths and power through the SRAMs rest on
 their typical-only views, so those figures are estimates. Slack is in ps. At the ports, setup is
 given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are given apart.
 
 | Target (the specification's) | Result | Check |
 |---|---|---|
-| Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +29.2 (SS), +158.9 (TT), +219.6 (FF) in mode `func` (estimate) | sign-off `slack` |
-| Hold at SS, TT and FF | `func` +26.8, +14.1, +8.2; `shift` +26.8, +14.1, +8.2 | sign-off `slack` |
+| Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +30.5 (SS), +162.4 (TT), +222.3 (FF) in mode `func` (estimate) | sign-off `slack` |
+| Hold at SS, TT and FF | `func` +25.6, +15.4, +8.7; `shift` +25.6, +15.4, +8.7 | sign-off `slack` |
 | Fabric clock 400 MHz, asynchronous to the core clock | met in every mode and corner; six crossings listed, each through a synchronizer or qualified by one | sign-off `slack`, `crossings` |
 | Uncertainty: setup 26 ps core, 75 ps fabric; hold 8 ps | applied in both modes, included in every slack here | sign-off `sdc`, `slack` |
-| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +173.1 (SS), hold +27.2 (FF); `s_axis_tready`: setup +126.5 (SS), hold +117.4 (FF) | `make check-ports` |
-| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +42.3, hold +33.9; outputs: setup +110.9, hold +43.9 | `make check-ports` |
-| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +824.8, hold +20.2; outputs: setup +1,177.0, hold +40.8 | `make check-ports` |
-| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +252.6, hold +22.4; `scan_out`: setup +333.2, hold +39.2 | `make check-ports` |
-| Skew at the port registers | `clk` 11.2 ps (at most 43.35), `hclk` 9.9 ps (at most 125) at SS in mode `func` | sign-off `clocks` |
-| Modes: functional and scan shift at 100 MHz | `shift` setup +665.9 (SS), +733.2 (TT), +769.4 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
-| Full scan and clock gating | 10,231 of 10,231 flops on 8 chains (seven of 1,415 to 1,416 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 614 clock gates in the routed netlist, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
-| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met: 532 clock-gate enables (11 of 11 macro gates) and 357 register data pins reached with no register between, 7,832 registers frozen, worst slack +182.9 ps at SS | `make check-stall` |
+| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +178.3 (SS), hold +16.9 (FF); `s_axis_tready`: setup +102.4 (SS), hold +95.8 (FF) | `make check-ports` |
+| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +46.5, hold +33.8; outputs: setup +102.2, hold +51.7 | `make check-ports` |
+| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +867.1, hold +19.0; outputs: setup +1,146.4, hold +47.2 | `make check-ports` |
+| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +243.1, hold +17.2; `scan_out`: setup +327.5, hold +45.8 | `make check-ports` |
+| Skew at the port registers | `clk` 10.4 ps (at most 43.35), `hclk` 3.1 ps (at most 125) at SS in mode `func` | sign-off `clocks` |
+| Modes: functional and scan shift at 100 MHz | `shift` setup +666.8 (SS), +734.6 (TT), +770.8 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
+| Full scan and clock gating | 10,232 of 10,232 flops on 8 chains (seven of 1,415 to 1,416 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 660 clock gates in the routed netlist, every one with `scan_en` as its test enable, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
+| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met: 539 clock-gate enables (11 of 11 macro gates) and 359 register data pins reached with no register between, 7,834 registers frozen, worst slack +71.2 ps at SS | `make check-stall` |
 | 110 cycles a pixel or fewer, sustained | 67.3 on the workload run: a short revolution with `wr_ready` low in bursts of 1 to 6 cycles between high runs of 1 to 24 (about 22% of cycles low), and `s_axis_tvalid` low for 1 to 6 cycles after 12% of pixels; output bit-exact | sign-off `bench`, goal `bench_cycles_per_pixel` |
 | Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.2 cycles a pixel) and four (74.5) | `make lanes` (CI) |
-| About 50,000 placed cells, ten SRAM macros | 43,899 placed cells: 43,239 of the design and 660 spares (1.5%); 38,581 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
-| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.4% from the netlist, 58.7% routed (the spares take 0.35 points of it) | sign-off `goals`, `make final-check` |
+| About 50,000 placed cells, ten SRAM macros | 43,841 placed cells: 43,181 of the design and 660 spares (1.5%); 38,912 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
+| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.65% from the netlist, 58.1% routed (the spares take 0.35 points of it) | sign-off `goals`, `make final-check` |
 | Keep-out 15 x 15 um at 40% of the width from the west edge, no cells, M1 to M4 blocked | met, with M5 blocked as well; the abstract leaves M1 to M5 open there for the monitor | `make final-check`, `make handoff` |
-| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.44% on VDD and 0.41% on VSS, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
+| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.37% on VDD and 0.32% on VSS, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
 | Edges: stream west, write port east, AHB-Lite and both clocks south | 233 ports on their edges | `make final-check` |
 | Layers: signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | sign-off `routing`, `make final-check` |
-| SLVT at most 35% of cells | 9.4% of the design's cells (4,085 of 43,239); 9.3% with the spares, none of which is SLVT | `make check-slvt-share` |
-| Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.90%, VSS 0.83% (estimate) | sign-off `ir` |
-| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF; the four models lie within 0.65 ps of the router's flat timing, and against OpenSTA's are looser by at most 0.35 ps and tighter by up to 17.4 ps in hold (`s_axis_tvalid`); every input of the four models holds with an ideal driver, the worst by +8.9 ps (`hresetn` in mode `shift` at FF) | `make handoff` |
+| SLVT at most 35% of cells | 2.7% of the design's cells (1,166 of 43,181) after the swap of SLVT cells with slack to LVT; 2.7% with the spares, none of which is SLVT | `make check-slvt-share` |
+| Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.91%, VSS 0.83% (estimate) | sign-off `ir` |
+| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF; the four models lie within 0.67 ps of the router's flat timing, and against OpenSTA's are looser by at most 0.36 ps and tighter by up to 14.6 ps in hold (`hwdata`); every input of the four models holds with an ideal driver, the worst by +8.85 ps (`scan_in[7]` at FF); the abstract equals release 1.3's block by block | `make handoff`, `make abstract-compare` |
 | No control output unknown after reset | met | `make check-reset-x` |
-| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 51,127 markers in 15 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
+| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 50,179 markers in 14 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
 | Equivalence | netlist proved equal to the RTL | `make eq`, sign-off `equiv`, `rtl` |
-| Coverage and mutants at the bars | 99.50% lines, 98.83% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
+| Coverage and mutants at the bars | 99.51% lines, 97.34% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
 | Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each | sign-off `gatesim` |
 
-Power on the workload run is 45.4 mW at SS (estimate, sign-off `power`).
+Power at SS is 39.6 mW on the workload run (goal 40.9), 32.4 mW at the sensor's pace (goal
+35.65) and 17.9 mW enabled without a stream or disabled (estimates, sign-off `power` in the
+block's configuration and in the paced one).
+
+## Release 1.4
+
+Release 1.4 is commit 8c09012. It is a new build on all layers that lowers the block's power at
+release 1.3's function, frequency, outline and pins, so that it drops into the SoC in place of
+release 1.3. Change 1 (STATUS bit 2) is now part of the main RTL, model and testbench, and the
+testbench and vectors are those locked at release 1.3. The power work changed the RTL, the clock
+tree and the last layout stage (record [Power recovery](runs/power.rst)):
+
+- the parameter SRAM's clock, which ran free, sits behind a clock gate that opens for each read
+  and write;
+- each datapath unit's pipeline stages (activation register, M1 to M3, P1, R1 to R5) sit behind
+  one clock gate, open while the core reset is asserted and while a valid beat enters or sits in
+  the unit and the stall is low, so the gates close when no pass runs and the pipeline is empty;
+- the attention unit's stage registers load only beside a valid operation, and its pool and
+  layer-1 sums and the output port's stored-word flags have gates of their own;
+- the clock tree's leaves take 24 sinks on buffers from BUFx4f up, in place of 12 sinks on BUFx12
+  and up;
+- a stage on the routed database swaps SLVT cells with at least 40 ps of setup slack to their LVT
+  twins (`make vt`).
+
+Every new gate takes `scan_en` as its test enable, and no register was added for power. Power at
+the sensor's pace is measured by sign-off's own `power` check in a measurement configuration,
+`signoff/terceira_enc_paced.toml`, on the block's layout. Its bench is the paced bench
+(`bench/paced/tb_paced.sv`): 128 beams, one pixel offered every 110 cycles, `wr_ready` high, one
+revolution of 16 steps with its seam outputs, every word checked against the model, and two idle
+runs, enabled without a stream and disabled. The block's own configuration is the one that is
+signed off.
+
+Signed off:
+
+- `make signoff` on a clean checkout of 8c09012 with an empty build folder (RELMIN minutes) built
+  the block from the RTL, ran every own check, wrote and checked the hand-off views, held the
+  abstract to release 1.3's, and ended the whole sign-off with SIGNOFF PASS (29 checks passed;
+  frozen, antenna, rebuilt, levels and faults not applicable). It then measured the power at the sensor's pace (`make paced-power`).
+- On the same build the whole sign-off ended with SIGNOFF PASS with `--record` and with
+  `--release` (record [Whole sign-off](runs/signoff.rst), release 1.4 run).
+
+### Targets of this release
+
+| Target | Result | Check |
+|---|---|---|
+| Power on the workload at SS at most 40.9 mW, 10% below release 1.3's 45.45 mW | 39.64 mW, 12.8% below | sign-off `power`, goal `power_mw` |
+| Power at the sensor's pace at least 10% below release 1.3's 39.62 mW on the same run (at most 35.65 mW) | 32.43 mW, 18.1% below; enabled without a stream and disabled 17.85 mW against 25.54 | `make paced-power` (sign-off `power` and the goal of `signoff/terceira_enc_paced.toml`) |
+| Function bit-exact with the model at three, four and five lanes; the locked testbench on the RTL, the synthesized and the routed netlist | 12 runs pass on the RTL and, from four start states each, on both netlists; the workload and saturation runs pass at three and four lanes; the paced run checks all 16,384 words of its revolution | sign-off `bench`, `gatesim`; `make lanes`, `make paced-power` |
+| Throughput on the workload at most 68.6 cycles a pixel | 67.3, as in release 1.3 | sign-off `bench` |
+| Every target of release 1.3 | met; the table in Targets and results gives each figure of the release run | |
+| Outline, keep-out, monitor route, supply pins and every pin at its release 1.3 place; the abstract equal to release 1.3's block by block | 233 ports at their fixed places; 235 pins and 51 obstruction shapes equal to release 1.3's abstract | `make final-check`, `make abstract-compare` |
+| Utilization from the netlist 53% plus or minus one point; at most about 400 um2 more synthesized cell area, registers added for power counted | 52.65%; 6,274.8 um2 against 6,198.0 (+76.8 um2), no register added | `make final-check`, sign-off `size` |
+| 660 spare cells, every row point within 20 um of one | 660 in 33 clusters, every row point within 18.84 um | `make spare-report` |
+| Coverage and mutants at the bars on the locked testbench alone, before the power work and after each RTL change | passed on the RTL with change 1 folded in and after each of the three RTL changes, with the same three survivors of the draw each time and no new one; 99.51% lines, 97.34% branches, 29 of 30 and 18 of 20 mutants caught in the release run | sign-off `coverage`, `mutants` (also with `--release`) |
+| Change 1's open test points: a set in the same cycle as a clearing write wins; the flag's surviving mutations | a directed bench of the core registers sweeps a clip over the clear's cycle; 178 of 178 mutations of the flag's lines caught | `make core-regs-test` (CI), `make flag-mutants` |
+| Hand-off views of release 1.4, views check and monitor trial | written and checked | `make handoff` |
+
+### Figures that moved from release 1.3
+
+Release 1.3's figures are those of its release run (commit 80e19e8), and release 1.4's those of
+its release run (commit 8c09012). Paths and power through the SRAMs rest on their typical-only
+views, so those figures are estimates.
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Power on the workload at SS | 45.45 mW | 39.64 mW |
+| Power at the sensor's pace at SS (paced run) | 39.62 mW | 32.43 mW |
+| Power enabled without a stream, and disabled | 25.54 mW | 17.85 mW |
+| Clock, sequential, combinational and macro power on the workload | 6.57, 6.40, 3.49 and 28.99 mW | 3.98, 5.43, 3.30 and 26.93 mW |
+| Leakage at SS on the workload | 2.03 mW | 1.78 mW |
+| Setup at SS, TT and FF in `func` | +29.2, +158.8, +219.7 ps | +30.5, +162.4, +222.3 ps |
+| Hold at SS, TT and FF | +26.8, +14.1, +8.2 ps | +25.6, +15.4, +8.7 ps |
+| Synthesized cells, cell area | 38,302, 6,198.0 um2 | 38,912, 6,274.8 um2 |
+| Clock gates in the routed netlist | 614 | 660 |
+| Clock tree buffers and inverters, both clocks | 1,610 | 975 |
+| Register skew at SS, largest clock slew at TT | 25.7 ps, 20.1 ps | 27.7 ps, 22.2 ps |
+| Port register skew at SS, `clk` and `hclk` | 11.1 and 9.9 ps | 10.4 and 3.1 ps |
+| SLVT share of the design's cells | 9.4% | 2.7% |
+| Hold buffers | 795 | 596 |
+| Placed cells, the 660 spares among them | 43,899 | 43,841 |
+| Wire length, vias | 297,954 um, 426,729 | 300,213 um, 431,699 |
+| Timed and excepted endpoints | 54,808 and 710 | 54,944 and 706 |
+| Utilization from the netlist | 52.4% | 52.65% |
+| Stall reach | 358 register data pins, 532 gate enables, 7,833 registers frozen, +182.9 ps | 359, 539, 7,834, +71.2 ps |
+| Port slack at SS, stream and write outputs, setup | +125.9, +110.2 ps | +102.4, +102.2 ps |
+| DRC markers in rules that stock blocks break, not judged | 51,135 | 50,179 |
+
+### Rebuilding releases 1.3 and 1.2
+
+Release 1.3 rebuilds from its commit, 80e19e8, in a clean checkout of its own beside this one:
+
+```
+git worktree add ../terceira-1.3 80e19e8
+cd ../terceira-1.3
+make signoff
+```
+
+Its `make signoff` builds release 1.2 from the RTL with its own checks and whole sign-off, and
+then change 1 on that routed database with the change's checks and whole sign-off. `make
+signoff-base` there builds release 1.2 alone; release 1.2 also rebuilds from its own commit,
+b3f9546, as release 1.1 and 1.0 do (Rebuilding releases 1.0 and 1.1). A clean checkout of 80e19e8
+was built so on this machine during the work on release 1.4 (about 80 minutes). Every own check
+of both layouts passed, and each whole sign-off failed only its `lock` check (28 checks passed for
+release 1.2, 29 for the change), since the testbench and vectors now locked are release 1.3's
+patched ones, while that commit's `tb/` and `tests/cases/` are release 1.2's. The rebuild gave the
+figures of the release runs: 45.44 and 45.45 mW, setup +29.2 ps at SS and hold +8.2 ps at FF on
+both, 38,581 and 38,302 synthesized cells, and its abstract equals release 1.3's.
 
 ## Release 1.3
 
 Release 1.3 is commit 80e19e8. It adds STATUS bit 2, a sticky flag that is set when
 requantization clips a result at 127 (Terceira-ENC specification, Saturation flag; Terceira-ENC
-interface, Registers), as a metal-only change on the base layers of release 1.2. Release 1.2's
-RTL, scripts and routed database stay as they are, and `make` still builds them:
+interface, Registers), as a metal-only change on the base layers of release 1.2. At commit
+80e19e8, release 1.2's RTL, scripts and routed database stay as they are, and its `make` builds
+both (Rebuilding releases 1.3 and 1.2). Release 1.4 took the change into the main sources, and
+the change's patches, stages and configuration are kept at that commit:
 
-- the RTL, model and testbench changes are patches in `eco/` ([eco/README.rst](eco/README.rst)),
-  which `make eco-src` applies to a copy of the sources in `build/eco1/src`;
+- the RTL, model and testbench changes are patches in `eco/`, which `make eco-src` applies to a
+  copy of the sources in `build/eco1/src`;
 - the layout change is a run of scripted stages on release 1.2's routed database. Nets of release
   1.2's netlist that carry the flag logic's terms are tapped, each proved equal to its term, and
   13 spare cells of two clusters are wired to them. The 37 nets whose connections change are
@@ -129,14 +236,6 @@ estimates.
 | Stall reach | 357 register data pins, 7,832 registers frozen | 358, 7,833 (the flag's flop) |
 | DRC markers in rules that stock blocks break, not judged | 51,127 | 51,135 |
 | Timed endpoints | 54,803 | 54,808 |
-
-### Building release 1.2 alone
-
-`make signoff-base` builds release 1.2 from the RTL to GDS, runs its own checks and its whole
-sign-off (`signoff run signoff/terceira_enc.toml`), as `make signoff` did at release 1.2. `make
-signoff` runs `make signoff-base` first and then `make eco-signoff`, which builds the change on
-the routed database that `make signoff-base` leaves in `build/flow/final`. Release 1.2 also
-rebuilds from its own commit, b3f9546, as the next section shows for releases 1.0 and 1.1.
 
 ## Release 1.2
 
@@ -377,130 +476,109 @@ Open, and not part of what is signed off:
 
 ## Status
 
-The design is signed off at release 1.3, on the base layers of release 1.2. Known weaknesses:
+The design is signed off at release 1.4. Known weaknesses:
 
-- Of the seven mutants that survived release 1.0's two draws (sign-off's own and a review draw
-  with seed 2), two are now caught by new checks in the fabric reset and stalls runs. Five stay
-  open and are listed in `signoff/pending`: survivors 12 and 109 drop terms of the pipeline-empty
-  condition and are not equivalent, but what they change after an abort (when words leave, and how
-  long the broken revolution's prefix is) the interface leaves open, so no test from the
-  specification catches them. Survivors 96, 97 and 99 have partial proofs only: 97 is proven
+- Three mutants of sign-off's draw survive on the release RTL, as they did on release 1.2's, and
+  two more of a review draw with seed 2; all five are listed in `signoff/pending`. Survivors 12
+  and 109 drop terms of the pipeline-empty condition and are not equivalent, but what they change
+  after an abort (when words leave, and how long the broken revolution's prefix is) the interface
+  leaves open, so no test from the specification catches them. Survivors 96, 98 and 100 (97 and
+  99 before release 1.4's gates moved the numbering) have partial proofs only: 98 is proven
   equivalent at three lanes under two input orders that nothing proves, 96 changes the parameter
   store's read data in cycles without a valid tag and is proven harmless to the core registers but
-  not to the weight loader and the attention unit, and on 99 the equivalence check and the formal
-  miter gave no answer (record [Mutant survivors](runs/mutants.rst)).
+  not to the weight loader and the attention unit, and on 100 the equivalence check and the formal
+  miter gave no answer (record [Mutant survivors](runs/mutants.rst)). No new survivor came with the
+  power gates, but the old ones are still not answered by a proof or a test.
 - Sign-off's mutant runs read the RTL with assertions ignored, so the output port's own FIFO
   bound assertion checks every testbench run but no mutant run. This stands as a `tool:` row in
   `signoff/pending`, and `make fifo-bound` stands in for it, on the RTL and on a copy that must
-  overflow.
+  overflow. Sign-off's help still says so at 1.6d.
+- The partial-sum regfiles' clock edges are the largest item left (about 9 mW on the workload).
+  Accumulating the taps along the beam axis in registers would halve their accesses, but its held
+  weights need about 370 um2, which the floorplan check's band does not leave, so it was not built
+  (record Power recovery).
+- Synthesis built like release 1.2 keeps 144 of 207 operators as release 1.2 built them on the
+  release RTL, and which effort stands moved between the power steps. Sign-off's `equiv` and `make
+  eq` pass on the release netlist.
+- Each power step was measured after the tree at placement with its own netlist's activity, so a
+  step's saving also holds what synthesis moved (the parameter gate's step came out 2,400 cells
+  larger). The paced bench runs one revolution of 16 steps at five lanes with random pixel data,
+  and while a pass reads the bank that a pixel goes to, `s_axis_tready` holds the pixel back, up to
+  275 cycles in the paced run; the sustained rate is kept.
+- The branch coverage fell from 98.8% to 97.3%, since the stall arms inside the gated blocks are
+  reached only with `scan_en` holding a gate open.
 - The reset release run releases each reset at least 10 ps from any clock edge, so the extra
   synchronizer cycle of a release close to an edge is judged as either outcome, as the interface
   allows, but not simulated as metastability. Sign-off allows twelve testbench runs, so
   `reset_release` took the place of `reset_both`, whose random-start resets it runs first.
-- Hold buffers are 795 of the 43,239 placed cells of the design. 453 of them are put in by the
-  repair stage on the routed database, since hold is repaired only to just under zero ahead of
-  routing (the router pads narrow ends at any margin above zero), and that stage routes 1,086 nets
-  again. 522 buffers serve short register paths between subtrees of the clock tree, and 177 serve
-  SRAM inputs, 219 of whose 279 endpoints are at the north banks, whose clocks arrive about 15 ps
-  after the south banks' (record Clock tree, Macro clock trunk).
-- The register skew at SS is 25.7 ps against release 1.0's 35.9 ps. On the same flow it read
-  23.5 ps before the spare cells and 33.0 ps with them before the pins were held, so the margin
-  depends on placement.
+- The saturation run cannot tell a set that wins over a clear in the same cycle from a clear that
+  wins, since reads come through the handshake. The directed bench of the core registers
+  (`make core-regs-test`, in CI) checks it at the module, and its top-level bench makes a clip by
+  forcing requantization's R4 registers (record [Saturation flag tests](runs/flag_test.rst)).
 - The spare cells' reach is a Euclidean 20 um from a cluster's centre to points along the middle
-  of each row. Along the tracks the farthest point lies 26.3 um from a cluster and 27.1 um from
-  the nearest XOR2x2. No metal-only change has been made on them, and the project has no script to
-  rewire one. A spare flop or clock gate would take its clock from a nearby leaf of the tree,
-  which has no spare branch. Checks tell the spares apart by their name prefix `spare_` alone
-  (record [Spare cells](runs/spare_cells_record.rst)).
+  of each row. Checks tell the spares apart by their name prefix `spare_` alone (record
+  [Spare cells](runs/spare_cells_record.rst)).
 - The ideal-driver scenes of the repair stage time the nets that the layout repair just changed
   with their wires from before it. Every scene is timed again from a fresh extraction after
   routing, and the views check and sign-off time the final layout.
-- In release 1.2, sign-off's `rtl` check notes that 1,097 of its 31,750 compare points rest on
-  20,000 random cycles, not a proof. `make eq` proves the whole netlist equal to the RTL.
-- Excepted endpoints rose from 706 to 710 between the layouts of 5a717b3 and release 1.0, with
-  the same nine exceptions, and stayed at 710 in releases 1.1 and 1.2. They are, for the maximum delay and the hold false path
-  alike, 7 from the resets (three synchronizer first stages and four pins of the reset bypass
-  gates, two of them on one gate whose two inputs share a net) and 33 and 141 between the clocks
-  in mode `func`, and the same 33 and 141 in mode `shift`. The endpoints of 5a717b3 were not
-  listed, so which four are new was not established.
-- The scan shift simulation takes about ten minutes, so it runs in `make signoff` and not in CI.
+- The scan shift simulation takes about ten minutes, so it runs in `make signoff` and not in CI,
+  and the paced power checks take about a quarter of an hour, so they run in `make signoff` only.
 - The reset X check, the scan shift simulation, the SLVT check, the stall reach check, the port
-  slack check, the monitor supply check, the monitor trial and the spare cell report are the project's own checks for targets that sign-off does not measure; the
+  slack check, the monitor supply check, the monitor trial, the abstract comparison and the spare
+  cell report are the project's own checks for targets that sign-off does not measure; the
   floorplan check and the placed-design audit hold the floorplan and scan targets in CI.
-
-- Change 1's tap finder takes the candidate net nearest the other taps and weighs neither slack
-  nor load. Its first choice for the core reset lay on the reset path of the stream and write
-  outputs and took their setup to +15.7 and +9.6 ps; the reset is now tapped on a net with 461 ps
-  of slack through it (record Change 1). Port slack and sign-off time the rest.
-- The saturation run cannot tell a set that wins over a clear in the same cycle from a clear that
-  wins, since reads come through the handshake, and reads close to a clip or a clear accept either
-  value (17 of 71 in the saturation run). Of 81 mutations of the flag's RTL lines, 5 survived: 3
-  undecided by a proof in 600 s each, 2 argued harmless without a proof ([eco/README.rst](eco/README.rst),
-  Open). On the main RTL, directed benches of the core registers, the clip output and the top
-  level (`make core-regs-test`, in CI) check that the set wins, clips while the core reset is low
-  and each lane's clip bit, and catch all 178 mutants drawn again over those lines
-  (`make flag-mutants`). The top-level bench forces requantization's R4 to make a clip (record
-  [Saturation flag tests](runs/flag_test.rst)).
-- The faults of the routed netlist's own proof were run on a stand-in netlist from a development
-  script, not on the layout stage's netlist (record Change 1 taps and equivalence).
-- After the change, eight kinds of spare cell reach farther than 20 um around cluster 22, up to
-  30.1 um for AOI22x1; the report gives the reach of each kind and does not bound it.
-- The final database of release 1.3 is read back from the spliced DEF, which carries no
-  dont_touch; the stage sets it again on the spares and their tie nets. Its abstract lists the
-  supply pins in another order than release 1.2's, so the two are compared block by block.
-- `make spare-use-faults` takes 14 minutes and runs outside CI and `make signoff`;
-  `make eco-spare-faults` runs the same checks on the changed layout in `make signoff`.
+- `make spare-use-faults` takes 14 minutes and runs outside CI and `make signoff`.
 
 RTL freeze: commit 08a8e8e, five lanes, outline 226.8 by 113.4 um (die 25,719 um2, core 224.64 by
-111.24 um). One RTL change followed, commit 80c126b, which cut the output FIFO to the three
-entries that the stall rule needs (records RTL freeze and Output FIFO depth).
+111.24 um). Later RTL changes: commit 80c126b cut the output FIFO to the three entries that the
+stall rule needs (records RTL freeze and Output FIFO depth), release 1.4 took change 1 into the RTL
+and added the power gates (record Power recovery).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | The RTL, one module a file; `terceira_enc.v` is the top |
-| `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench |
-| `model/` | The Python reference model and the generator of the test vectors |
-| `tests/` | Generated vectors (`tests/cases/`), the model self-test, the macro model, lane and FIFO bound scripts, the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), the formal checks of open mutant survivors (`tests/formal/`), and the saturation flag's directed benches and mutants (`tests/core_regs/`) |
+| `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench, as locked at release 1.3 |
+| `bench/` | The paced bench for power at the sensor's pace and idle (`bench/paced/`), its make rules and the check that holds its configuration to the block's |
+| `model/` | The Python reference model and the generators of the test vectors and the paced vectors |
+| `tests/` | Generated vectors (`tests/cases/`, and `tests/paced/` for the paced bench), the model self-test, the macro model, lane and FIFO bound scripts, the saturation flag's directed benches and mutants (`tests/core_regs/`), release 1.3's abstract (`tests/abstract/`), the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), and the formal checks of open mutant survivors (`tests/formal/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
-| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap, power and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
+| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, power by unit and kind, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
+| `signoff/` | The sign-off configuration of the block, the measurement configuration at the sensor's pace, the locked limits (those of change 1 among them) and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
-| `eco/` | Change 1: the patches to the RTL, model, testbench and design file, and its make rules |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
 ## Tests
 
-The test command is `bash .ci/run`. It runs the model self-test, checks that the committed vectors equal
-the generator's output, tests the macro models, runs sign-off's `lock`, `design`, `bench`, `coverage`
-and `mutants` checks (`signoff run signoff/terceira_enc.toml --only lock,design,bench,coverage,mutants`),
-the workload run at three and four lanes, the saturation flag's directed benches
-(`make core-regs-test`), change 1's `lock`, `design` and `bench` checks on the
-patched copy (`signoff run signoff/terceira_enc_eco1.toml --only lock,design,bench`), synthesis,
-the equivalence check of the netlist, the flow
-through placement with the constraint, macro and supply audit, the floorplan and scan check, and
-sign-off's early checks on the placed design.
+The test command is `bash .ci/run`. It runs the model self-test, checks that the committed vectors
+and paced vectors equal their generators' output, tests the macro models, runs sign-off's `lock`,
+`design`, `bench`, `coverage` and `mutants` checks (`signoff run signoff/terceira_enc.toml --only
+lock,design,bench,coverage,mutants`), the workload run at three and four lanes, the saturation
+flag's directed benches (`make core-regs-test`), the check that the paced configuration holds the
+block's, the paced bench's runs on the RTL (`make paced-bench`), synthesis, the equivalence check
+of the netlist, the flow through placement with the constraint, macro and supply audit, the
+floorplan and scan check, and sign-off's early checks on the placed design.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, including the repair stage on
-the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it (`make vt`),
-writes and checks the hand-off views, counts the hold buffers by
-class, runs the project's own checks (output FIFO bound, placed-design audit, floorplan and scan
-targets, reset X, scan shift, SLVT share, stall reach, port slack, the supply drop at the monitor
-pins and the spare cell report) and then the whole sign-off. It then builds change 1 on that
-routed database (`make eco-signoff`) and runs the same checks on the changed layout with the list
-of used spares, and the change's whole sign-off.
-It fails when any of them fails. `make handoff` alone writes the views for SoC integration into
-`build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift` at the slow and the
-fast corner, the routed netlist, SPEF, the SDC of both modes and the pin order), checks them as an
-integrator uses them, and routes a stand-in monitor out of the keep-out at a top, as
-[Terceira-ENC integration](doc/integration.rst) describes.
+the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it (`make
+vt`), writes and checks the hand-off views and holds the abstract to release 1.3's, counts the
+hold buffers by class, runs the project's own checks (output FIFO bound, lanes, the saturation
+flag's directed benches, placed-design audit, floorplan and scan targets, reset X, scan shift,
+SLVT share, stall reach, port slack, the supply drop at the monitor pins and the spare cell
+report), then the whole sign-off, and then the power at the sensor's pace and idle (`make
+paced-power`). It fails when any of them fails. `make handoff` alone writes the views for SoC
+integration into `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift`
+at the slow and the fast corner, the routed netlist, SPEF, the SDC of both modes and the pin
+order), checks them as an integrator uses them, and routes a stand-in monitor out of the keep-out
+at a top, as [Terceira-ENC integration](doc/integration.rst) describes.
 
 ## Tools
 
 The project needs these installed tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts
 with the ASAP7 platform, the synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout, Python 3 and
-`jq` and `patch`. `.ci/run` installs `jq` and `patch` if they are missing.
+[tools/README.rst](tools/README.rst), Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout, Python 3
+(3.11 or later) and `jq`, and `git` with the project's history, since synthesis builds release
+1.2's RTL from its commit. `.ci/run` installs `jq` if it is missing.
