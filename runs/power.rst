@@ -170,8 +170,11 @@ holds open can reach.
 Release 1.4
 -----------
 
-Sign-off's power on the routed layout at SS, development run before the release run (record
-`Whole sign-off <signoff.rst>`_ gives the release run's figures):
+Sign-off's power on the routed layout at SS, in the release run (``make signoff`` on a clean
+checkout of 8c09012, record `Whole sign-off <signoff.rst>`_), which gave the figures of the
+development run of the same layout. The breakdowns by unit and kind against release 1.3 are the
+generated pages `Workload <power_1.4_workload.rst>`_, `Sensor's pace <power_1.4_paced.rst>`_ and
+`Idle <power_1.4_idle.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +202,9 @@ Sign-off's power on the routed layout at SS, development run before the release 
 
 By unit on the workload, the parameter store fell by 2.06 mW, the clock tree by 2.47, the
 attention unit by 0.64 and the output port by 0.15. The partial-sum regfiles and activation banks
-did not move, since their gates already opened per access.
+did not move, since their gates already opened per access. At the sensor's pace the parameter
+store fell by 3.03 mW and the clock tree by 2.49, and idle by 3.10 and 2.41. Enabled and disabled
+idle give the same power, since with no stream the enable bit starts nothing.
 
 Not kept, and not tried
 -----------------------

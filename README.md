@@ -86,7 +86,7 @@ signed off.
 
 Signed off:
 
-- `make signoff` on a clean checkout of 8c09012 with an empty build folder (RELMIN minutes) built
+- `make signoff` on a clean checkout of 8c09012 with an empty build folder (55 minutes) built
   the block from the RTL, ran every own check, wrote and checked the hand-off views, held the
   abstract to release 1.3's, and ended the whole sign-off with SIGNOFF PASS (29 checks passed;
   frozen, antenna, rebuilt, levels and faults not applicable). It then measured the power at the sensor's pace (`make paced-power`).
