@@ -465,6 +465,95 @@ of the die's 276 windows and did not judge 51,135 markers in 15 rules that stock
 break, and paths, power and drop through the SRAMs rest on their typical-only views.
 
 
+Release 1.4 run
+---------------
+
+Release 1.4 is a new build on all layers with change 1 in the RTL and lower power (record Power
+recovery). A first clean checkout, of commit e2868ac, ended its whole sign-off with SIGNOFF PASS
+(29 passed) and its power at the sensor's pace with both goals met, but ``make signoff`` failed:
+the requantization clip bench of the saturation flag's directed tests was written before the
+power gates and did not build against the gated requantization unit. CI would have shown the same
+step failing; it had not been run on that commit. Commit 8adef74 builds the bench with the clock
+gate, and the release run is ``make signoff`` on a clean checkout of commit 8c09012 with an empty
+build folder, which took 55 minutes. Every own check passed, the views check and the monitor
+trial passed, the abstract equalled release 1.3's, and the whole sign-off ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  slack        36 of 36 items passed, 117 s
+   PASS  lvs          7 of 7 items passed, 191 s
+   PASS  routing      6 of 6 items passed, 373 s
+   PASS  drc          3 of 3 items passed, 519 s
+   PASS  power        4 of 4 items passed, 595 s
+   PASS  gatesim      24 of 24 items passed, 616 s
+   PASS  rtl          7 of 7 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 644 s
+   PASS  ir           2 of 2 items passed, 654 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=67.3 synth_cells=38912 die_area_um2=25719 core_area_um2=24989
+     cell_area_um2=7556.1 wire_length_um=3.0021e+05 power_mw=39.637 period_ns=0.867
+     setup_slack_ns=0.030542 hold_slack_ns=0.008682 timed_endpoints=54944 exceptions=9
+     excepted_endpoints=706 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv``, which development runs of the
+same layout had written with ``--record`` and ``--only`` (all 14 figures). Power at the sensor's
+pace then followed, each run in its own folder:
+
+.. code-block:: text
+
+   paced: PASS power 4 of 4 items passed, 848 s, goal power_mw: pass 32.433 (at most 35.65) (paced)
+   idle_enabled: PASS power 4 of 4 items passed, 311 s, goal power_mw: pass 17.855 (at most 35.65) (paced-idle-enabled)
+   idle_disabled: PASS power 4 of 4 items passed, 328 s, goal power_mw: pass 17.855 (at most 35.65) (paced-idle-disabled)
+
+On the same build the whole sign-off ended with SIGNOFF PASS twice more. The record run wrote the
+same figures into ``runs/signoff.csv``, and the release run's report gives the verdict PASS with
+the release flag set and no check left out:
+
+.. code-block:: text
+
+   --record:  N/A   record       14 figures were written to runs/signoff.csv, not compared
+              SIGNOFF PASS terceira_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+   --release: PASS  record       16 of 16 items passed, 0 s
+              SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults
+
+The worst setup path at SS ends in requantization's R1 bias adder (``value_high`` of lane 4), and
+the adder tree's ends follow at +30.4 ps in the flow's routed report. What was not run or not
+judged: the drc check ran the deck on 56 of the die's 276 windows and did not judge 50,179 markers
+in 14 rules that stock blocks also break, and paths, power and drop through the SRAMs rest on
+their typical-only views. Sign-off's ``rtl`` check proved 9,287 of 10,244 registers' next states
+and compared the rest over 64 random runs of 20,000 cycles; ``make eq`` proves the whole netlist.
+
+
+Rebuild of release 1.3
+----------------------
+
+During the work on release 1.4, release 1.3 was rebuilt on this machine from a clean checkout of
+80e19e8 beside the project's, with ``make signoff`` and an empty build folder. It built release
+1.2 and change 1, and every own check of both layouts passed. Each whole sign-off failed only its
+lock check, since the testbench and vectors now locked are release 1.3's patched ones, which that
+commit keeps as patches:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+   SIGNOFF FAIL terceira_enc (not signed off): 28 passed; failed: lock; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+   FAIL  lock         2 of 3 items passed, 0 s
+   SIGNOFF FAIL terceira_enc_eco1 (not signed off): 29 passed; failed: lock; not applicable:
+     antenna, rebuilt, levels, faults
+
+The figures equal those of the release 1.3 run: 45.444 and 45.449 mW, setup +29.2 ps at SS and
+hold +8.2 ps at FF, 38,581 and 38,302 synthesized cells, wire 297,151 and 297,954 um, and the
+change's abstract equals ``tests/abstract/release_1.3.lef`` block by block.
+
+
 Rebuilds of releases 1.0 and 1.1
 --------------------------------
 
