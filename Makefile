@@ -4,6 +4,11 @@ LANES ?= 5
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/terceira_enc.toml
+CONFIG_1300 := signoff/terceira_enc_1300.toml
+
+# Core period (ps) that synthesis and layout close at, the 1.3 GHz grade's.
+# The checks of the 1.1534 GHz grade set 867.
+export CORE_PERIOD_PS ?= 769
 
 .PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff
 

@@ -19,8 +19,22 @@ if {$mode ni {func shift layout}} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Pick the grade
+# The core period (ps) of the grade: 867 for 1.1534 GHz, 769 for 1.3 GHz.
+# Each sign-off configuration's modes set it, and the layout closes at 769.
+# The crossings' and the reset inputs' one-period bounds follow it.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+if {[info exists ::CORE_PERIOD_PS] && $::CORE_PERIOD_PS ne ""} {
+  set core_period $::CORE_PERIOD_PS
+}
+if {![info exists core_period] || $core_period ni {867 769}} {
+  error "terceira_enc.sdc: CORE_PERIOD_PS must be 867 or 769"
+}
+
 # Core clock
-create_clock -name clk -period [expr {$shift ? 10000 : 867}] [get_ports clk]
+create_clock -name clk -period [expr {$shift ? 10000 : $core_period}] [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -98,7 +112,7 @@ if {$mode eq "func"} {
   set_input_delay 0 [get_ports {rst_n hresetn}]
   # With test_mode at 0 the asynchronous resets reach only the first flops
   # of the two-flop reset synchronizers. Bound them to one core period.
-  set_max_delay -ignore_clock_latency 867 -from [get_ports {rst_n hresetn}]
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
   # The second synchronizer flop absorbs a reset edge inside the capture
   # window, so the asynchronous resets have no hold check.
   set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -158,14 +172,14 @@ if {$shift} {
 
 # Bound core to fabric crossings to one core period, so held data settles
 # ahead of its qualifier
-set_max_delay -ignore_clock_latency 867 -from $core_side -to $fabric_side
+set_max_delay -ignore_clock_latency $core_period -from $core_side -to $fabric_side
 # Core to fabric crossings have no hold check, since the clocks have no
 # phase relation and the synchronizers take any arrival
 set_false_path -hold -from $core_side -to $fabric_side
 
 # Bound fabric to core crossings to one core period, so held data settles
 # ahead of its qualifier
-set_max_delay -ignore_clock_latency 867 -from $fabric_side -to $core_side
+set_max_delay -ignore_clock_latency $core_period -from $fabric_side -to $core_side
 # Fabric to core crossings have no hold check, since the clocks have no
 # phase relation and the synchronizers take any arrival
 set_false_path -hold -from $fabric_side -to $core_side

@@ -20,13 +20,13 @@ max = 40.9
 [[mode]]
 name = "func"
 sdc = ["constraints/terceira_enc.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", CORE_PERIOD_PS = "867" }
 
 # Scan shift, only test_mode held
 [[mode]]
 name = "shift"
 sdc = ["constraints/terceira_enc.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", CORE_PERIOD_PS = "867" }
 
 # Macros with the project's own simulation models
 [[macro]]
