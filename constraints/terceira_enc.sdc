@@ -143,8 +143,13 @@ set_input_delay {*}$fabric_edge -max $budget [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_edge -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[7]}]
-if {$mode ne "func"} {
+# Sign-off times scan_en only in shift. In layout mode it has the whole core
+# cycle, as the stream's budget at 769 ps only adds buffers to its tree.
+if {$mode eq "shift"} {
   set_input_delay {*}$core_edge -max $budget [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+} elseif {$mode eq "layout"} {
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
 if {$mode eq "layout"} {
