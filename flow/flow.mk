@@ -238,3 +238,22 @@ $(LAYOUT_PICTURE): $(LAYOUT_BUILD)/place.def $(call stamp,$(LAYOUT_ROOT)/flow/pi
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
+# Count setup misses by class of path at placement, after the tree and routed
+.PHONY: place-classes cts-classes final-classes
+
+define setup_classes
+	LAYOUT_STAGE=$(1) $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/setup_classes.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_classes > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+	grep -E "^setup |^worst slack|^tns" $(2).log > $(2)
+	grep -E "^setup (classes|class)" $(2)
+endef
+
+place-classes: $(LAYOUT_BUILD)/place.def
+	$(call setup_classes,3_place,$(LAYOUT_BUILD)/place_classes.rpt)
+
+cts-classes: $(LAYOUT_BUILD)/cts.def
+	$(call setup_classes,4_cts,$(LAYOUT_BUILD)/cts_classes.rpt)
+
+final-classes: $(LAYOUT_FINAL)/6_final.gds
+	$(call setup_classes,6_final,$(LAYOUT_BUILD)/final_classes.rpt)
