@@ -10,7 +10,7 @@ CONFIG_1300 := signoff/terceira_enc_1300.toml
 # The checks of the 1.1534 GHz grade set 867.
 export CORE_PERIOD_PS ?= 769
 
-.PHONY: help vectors model-test macro-models lanes fifo-bound bench function early place-audit final-check signoff
+.PHONY: help vectors model-test macro-models lanes fifo-bound grade-config bench function early place-audit final-check signoff
 
 help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
@@ -18,6 +18,7 @@ help:
 	@echo "make macro-models   test of the own macro simulation models"
 	@echo "make lanes          workload run at three and four lanes"
 	@echo "make fifo-bound     output FIFO bound, on the RTL and on a copy that must overflow"
+	@echo "make grade-config   the 1.3 GHz configuration against the block's"
 	@echo "make bench          sign-off's lock, design and bench checks"
 	@echo "make function       coverage and mutants"
 	@echo "make synth          synthesis at LANES=$(LANES)"
@@ -43,7 +44,8 @@ help:
 	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
-	@echo "make signoff        the block from the RTL to GDS, the own checks, the whole sign-off and the power at the sensor's pace"
+	@echo "make signoff        the block from the RTL to GDS, the own checks at both grades, both whole sign-offs"
+	@echo "                    and the power at the sensor's pace"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -70,6 +72,10 @@ lanes:
 fifo-bound:
 	bash tests/run_fifo_bound.sh
 
+# Keep the 1.3 GHz configuration's layout, modes, macros and crossings those of the block's
+grade-config:
+	$(PYTHON) scripts/check_config.py $(CONFIG) $(CONFIG_1300) --own include,design,goal
+
 # Sign-off groups used while working
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -79,14 +85,18 @@ function:
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG_1300) --early build/flow/place.def --out build/signoff/early-1300
 
 # Constraints, macros and supplies of the placed design, in every mode
 place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
-	for mode in func shift layout; do \
-	  SIGNOFF_MODE=$$mode $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/place_audit.tcl RUN_LOG_NAME_STEM=place_audit_$$mode \
-	    > $(LAYOUT_BUILD)/place_audit_$$mode.log 2>&1 || { grep -E "AUDIT|audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; exit 1; }; \
-	  grep "place audit" $(LAYOUT_BUILD)/place_audit_$$mode.log; \
+	for period in $(GRADE_PERIODS); do \
+	  for mode in func shift layout; do \
+	    log=$(LAYOUT_BUILD)/place_audit_$${period}_$$mode.log; \
+	    CORE_PERIOD_PS=$$period SIGNOFF_MODE=$$mode $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/place_audit.tcl RUN_LOG_NAME_STEM=place_audit_$${period}_$$mode \
+	      > $$log 2>&1 || { grep -E "AUDIT|audit" $$log; exit 1; }; \
+	    echo "$$period ps: $$(grep "place audit" $$log)"; \
+	  done; \
 	done
 
 # Floorplan and scan targets on the routed design
@@ -96,12 +106,21 @@ final-check: final
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_CHECK_DEF) --config $(LAYOUT_SETTINGS) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
-# The block from the RTL to GDS, its whole sign-off and the own checks
+# The block from the RTL to GDS, the own checks at both grades, both whole
+# sign-offs and the power at the sensor's pace
+GRADE_PERIODS = 769 867
+
 signoff: synth eq final final-timing routed-picture spare-picture handoff abstract-compare hold-classes clock-arrival
 	status=0; \
-	for target in fifo-bound lanes core-regs-test place-audit place-check final-check checks; do \
+	for period in $(GRADE_PERIODS); do \
+	  for target in fifo-bound lanes core-regs-test; do \
+	    CORE_PERIOD_PS=$$period $(MAKE) --no-print-directory $$target || { echo "signoff: $$target at $$period ps FAIL"; status=1; }; \
+	  done; \
+	done; \
+	for target in place-audit place-check final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG_1300) --out build/signoff/full-1300 || status=1; \
 	$(MAKE) --no-print-directory paced-power || status=1; \
 	exit $$status

@@ -11,13 +11,26 @@ STA ?= sta
 CHECKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final/6_final.def) $(LAYOUT_BUILD)/place.def)
 
 .PHONY: clock-arrival checks check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
-.PHONY: spare-use-faults
+.PHONY: spare-use-faults grade-checks
 
-checks: check-reset-x check-scan-shift check-slvt-share check-stall check-ports check-monitor-supply spare-report
+# The grade's checks run at both core periods, the layout's at once
+CHECK_PERIODS ?= 769 867
+GRADE = $(CORE_PERIOD_PS)
+
+checks: grade-checks check-scan-shift check-slvt-share spare-report
+
+grade-checks:
+	status=0; \
+	for period in $(CHECK_PERIODS); do \
+	  echo "checks at $$period ps"; \
+	  CORE_PERIOD_PS=$$period $(MAKE) --no-print-directory check-reset-x check-stall check-ports check-monitor-supply \
+	    || { echo "checks at $$period ps: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # Four-state reset simulation of the RTL
 check-reset-x:
-	cd $(CHECKS_ROOT) && tools/reset_x.sh --work $(CHECKS_BUILD)/reset_x
+	cd $(CHECKS_ROOT) && tools/reset_x.sh --work $(CHECKS_BUILD)/reset_x_$(GRADE)
 
 # Shift a pattern through every scan chain of the layout
 check-scan-shift:
@@ -64,16 +77,16 @@ STALL_MIN_REGISTERS ?= 3712
 
 # The kit's libraries give dozens of warnings 1212, which only the log keeps
 check-stall:
-	mkdir -p $(CHECKS_BUILD)/stall
-	rm -f $(CHECKS_BUILD)/stall/status
+	mkdir -p $(CHECKS_BUILD)/stall_$(GRADE)
+	rm -f $(CHECKS_BUILD)/stall_$(GRADE)/status
 	@echo "stall reach on $(STALL_NETLIST), $(STALL_SPEF) and $(STALL_SDC)"
 	@cd $(CHECKS_ROOT) && { \
 	  STALL_LIBS="$(STALL_LIBS)" STALL_NETLIST=$(STALL_NETLIST) STALL_SPEF=$(STALL_SPEF) STALL_SDC=$(STALL_SDC) \
-	  STALL_READY=$(STALL_READY) STALL_MODE=func STALL_MIN_REGISTERS=$(STALL_MIN_REGISTERS) STALL_ENDPOINTS=$(CHECKS_BUILD)/stall/endpoints.txt \
+	  STALL_READY=$(STALL_READY) STALL_MODE=func STALL_MIN_REGISTERS=$(STALL_MIN_REGISTERS) STALL_ENDPOINTS=$(CHECKS_BUILD)/stall_$(GRADE)/endpoints.txt \
 	  $(STA) -threads $(STALL_THREADS) -no_init -no_splash -exit scripts/stall_reach.tcl; \
-	  echo $$? > $(CHECKS_BUILD)/stall/status; } 2>&1 | tee $(CHECKS_BUILD)/stall/stall_reach.log | grep -v "^Warning 1212"
-	test "$$(cat $(CHECKS_BUILD)/stall/status)" = 0
-	grep -q "^stall reach: PASS" $(CHECKS_BUILD)/stall/stall_reach.log
+	  echo $$? > $(CHECKS_BUILD)/stall_$(GRADE)/status; } 2>&1 | tee $(CHECKS_BUILD)/stall_$(GRADE)/stall_reach.log | grep -v "^Warning 1212"
+	test "$$(cat $(CHECKS_BUILD)/stall_$(GRADE)/status)" = 0
+	grep -q "^stall reach: PASS" $(CHECKS_BUILD)/stall_$(GRADE)/stall_reach.log
 
 # Port slack by interface in func mode, at the slow and the fast corner
 PORT_NETLIST ?= $(STALL_NETLIST)
@@ -83,14 +96,14 @@ port_libraries = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 check-ports:
-	mkdir -p $(CHECKS_BUILD)/ports
+	mkdir -p $(CHECKS_BUILD)/ports_$(GRADE)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libraries="$(call port_libraries,SLOW)"; else libraries="$(call port_libraries,FAST)"; fi; \
 	  PORT_LIBS="$$libraries" PORT_CORNER=$$corner PORT_MODE=func PORT_NETLIST=$(PORT_NETLIST) PORT_SPEF=$(PORT_SPEF) \
 	    PORT_SDC=$(PORT_SDC) $(STA) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/port_slack.tcl \
-	    > $(CHECKS_BUILD)/ports/$$corner.log 2>&1; \
-	  status=$$?; grep "^port slack" $(CHECKS_BUILD)/ports/$$corner.log; \
-	  [ $$status = 0 ] && grep -q "^port slack: PASS $$corner" $(CHECKS_BUILD)/ports/$$corner.log || exit 1; \
+	    > $(CHECKS_BUILD)/ports_$(GRADE)/$$corner.log 2>&1; \
+	  status=$$?; grep "^port slack" $(CHECKS_BUILD)/ports_$(GRADE)/$$corner.log; \
+	  [ $$status = 0 ] && grep -q "^port slack: PASS $$corner" $(CHECKS_BUILD)/ports_$(GRADE)/$$corner.log || exit 1; \
 	done
 
 # Early clock arrival at the macros and the registers, at FF in func mode
@@ -106,8 +119,8 @@ clock-arrival:
 
 # Supply drop at the monitor pins with the monitor's load, at the slow corner
 # The supply, the drop limit and the macros' power are the specification's,
-# read from the locked limits.
-MONITOR_LIMITS = $(CHECKS_ROOT)/signoff/terceira_enc.limits.toml
+# read from the grade's locked limits.
+MONITOR_LIMITS = $(CHECKS_ROOT)/signoff/$(if $(filter 769,$(GRADE)),terceira_enc_1300,terceira_enc).limits.toml
 MONITOR_LOAD_MW ?= 1.0
 # The block's drops and the monitor's own add, so the block keeps 2.0% at the
 # monitor pins and leaves 0.5% of the 2.5% to the monitor's grid.
@@ -117,14 +130,14 @@ MONITOR_DROP_LIMIT_PCT = $(shell $(PYTHON) -c "import sys, tomllib; print(tomlli
 MONITOR_MACRO_MW = $(shell $(PYTHON) -c "import sys, tomllib; power = tomllib.load(open(sys.argv[1], 'rb'))['power']['macro_mw']; print(' '.join(name + '=' + str(value) for name, value in power.items()))" $(MONITOR_LIMITS))
 
 check-monitor-supply:
-	mkdir -p $(CHECKS_BUILD)/monitor
+	mkdir -p $(CHECKS_BUILD)/monitor_$(GRADE)
 	SIGNOFF_MODE=func $(subst SIGNOFF_MODE=layout ,,$(LAYOUT_MAKE)) run \
 	  RUN_SCRIPT=$(CHECKS_ROOT)/flow/monitor_supply.tcl RUN_LOG_NAME_STEM=monitor_supply \
-	  MONITOR_WORK=$(CHECKS_BUILD)/monitor MONITOR_ODB=$(MONITOR_FINAL)/6_final.odb \
+	  MONITOR_WORK=$(CHECKS_BUILD)/monitor_$(GRADE) MONITOR_ODB=$(MONITOR_FINAL)/6_final.odb \
 	  MONITOR_SPEF=$(MONITOR_FINAL)/6_final.spef MONITOR_SDC=$(CHECKS_ROOT)/constraints/terceira_enc.sdc \
 	  MONITOR_LOAD_MW=$(MONITOR_LOAD_MW) MONITOR_SUPPLY_VOLTS=0.63 \
 	  MONITOR_DROP_LIMIT_PCT="$(MONITOR_DROP_LIMIT_PCT)" MONITOR_PIN_LIMIT_PCT=$(MONITOR_PIN_LIMIT_PCT) \
 	  MONITOR_MACRO_MW="$(MONITOR_MACRO_MW)" \
-	  > $(CHECKS_BUILD)/monitor/monitor_supply.log 2>&1; \
-	  status=$$?; grep "^monitor supply" $(CHECKS_BUILD)/monitor/monitor_supply.log; \
-	  [ $$status = 0 ] && grep -q "^monitor supply: PASS" $(CHECKS_BUILD)/monitor/monitor_supply.log
+	  > $(CHECKS_BUILD)/monitor_$(GRADE)/monitor_supply.log 2>&1; \
+	  status=$$?; grep "^monitor supply" $(CHECKS_BUILD)/monitor_$(GRADE)/monitor_supply.log; \
+	  [ $$status = 0 ] && grep -q "^monitor supply: PASS" $(CHECKS_BUILD)/monitor_$(GRADE)/monitor_supply.log
