@@ -13,8 +13,15 @@ STA ?= sta
 
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v .spef .pins \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_MODELS)
+# Constraints of each grade, by the stem of its sign-off configuration and
+# its core period (ps)
+HANDOFF_GRADES = terceira_enc:867 terceira_enc_1300:769
+grade_stem = $(firstword $(subst :, ,$(1)))
+grade_period = $(lastword $(subst :, ,$(1)))
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_DIR)/$(call grade_stem,$(grade))_$(mode).sdc))
+HANDOFF_CHECKS = $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/check_$(call grade_period,$(grade)).log)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v .spef .pins) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 
 # Sessions of the router on the routed database, in one constraint mode
 # The flow's run target gives each session the platform's libraries. Its
@@ -29,7 +36,7 @@ include $(HANDOFF_ROOT)/flow/monitor_trial.mk
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.log $(MONITOR_TRIAL)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(MONITOR_TRIAL)
 
 # Copy the layout, netlist and parasitics
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(HANDOFF_FINAL)/6_final.gds
@@ -44,16 +51,19 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef: $(HANDOFF_FINAL)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# Write the constraints of one mode
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc: \
-  $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: \
+# Write the constraints of one grade and mode
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(call grade_stem,$(1))_$(2).sdc: \
   $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_ROOT)/flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(call handoff_run,$*) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_CORNER=slow \
-	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_SDC_OUT=$@ \
-	  > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
-	grep -c "^create_clock" $@
+	CORE_PERIOD_PS=$(call grade_period,$(1)) $$(call handoff_run,$(2)) \
+	  RUN_LOG_NAME_STEM=handoff_sdc_$(call grade_period,$(1))_$(2) HANDOFF_CORNER=slow \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_SDC_OUT=$$@ \
+	  > $(HANDOFF_DIR)/logs/sdc_$(call grade_period,$(1))_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(HANDOFF_DIR)/logs/sdc_$(call grade_period,$(1))_$(2).log; exit 1; }
+	grep -H "^create_clock.*clk" $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(grade),$(mode)))))
 
 # Write the abstract with the monitor keep-out open
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: \
@@ -73,7 +83,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: \
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/model_$(mode).sdc): \
   $(HANDOFF_DIR)/work/model_%.sdc: $(HANDOFF_CONSTRAINTS)
 	mkdir -p $(@D)
-	{ echo "set ::SIGNOFF_MODE $*"; sed '/^\s*set_driving_cell/d' $<; } > $@.tmp
+	{ echo "set ::SIGNOFF_MODE $*"; echo "set ::CORE_PERIOD_PS $(CORE_PERIOD_PS)"; sed '/^\s*set_driving_cell/d' $<; } > $@.tmp
 	! grep -n "set_driving_cell" $@.tmp
 	mv $@.tmp $@
 
@@ -124,24 +134,30 @@ $(HANDOFF_DIR)/work/lefs.txt: $(LAYOUT_SETTINGS)
 # Time the block through its models at the top and flat, in both modes at both corners
 HANDOFF_TECH_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef)
 
-$(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins $(HANDOFF_MODELS) \
-  $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+# Each grade's views are checked with its own constraints and the one set of models
+define handoff_check_rule
+$(HANDOFF_DIR)/check_$(call grade_period,$(1)).log: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins $(HANDOFF_MODELS) \
+  $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v .spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call grade_stem,$(1))_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/libraries_$(corner).txt) $(HANDOFF_DIR)/work/lefs.txt \
   $(HANDOFF_ROOT)/flow/handoff_check.tcl $(HANDOFF_ROOT)/scripts/handoff_timing.py
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_timing.py --sta $(STA) --threads $(HANDOFF_THREADS) \
 	  --writer $(LAYOUT_PNR) --writer-lefs $(HANDOFF_DIR)/work/lefs.txt \
-	  --views $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) --work $(HANDOFF_DIR)/work/check \
+	  --views $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) --constraints $(call grade_stem,$(1)) \
+	  --work $(HANDOFF_DIR)/work/check_$(call grade_period,$(1)) \
 	  --session $(HANDOFF_ROOT)/flow/handoff_check.tcl --tech-lef "$(HANDOFF_TECH_LEF)" \
 	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_DIR)/work/libraries_$(corner).txt) \
-	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
-	cat $@.tmp
-	mv $@.tmp $@
+	  > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
+	cat $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_check_rule,$(grade))))
 
-# Hold the abstract to release 1.3's, block by block
+# Hold the abstract to release 1.4's, block by block
 # A block whose pins, shapes or obstructions move does not drop into the SoC
-# in place of release 1.3.
-ABSTRACT_REFERENCE ?= $(HANDOFF_ROOT)/tests/abstract/release_1.3.lef
+# in place of release 1.4.
+ABSTRACT_REFERENCE ?= $(HANDOFF_ROOT)/tests/abstract/release_1.4.lef
 
 .PHONY: abstract-compare
 

@@ -415,6 +415,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--design", default="terceira_enc")
+    parser.add_argument("--constraints", help="stem of the grade's constraint files, the design's name if not given")
     parser.add_argument("--work", required=True, help="folder for the sessions")
     parser.add_argument("--session", required=True, help="the timing session script")
     parser.add_argument("--mode", action="append", required=True, help="constraint mode of the models")
@@ -433,6 +434,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     prefix = os.path.join(args.views, args.design)
+    sdc_prefix = os.path.join(args.views, args.constraints or args.design)
     top, instance = f"{args.design}_top", "u_block"
     lef = args.lef or f"{prefix}.lef"
 
@@ -448,7 +450,7 @@ def main():
     if not writer_lefs or missing:
         fail(f"{args.writer_lefs} names no LEF or a missing one: {', '.join(missing)}")
     needed = [f"{prefix}.v", f"{prefix}.spef", f"{prefix}.pins", lef, args.tech_lef, args.session,
-              args.writer_lefs] + [f"{prefix}_{mode}.sdc" for mode in args.mode]
+              args.writer_lefs] + [f"{sdc_prefix}_{mode}.sdc" for mode in args.mode]
     needed += list(corners.values()) + list(models.values())
     missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
@@ -495,12 +497,12 @@ def main():
     results = {}
     for mode in args.mode:
         loads = {}
-        for line in open(f"{prefix}_{mode}.sdc"):
+        for line in open(f"{sdc_prefix}_{mode}.sdc"):
             match = re.match(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", line)
             if match:
                 loads[match.group(2)] = float(match.group(1))
         flat_sdc = os.path.join(args.work, f"{args.design}_{mode}_ideal.sdc")
-        dropped = write_flat_constraints(f"{prefix}_{mode}.sdc", flat_sdc)
+        dropped = write_flat_constraints(f"{sdc_prefix}_{mode}.sdc", flat_sdc)
         print(f"handoff timing: {dropped} driving cells left out of {flat_sdc}")
         for corner, library_list in corners.items():
             stem = f"{mode}_{corner}"
