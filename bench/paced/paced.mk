@@ -21,7 +21,7 @@ paced-vectors-check:
 
 # Keep the paced configuration's layout, modes, macros and crossings those of the block's
 paced-config:
-	$(PYTHON) bench/paced/check_config.py $(CONFIG) $(PACED_CONFIG)
+	$(PYTHON) scripts/check_config.py $(CONFIG) $(PACED_CONFIG) --own include,design,power,goal --own-vars run --own-bench
 
 paced-design: $(PACED_DESIGN)
 
