@@ -86,10 +86,12 @@ $(LAYOUT_BUILD)/cts.def: $(LAYOUT_BUILD)/place.def $(call stamp,$(addprefix $(LA
 # The stated macro power is that of the specification's ten macros.
 STAGE_POWER_ACTIVITY ?= build/signoff/power-cts/activity/activity.tcl
 STAGE_POWER_MACRO_MW ?= 13.4
+STAGE_POWER_PERIOD_PS ?=
 
 cts-power: $(LAYOUT_BUILD)/cts.def
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_BUILD)/cts.def LAYOUT_STAGE_SDC=$(LAYOUT_RESULTS)/4_cts.sdc \
 	  LAYOUT_ACTIVITY=$(abspath $(STAGE_POWER_ACTIVITY)) LAYOUT_STATED_MACRO_MW=$(STAGE_POWER_MACRO_MW) \
+	  LAYOUT_CORE_PERIOD_PS=$(STAGE_POWER_PERIOD_PS) \
 	  $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_ROOT)/flow/stage_power.tcl > $(LAYOUT_BUILD)/cts_power.log 2>&1 \
 	  || { tail -5 $(LAYOUT_BUILD)/cts_power.log; exit 1; }
 	grep "^stage power" $(LAYOUT_BUILD)/cts_power.log

@@ -19,6 +19,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 read_sdc $::env(LAYOUT_STAGE_SDC)
+# Time the core clock at the other grade's period, where asked
+if { [info exists ::env(LAYOUT_CORE_PERIOD_PS)] && $::env(LAYOUT_CORE_PERIOD_PS) ne "" } {
+  create_clock -name clk -period $::env(LAYOUT_CORE_PERIOD_PS) [get_ports clk]
+}
 set_propagated_clock [all_clocks]
 
 # Wires from extraction once routed, else estimated from placement
