@@ -1,0 +1,118 @@
+The 1.3 GHz speed grade
+=======================
+
+Release 1.5 signs one layout off at two grades: 1.1534 GHz (867 ps, the block's configuration)
+and 1.3 GHz (769 ps, ``signoff/terceira_enc_1300.toml``). Synthesis, placement, repair, the
+routed repair and the SLVT to LVT swap all close at 769 ps, and the 867 ps grade passes on the same
+layout. Power figures rest on the typical-only SRAM views and the stated macro power (13.4 mW at
+867 ps, 15.11 mW at 769 ps), so every power figure here is an estimate.
+
+Baseline at 769 ps
+------------------
+
+Release 1.4's RTL was synthesized with release 1.4's settings and the period at 769 ps, then
+placed and repaired at 769 ps with SLVT free up to the 35% share (``make synth place``, then
+``make place-classes`` and ``make cts-classes``, which count the setup ends under a margin by the
+specification's classes of path). The timing at placement uses ideal clocks and wires estimated
+from the placement. After the tree the clocks are propagated.
+
+.. list-table:: Worst setup slack by class at SS, release 1.4's RTL at 769 ps
+   :header-rows: 1
+
+   * - Class
+     - Placement, ends under 40 ps
+     - Placement, worst
+     - After the tree, ends under 40 ps
+     - After the tree, worst
+   * - Combined scale times value into R1 and R2
+     - 71
+     - +23.1 ps
+     - 87
+     - +24.0 ps
+   * - R5 into word assembly and the FIFO entries
+     - 0
+     - above +40 ps
+     - 18
+     - +25.9 ps
+   * - M2 products into the M3 adder tree
+     - 21
+     - +22.0 ps
+     - 36
+     - +24.0 ps
+   * - Attention layer sums
+     - 21
+     - +24.6 ps
+     - 26
+     - +24.3 ps
+   * - Activation register into M1
+     - 1
+     - +36.3 ps
+     - 32
+     - +23.8 ps
+   * - Parameter store into attention, partial sums into requantization
+     - 8
+     - +30.2 ps
+     - 20
+     - +24.0 ps
+   * - ``wr_ready`` into the FIFO level
+     - 0
+     - above +40 ps
+     - 1
+     - +18.4 ps
+   * - Other register pairs (weights into M1 among them)
+     - 36
+     - +24.4 ps
+     - 61
+     - +22.7 ps
+
+Every class closes at placement by sizing and SLVT, with at least 22 ps to spare, so no class
+gets a new register. The worst path at placement overall is +22.0 ps (M2 products into M3), and
+after the tree +18.4 ps at ``wr_ready``. The specification's table of failing classes came from
+release 1.4's layout, which synthesis and repair had closed for 867 ps and whose swap had moved
+3,075 cells with 40 ps of slack back to LVT.
+
+The same netlist, routed and repaired at 769 ps and swapped to LVT at a 40 ps margin, passed
+sign-off's timing at 769 ps (``--only timing``): setup +31.4 ps at SS, hold +8.3 ps at FF, 36 of
+36 slack items. The project's own checks at 769 ps gave the write port's input (``wr_ready``)
++42.9 ps and the stall's reach +77.3 ps, against the -50 ps and -27 ps that the specification
+estimated from release 1.4's layout.
+
+.. list-table:: Synthesis and power of the baseline
+   :header-rows: 1
+
+   * - Figure
+     - Baseline at 769 ps
+     - Release 1.4
+   * - Synthesized cells
+     - 38,703
+     - 38,912
+   * - Synthesized cell area (cap 6,611.8 um2)
+     - 6,259.0 um2
+     - 6,274.8 um2
+   * - Utilization of the netlist
+     - 52.59%
+     - 52.65%
+   * - SLVT share after the tree
+     - 14.3%
+     - not recorded
+   * - Power after the tree, workload, 769 ps
+     - 44.19 mW (goal 45.45)
+     - not measured
+   * - Power after the tree, workload, 867 ps
+     - 39.76 mW (goal 40.9)
+     - not measured
+   * - Sign-off power routed, workload, 769 ps
+     - 43.73 mW
+     - 44.47 mW, estimated by scaling
+   * - Sign-off power routed, workload, 867 ps
+     - 39.33 mW
+     - 39.64 mW
+   * - SLVT share routed, after the swap
+     - 8.3%
+     - 2.7%
+
+The area cap is release 1.4's synthesized area plus the 337 um2 that the floorplan band of 53%
+plus or minus one point leaves. Synthesis at 769 ps used 15.8 um2 less than at 867 ps. Power after
+the tree comes from ``make cts-power`` with the activity of sign-off's gate-level run of the
+tree-built DEF at each grade (``signoff run CONFIG --only power`` with ``final`` on that DEF), and
+the routed figures from sign-off's ``power`` check.
