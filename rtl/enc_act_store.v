@@ -6,6 +6,7 @@ module enc_act_store #(
   input  wire                 clk,
   input  wire                 rst_n,
   input  wire                 stall,
+  input  wire [1:0]           bank_stall,
   input  wire                 scan_en,
   input  wire                 a0_valid,
   input  wire [2:0]           a0_bank,
@@ -34,6 +35,7 @@ module enc_act_store #(
   wire [BANKS-1:0]    write_bank;
   wire [BANKS-1:0]    write_select;
   wire [BANKS-1:0]    bank_enable;
+  wire [BANKS-1:0]    bank_open;
   wire [BANKS*8-1:0]  bank_addr;
   wire [BANKS*64-1:0] bank_rdata;
   wire                pipe_enable;
@@ -56,8 +58,10 @@ module enc_act_store #(
   assign write_select = write_bank & {BANKS{act_wr_grant}};
 
   // The stall gates the clock of a bank with a read in flight, so its
-  // output keeps the word until the activation register takes it
-  assign bank_enable = (read_issued & {BANKS{!stall}}) | write_select;
+  // output keeps the word until the activation register takes it. Banks 0 to 3
+  // lie in the north row and 4 to 6 in the south row, each row with its own stall.
+  assign bank_open = {{(BANKS - 4){!bank_stall[1]}}, {4{!bank_stall[0]}}};
+  assign bank_enable = write_select | (read_issued & bank_open);
 
   // Banks
   enc_sram_256x64 u_bank0 (
@@ -132,7 +136,7 @@ module enc_act_store #(
 
   // Clock the stage only while a beat enters or holds it. The gate stays open
   // through reset, so that the stage's synchronous resets act.
-  assign pipe_enable = !rst_n | (!stall & (a0_valid | flight_valid | a1_valid));
+  assign pipe_enable = !rst_n | ((a0_valid | flight_valid | a1_valid) & !stall);
 
   enc_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -142,19 +146,19 @@ module enc_act_store #(
   );
 
   // Read in flight
+  // The stage's registers take no stall term, since the gate stops their clock.
   always @(posedge pipe_clk) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
       flight_select <= {BANKS{1'b0}};
-    end else if (!stall) begin
+    end else begin
       flight_valid <= a0_valid;
       flight_select <= read_issued;
     end
   end
 
   always @(posedge pipe_clk) begin
-    if (!stall)
-      flight_beat <= a0_beat;
+    flight_beat <= a0_beat;
   end
 
   // Bank multiplexer, a padded beat selects no bank and reads zero
@@ -168,15 +172,13 @@ module enc_act_store #(
   always @(posedge pipe_clk) begin
     if (!rst_n)
       a1_valid <= 1'b0;
-    else if (!stall)
+    else
       a1_valid <= flight_valid;
   end
 
   always @(posedge pipe_clk) begin
-    if (!stall) begin
-      a1_act <= {LANES{selected}};
-      a1_beat <= flight_beat;
-    end
+    a1_act <= {LANES{selected}};
+    a1_beat <= flight_beat;
   end
 
   assign act_busy = flight_valid | a1_valid;

@@ -163,7 +163,7 @@ module enc_attention #(
   wire [17:0]        pair_bus [0:3];
 
   // Pool tap-8 results, once per beat since R5 holds its beat while stalled
-  assign pool_beat = r5_valid & !stall & r5_beat[BEAT_LAST];
+  assign pool_beat = r5_valid & r5_beat[BEAT_LAST] & !stall;
   assign group_done = pool_beat & r5_beat[BEAT_PASS_END];
 
   // Clock the pool sums at tap-8 beats, at a flush and in reset
@@ -190,12 +190,14 @@ module enc_attention #(
       assign pool_next = pool_sum + {6'd0, r5_y[8*lane+7:8*lane]};
 
       // Sum the beams of one group
+      // Out of reset and flush the gate opens only at a pool beat, so the sums
+      // take no stall term.
       always @(posedge pool_clk) begin
         if (!rst_n || flush)
           pool_sum <= 14'd0;
-        else if (group_done)
+        else if (r5_beat[BEAT_PASS_END])
           pool_sum <= 14'd0;
-        else if (pool_beat)
+        else
           pool_sum <= pool_next;
       end
 

@@ -68,6 +68,8 @@ module enc_mac_array #(
   wire       fill_done;
   wire       pass_end_moves;
   wire       first_moves;
+  wire       swap_waiting;
+  wire       swap_at_pass_end;
   wire       swap;
   wire       tap_wrap;
   wire       group_wrap;
@@ -94,9 +96,11 @@ module enc_mac_array #(
   assign fill_done = accept & ((return_next_lane == LANE_COUNT) | return_next_channel[5]);
 
   // Swap at the pass end, or as soon as the set lands if the pass ended first
-  assign pass_end_moves = !stall & a1_valid & a1_beat[BEAT_PASS_END];
-  assign first_moves = !stall & a1_valid & (a1_beat[BEAT_B +: 7] == 7'd0);
-  assign swap = shadow_full & (swap_pending | pass_end_moves);
+  assign pass_end_moves = a1_valid & a1_beat[BEAT_PASS_END] & !stall;
+  assign first_moves = a1_valid & (a1_beat[BEAT_B +: 7] == 7'd0) & !stall;
+  assign swap_waiting = shadow_full & swap_pending;
+  assign swap_at_pass_end = shadow_full & a1_valid & a1_beat[BEAT_PASS_END];
+  assign swap = swap_waiting | (swap_at_pass_end & !stall);
 
   // Report ready when the next pass has its set in the shadow, or active and unused
   assign w_ready = shadow_full | fresh;
@@ -187,7 +191,7 @@ module enc_mac_array #(
 
   // Clock M1 to M3 only while a beat enters or holds them. The gate stays
   // open through reset, so that the valid bits' synchronous resets act.
-  assign pipe_enable = !rst_n | (!stall & (a1_valid | m1_valid | m2_valid | m3_valid));
+  assign pipe_enable = !rst_n | ((a1_valid | m1_valid | m2_valid | m3_valid) & !stall);
 
   enc_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -197,12 +201,13 @@ module enc_mac_array #(
   );
 
   // Move valid and beat
+  // The stage's registers take no stall term, since the gate stops their clock.
   always @(posedge pipe_clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
       m3_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       m1_valid <= a1_valid;
       m2_valid <= m1_valid;
       m3_valid <= m2_valid;
@@ -210,11 +215,9 @@ module enc_mac_array #(
   end
 
   always @(posedge pipe_clk) begin
-    if (!stall) begin
-      m1_beat <= a1_beat;
-      m2_beat <= m1_beat;
-      m3_beat <= m2_beat;
-    end
+    m1_beat <= a1_beat;
+    m2_beat <= m1_beat;
+    m3_beat <= m2_beat;
   end
 
   // Multiply and add per lane
@@ -236,7 +239,7 @@ module enc_mac_array #(
 
         // M1 multiply by the unsigned low and signed high nibble
         always @(posedge pipe_clk) begin
-          if (!stall & a1_valid) begin
+          if (a1_valid) begin
             low_product[row] <= $signed(activation) * $signed({1'b0, weight[3:0]});
             high_product[row] <= $signed(activation) * $signed(weight[7:4]);
           end
@@ -244,7 +247,7 @@ module enc_mac_array #(
 
         // M2 join the nibble products
         always @(posedge pipe_clk) begin
-          if (!stall & m1_valid)
+          if (m1_valid)
             product[row] <= {high_product[row], 4'd0} + {{4{low_product[row][11]}}, low_product[row]};
         end
       end
@@ -258,7 +261,7 @@ module enc_mac_array #(
       assign quad_sum[1] = pair_sum[2] + pair_sum[3];
 
       always @(posedge pipe_clk) begin
-        if (!stall & m2_valid)
+        if (m2_valid)
           m3_sum[lane*19 +: 19] <= quad_sum[0] + quad_sum[1];
       end
     end

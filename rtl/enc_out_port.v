@@ -10,7 +10,7 @@ module enc_out_port #(
   input  wire                r5_valid,
   input  wire [LANES*8-1:0]  r5_y,
   input  wire [30:0]         r5_beat,
-  output wire                stall,
+  output wire [8:0]          stall,
   output wire                wr_valid,
   output wire [21:0]         wr_addr,
   output wire [31:0]         wr_data,
@@ -26,16 +26,26 @@ module enc_out_port #(
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
   reg  [1:0]  level;
-  reg         almost_full;
-  reg         ready_q;
+  reg         occupied;
+
+  // One pair of stall registers a region
+  reg  [STALL_REGIONS-1:0] almost_full_copy;
+  reg  [STALL_REGIONS-1:0] ready_copy;
 
   wire        word_ready;
   wire [2:0]  word_index;
   wire [31:0] word_data;
   wire        word_stored;
+  wire        output_stall;
   wire        push;
-  wire        pop;
-  wire [1:0]  level_next;
+  wire [1:0]  level_kept;
+  wire [1:0]  level_waiting;
+  wire [1:0]  level_ready;
+  wire [1:0]  read_following;
+  wire [1:0]  read_waiting;
+  wire [1:0]  read_ready;
+  wire        occupied_waiting;
+  wire        occupied_ready;
   wire [11:0] step;
   wire [6:0]  beam;
 
@@ -110,7 +120,7 @@ module enc_out_port #(
       end
 
       always @(posedge clk) begin
-        if (!stall & r5_valid & tap_last)
+        if (r5_valid & tap_last & !output_stall)
           pending[beam] <= pending_next;
       end
 
@@ -131,7 +141,7 @@ module enc_out_port #(
         // Clock the flags in reset, at a flush, in a storing pass and at tap-0 beats.
         // The gate opens at every tap-0 beat, not only where a flag is set, so that
         // no 128-way read of the flags reaches its enable.
-        assign store_enable = !rst_n | flush | (!stall & r5_valid & ((tap_last & upper_complete) | r5_beat[BEAT_FIRST]));
+        assign store_enable = !rst_n | flush | (r5_valid & ((tap_last & upper_complete) | r5_beat[BEAT_FIRST]) & !output_stall);
 
         enc_clock_gate u_store_gate (
           .clk     (clk),
@@ -143,9 +153,9 @@ module enc_out_port #(
         always @(posedge store_clk) begin
           if (!rst_n | flush)
             stored <= 128'd0;
-          else if (!stall & r5_valid & tap_last & upper_complete)
+          else if (r5_valid & tap_last & upper_complete)
             stored[beam] <= 1'b1;
-          else if (!stall & send_stored)
+          else if (send_stored)
             stored[beam] <= 1'b0;
         end
       end else begin : g_single
@@ -160,24 +170,14 @@ module enc_out_port #(
   endgenerate
 
   // Queue words
-  assign push = word_ready & !stall;
-  assign pop = wr_valid & wr_ready;
-  assign level_next = level + {1'b0, push} - {1'b0, pop};
+  assign output_stall = stall[STALL_OUTPUT];
+  assign push = word_ready & !output_stall;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      level <= 2'd0;
-      almost_full <= 1'b0;
-    end else begin
-      if (push)
-        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-      if (pop)
-        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
-      level <= level_next;
-      almost_full <= level_next == 2'd3;
-    end
+    else if (push)
+      write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
   end
 
   always @(posedge clk) begin
@@ -185,21 +185,54 @@ module enc_out_port #(
       entry[write_pointer] <= {step, beam, word_index, word_data};
   end
 
-  // Keep the stall one gate behind registers, so it reaches every stage within the cycle
+  // Form the next level, read pointer and occupied flag without and with a pop.
+  // Both values take the reset, so that wr_ready meets only the multiplexer
+  // ahead of the flops. The pop stays on the raw wr_ready, because a pop from a
+  // registered ready sends a word twice and loses the next.
+  assign level_kept = level + {1'b0, push};
+  assign level_waiting = rst_n ? level_kept : 2'd0;
+  assign level_ready = rst_n ? level_kept - {1'b0, occupied} : 2'd0;
+
+  assign read_following = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+  assign read_waiting = rst_n ? read_pointer : 2'd0;
+  assign read_ready = rst_n ? (occupied ? read_following : read_pointer) : 2'd0;
+
+  assign occupied_waiting = rst_n & (occupied | push);
+  assign occupied_ready = rst_n & (level_ready != 2'd0);
+
+  // Select by wr_ready
   always @(posedge clk) begin
-    if (!rst_n)
-      ready_q <= 1'b0;
-    else
-      ready_q <= wr_ready;
+    level <= wr_ready ? level_ready : level_waiting;
+    read_pointer <= wr_ready ? read_ready : read_waiting;
+    occupied <= wr_ready ? occupied_ready : occupied_waiting;
   end
 
-  assign stall = almost_full & !ready_q;
+  // Register the almost-full flag once a region, from the level and the push alone.
+  // It takes no pop, so no path from wr_ready reaches it. While the ready copy is
+  // low the last edge had no pop, so the stall is the same as with the pop.
+  always @(posedge clk) begin
+    if (!rst_n)
+      almost_full_copy <= {STALL_REGIONS{1'b0}};
+    else
+      almost_full_copy <= {STALL_REGIONS{level_kept == 2'd3}};
+  end
+
+  // Sample wr_ready once a region
+  always @(posedge clk) begin
+    if (!rst_n)
+      ready_copy <= {STALL_REGIONS{1'b0}};
+    else
+      ready_copy <= {STALL_REGIONS{wr_ready}};
+  end
+
+  // Form each region's stall in one gate from its own pair
+  assign stall = almost_full_copy & ~ready_copy;
 
   // Drive the write port
-  assign wr_valid = (level != 2'd0) & rst_n;
+  assign wr_valid = occupied & rst_n;
   assign wr_addr = entry[read_pointer][53:32];
   assign wr_data = entry[read_pointer][31:0];
-  assign out_busy = (level != 2'd0) | word_stored;
+  assign out_busy = occupied | word_stored;
 
 `ifndef SYNTHESIS
   // Check the queue bound

@@ -72,7 +72,7 @@ module enc_psum #(
 
   // Clock P1 only while a beat enters or holds it. The gate stays open
   // through reset, so that the valid bit's synchronous reset acts.
-  assign pipe_enable = !rst_n | (!stall & (m3_valid | p1_valid));
+  assign pipe_enable = !rst_n | ((m3_valid | p1_valid) & !stall);
 
   enc_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -82,16 +82,16 @@ module enc_psum #(
   );
 
   // Move valid and beat
+  // The stage's registers take no stall term, since the gate stops their clock.
   always @(posedge pipe_clk) begin
     if (!rst_n)
       p1_valid <= 1'b0;
-    else if (!stall)
+    else
       p1_valid <= m3_valid;
   end
 
   always @(posedge pipe_clk) begin
-    if (!stall)
-      p1_beat <= m3_beat;
+    p1_beat <= m3_beat;
   end
 
   // Add the lane sums, from zero at tap 0
@@ -105,7 +105,7 @@ module enc_psum #(
       assign sum = m3_sum[lane*19 +: 19];
 
       always @(posedge pipe_clk) begin
-        if (!stall & m3_valid)
+        if (m3_valid)
           p1_acc[lane*24 +: 24] <= previous + {{5{sum[18]}}, sum};
       end
     end

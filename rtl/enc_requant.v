@@ -36,20 +36,24 @@ module enc_requant #(
   wire load3;
   wire load4;
   wire load5;
+  wire r4_last;
   wire [LANES-1:0] clip;
   wire pipe_enable;
   wire pipe_clk;
 
   // Move every beat, load data for tap 8 only
-  assign load1 = !stall & p1_valid & p1_beat[BEAT_LAST];
-  assign load2 = !stall & r1_valid & r1_beat[BEAT_LAST];
-  assign load3 = !stall & r2_valid & r2_beat[BEAT_LAST];
-  assign load4 = !stall & r3_valid & r3_beat[BEAT_LAST];
-  assign load5 = !stall & r4_valid & r4_beat[BEAT_LAST];
+  // The stage's registers take no stall term, since the gate stops their
+  // clock. The clip flag leaves the unit, so it keeps the stall.
+  assign load1 = p1_valid & p1_beat[BEAT_LAST];
+  assign load2 = r1_valid & r1_beat[BEAT_LAST];
+  assign load3 = r2_valid & r2_beat[BEAT_LAST];
+  assign load4 = r3_valid & r3_beat[BEAT_LAST];
+  assign r4_last = r4_valid & r4_beat[BEAT_LAST];
+  assign load5 = r4_last & !stall;
 
   // Clock R1 to R5 only while a beat enters or holds them. The gate stays
   // open through reset, so that the valid bits' synchronous resets act.
-  assign pipe_enable = !rst_n | (!stall & (p1_valid | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid));
+  assign pipe_enable = !rst_n | ((p1_valid | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid) & !stall);
 
   enc_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -66,7 +70,7 @@ module enc_requant #(
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       r1_valid <= p1_valid;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
@@ -76,13 +80,11 @@ module enc_requant #(
   end
 
   always @(posedge pipe_clk) begin
-    if (!stall) begin
-      r1_beat <= p1_beat;
-      r2_beat <= r1_beat;
-      r3_beat <= r2_beat;
-      r4_beat <= r3_beat;
-      r5_beat <= r4_beat;
-    end
+    r1_beat <= p1_beat;
+    r2_beat <= r1_beat;
+    r3_beat <= r2_beat;
+    r4_beat <= r3_beat;
+    r5_beat <= r4_beat;
   end
 
   // The parameters are not staged, so they must hold until the pass end leaves R5
@@ -149,7 +151,7 @@ module enc_requant #(
       assign saturate = |shifted[40:7];
 
       always @(posedge pipe_clk) begin
-        if (load5)
+        if (r4_last)
           r5_y[lane*8 +: 8] <= shifted[41] ? 8'd0 : (saturate ? 8'd127 : {1'b0, shifted[6:0]});
       end
 

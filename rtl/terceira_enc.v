@@ -32,6 +32,8 @@ module terceira_enc #(
   output wire [7:0]  scan_out
 );
 
+  `include "enc_defs.vh"
+
   // Resets
   wire core_rst_n;
   wire fabric_rst_n;
@@ -93,8 +95,10 @@ module terceira_enc #(
   wire         abort_req;
   wire         stream_busy;
 
+  // Stall of each region
+  wire [STALL_REGIONS-1:0] stall;
+
   // Sequencer
-  wire         stall;
   wire         flush;
   wire         pipe_empty;
   wire         reload;
@@ -211,7 +215,7 @@ module terceira_enc #(
   ) u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .stall         (stall),
+    .stall         (stall[STALL_SEQUENCER]),
     .ctx_valid     (ctx_valid),
     .ctx_dilation  (ctx_dilation),
     .ctx_beams     (ctx_beams),
@@ -246,7 +250,8 @@ module terceira_enc #(
   ) u_act_store (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .stall        (stall),
+    .stall        (stall[STALL_ACTIVATION]),
+    .bank_stall   ({stall[STALL_BANK_SOUTH], stall[STALL_BANK_NORTH]}),
     .scan_en      (scan_en),
     .a0_valid     (a0_valid),
     .a0_bank      (a0_bank),
@@ -292,7 +297,7 @@ module terceira_enc #(
   ) u_mac_array (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .stall        (stall),
+    .stall        (stall[STALL_ARRAY]),
     .scan_en      (scan_en),
     .flush        (flush),
     .a1_valid     (a1_valid),
@@ -318,7 +323,7 @@ module terceira_enc #(
   ) u_psum (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .stall     (stall),
+    .stall     (stall[STALL_PARTIAL_SUM]),
     .scan_en   (scan_en),
     .m2_valid  (m2_valid),
     .m2_beat   (m2_beat),
@@ -337,7 +342,7 @@ module terceira_enc #(
   ) u_requant (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .stall    (stall),
+    .stall    (stall[STALL_REQUANTIZATION]),
     .scan_en  (scan_en),
     .p1_valid (p1_valid),
     .p1_acc   (p1_acc),
@@ -358,7 +363,7 @@ module terceira_enc #(
   ) u_attention (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .stall         (stall),
+    .stall         (stall[STALL_ATTENTION]),
     .scan_en       (scan_en),
     .flush         (flush),
     .chain_restart (chain_restart),

@@ -41,8 +41,9 @@ endmodule
 EOF
 
 # Raise the stall threshold by one in a copy of the output port.
-# The level gains a bit and the stall waits for level four, while the queue keeps
-# three entries. Each edit must match exactly one line, or the copy proves nothing.
+# The level and its next values gain a bit and every almost-full copy waits for
+# level four, while the queue keeps three entries. Each edit must match exactly
+# one line, or the copy proves nothing.
 raised=$build/enc_out_port_raised.v
 cp "$root/$port_file" "$raised"
 
@@ -63,9 +64,10 @@ edit() {
 }
 
 edit "reg  [1:0]  level;" "reg  [2:0]  level;"
-edit "wire [1:0]  level_next;" "wire [2:0]  level_next;"
-edit "level_next = level + {1'b0, push} - {1'b0, pop};" "level_next = level + {2'b00, push} - {2'b00, pop};"
-edit "almost_full <= level_next == 2'd3;" "almost_full <= level_next >= 3'd4;"
+edit "wire [1:0]  level_kept;" "wire [2:0]  level_kept;"
+edit "wire [1:0]  level_waiting;" "wire [2:0]  level_waiting;"
+edit "wire [1:0]  level_ready;" "wire [2:0]  level_ready;"
+edit "almost_full_copy <= {STALL_REGIONS{level_kept == 2'd3}};" "almost_full_copy <= {STALL_REGIONS{level_kept >= 3'd4}};"
 grep -q -F "reg  [53:0] entry [0:2];" "$raised" || fail "the copy no longer has three entries"
 
 # Build the bench once on the copy and once on the design
