@@ -48,11 +48,14 @@ spare-use-faults:
 	  --netlist $(abspath $(SPARE_USE_NETLIST)) --synth-netlist $(abspath $(SPARE_USE_SYNTH)) \
 	  --config flow/config.mk --lef-dir $(FLOW_HOME)/platforms/asap7/lef --work $(CHECKS_BUILD)/spare_use
 
-# Stall reach from the ready register, at the slow corner in func mode
+# Stall reach from every copy of the stall registers, at the slow corner in func mode
+# Each of the nine regions has a ready copy and an almost-full copy.
 STALL_NETLIST ?= $(LAYOUT_BUILD)/final/6_final.v
 STALL_SPEF ?= $(LAYOUT_BUILD)/final/6_final.spef
 STALL_SDC ?= $(CHECKS_ROOT)/constraints/terceira_enc.sdc
-STALL_READY ?= u_out_port.ready_q
+STALL_READY ?= u_out_port.ready_copy
+STALL_FULL ?= u_out_port.almost_full_copy
+STALL_COPIES ?= 9
 STALL_THREADS ?= 2
 # The slow libraries are the layout flow's own
 STALL_LIBS ?= $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -69,7 +72,8 @@ check-stall:
 	@echo "stall reach on $(STALL_NETLIST), $(STALL_SPEF) and $(STALL_SDC)"
 	@cd $(CHECKS_ROOT) && { \
 	  STALL_LIBS="$(STALL_LIBS)" STALL_NETLIST=$(STALL_NETLIST) STALL_SPEF=$(STALL_SPEF) STALL_SDC=$(STALL_SDC) \
-	  STALL_READY=$(STALL_READY) STALL_MODE=func STALL_MIN_REGISTERS=$(STALL_MIN_REGISTERS) STALL_ENDPOINTS=$(CHECKS_BUILD)/stall/endpoints.txt \
+	  STALL_READY=$(STALL_READY) STALL_FULL=$(STALL_FULL) STALL_COPIES=$(STALL_COPIES) STALL_MODE=func \
+	  STALL_MIN_REGISTERS=$(STALL_MIN_REGISTERS) STALL_ENDPOINTS=$(CHECKS_BUILD)/stall/endpoints.txt \
 	  $(STA) -threads $(STALL_THREADS) -no_init -no_splash -exit scripts/stall_reach.tcl; \
 	  echo $$? > $(CHECKS_BUILD)/stall/status; } 2>&1 | tee $(CHECKS_BUILD)/stall/stall_reach.log | grep -v "^Warning 1212"
 	test "$$(cat $(CHECKS_BUILD)/stall/status)" = 0
