@@ -83,7 +83,14 @@ export SPARE_CELLS = \
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/post_global_place.tcl
+# Ready copies
+# Each stall region's copy of the ready register stands in a column this far
+# (um) west of the wr_ready pin, and every copy must stay within the reach of
+# the pin, where the port's budget at 769 ps reaches.
+export READY_COPY_PATTERN = u_out_port.ready_copy*
+export READY_COPY_OFFSET = 10
+export READY_COPY_REACH = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_repair.tcl
 
 # Clock tree

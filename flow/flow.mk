@@ -67,7 +67,7 @@ $(LAYOUT_BUILD)/floorplan.def: $(LAYOUT_BUILD)/synth.odb $(call stamp,$(LAYOUT_S
 	$(call layout_def,$(LAYOUT_BUILD)/floorplan.odb,$@)
 
 # Global placement, scan stitching, repair and detailed placement
-$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl))
+$(LAYOUT_BUILD)/place.def: $(LAYOUT_BUILD)/floorplan.def $(call stamp,$(addprefix $(LAYOUT_ROOT)/flow/,post_global_place.tcl ready_copies.tcl scan_stitch.tcl place_repair.tcl))
 	$(LAYOUT_MAKE) do-place
 	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_BUILD)/place.odb
 	$(call layout_def,$(LAYOUT_BUILD)/place.odb,$@)

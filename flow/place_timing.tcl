@@ -16,14 +16,14 @@ proc report_group { title args } {
 }
 
 report_group "worst setup path"
-set stall_registers [get_cells {u_out_port.ready_q* u_out_port.almost_full* u_out_port.level*}]
+set stall_registers [get_cells {u_out_port.ready_copy* u_out_port.almost_full_copy* u_out_port.level*}]
 set clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     lappend clock_gates [$inst getName]
   }
 }
-report_group "stall, from the ready and level registers" -from $stall_registers
+report_group "stall, from the ready and almost-full copies" -from $stall_registers
 report_group "stall, into the clock gate enables" -from $stall_registers -to [get_cells $clock_gates]
 report_group "bank multiplexer, from the activation banks" \
   -from [get_cells u_act_store.u_bank*.u_ram]

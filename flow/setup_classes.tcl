@@ -25,7 +25,7 @@ set classes {
   activation   {u_act_store.*}                       {u_mac_array.*}
   parameters   {u_param_store.*}                     {u_attention.*}
   psum_requant {u_psum.*}                            {u_requant.*}
-  stall        {u_out_port.ready_q* u_out_port.almost_full* u_out_port.stall_* u_out_port.level*} {*}
+  stall        {u_out_port.ready_copy* u_out_port.almost_full_copy*} {*}
 }
 
 # Name a path's point by its register, without pin and bit

@@ -358,6 +358,27 @@ def main():
     check(fixed and not moved, f"{len(fixed)} signal pins at their fixed places ({os.path.basename(pin_file)})"
           + (f", {len(moved)} not: {moved[:4]}" if moved else ""))
 
+    # Ready copies within reach of the write port's ready pin
+    pattern = settings.get("READY_COPY_PATTERN", "")
+    reach = float(settings.get("READY_COPY_REACH", "0"))
+    ready = shapes.get("wr_ready", [])
+    copies = {name: value for name, value in components.items() if pattern and pattern_match(pattern, port_name(name))}
+    far = []
+    if len(ready) == 1:
+        _, (x1, y1, x2, y2) = ready[0]
+        pin_x, pin_y = (x1 + x2) / 2, (y1 + y2) / 2
+        for name, (master, location) in sorted(copies.items()):
+            if location is None:
+                far.append(f"{port_name(name)} unplaced")
+                continue
+            width, height = oriented_size(sizes[master], location[2])
+            distance = abs(location[0] + width / 2 - pin_x) + abs(location[1] + height / 2 - pin_y)
+            if distance > reach:
+                far.append(f"{port_name(name)} {distance:.1f} um")
+    check(pattern and reach > 0 and len(ready) == 1 and copies and not far,
+          f"{len(copies)} ready copies ({pattern}) within {reach:g} um of wr_ready, by wire"
+          + (f", beyond: {far[:4]}" if far else ""))
+
     # Macros
     macros = [(name, master, location) for name, (master, location) in components.items()
               if master.startswith("fakeram") or master.startswith("fakeregfile")]
