@@ -61,12 +61,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold at both corners
-# Filler cells make way for the new and larger cells. Hold repair keeps the
-# setup slack that it finds.
+# Filler cells make way for the new and larger cells. Hold repair keeps
+# setup at the setup margin: without it, at 769 ps a hold buffer on the
+# attention's layer-2 sum took its setup slack from 26 to 6 ps.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Add the sign-off modes with the ports driven ideally
 # The hand-off models are written without driving cells, and an integrator
@@ -106,7 +107,7 @@ report_scenes ideal $ideal_scenes
 # Repair hold misses with the ports driven ideally
 # The layout repair above has met the margin in its own scenes, so only the
 # ports that miss it with an ideal driver gain cells.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Place only the new and resized cells
 set changed {}
