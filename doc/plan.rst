@@ -394,21 +394,38 @@ lane count, because five lanes of 24 bits fill 120 of the 128 bits of a beam.
 Stall
 -----
 
-The output FIFO holds three words and pops when ``wr_valid`` and ``wr_ready`` are both high.
-``wr_ready`` is registered every cycle. The stall is
+The output FIFO holds three words and pops when ``wr_valid`` and ``wr_ready`` are both high. The
+pop is taken from ``wr_ready`` itself at the edge of the transfer. The FIFO's level, read pointer
+and occupied flag sit by the write port, each with its next value for a pop and for none formed
+from registers and the push, and ``wr_ready`` only selects between the two.
 
-   stall = (FIFO level >= 3) and not (registered ``wr_ready``)
+``wr_ready`` is also registered every cycle. The stall is
 
-where the level is a register, so the stall is one gate after two flops and reaches its loads
-within the next cycle. The level never exceeds three. It first reaches three by a push without a
-pop, and the missing pop means ``wr_ready`` was low, so the registered ready is low and the stall
-blocks the next push. The stall holds until a pop lowers the level, so no push ever meets a level
-of three, and three entries are enough. The testbench fails on any push into a full FIFO.
+   stall = (FIFO level + push >= 3, registered) and not (registered ``wr_ready``)
+
+The almost-full term is registered from the level and the push alone, without the pop. It differs
+from the level after a pop only when the registered ready is high, and then the stall is low
+anyway, so the stall is the same as with the level. The level never exceeds three. It first
+reaches three by a push without a pop, and the missing pop means ``wr_ready`` was low, so the
+registered ready is low and the stall blocks the next push. The stall holds until a pop lowers the
+level, so no push ever meets a level of three, and three entries are enough. The testbench fails on
+any push into a full FIFO.
+
+Both registers are copied once for each of nine regions (the north and the south activation banks,
+the activation stage, the sequencer, the array, the partial sums, requantization, attention and the
+output port), and each region forms its stall from its own pair in one gate. The ready copies stand
+within 100 um of the ``wr_ready`` pin, since at 769 ps the port's budget leaves 313 ps to reach
+them, and the almost-full copies sit in their regions. Every clock gate and SRAM enable takes its
+region's stall as the last input. So the stall is one gate after two flops in every region and
+reaches its loads within the next cycle at either grade. It still takes effect in the cycle after
+``wr_ready`` falls, since each cycle more would need one more FIFO entry.
 
 The stall freezes the sequencer's beat issue, every pipeline register from A0 to R5 with its beat
 information, the weight swap at a pass end, the partial-sum write, pooling, the pending buffer and
-the FIFO push. It also closes the clock gates of the activation banks and the partial-sum regfiles,
-so a macro with a read in flight sees no edge while stalled and keeps its output. The stream slave,
+the FIFO push. The pipeline registers behind a unit's clock gate hold because the gate closes,
+with no stall term of their own. It also closes the clock gates of the activation banks and the
+partial-sum regfiles, so a macro with a read in flight sees no edge while stalled and keeps its
+output. The stream slave,
 the weight loader, the parameter store and its landing register, the attention layer engine, the
 AHB handshake and the core registers are never stalled, so a blocked write port cannot hold the
 fabric.
@@ -465,7 +482,8 @@ Throughput
 ----------
 
 The sensor delivers 128 beams by 4,096 steps at 20 revolutions a second, one step every 12.2 us,
-which is 14,080 cycles of the 1.1534 GHz clock or 110 cycles a pixel. The last column is the
+which is 14,080 cycles of the 1.1534 GHz clock or 110 cycles a pixel, and 15,869 cycles or 124
+cycles a pixel at 1.3 GHz. The last column is the
 testbench's sustained run (``+test=workload``, 16 beams, 16 steps, three revolutions, random pauses
 on both ports), from the first pixel offered to the last word taken. At its small size the
 pipeline start, the seam outputs and the waits for the parameter port weigh more than they do at
@@ -507,10 +525,41 @@ to five lanes. A stream write takes one bank cycle a pixel, 0.9% of the cycles a
 and 1.6% at the compute pace of five lanes, so the single-port wait on a bank costs no throughput.
 
 
+Speed grades
+------------
+
+One layout serves two grades, and the SoC picks the grade by the clock that it supplies on
+``clk``. The block is closed at 769 ps, so the 1.1534 GHz grade passes on the same layout with
+about 98 ps more slack. ``hclk``, the scan shift clocks and every port budget are in nanoseconds
+and the same at both grades, since a budget is the neighbour's clock to output and the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Sign-off configuration
+     - Stated SRAM power
+   * - 1.1534 GHz
+     - 867 ps
+     - ``signoff/terceira_enc.toml``
+     - 1.2, 2.0 and 1.5 mW a 256x64, 256x128 and 128x64 macro
+   * - 1.3 GHz
+     - 769 ps
+     - ``signoff/terceira_enc_1300.toml``
+     - 1.353, 2.255 and 1.691 mW, scaled by 867/769
+
+Every cycle count in this specification holds at both grades, since release 1.5 adds no pipeline
+stage. The minimum beam count (B at least R plus 4, section Register limits), the partial-sum read
+to write distance (two edges against B, section Pipeline), the attention deadline and the cycles a
+pixel (section Throughput) are the same, and only their times shrink by 769/867 at 1.3 GHz.
+
+
 Clocks, resets and scan
 -----------------------
 
-``clk`` (867 ps) clocks the datapath, the SRAMs and the core registers. ``hclk`` (2.5 ns) clocks
+``clk`` clocks the datapath, the SRAMs and the core registers, at 867 ps in the 1.1534 GHz grade
+and at 769 ps in the 1.3 GHz grade (section Speed grades). ``hclk`` (2.5 ns) clocks
 only the AHB slave and its side of the handshake. The clocks are asynchronous. Every signal that
 crosses goes through a two-flop synchronizer, and data crosses only in hold registers that are
 stable while the qualifying request or acknowledge is seen. The request hold carries the address,
