@@ -56,8 +56,40 @@ for file in "${sources[@]}" "${macro_models[@]}" "$bench" "$cell_models"; do
   [ -f "$file" ] || fail "no file $file"
 done
 
+# Core period from CORE_PERIOD_PS (ps), as the constraints take it
+period_ps=${CORE_PERIOD_PS:-769}
+case $period_ps in
+  "" | *[!0-9]*) fail "CORE_PERIOD_PS '$period_ps' is not a whole number of ps" ;;
+esac
+[ "$period_ps" -ge 200 ] && [ "$period_ps" -le 100000 ] || fail "CORE_PERIOD_PS $period_ps is out of range"
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+
 # File list
 mkdir -p "$work" || fail "cannot make $work"
+
+# Set the bench's clock period
+# Poppy's -G sets a parameter of the top but refuses a localparam, and the
+# bench declares CLK_NS as one. The bench is then simulated from a copy with
+# that single declaration changed.
+period_option=()
+clock_line=$(grep -E '^ *(local)?param(eter)? +real +CLK_NS *=' "$bench")
+[ "$(printf '%s\n' "$clock_line" | grep -c .)" = 1 ] || fail "$bench declares CLK_NS other than once"
+case $clock_line in
+  *localparam*)
+    copy=$work/$(basename "$bench")
+    sed -E "s/^( *localparam +real +CLK_NS *=).*;/\1 $period_ns;/" "$bench" > "$copy" || fail "cannot write $copy"
+    case $(diff "$bench" "$copy" | grep -c '^[<>]') in
+      0 | 2) ;;
+      *) fail "the copy of $bench differs in more than CLK_NS" ;;
+    esac
+    grep -q -E "^ *localparam +real +CLK_NS *= *$period_ns;" "$copy" || fail "CLK_NS not set in $copy"
+    bench=$copy
+    ;;
+  *)
+    period_option=(-GCLK_NS="$period_ns")
+    ;;
+esac
+echo "reset_x: clk period $period_ns ns (CORE_PERIOD_PS $period_ps)"
 list=$work/files.f
 log=$work/sim.log
 {
@@ -70,7 +102,7 @@ log=$work/sim.log
 
 # Simulate
 echo "reset_x: simulating ${#sources[@]} design files with $bench, seed $seed"
-timeout "$limit" "$poppy" sim -f "$list" --top reset_x_tb --seed "$seed" --timescale 1ns/1ps \
+timeout "$limit" "$poppy" sim -f "$list" --top reset_x_tb "${period_option[@]}" --seed "$seed" --timescale 1ns/1ps \
   --threads 1 --build-threads 2 > "$log" 2>&1
 status=$?
 [ $status = 124 ] && fail "time-out after $limit s (log $log)"
