@@ -191,8 +191,75 @@ nothing.
 
 ``s_axis_tready`` also stays low while the core is in reset, while the input register holds a pixel
 that cannot be written yet, and while an abort holds the first pixel of the next revolution. A
-pixel waits for a free line-buffer slot, for its seam-store half, or for a pass that is reading the
-bank it goes to. At the sensor's pace none of these waits is long enough to slow the stream.
+pixel waits for a pass that is reading the bank it goes to, for a free line-buffer slot or for its
+seam-store half. The table gives the longest time that ``s_axis_tready`` stays low after a pixel
+is taken, for each cause, as the Terceira-ENC specification derives it (Stream waits). B is the
+beam count, d the dilation, T = 9 ceil(32 / ``LANES``) B + 2 the cycles of one output step and W
+the cycles that ``wr_ready`` is low meanwhile. The workload has d = 2 and B = 16 (T = 1,010), the
+paced run d = 1 and B = 128 (T = 8,066), both at five lanes. The last column counts the pixels
+that arrive while ``s_axis_tready`` is low, the one offered included, from a source that sends one
+pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
+
+.. list-table:: Longest time ``s_axis_tready`` is low
+   :header-rows: 1
+   :widths: 24 28 11 14 23
+
+   * - Cause
+     - Cycles
+     - Workload
+     - Paced run
+     - Pixels to hold at the sensor's pace
+   * - Taking a pixel
+     - 2, and 3 for the first pixel of a revolution and beam 0 of steps 4 and later
+     - 3
+     - 3
+     - 0
+   * - A pass reading the pixel's bank
+     - 3B + 5
+     - 53
+     - 389
+     - 3 at either grade
+   * - Output stall, ``wr_ready`` low
+     - 3B + 5 + W, with no bound while ``wr_ready`` stays low
+     - 53 + W
+     - 389 + W
+     - floor((389 + W) / 110), or / 124 at 1.3 GHz
+   * - A free line-buffer slot, only while the stream runs ahead of the computation
+     - (2d + 1) T + 8, with d and T of the revolution before
+     - 5,058
+     - 0 (24,206 with the stream ahead)
+     - 0
+   * - The seam-store half at a revolution's start
+     - the take alone
+     - 3
+     - 3
+     - 0
+   * - An abort, from an early start or a misplaced ``s_axis_tlast``
+     - k T + 18 + W, with k output steps left, at most 6, and 2d + 1 at the sensor's pace
+     - 6,078 + W
+     - 24,216 + W
+     - 220, or 195 at 1.3 GHz
+   * - A core reset
+     - n + 1 for ``rst_n`` low at n ``clk`` edges, at least 24 at 867 ps and 27 at 769 ps
+     - n + 1
+     - n + 1
+     - none, the revolution is lost
+   * - A register write
+     - none
+     - 0
+     - 0
+     - 0
+   * - A dropped pixel or one of a disabled revolution
+     - 1, and 2 for the first pixel of a disabled revolution
+     - 2
+     - 2
+     - 0
+
+In normal operation at the sensor's pace, with ``wr_ready`` high, the only wait is a pass reading
+the bank, so the stem block must hold 3 pixels at 128 beams. A wait on ``wr_ready`` adds to it. An
+abort holds the next revolution's first pixel for up to 2d + 1 output steps, so either size the
+stem block's buffer for 220 pixels or drop the revolution that follows a framing fault. The paced
+bench fails when ``s_axis_tready`` stays low longer than 3B + 5 cycles.
 
 
 Results

@@ -507,6 +507,65 @@ to five lanes. A stream write takes one bank cycle a pixel, 0.9% of the cycles a
 and 1.6% at the compute pace of five lanes, so the single-port wait on a bank costs no throughput.
 
 
+Stream waits
+------------
+
+The stream slave holds one pixel at a time, and ``s_axis_tready`` is low exactly while its input
+register holds a pixel or the core is in reset. How long it stays low after a pixel is taken is
+the time that pixel needs to be written into its activation bank. Below, B is the beam count, d
+the dilation, G = ceil(32 / ``LANES``) the groups and T = 9 G B + 2 the cycles of one output step
+without waits for the weight loader or the attention unit. The bounds and their values for the
+bench's runs are tabulated in the Terceira-ENC interface (Stream input).
+
+Taking a pixel costs 2 cycles, one for the checks and one for the write request. The first pixel
+of a revolution and beam 0 of steps 4 and later take one more, to start the revolution or to
+claim a line-buffer slot.
+
+A pixel's bank holds at most one other step that passes read, in the bank's other half, and that
+step is read as one column kx of the taps. Taps 3 kx to 3 kx + 2 read it in three passes in a row.
+The first beat of the first pass and the last beat of the third are padded, so the bank is read
+for 3B - 2 consecutive beats, and the write also waits while the last of them is in flight. The
+write therefore waits at most 3B - 1 cycles. A beat that waits exactly one cycle adds one more,
+because the read before it is still in flight in that cycle. Three beats can wait within the three
+passes: the last beat of each of the first two passes, for the next pass's weights, and the first
+beat of a tap-8 pass, for the requantization parameters. A wait of two cycles or more frees the
+bank for the write. With the take, ``s_axis_tready`` is therefore low at most 3B + 5 cycles
+for a bank read. The same column comes back six passes later, so one pixel meets one such wait.
+
+The stall freezes the pass with its read in flight, so each stalled cycle adds one cycle to the
+wait. A stalled cycle needs the registered ``wr_ready`` low, so a bank read's wait grows by at
+most W, the cycles that ``wr_ready`` is low meanwhile, and has no bound of its own.
+
+A step's beam 0 waits for a free line-buffer slot only while the stream runs ahead of the
+computation. Inside a revolution a slot frees when the output step under way issues its last
+beat. At a revolution's start the revolution before holds its last 2d + 1 slots until its last
+seam output, so the wait is less than (2d + 1) T + 8 cycles, with that revolution's d, B and T.
+A revolution starts once the revolution two before it has released its seam-store half. Up to
+then the revolution in between can claim no more than 6 - 2d slots, and it has at least 16
+steps, so the half is always free by the time the next first pixel arrives.
+
+An abort holds the first pixel of the next revolution until the flush. The block first issues
+what is left of the revolution before, k output steps, then the pipeline drains from A0 to R5
+(12 cycles), the flush takes one cycle and the held pixel starts the new revolution. So
+``s_axis_tready`` is low at most k T + 18 cycles, and stalls add to it as above. With the stream
+ahead of the computation, k is at most 6, one output step for each line-buffer slot held. In a
+core reset ``s_axis_tready`` is low from the third ``clk`` edge after ``rst_n`` falls to the third
+edge after it rises, n + 1 cycles for a reset seen at n edges. Register writes never reach the
+stream slave.
+
+At the sensor's pace the computation is ahead of the stream, since an output step takes
+8,066 cycles at five lanes and 12,674 at three against 14,080 for a step of the stream. The slot
+and seam-half waits never occur. No pass reads the bank of a step's last pixel, because the
+output step that runs while a step streams ends before that step's last pixel arrives, and the
+seam outputs read only their own seam-store half. So consecutive pixels never wait on two banks
+in turn. The wait for a bank read leaves
+floor((3B + 5) / P) pixels at the stem block, where P is the sensor's pixel time in cycles (110 at
+1.1534 GHz, 124 at 1.3 GHz), which is 3 pixels at 128 beams. The block takes them one every three
+cycles once ``s_axis_tready`` rises, long before the column comes back. An abort at the pace
+leaves k at most 2d + 1. The paced bench times every stretch of ``s_axis_tready`` low against
+3B + 5.
+
+
 Clocks, resets and scan
 -----------------------
 
