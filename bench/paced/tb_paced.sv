@@ -19,6 +19,14 @@ module tb_paced;
   localparam int SETTLE_CYCLES = 300;
   localparam int LAG_LIMIT = 4 * PIXEL_CYCLES;
 
+  // Longest s_axis_tready low with wr_ready high, a pass reading the pixel's
+  // bank. The ports cannot tell it from the other waits, which do not occur at
+  // the pace, so every stretch is held to it. Three passes hold a bank for
+  // 3B - 1 cycles, each of three beats held exactly one cycle adds one, and
+  // taking the pixel adds up to three.
+  localparam int TAKE_CYCLES = 3;
+  localparam int HELD_BEATS = 3;
+
   // Clocks
   localparam real HCLK_NS = 2.5;
   localparam real HCLK_PHASE_NS = 0.31;
@@ -112,6 +120,14 @@ module tb_paced;
   int lag;
   int most_lag;
   int most_lag_line;
+
+  // Stretches of s_axis_tready low
+  int ready_bound;
+  int ready_low;
+  int ready_low_line;
+  int most_ready_low;
+  int most_ready_low_line;
+  int ready_waits;
 
   // Reporting
   task automatic note(input string text);
@@ -216,6 +232,24 @@ module tb_paced;
       pixel_pending = 0;
       pixels_taken++;
       last_pixel_cycle = ccyc;
+    end
+
+    // Time the input register holds a pixel, against the bound
+    if (stream_on && rst_n && !tready_now) begin
+      if (ready_low == 0)
+        ready_low_line = pixels_taken - 1;
+      ready_low++;
+      if (ready_low > ready_bound)
+        fail($sformatf("s_axis_tready low for %0d cycles after pixel %0d (step %0d, beam %0d), over the bound of %0d cycles for a pass reading its bank",
+                       ready_low, ready_low_line, ready_low_line / beams, ready_low_line % beams, ready_bound));
+    end else if (ready_low > 0) begin
+      if (ready_low > most_ready_low) begin
+        most_ready_low = ready_low;
+        most_ready_low_line = ready_low_line;
+      end
+      if (ready_low > TAKE_CYCLES)
+        ready_waits++;
+      ready_low = 0;
     end
 
     // Next pixel once it is due and the one before is in; the lag behind the due cycle is bounded
@@ -380,6 +414,14 @@ module tb_paced;
     window_first = (2 * d + 1) * beams - 1;
     window_last = steps * beams - 1;
     tail_budget = ((2 * d + 1) * groups * 9 * beams * 5) / 4 + 2000;
+
+    // Bound on s_axis_tready low, a pass reading the bank of the pixel
+    if ($value$plusargs("tready_bound=%d", ready_bound))
+      note($sformatf("s_axis_tready low bound %0d cycles, from +tready_bound", ready_bound));
+    else begin
+      ready_bound = TAKE_CYCLES + 3 * beams - 1 + HELD_BEATS;
+      note($sformatf("s_axis_tready low bound %0d cycles (3B + 5 at B %0d)", ready_bound, beams));
+    end
     @(posedge clk);
     stream_start = ccyc + 1;
     words_expected = 1;
@@ -392,6 +434,9 @@ module tb_paced;
     note($sformatf("all %0d pixels taken, the last at cycle %0d; %0d words checked", n_lines, last_pixel_cycle, words_seen));
     note($sformatf("largest lag behind the pace: %0d cycles, at pixel %0d (step %0d, beam %0d)",
                    most_lag, most_lag_line, most_lag_line / beams, most_lag_line % beams));
+    note($sformatf("s_axis_tready low at most %0d cycles, after pixel %0d (step %0d, beam %0d), bound %0d; %0d waits past the take",
+                   most_ready_low, most_ready_low_line, most_ready_low_line / beams, most_ready_low_line % beams,
+                   ready_bound, ready_waits));
     phase = "seam outputs";
     wait (words_seen == n_words);
     note($sformatf("all %0d words checked, the first at cycle %0d and the last at cycle %0d",
@@ -506,6 +551,12 @@ module tb_paced;
     lag = 0;
     most_lag = 0;
     most_lag_line = 0;
+    ready_bound = 0;
+    ready_low = 0;
+    ready_low_line = 0;
+    most_ready_low = 0;
+    most_ready_low_line = 0;
+    ready_waits = 0;
 
     // Plusargs
     if (!$value$plusargs("test=%s", test_name))
