@@ -16,6 +16,14 @@ fail() {
   exit 1
 }
 
+# Core period from CORE_PERIOD_PS (ps), 769 as the Makefile exports
+period_ps=${CORE_PERIOD_PS:-769}
+case $period_ps in
+  "" | *[!0-9]*) fail "CORE_PERIOD_PS '$period_ps' is not a whole number of ps" ;;
+esac
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+echo "run_fifo_bound: clk period $period_ns ns"
+
 rm -rf "$build"
 mkdir -p "$build" || fail "cannot make $build"
 
@@ -101,7 +109,7 @@ run_case() {
   local test_name=$2
   local log=$build/$name/test=$test_name.log
   echo "run_fifo_bound: $name: running +test=$test_name" >&2
-  (cd "$root" && timeout "$limit" "$build/$name/obj/bench" "+test=$test_name" +period_ns=0.867) > "$log" 2>&1
+  (cd "$root" && timeout "$limit" "$build/$name/obj/bench" "+test=$test_name" +period_ns="$period_ns") > "$log" 2>&1
   echo "$? $log"
 }
 

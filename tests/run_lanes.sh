@@ -9,6 +9,14 @@ tests=${TESTS:-${TEST:-workload}}
 lane_counts=${LANE_COUNTS:-"3 4"}
 failed=0
 
+# Core period from CORE_PERIOD_PS (ps), 769 as the Makefile exports
+period_ps=${CORE_PERIOD_PS:-769}
+case $period_ps in
+  "" | *[!0-9]*) echo "run_lanes: FAIL: CORE_PERIOD_PS '$period_ps' is not a whole number of ps"; exit 1 ;;
+esac
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+echo "run_lanes: clk period $period_ns ns"
+
 mkdir -p "$build"
 
 # Take the RTL and bench files, include folders and bench defines from the design description,
@@ -53,7 +61,7 @@ for lanes in $lane_counts; do
   for test_name in $tests; do
     log=$dir/run_$test_name.log
     echo "LANES $lanes: running +test=$test_name"
-    (cd "$root" && "$dir/obj/bench" "+test=$test_name" +period_ns=0.867) > "$log" 2>&1
+    (cd "$root" && "$dir/obj/bench" "+test=$test_name" +period_ns="$period_ns") > "$log" 2>&1
     verdict=$(grep -v -E '^(- |FIGURE |SIGNOFF |$)' "$log" | tail -n 1)
     figure=$(grep '^FIGURE ' "$log" | tail -n 1)
     if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

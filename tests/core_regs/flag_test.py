@@ -32,6 +32,14 @@ REQUANT = "rtl/enc_requant.v"
 TOP = "rtl/terceira_enc.v"
 
 
+def core_period_ns():
+    """Core period from CORE_PERIOD_PS (ps), 769 as the Makefile exports."""
+    text = os.environ.get("CORE_PERIOD_PS", "") or "769"
+    if not text.isdigit() or not 200 <= int(text) <= 100000:
+        raise SystemExit(f"flag_test: FAIL: CORE_PERIOD_PS '{text}' is not a period in ps")
+    return int(text) / 1000
+
+
 def report(text):
     print(f"flag_test: {text}", flush=True)
 
@@ -68,8 +76,10 @@ def run_bench(name, work, replace=None):
     image = os.path.join(work, f"{name}.vvp")
     log = os.path.join(work, f"{name}.log")
     start = time.time()
+    # Run the top-level bench at the core period
+    period = [f"-P{name}_tb.CLK_NS={core_period_ns():.3f}"] if name == "flag_top" else []
     build = subprocess.run(["iverilog", "-g2012", "-I", os.path.join(ROOT, "rtl"), "-s", f"{name}_tb",
-                            "-o", image] + sources + [os.path.join(HERE, f"{name}_tb.sv")],
+                            "-o", image] + period + sources + [os.path.join(HERE, f"{name}_tb.sv")],
                            capture_output=True, text=True)
     if build.returncode != 0:
         with open(log, "w") as handle:
@@ -110,6 +120,7 @@ def run_design(args):
         replace = {mutant["file"]: make_copy(mutant, work)}
         report(f"with {mutant['name']} in place: {mutant['file']}, {mutant['item']} {mutant['change']}")
     failed = 0
+    report(f"flag_top at a clk period of {core_period_ns():.3f} ns")
     for name in benches():
         result, detail, seconds = run_bench(name, work, replace)
         report(f"{name}: {result}: {detail} ({seconds:.1f} s)")

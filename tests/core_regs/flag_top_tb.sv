@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module flag_top_tb;
+module flag_top_tb #(
+  parameter real CLK_NS = 0.867
+);
 
   localparam integer LANES = 5;
   localparam [12:0] ADDR_STATUS = 13'h00c;
@@ -59,7 +61,7 @@ module flag_top_tb;
     .scan_out      (scan_out)
   );
 
-  always #0.4335 clk = !clk;
+  always #(CLK_NS / 2.0) clk = !clk;
   always #1.25 hclk = !hclk;
 
   // One AHB-Lite transfer: address phase, then data phase until ready
