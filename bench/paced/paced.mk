@@ -39,22 +39,32 @@ paced-bench: $(PACED_DESIGN)
 	$(SIGNOFF) run $(PACED_CONFIG) --only lock,design,bench --out $(PACED_OUT)/paced-bench
 
 # Power of each run on a routed layout; PACED_FINAL and PACED_NETLIST name another layout
-# The three runs go side by side, each sign-off in its own folder. With --only
-# the goals check also reports the locked goals whose figures these runs do not
-# make, so only the power goal's item is judged here.
+# The three runs go side by side, each sign-off in its own folder. The paced run
+# is judged against the power goal. With --only the goals check also reports the
+# locked goals whose figures these runs do not make, so only the power goal's
+# item is judged. The idle runs are measurements with no goal of their own, so
+# they leave the goals check out and print their figure alone.
 paced-power: $(PACED_DESIGN)
 	mkdir -p $(PACED_OUT)
 	status=0; \
 	for run in $(PACED_RUNS); do \
 	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
-	  $(SIGNOFF) run $(PACED_CONFIG) --only power,goals -D run=$$run -D final=$(PACED_FINAL) -D netlist=$(PACED_NETLIST) \
+	  groups=$$([ $$run = paced ] && echo power,goals || echo power); \
+	  $(SIGNOFF) run $(PACED_CONFIG) --only $$groups -D run=$$run -D final=$(PACED_FINAL) -D netlist=$(PACED_NETLIST) \
 	    --out $$out > $$out.log 2>&1 & \
 	done; \
 	wait; \
 	for run in $(PACED_RUNS); do \
 	  out=$(PACED_OUT)/$$(echo paced-$$run | sed 's/paced-paced/paced/; s/_/-/g'); \
-	  goal=$$(jq -r '.checks.goals.items[] | select(.name == "power_mw") | .status + " " + .text' $$out/report.json 2>/dev/null); \
-	  grep -q "^PASS  power" $$out.log && [ "$${goal%% *}" = pass ] || status=1; \
-	  echo "paced-power: $$run: $$(grep -E '^(PASS|FAIL|ERROR) +power ' $$out.log | tr -s ' '), goal power_mw: $${goal:-not judged} ($$out)"; \
+	  check=$$(grep -E '^(PASS|FAIL|ERROR) +power ' $$out.log | tr -s ' '); \
+	  if [ $$run = paced ]; then \
+	    goal=$$(jq -r '.checks.goals.items[] | select(.name == "power_mw") | .status + " " + .text' $$out/report.json 2>/dev/null); \
+	    grep -q "^PASS  power" $$out.log && [ "$${goal%% *}" = pass ] || status=1; \
+	    echo "paced-power: $$run: $$check, goal power_mw: $${goal:-not judged} ($$out)"; \
+	  else \
+	    figure=$$(jq -r '.figures.power_mw // empty | . * 1000 | round / 1000' $$out/report.json 2>/dev/null); \
+	    grep -q "^PASS  power" $$out.log && [ -n "$$figure" ] || status=1; \
+	    echo "paced-power: $$run: $$check, measured $${figure:-no figure} mW, no goal ($$out)"; \
+	  fi; \
 	done; \
 	exit $$status
