@@ -557,13 +557,13 @@ At the sensor's pace the computation is ahead of the stream, since an output ste
 8,066 cycles at five lanes and 12,674 at three against 14,080 for a step of the stream. The slot
 and seam-half waits never occur. No pass reads the bank of a step's last pixel, because the
 output step that runs while a step streams ends before that step's last pixel arrives, and the
-seam outputs read only their own seam-store half. So consecutive pixels never wait on two banks
-in turn. The wait for a bank read leaves
-floor((3B + 5) / P) pixels at the stem block, where P is the sensor's pixel time in cycles (110 at
-1.1534 GHz, 124 at 1.3 GHz), which is 3 pixels at 128 beams. The block takes them one every three
-cycles once ``s_axis_tready`` rises, long before the column comes back. An abort at the pace
-leaves k at most 2d + 1. The paced bench times every stretch of ``s_axis_tready`` low against
-3B + 5.
+next revolution's steps 0 to 3, which stream while the seam outputs run, go to the other
+seam-store half. So consecutive pixels never wait on two banks in turn. The wait for a bank read
+leaves floor((3B + 5) / P) pixels at the stem block, where P is the sensor's pixel time in cycles
+(110 at 1.1534 GHz, 124 at 1.3 GHz), which is 3 pixels at 128 beams. The block takes them one
+every three cycles once ``s_axis_tready`` rises, long before the column comes back. An abort at
+the pace leaves k at most 2d + 1. The paced bench times every stretch of ``s_axis_tready`` low
+against 3B + 5.
 
 
 Clocks, resets and scan
