@@ -194,9 +194,11 @@ that cannot be written yet, and while an abort holds the first pixel of the next
 pixel waits for a pass that is reading the bank it goes to, for a free line-buffer slot or for its
 seam-store half. The table gives the longest time that ``s_axis_tready`` stays low after a pixel
 is taken, for each cause, as the Terceira-ENC specification derives it (Stream waits). B is the
-beam count, d the dilation, T = 9 ceil(32 / ``LANES``) B + 2 the cycles of one output step and W
-the cycles that ``wr_ready`` is low meanwhile. The workload has d = 2 and B = 16 (T = 1,010), the
-paced run d = 1 and B = 128 (T = 8,066), both at five lanes. The last column counts the pixels
+beam count, d the dilation, T the cycles of one output step and W the cycles that ``wr_ready`` is
+low meanwhile. T is 9 ceil(32 / ``LANES``) B + 2 when no beat waits for the weight loader or the
+attention unit, as at 128 beams, and such waits lengthen it at small beam counts. The workload has
+d = 2 and B = 16 (T at least 1,010), the paced run d = 1 and B = 128 (T = 8,066), both at five
+lanes. The last column counts the pixels
 that arrive while ``s_axis_tready`` is low, the one offered included, from a source that sends one
 pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
 
@@ -225,9 +227,9 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
      - 389 + W
      - floor((389 + W) / 110), or / 124 at 1.3 GHz
    * - A free line-buffer slot, only while the stream runs ahead of the computation
-     - (2d + 1) T + 8, with d and T of the revolution before
-     - 5,058
-     - 0 (24,206 with the stream ahead)
+     - 5T + 12
+     - 5T + 12
+     - 0 (40,342 with the stream ahead)
      - 0
    * - The seam-store half at a revolution's start
      - the take alone
@@ -236,7 +238,7 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
      - 0
    * - An abort, from an early start or a misplaced ``s_axis_tlast``
      - k T + 18 + W, with k output steps left, at most 6, and 2d + 1 at the sensor's pace
-     - 6,078 + W
+     - 6T + 18 + W
      - 24,216 + W
      - 220, or 195 at 1.3 GHz
    * - A core reset

@@ -513,8 +513,9 @@ Stream waits
 The stream slave holds one pixel at a time, and ``s_axis_tready`` is low exactly while its input
 register holds a pixel or the core is in reset. How long it stays low after a pixel is taken is
 the time that pixel needs to be written into its activation bank. Below, B is the beam count, d
-the dilation, G = ceil(32 / ``LANES``) the groups and T = 9 G B + 2 the cycles of one output step
-without waits for the weight loader or the attention unit. The bounds and their values for the
+the dilation, G = ceil(32 / ``LANES``) the groups and T the cycles of one output step. T is
+9 G B + 2 when no beat waits for the weight loader or the attention unit, as at 128 beams, and
+such waits lengthen it at small beam counts. The bounds and their values for the
 bench's runs are tabulated in the Terceira-ENC interface (Stream input).
 
 Taking a pixel costs 2 cycles, one for the checks and one for the write request. The first pixel
@@ -537,9 +538,12 @@ wait. A stalled cycle needs the registered ``wr_ready`` low, so a bank read's wa
 most W, the cycles that ``wr_ready`` is low meanwhile, and has no bound of its own.
 
 A step's beam 0 waits for a free line-buffer slot only while the stream runs ahead of the
-computation. Inside a revolution a slot frees when the output step under way issues its last
-beat. At a revolution's start the revolution before holds its last 2d + 1 slots until its last
-seam output, so the wait is less than (2d + 1) T + 8 cycles, with that revolution's d, B and T.
+computation. A slot is released when the output step that last reads its step issues its last
+beat. Ahead of the computation the stream holds up to six steps in the line buffer and four in the
+seam store, whose release frees no slot. So beam 0 of step 10 waits for the revolution's first
+five output steps, less the time that steps 2d to 9 take to stream. At a revolution's start the
+revolution before keeps at least 2d slots until its last seam output, which bounds that wait by
+2d + 1 output steps. The slot wait is therefore less than 5T + 12 cycles.
 A revolution starts once the revolution two before it has released its seam-store half. Up to
 then the revolution in between can claim no more than 6 - 2d slots, and it has at least 16
 steps, so the half is always free by the time the next first pixel arrives.
