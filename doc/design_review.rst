@@ -425,3 +425,70 @@ Release 1.4 lowers the block's power on all layers, with change 1 taken into the
        with the three survivors that stand since release 1.2 and no new one.
      - sign-off's ``coverage`` and ``mutants`` in the release run with ``--release``, and the runs
        of each step (Power recovery record)
+
+
+Change 3
+--------
+
+Release 1.5 adds a 1.3 GHz grade on one layout, signed off at 769 ps beside the 867 ps grade
+(Terceira-ENC specification, Speed grades and Stall). The review of the plan found six cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A FIFO pop taken from a registered ``wr_ready`` sends a word twice and loses the next.
+     - serious
+     - The pop stays on the raw ``wr_ready``. The level, read pointer and occupied flag have their
+       next values for a pop and for none formed from registers and the push, and ``wr_ready``
+       selects between them.
+     - the locked workload and stalls runs at three to five lanes (sign-off ``bench``, ``make
+       lanes``), ``make fifo-bound``, and the write port's input budget at both grades in ``make
+       check-ports``
+   * - V2
+     - Copies of the ready register alone do not restore the stall's reach, since the almost-full
+       flag stays one register that takes the pop from the port.
+     - serious
+     - The almost-full flag is registered from the level and the push, without the pop, which
+       gives the same stall. Both registers are copied once for each of nine regions, the ready
+       copies stand within 100 um of the ``wr_ready`` pin, and each region's stall is one gate
+       and the last input of its enables. The stall's latency is unchanged.
+     - ``make check-stall`` at both grades (every copy timed, pairs checked), the floorplan check
+       (``make final-check``: copies within 100 um of the pin by wire), ``make fifo-bound`` and
+       sign-off's setup at 769 ps
+   * - V3
+     - The 1.3 GHz configuration's benches would run at 867 ps.
+     - serious
+     - ``signoff/terceira_enc_1300.toml`` names ``design_1300.json``, whose first clock is ``clk``
+       at 0.769 ns. The project's benches with a fixed period take it from ``CORE_PERIOD_PS``.
+     - sign-off's ``bench``, ``gatesim`` and ``power`` in the 1.3 GHz configuration (period items
+       of the ``power`` check), and ``make grade-config`` (CI)
+   * - V4
+     - The 1.3 GHz power goal has about 1 mW of room, and the plan weighed new stages at the other
+       grade.
+     - serious
+     - Power is measured at 769 ps at each step, after the tree and routed, and recorded at both
+       grades. No class needed a new stage, so the budget went to the stall copies and the
+       closure.
+     - sign-off's ``power`` and goal ``power_mw`` in ``signoff/terceira_enc_1300.toml``, and the
+       steps of the speed grade record
+   * - V5
+     - The failing classes were timed on a layout closed for 867 ps.
+     - serious
+     - Release 1.4's RTL was synthesized, placed and repaired at 769 ps first, and timed class by
+       class. Every class closed at placement, so none took a register.
+     - ``make place-classes`` and ``make cts-classes`` on that baseline (speed grade record,
+       Baseline at 769 ps)
+   * - V6
+     - The floorplan band leaves 337 um2 of synthesized cells, and the plan set no area cap.
+     - serious
+     - The floorplan check's band of 53% plus or minus one point is the cap. Synthesis at 769 ps
+       keeps release 1.4's settings.
+     - the floorplan check (``make place-check`` in CI, ``make final-check``) and sign-off's
+       ``size``
