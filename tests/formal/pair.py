@@ -1,10 +1,50 @@
 # Product from one power-up state
 import os
+import re
 from pyosys import libyosys as ys
 
 design = ys.Design()
 ys.run_pass("script " + os.environ["PAIR_SCRIPT"], design)
 module = design.top_module()
+
+# Turn each kept clock gate into an enable. A register behind a gate takes
+# its D only where the gate's enable or test enable was high, as at an edge
+# of the gated clock.
+def bit_key(signal):
+    bit = signal.as_bit()
+    return (bit.wire.name.str(), bit.offset) if bit.wire else None
+
+
+gated = {}
+gates = [cell for cell in module.selected_cells() if cell.type.str() == "\\ICGx2_ASAP7_75t_R"]
+if gates:
+    ys.run_pass("dffunmap", design)
+for index, cell in enumerate(gates):
+    enable = module.addWire(ys.IdString("\\gate_enable_%d" % index), 1)
+    module.addOr(ys.IdString("\\gate_or_%d" % index), cell.getPort(ys.IdString("\\ENA")),
+                 cell.getPort(ys.IdString("\\SE")), ys.SigSpec(enable))
+    clock = cell.getPort(ys.IdString("\\CLK"))
+    gated[bit_key(cell.getPort(ys.IdString("\\GCLK")))] = (clock, ys.SigSpec(enable))
+    module.connect(cell.getPort(ys.IdString("\\GCLK")), clock)
+    module.remove(cell)
+behind = 0
+for cell in list(module.selected_cells()):
+    if not cell.is_builtin_ff():
+        continue
+    key = bit_key(cell.getPort(ys.IdString("\\CLK"))) if cell.hasPort(ys.IdString("\\CLK")) else None
+    if key not in gated:
+        continue
+    if cell.type.str() != "$dff":
+        raise SystemExit("pair: %s behind a gate is a %s" % (cell.name.str(), cell.type.str()))
+    clock, enable = gated[key]
+    data = cell.getPort(ys.IdString("\\D"))
+    output = cell.getPort(ys.IdString("\\Q"))
+    held = module.addWire(ys.IdString("\\gate_d_%d" % behind), data.size())
+    module.addMux(ys.IdString("\\gate_mux_%d" % behind), output, data, enable, ys.SigSpec(held))
+    cell.setPort(ys.IdString("\\D"), ys.SigSpec(held))
+    cell.setPort(ys.IdString("\\CLK"), clock)
+    behind += 1
+print("pair: %d clock gates, %d registers behind them" % (len(gates), behind))
 
 # Index named wire bits
 wires = {}
@@ -66,7 +106,39 @@ if paired:
     first = module.Initstate(ys.IdString("\\pair_init"))
     module.addAssume(ys.IdString("\\pair_assume"), ys.SigSpec(same), first)
 
-print("pair: %d free values shared, %d register bits paired" % (shared, paired))
+# Tie each probe input of the miter to the internal wire that it names
+probes = 0
+for wire in list(module.selected_wires()):
+    if not wire.port_input or not wire.has_attribute(ys.IdString("\\probe")):
+        continue
+    target = wires.get("\\" + wire.get_string_attribute(ys.IdString("\\probe")))
+    if target is None or target.width != wire.width:
+        raise SystemExit("pair: probe %s names no wire of its width" % wire.name.str())
+    wire.port_input = False
+    module.connect(ys.SigSpec(wire), ys.SigSpec(target))
+    probes += 1
+module.fixup_ports()
+
+# Assert every paired register equal in every cycle, but those that
+# PAIR_LOOSE matches, whose relation the miter states itself
+loose = os.environ.get("PAIR_LOOSE", "")
+if os.environ.get("PAIR_ASSERT") and paired:
+    kept_gold = ys.SigSpec()
+    kept_mutant = ys.SigSpec()
+    loosened = set()
+    for gold_bit, mutant_bit in zip(gold.to_sigbit_vector(), mutant.to_sigbit_vector()):
+        name = mutant_bit.wire.name.str()[len("\\u_m."):]
+        if loose and re.search(loose, name):
+            loosened.add(name)
+            continue
+        kept_gold.append(ys.SigSpec(gold_bit.wire, gold_bit.offset, 1))
+        kept_mutant.append(ys.SigSpec(mutant_bit.wire, mutant_bit.offset, 1))
+    equal = module.addWire(ys.IdString("\\pair_equal"), 1)
+    module.addEq(ys.IdString("\\pair_equal_eq"), kept_gold, kept_mutant, ys.SigSpec(equal))
+    module.addAssert(ys.IdString("\\pair_assert"), ys.SigSpec(equal), ys.SigSpec(True))
+    print("pair: %d register bits asserted equal in every cycle, loose: %s" % (kept_gold.size(), ", ".join(sorted(loosened)) or "none"))
+
+print("pair: %d free values shared, %d register bits paired, %d probes" % (shared, paired, probes))
 for name in sorted(set(unpaired)):
     print("pair: no twin for " + name)
 ys.run_pass("check -assert", design)

@@ -9,11 +9,11 @@ failed=0
 
 # Make the mutant copy from the RTL and the draw's patch
 mutant() {
-  local number=$1 file=$2 module=$3
-  local dir=$build/mutants/m$number
+  local tag=$1 file=$2 module=$3
+  local dir=$build/mutants/$tag
   mkdir -p "$dir"
-  patch -s -o "$dir/$file" "$root/rtl/$file" "$here/m$number.patch" || exit 1
-  sed -i "s/^module $module\b/module ${module}_m$number/" "$dir/$file"
+  patch -s -o "$dir/$file" "$root/rtl/$file" "$here/$tag.patch" || exit 1
+  sed -i "s/^module $module\b/module ${module}_$tag/" "$dir/$file"
 }
 
 # Drop the message of each immediate assertion, which the formal reader lacks
@@ -38,12 +38,13 @@ prove() {
       index=$((index + 1))
     done
     echo "hierarchy -top miter ${CHPARAM:-}"
+    echo "setattr -mod -set keep_hierarchy 1 ICGx2_ASAP7_75t_R"
     echo "proc"
     echo "flatten"
     echo "opt_clean"
   } > "$dir/read.ys"
   echo "run: $task, product"
-  if ! PAIR_SCRIPT=$dir/read.ys PAIR_OUT=$dir/miter.il yosys -q -l "$dir/pair.log" -y "$here/pair.py" > "$dir/pair.out" 2>&1; then
+  if ! PAIR_ASSERT=${PAIR_ASSERT:-} PAIR_LOOSE=${PAIR_LOOSE:-} PAIR_SCRIPT=$dir/read.ys PAIR_OUT=$dir/miter.il yosys -q -l "$dir/pair.log" -y "$here/pair.py" > "$dir/pair.out" 2>&1; then
     echo "run: $task ERROR in the product, see $dir/pair.log"
     failed=1
     return
@@ -59,35 +60,36 @@ prove() {
   [ "$status" = "$expect" ] || failed=1
 }
 
-mutant 96 enc_param_store.v enc_param_store
-mutant 97 enc_psum.v enc_psum
-mutant 99 enc_stream_in.v enc_stream_in
+mutant r97 enc_param_store.v enc_param_store
+mutant m98 enc_psum.v enc_psum
+mutant m100 enc_stream_in.v enc_stream_in
 
-store="$here/models.v $root/rtl/enc_param_store.v $root/rtl/enc_sram_256x128.v $build/mutants/m96/enc_param_store.v $here/m96.sv"
-readers="$root/rtl/enc_mac_array.v $root/rtl/enc_core_regs.v $root/rtl/enc_sync.v $here/m96_readers.sv"
-psum="$here/models.v $root/rtl/enc_psum.v $root/rtl/enc_regfile_128x64.v $root/rtl/enc_clock_gate.v $build/mutants/m97/enc_psum.v $here/m97.sv"
-stream="$root/rtl/enc_stream_in.v $build/mutants/m99/enc_stream_in.v $here/m99.sv"
+store="$here/models.v $root/rtl/enc_param_store.v $root/rtl/enc_sram_256x128.v $root/rtl/enc_clock_gate.v $build/mutants/r97/enc_param_store.v $here/r97.sv"
+readers="$here/models.v $root/rtl/enc_clock_gate.v $root/rtl/enc_mac_array.v $root/rtl/enc_core_regs.v $root/rtl/enc_sync.v $here/r97_readers.sv"
+attention="$here/models.v $root/rtl/enc_clock_gate.v $root/rtl/enc_attention.v $here/r97_attention.sv"
+psum="$here/models.v $root/rtl/enc_psum.v $root/rtl/enc_regfile_128x64.v $root/rtl/enc_clock_gate.v $build/mutants/m98/enc_psum.v $here/m98.sv"
+stream="$here/models.v $root/rtl/enc_stream_in.v $build/mutants/m100/enc_stream_in.v $here/m100.sv"
 
 for task in "$@"; do
   CHPARAM=""
+  PAIR_ASSERT=""
+  PAIR_LOOSE=""
   case $task in
-    m96)               prove $task PASS prove.sby $store ;;
-    m96_every)         CHPARAM="-chparam EVERY_CYCLE 1" prove $task FAIL bmc.sby $store ;;
-    m96_attention)     prove $task PASS prove.sby $root/rtl/enc_attention.v $here/m96_attention.sv ;;
-    m96_attention_any) CHPARAM="-chparam SAME_UNDER_TAG 0" prove $task FAIL bmc.sby $root/rtl/enc_attention.v $here/m96_attention.sv ;;
-    m96_readers)       prove $task PASS prove.sby $readers ;;
-    m96_mac)           CHPARAM="-chparam CHECK_REGS 0" prove $task PASS prove.sby $readers ;;
-    m96_regs)          CHPARAM="-chparam CHECK_MAC 0" prove $task PASS prove.sby $readers ;;
-    m96_mac_any)       CHPARAM="-chparam SAME_UNDER_TAG 0 -chparam CHECK_REGS 0" prove $task FAIL bmc.sby $readers ;;
-    m96_regs_any)      CHPARAM="-chparam SAME_UNDER_TAG 0 -chparam CHECK_MAC 0" prove $task FAIL bmc.sby $readers ;;
-    m96_readers_any)   CHPARAM="-chparam SAME_UNDER_TAG 0" prove $task FAIL bmc.sby $readers ;;
-    m97)               prove $task PASS prove.sby $psum ;;
-    m97_lanes3)        CHPARAM="-chparam LANES 3" prove $task PASS prove.sby $psum ;;
-    m97_order)         CHPARAM="-chparam WRITE_BEFORE_READ 0" prove $task FAIL bmc.sby $psum ;;
-    m97_free)          CHPARAM="-chparam NO_CONFLICT 0" prove $task FAIL bmc.sby $psum ;;
-    m99)               prove $task PASS prove.sby $stream ;;
-    m99_free)          CHPARAM="-chparam RELEASE_AFTER_LAST 0" prove $task FAIL prove.sby $stream ;;
-    m99_env)           prove $task PASS prove.sby $root/rtl/enc_stream_in.v $root/rtl/enc_sequencer.v $here/m99_env.sv ;;
+    r97)               prove $task PASS prove.sby $store ;;
+    r97_every)         CHPARAM="-chparam EVERY_CYCLE 1" prove $task FAIL bmc.sby $store ;;
+    r97_mac)           PAIR_ASSERT=1 CHPARAM="-chparam CHECK_REGS 0" prove $task PASS induct.sby $readers ;;
+    r97_mac_any)       CHPARAM="-chparam SAME_UNDER_TAG 0 -chparam CHECK_REGS 0" prove $task FAIL bmc.sby $readers ;;
+    r97_regs)          CHPARAM="-chparam CHECK_MAC 0" prove $task PASS prove.sby $readers ;;
+    r97_regs_any)      CHPARAM="-chparam SAME_UNDER_TAG 0 -chparam CHECK_MAC 0" prove $task FAIL bmc.sby $readers ;;
+    r97_attention)     PAIR_ASSERT=1 PAIR_LOOSE='\.(term|pair)$' prove $task PASS induct.sby $attention ;;
+    r97_attention_any) CHPARAM="-chparam SAME_UNDER_TAG 0" prove $task FAIL bmc.sby $attention ;;
+    m98)               prove $task PASS prove.sby $psum ;;
+    m98_lanes3)        CHPARAM="-chparam LANES 3" prove $task PASS prove.sby $psum ;;
+    m98_order)         CHPARAM="-chparam WRITE_BEFORE_READ 0" prove $task FAIL bmc.sby $psum ;;
+    m98_free)          CHPARAM="-chparam NO_CONFLICT 0" prove $task FAIL bmc.sby $psum ;;
+    m100)              PAIR_ASSERT=1 PAIR_LOOSE='^slot_ready$' prove $task PASS induct.sby $stream ;;
+    m100_free)         CHPARAM="-chparam FLUSH_ORDER 0" prove $task FAIL bmc_deep.sby $stream ;;
+    m100_order)        prove $task PASS prove.sby $root/rtl/enc_stream_in.v $root/rtl/enc_sequencer.v $here/m100_env.sv ;;
     *) echo "run: unknown task $task"; failed=1 ;;
   esac
 done

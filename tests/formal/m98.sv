@@ -1,4 +1,4 @@
-// Partial-sum unit against mutant 97
+// Partial-sum unit against mutant 98
 
 module miter #(
   parameter LANES = 5,
@@ -49,7 +49,7 @@ module miter #(
     .p1_valid (p1_valid_g), .p1_acc (p1_acc_g), .p1_beat (p1_beat_g), .psum_busy (busy_g)
   );
 
-  enc_psum_m97 #(.LANES (LANES)) u_m (
+  enc_psum_m98 #(.LANES (LANES)) u_m (
     .clk (clk), .rst_n (rst_n), .stall (stall), .scan_en (1'b0), .m2_valid (m2_valid),
     .m2_beat (m2_beat), .m3_valid (m3_valid), .m3_sum (m3_sum), .m3_beat (m3_beat),
     .p1_valid (p1_valid_m), .p1_acc (p1_acc_m), .p1_beat (p1_beat_m), .psum_busy (busy_m)

@@ -1,4 +1,4 @@
-// Weight loader and core registers fed the landing register of the RTL and of mutant 96
+// Weight loader and core registers fed the landing register of the RTL and of mutant 97 of the review draw
 
 module miter #(
   parameter LANES = 5,
@@ -22,6 +22,7 @@ module miter #(
   input  wire                err_framing,
   input  wire                err_start,
   input  wire                busy,
+  input  wire                clip,
   input  wire [127:0]        pm_rdata,
   input  wire [127:0]        untagged_wl,
   input  wire [127:0]        untagged_ahb,
@@ -35,6 +36,7 @@ module miter #(
   wire [REG_BITS-1:0] reg_g, reg_m;
 
   enc_mac_array #(.LANES (LANES)) u_g_mac (
+    .scan_en (1'b0),
     .clk (clk), .rst_n (rst_n), .stall (stall), .flush (flush), .a1_valid (a1_valid),
     .a1_act (a1_act), .a1_beat (a1_beat), .m2_valid (mac_g[0]), .m2_beat (mac_g[31:1]),
     .m3_valid (mac_g[32]), .m3_sum (mac_g[33 +: LANES*19]), .m3_beat (mac_g[33+LANES*19 +: 31]),
@@ -44,6 +46,7 @@ module miter #(
   );
 
   enc_mac_array #(.LANES (LANES)) u_m_mac (
+    .scan_en (1'b0),
     .clk (clk), .rst_n (rst_n), .stall (stall), .flush (flush), .a1_valid (a1_valid),
     .a1_act (a1_act), .a1_beat (a1_beat), .m2_valid (mac_m[0]), .m2_beat (mac_m[31:1]),
     .m3_valid (mac_m[32]), .m3_sum (mac_m[33 +: LANES*19]), .m3_beat (mac_m[33+LANES*19 +: 31]),
@@ -58,7 +61,7 @@ module miter #(
     .ahb_write (reg_g[34]), .ahb_row (reg_g[42:35]), .ahb_wdata (reg_g[170:43]),
     .ahb_grant (ahb_grant), .pm_rdata (pm_rdata), .pm_rvalid_ahb (pm_rvalid_ahb),
     .cfg_enable (reg_g[171]), .cfg_dilation (reg_g[172]), .cfg_beams (reg_g[180:173]),
-    .cfg_steps (reg_g[193:181]), .err_framing (err_framing), .err_start (err_start), .busy (busy)
+    .cfg_steps (reg_g[193:181]), .err_framing (err_framing), .err_start (err_start), .clip (clip), .busy (busy)
   );
 
   enc_core_regs u_m_regs (
@@ -68,7 +71,7 @@ module miter #(
     .ahb_grant (ahb_grant), .pm_rdata ((pm_rvalid_ahb && SAME_UNDER_TAG) ? pm_rdata : untagged_ahb),
     .pm_rvalid_ahb (pm_rvalid_ahb), .cfg_enable (reg_m[171]), .cfg_dilation (reg_m[172]),
     .cfg_beams (reg_m[180:173]), .cfg_steps (reg_m[193:181]), .err_framing (err_framing),
-    .err_start (err_start), .busy (busy)
+    .err_start (err_start), .clip (clip), .busy (busy)
   );
 
   // Start in reset

@@ -1,7 +1,7 @@
-// Stream input against mutant 99
+// Stream input against mutant 100
 
 module miter #(
-  parameter RELEASE_AFTER_LAST = 1
+  parameter FLUSH_ORDER = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -16,15 +16,13 @@ module miter #(
   input  wire [12:0] cfg_steps,
   input  wire        act_wr_grant,
   input  wire [5:0]  slot_release,
-  input  wire [1:0]  half_release
+  input  wire [1:0]  half_release,
+  (* probe = "u_g.slot_ready" *) input wire slot_ready_g,
+  (* probe = "u_m.slot_ready" *) input wire slot_ready_m,
+  (* probe = "u_g.expect_start" *) input wire expect_start,
+  (* probe = "u_g.step" *) input wire [11:0] step
 );
-  wire [1:0]   ctx_valid;
-  wire [25:0]  ctx_steps;
-  wire [25:0]  steps_done;
-  wire         abort_req;
-  wire         stream_busy;
   wire [284:0] seen_g, seen_m;
-  reg          flush_allowed;
 
   enc_stream_in u_g (
     .clk (clk), .rst_n (rst_n), .flush (flush), .s_axis_tdata (s_axis_tdata),
@@ -40,7 +38,7 @@ module miter #(
     .err_start (seen_g[243]), .stream_busy (seen_g[244])
   );
 
-  enc_stream_in_m99 u_m (
+  enc_stream_in_m100 u_m (
     .clk (clk), .rst_n (rst_n), .flush (flush), .s_axis_tdata (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid), .s_axis_tlast (s_axis_tlast), .s_axis_tuser (s_axis_tuser),
     .s_axis_tready (seen_m[0]), .cfg_enable (cfg_enable), .cfg_dilation (cfg_dilation),
@@ -56,35 +54,21 @@ module miter #(
 
   assign seen_g[284:245] = 40'd0;
   assign seen_m[284:245] = 40'd0;
-  assign ctx_valid = seen_g[78:77];
-  assign ctx_steps = seen_g[122:97];
-  assign steps_done = seen_g[150:125];
-  assign abort_req = seen_g[241];
-  assign stream_busy = seen_g[244];
-
-  // Flush as the sequencer raises it: a cycle after an abort or an idle encoder, never twice
-  always @(posedge clk)
-    flush_allowed <= rst_n & !flush & (abort_req | !stream_busy);
-
   // Start in reset
   initial assume (!rst_n);
 
-  always @* begin
-    // Take only register values that the slave accepts
-    assume (cfg_beams >= 8'd8 && cfg_beams <= 8'd128);
-    assume (cfg_steps >= 13'd16 && cfg_steps <= 13'd4096);
-
-    if (flush && !$initstate)
-      assume (flush_allowed);
-
-    // Release a half only once its revolution's last step has been counted
-    if (RELEASE_AFTER_LAST && half_release[0] && !$initstate)
-      assume (ctx_valid[0] && steps_done[12:0] == ctx_steps[12:0]);
-    if (RELEASE_AFTER_LAST && half_release[1] && !$initstate)
-      assume (ctx_valid[1] && steps_done[25:13] == ctx_steps[25:13]);
-  end
+  // Flush only while no revolution is past its seam steps with a slot open,
+  // as after an abort or with the stream input idle
+  always @*
+    if (FLUSH_ORDER && flush)
+      assume (expect_start || step < 12'd4 || !slot_ready_g);
 
   // Compare every output
   always @*
     assert (seen_g == seen_m);
+
+  // A stale slot-ready bit of the mutant stays masked until the next step ends.
+  // With PAIR_ASSERT every other register is held equal.
+  always @*
+    assert (slot_ready_g == slot_ready_m || (!slot_ready_g && (expect_start || step < 12'd4)));
 endmodule

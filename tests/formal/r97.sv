@@ -1,4 +1,4 @@
-// Parameter store against mutant 96
+// Parameter store against mutant 97 of the review draw
 
 module miter #(
   parameter EVERY_CYCLE = 0
@@ -26,7 +26,7 @@ module miter #(
     .pm_rvalid_wl (tags_g[5])
   );
 
-  enc_param_store_m96 u_m (
+  enc_param_store_r97 u_m (
     .clk (clk), .rst_n (rst_n), .ahb_req (ahb_req), .ahb_write (ahb_write), .ahb_row (ahb_row),
     .ahb_wdata (ahb_wdata), .ahb_grant (tags_m[0]), .at_req (at_req), .at_row (at_row),
     .at_grant (tags_m[1]), .wl_req (wl_req), .wl_row (wl_row), .wl_grant (tags_m[2]),
