@@ -42,6 +42,8 @@ help:
 	@echo "make cts-power      power after the tree with a gate-level run's activity (STAGE_POWER_ACTIVITY)"
 	@echo "make abstract-compare  the abstract held to release 1.3's, block by block"
 	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
+	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
+	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
 	@echo "make signoff        the block from the RTL to GDS, the own checks at both grades, both whole sign-offs"
@@ -55,6 +57,7 @@ include flow/handoff.mk
 include tests/core_regs/core_regs.mk
 include flow/power.mk
 include bench/paced/paced.mk
+include tests/survivors/survivors.mk
 
 # Reference model and vectors
 vectors:
