@@ -279,3 +279,98 @@ Survivors 96, 97 and 99 have partial proofs (section Survivors left open). For 9
 store and the core registers are proven, and the weight loader and the attention unit are not. For 97 the three-lane miter is proven under two
 orders that nothing proves. For 99 neither the miter nor its orders were settled. The gate-level runs were not repeated
 with the new checks.
+
+Release 1.5
+-----------
+
+Release 1.5's RTL changes (a stall for every region, the FIFO pop through one select, no stall terms
+behind the unit clock gates) give new draws. Both were run with ``-j 4`` on the RTL.
+
+.. code-block:: text
+
+   signoff run signoff/terceira_enc.toml --only mutants -j 4 --out build/signoff/mutants
+   PASS  mutants      2 of 2 items passed, 269 s
+           note: survivor 12 (all): rtl/terceira_enc.v:166: u_sequencer.a0_valid stuck at 0 in 'a0_valid | act_busy', in the logic of u_sequencer.pipe_empty
+           note: survivor 98 (control): rtl/enc_psum.v:38: '!stall' stuck at 1 in 'p1_valid & !p1_beat[BEAT_LAST] & !stall', in the logic of u_psum.u_hi.write
+           note: survivor 100 (control): rtl/enc_stream_in.v:134: '!rst_n | flush' stuck at 0 as the condition of 'if (!rst_n | flush) begin', in the logic of u_stream_in.slot_ready
+   signoff run signoff/terceira_enc.toml --only mutants -j 4 --seed 2 --out build/signoff/mutants-seed2
+   PASS  mutants      2 of 2 items passed, 242 s
+           note: control: set aside by rule, without proof, and redrawn: 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 97 (control): rtl/enc_param_store.v:72: u_param_store.read_any stuck at 1 as the condition of 'pm_rdata <= ram_rdata;', in the logic of u_param_store.pm_rdata
+
+Survivors 98 and 100 are release 1.4's 97 and 99, and survivor 97 of the review draw is its 96. The
+review draw's pipeline-empty mutant is now number 14, which drops the whole term and is caught by
+the aborts run, and number 109 is a read enable of the parameter memory, set aside by rule.
+No survivor of either draw is caught by a directed test, because each changes only what the
+interface leaves open or nothing at all. The miters are release 1.4's under the new numbers
+(``r97`` for the review draw, ``m98`` and ``m100``), and the product now keeps every clock gate
+and turns it into an enable of the registers behind it, since P1, M1 to M3 and the pool sums hold
+only through their gates. Two new options help the induction: ``PAIR_ASSERT`` asserts every paired
+register equal in every cycle, and a miter input with a ``probe`` attribute reads an internal wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+     - Evidence
+   * - 97 (review draw)
+     - settled by proof
+     - ``r97`` PASS (0 s), ``r97_regs`` PASS (2 s), ``r97_mac`` PASS by k-induction (359 s),
+       ``r97_attention`` PASS by k-induction (538 s)
+   * - 100
+     - open, proven under a flush order
+     - ``m100`` PASS by k-induction (under 1 s), the order unproven
+   * - 98
+     - open
+     - no test, proof not repeated
+   * - 12
+     - open, not equivalent
+     - 1 of 55 abort pauses moves word times
+
+Survivor 97 of the review draw is settled. Its landing register differs from the RTL only in cycles
+without a tag. The weight loader takes the word only under ``pm_rvalid_wl``, and every one of its
+2,468 register bits stays equal. In the attention unit the product terms are loaded in every valid
+cycle, so a hidden step takes an untagged word, and the miter states that a term differs only
+while ``x1_kind`` is the hidden step and a pair sum only while no layer-2 sum reads it. Every other
+register is equal. The controls fail as they should:
+
+.. code-block:: text
+
+   run: r97_every FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+   run: r97_regs_any FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+   run: r97_attention_any FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+
+The weight loader's control ``r97_mac_any`` (any word under the tag too) found no counterexample
+within its 300 s limit, as in release 1.4, so that proof has no failing control.
+
+Survivor 100 keeps ``slot_ready`` over a reset or a flush. That bit matters only in a step of 4 or
+later, and a reset or an abort's flush leaves the stream input expecting a revolution start, whose
+steps 0 to 3 clear it. ``m100`` proves the mutant equal to the RTL for any input when a flush comes
+only while a start is expected, in a seam step or with no slot open, and the stale bit stays
+masked in exactly those states. The sequencer flushes after an abort (the abort sets the start
+expectation) or on a parameter write into an idle block, and a revolution past its seam steps keeps
+its half's context valid until the sequencer has counted its last step. No proof covers that
+second case, and the control ``m100_free`` without the order gave no answer in 600 s. A test of a
+reset or an abort in the middle of a slot's fill cannot catch the mutant, since the bit is masked
+afterwards.
+
+Survivor 98 writes P1's held word into the upper regfile in every cycle of a stall, the same word
+and beam that the RTL writes at the first edge after it. Reads are stopped by the same stall, so
+only a read of that beam at the stall's last edge, which the unit's assertion forbids, or a read
+before a write after a reset during a stall could see it. Holding ``wr_ready`` low at any moment
+therefore changes no word, and no directed test was written. Release 1.4's three-lane proof passed
+the clock through the gates, which no longer holds P1 in a stall, and it was not run again.
+
+Survivor 12 was run on this RTL with the aborts run's pause at 3 to 597 cycles, every 11th value
+(``make survivor-sweep``). Every run passed on both designs, and at a pause of 421 cycles the words
+after the abort left 12 cycles earlier on the mutant:
+
+.. code-block:: text
+
+   <   68483.030 ns  word 5624: addr 000800 (o 2 b 0 w 0) data 7f002750
+   >   68472.626 ns  word 5624: addr 000800 (o 2 b 0 w 0) data 7f002750
+   sweep: mutant 12, 55 pauses, words differ at 1
+
+The interface leaves this timing open, so the survivor stays listed. ``make survivor-proofs`` runs
+the proofs above with their controls in about 16 minutes, which is too long for CI.
