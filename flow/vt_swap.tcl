@@ -179,10 +179,14 @@ utl::report "vt: [lindex $count_before 0] SLVT cells, [llength $candidates] cand
 
 # Setup at SS may not fall below the margin, or below its value before the
 # swap where that is lower. Hold at FF keeps the repair stage's margin.
+# A hold below zero that the swap leaves as it was is not a break. At 769 ps
+# this session reads one end of the attention's layer-2 sums at -1.8 ps of
+# hold at FF, where sign-off, with one corner a session, reads +16 ps, and
+# timing it again after a batch moved it by a few thousandths of a ps.
 proc timing_broken { } {
   foreach signoff_mode $::modes {
     lassign [dict get $::before $signoff_mode] setup hold
-    if { [worst max $signoff_mode] < min($::margin, $setup) || [worst min $signoff_mode] < min($::hold_margin, $hold) } {
+    if { [worst max $signoff_mode] < min($::margin, $setup) || [worst min $signoff_mode] < min($::hold_margin, $hold) - 0.05 } {
       return 1
     }
   }
