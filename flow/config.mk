@@ -91,8 +91,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/post_global_place.tcl
 export READY_COPY_PATTERN = u_out_port.ready_copy*
 export READY_COPY_OFFSET = 10
 export READY_COPY_REACH = 100
-# Ports whose input buffer stands beside the pin after placement repair
-export PIN_BUFFER_PORTS = wr_ready
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_repair.tcl
 
 # Clock tree
