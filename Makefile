@@ -113,8 +113,11 @@ final-check: final
 # sign-offs and the power at the sensor's pace
 GRADE_PERIODS = 769 867
 
-signoff: synth eq final final-timing routed-picture spare-picture handoff abstract-compare hold-classes clock-arrival
+signoff: synth eq final final-timing routed-picture spare-picture hold-classes clock-arrival
 	status=0; \
+	for target in handoff abstract-compare; do \
+	  $(MAKE) --no-print-directory --keep-going $$target || { echo "signoff: $$target FAIL"; status=1; }; \
+	done; \
 	for period in $(GRADE_PERIODS); do \
 	  for target in fifo-bound lanes core-regs-test; do \
 	    CORE_PERIOD_PS=$$period $(MAKE) --no-print-directory $$target || { echo "signoff: $$target at $$period ps FAIL"; status=1; }; \
