@@ -3,14 +3,20 @@
 module miter #(
   parameter LANES = 5,
   parameter NO_CONFLICT = 1,
-  parameter WRITE_BEFORE_READ = 1
+  parameter WRITE_BEFORE_READ = 1,
+  parameter RELATION = 1
 ) (
   input  wire                clk,
   input  wire                rst_n,
   input  wire                stall,
   input  wire                m1_valid,
   input  wire [30:0]         m1_beat,
-  input  wire [LANES*19-1:0] m3_sum
+  input  wire [LANES*19-1:0] m3_sum,
+  (* probe = "u_g.u_hi.u_ram.word" *) input wire [63:0] word_g,
+  (* probe = "u_m.u_hi.u_ram.word" *) input wire [63:0] word_m,
+  (* probe = "u_g.u_hi.u_ram.watch" *) input wire [6:0] watch,
+  (* probe = "u_g.u_hi.u_ram.rdata_out" *) input wire [63:0] read_g,
+  (* probe = "u_m.u_hi.u_ram.rdata_out" *) input wire [63:0] read_m
 );
   `include "enc_defs.vh"
 
@@ -21,6 +27,8 @@ module miter #(
   wire                write;
   wire [6:0]          read_beam;
   wire [6:0]          write_beam;
+  wire [127:0]        p1_word;
+  wire                pending;
   reg  [127:0]        written;
   reg                 m2_valid, m3_valid;
   reg  [30:0]         m2_beat, m3_beat;
@@ -79,6 +87,22 @@ module miter #(
     if (WRITE_BEFORE_READ && rst_n && read)
       assume (written[read_beam]);
   end
+
+  // Hold the watched upper word, the upper read word and the sums. The
+  // mutant's word differs only while P1 waits to write it there, or while
+  // the RTL has not written it since the reset. A read word differs only
+  // while no beat in M3 adds it. With PAIR_ASSERT every other register is
+  // held equal.
+  assign p1_word = {{(128-LANES*24){1'b0}}, p1_acc_g};
+  assign pending = p1_valid_g && !p1_beat_g[BEAT_LAST] && write_beam == watch;
+
+  always @*
+    if (RELATION)
+    begin
+      assert (word_g == word_m || !written[watch] || (pending && word_m == p1_word[127:64]));
+      if (m3_valid && !m3_beat[BEAT_FIRST])
+        assert (read_g == read_m);
+    end
 
   // Compare the outputs, the sums where P1 is valid
   always @* begin

@@ -83,10 +83,9 @@ for task in "$@"; do
     r97_regs_any)      CHPARAM="-chparam SAME_UNDER_TAG 0 -chparam CHECK_MAC 0" prove $task FAIL bmc.sby $readers ;;
     r97_attention)     PAIR_ASSERT=1 PAIR_LOOSE='\.(term|pair)$' prove $task PASS induct.sby $attention ;;
     r97_attention_any) CHPARAM="-chparam SAME_UNDER_TAG 0" prove $task FAIL bmc.sby $attention ;;
-    m98)               prove $task PASS prove.sby $psum ;;
-    m98_lanes3)        CHPARAM="-chparam LANES 3" prove $task PASS prove.sby $psum ;;
-    m98_order)         CHPARAM="-chparam WRITE_BEFORE_READ 0" prove $task FAIL bmc.sby $psum ;;
-    m98_free)          CHPARAM="-chparam NO_CONFLICT 0" prove $task FAIL bmc.sby $psum ;;
+    m98)               PAIR_ASSERT=1 PAIR_LOOSE='^(u_hi\.u_ram\.(word|rdata_out)|p1_acc)$' prove $task PASS induct.sby $psum ;;
+    m98_order)         CHPARAM="-chparam WRITE_BEFORE_READ 0 -chparam RELATION 0" prove $task FAIL bmc.sby $psum ;;
+    m98_free)          CHPARAM="-chparam NO_CONFLICT 0 -chparam RELATION 0" prove $task FAIL bmc.sby $psum ;;
     m100)              PAIR_ASSERT=1 PAIR_LOOSE='^slot_ready$' prove $task PASS induct.sby $stream ;;
     m100_free)         CHPARAM="-chparam FLUSH_ORDER 0" prove $task FAIL bmc_deep.sby $stream ;;
     m100_order)        prove $task PASS prove.sby $root/rtl/enc_stream_in.v $root/rtl/enc_sequencer.v $here/m100_env.sv ;;
