@@ -9,6 +9,7 @@ module miter #(
   input  wire                clk,
   input  wire                rst_n,
   input  wire                stall,
+  input  wire                a1_valid,
   input  wire                m1_valid,
   input  wire [30:0]         m1_beat,
   input  wire [LANES*19-1:0] m3_sum,
@@ -32,20 +33,16 @@ module miter #(
   reg  [127:0]        written;
   reg                 m2_valid, m3_valid;
   reg  [30:0]         m2_beat, m3_beat;
+  wire                array_enable;
 
-  // Stages M2 and M3 as the multiplier array moves them
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      m2_valid <= 1'b0;
-      m3_valid <= 1'b0;
-    end else if (!stall) begin
-      m2_valid <= m1_valid;
-      m3_valid <= m2_valid;
-    end
-  end
+  // Stages M2 and M3 as the multiplier array moves them, clocked while a
+  // beat enters or holds a stage from A1 on
+  assign array_enable = !rst_n | ((a1_valid | m1_valid | m2_valid | m3_valid) & !stall);
 
   always @(posedge clk) begin
-    if (!stall) begin
+    if (array_enable) begin
+      m2_valid <= rst_n & m1_valid;
+      m3_valid <= rst_n & m2_valid;
       m2_beat <= m1_beat;
       m3_beat <= m2_beat;
     end

@@ -58,3 +58,17 @@ module fakeregfile_128x64 (
       word <= (word & ~wmask_in) | (wdata_in & wmask_in);
   end
 endmodule
+
+// Activation bank with free read data
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output wire [63:0] rd_out
+);
+  (* anyseq *) reg [63:0] free_data;
+
+  assign rd_out = free_data;
+endmodule

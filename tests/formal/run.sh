@@ -69,6 +69,8 @@ readers="$here/models.v $root/rtl/enc_clock_gate.v $root/rtl/enc_mac_array.v $ro
 attention="$here/models.v $root/rtl/enc_clock_gate.v $root/rtl/enc_attention.v $here/r97_attention.sv"
 psum="$here/models.v $root/rtl/enc_psum.v $root/rtl/enc_regfile_128x64.v $root/rtl/enc_clock_gate.v $build/mutants/m98/enc_psum.v $here/m98.sv"
 stream="$here/models.v $root/rtl/enc_stream_in.v $build/mutants/m100/enc_stream_in.v $here/m100.sv"
+beats="$here/models.v $root/rtl/enc_sequencer.v $root/rtl/enc_act_store.v $root/rtl/enc_sram_256x64.v $root/rtl/enc_mac_array.v $root/rtl/enc_psum.v $root/rtl/enc_regfile_128x64.v $root/rtl/enc_clock_gate.v $here/m98_env.sv"
+order="$root/rtl/enc_stream_in.v $root/rtl/enc_sequencer.v $here/m100_env.sv"
 
 for task in "$@"; do
   CHPARAM=""
@@ -86,9 +88,13 @@ for task in "$@"; do
     m98)               PAIR_ASSERT=1 PAIR_LOOSE='^(u_hi\.u_ram\.(word|rdata_out)|p1_acc)$' prove $task PASS induct.sby $psum ;;
     m98_order)         CHPARAM="-chparam WRITE_BEFORE_READ 0 -chparam RELATION 0" prove $task FAIL bmc.sby $psum ;;
     m98_free)          CHPARAM="-chparam NO_CONFLICT 0 -chparam RELATION 0" prove $task FAIL bmc.sby $psum ;;
+    m98_beats)         prove $task PASS induct.sby $beats ;;
+    m98_beats_few)     CHPARAM="-chparam BEAMS_MIN 2 -chparam HELPERS 0" prove $task FAIL bmc_mid.sby $beats ;;
+    m98_conflict_few)  CHPARAM="-chparam BEAMS_MIN 2 -chparam HELPERS 0 -chparam WRITE_BEFORE_READ 0" prove $task FAIL bmc_mid.sby $beats ;;
     m100)              PAIR_ASSERT=1 PAIR_LOOSE='^slot_ready$' prove $task PASS induct.sby $stream ;;
-    m100_free)         CHPARAM="-chparam FLUSH_ORDER 0" prove $task FAIL bmc_deep.sby $stream ;;
-    m100_order)        prove $task PASS prove.sby $root/rtl/enc_stream_in.v $root/rtl/enc_sequencer.v $here/m100_env.sv ;;
+    m100_free)         CHPARAM="-chparam FLUSH_ORDER 0 -chparam RELATION 0" prove $task FAIL bmc_abc.sby $stream ;;
+    m100_order)        prove $task PASS induct.sby $order ;;
+    m100_order_busy)   CHPARAM="-chparam HELPERS 0 -chparam BUSY_RELOAD 1" prove $task FAIL bmc_deep.sby $order ;;
     *) echo "run: unknown task $task"; failed=1 ;;
   esac
 done
