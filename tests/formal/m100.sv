@@ -1,7 +1,8 @@
 // Stream input against mutant 100
 
 module miter #(
-  parameter FLUSH_ORDER = 1
+  parameter FLUSH_ORDER = 1,
+  parameter RELATION = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -58,9 +59,10 @@ module miter #(
   initial assume (!rst_n);
 
   // Flush only while no revolution is past its seam steps with a slot open,
-  // as after an abort or with the stream input idle
+  // as after an abort or with the stream input idle. A flush in reset
+  // changes nothing.
   always @*
-    if (FLUSH_ORDER && flush)
+    if (FLUSH_ORDER && flush && rst_n)
       assume (expect_start || step < 12'd4 || !slot_ready_g);
 
   // Compare every output
@@ -70,5 +72,6 @@ module miter #(
   // A stale slot-ready bit of the mutant stays masked until the next step ends.
   // With PAIR_ASSERT every other register is held equal.
   always @*
-    assert (slot_ready_g == slot_ready_m || (!slot_ready_g && (expect_start || step < 12'd4)));
+    if (RELATION)
+      assert (slot_ready_g == slot_ready_m || (!slot_ready_g && (expect_start || step < 12'd4)));
 endmodule
