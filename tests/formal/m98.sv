@@ -94,8 +94,7 @@ module miter #(
   assign pending = p1_valid_g && !p1_beat_g[BEAT_LAST] && write_beam == watch;
 
   always @*
-    if (RELATION)
-    begin
+    if (RELATION) begin
       assert (word_g == word_m || !written[watch] || (pending && word_m == p1_word[127:64]));
       if (m3_valid && !m3_beat[BEAT_FIRST])
         assert (read_g == read_m);
