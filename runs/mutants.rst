@@ -319,11 +319,11 @@ register equal in every cycle, and a miter input with a ``probe`` attribute read
      - ``r97`` PASS (0 s), ``r97_regs`` PASS (2 s), ``r97_mac`` PASS by k-induction (359 s),
        ``r97_attention`` PASS by k-induction (538 s)
    * - 100
-     - open, proven under a flush order
-     - ``m100`` PASS by k-induction (under 1 s), the order unproven
+     - settled by proof, under the slave's STEPS limits
+     - ``m100`` PASS by k-induction (under 1 s), ``m100_order`` PASS by k-induction (under 1 s)
    * - 98
-     - open
-     - no test, proof not repeated
+     - settled by proof, under the slave's BEAMS limits
+     - ``m98`` PASS by k-induction (1 s), ``m98_beats`` PASS by k-induction (1 s)
    * - 12
      - open, not equivalent
      - 1 of 55 abort pauses moves word times
@@ -346,21 +346,107 @@ within its 300 s limit, as in release 1.4, so that proof has no failing control.
 
 Survivor 100 keeps ``slot_ready`` over a reset or a flush. That bit matters only in a step of 4 or
 later, and a reset or an abort's flush leaves the stream input expecting a revolution start, whose
-steps 0 to 3 clear it. ``m100`` proves the mutant equal to the RTL for any input when a flush comes
-only while a start is expected, in a seam step or with no slot open, and the stale bit stays
-masked in exactly those states. The sequencer flushes after an abort (the abort sets the start
-expectation) or on a parameter write into an idle block, and a revolution past its seam steps keeps
-its half's context valid until the sequencer has counted its last step. No proof covers that
-second case, and the control ``m100_free`` without the order gave no answer in 600 s. A test of a
-reset or an abort in the middle of a slot's fill cannot catch the mutant, since the bit is masked
-afterwards.
+steps 0 to 3 clear it. ``m100`` proves the mutant equal to the RTL for any input when a flush
+outside reset comes only while a start is expected, in a seam step or with no slot open, and the
+stale bit stays masked in exactly those states. A flush during reset changes nothing in the stream
+input, so the order is not needed there.
+
+``m100_order`` proves that flush order on the stream input and the sequencer, joined as in the top.
+The stall, the parameter writes and the busy terms of the other units are free inputs, and STEPS is
+assumed within the slave's limits of 16 to 4096. The proof asserts the invariants behind the order
+beside it. An abort request implies a start expected, and an open slot implies an enabled
+revolution. A revolution being received keeps its half's context valid and counts its steps there,
+and the sequencer releases a half only when every step of it is counted. A flush therefore follows
+an abort, with a start expected, or a parameter write while no context is valid, when no enabled
+revolution is being received. Both proofs are 2-step k-inductions.
 
 Survivor 98 writes P1's held word into the upper regfile in every cycle of a stall, the same word
 and beam that the RTL writes at the first edge after it. Reads are stopped by the same stall, so
 only a read of that beam at the stall's last edge, which the unit's assertion forbids, or a read
-before a write after a reset during a stall could see it. Holding ``wr_ready`` low at any moment
-therefore changes no word, and no directed test was written. Release 1.4's three-lane proof passed
-the clock through the gates, which no longer holds P1 in a stall, and it was not run again.
+before a write after a reset that began in a stall could see it. Holding ``wr_ready`` low at any
+moment therefore changes no word, and no directed test was written.
+
+``m98`` is release 1.4's miter at five lanes with the clock gates as enables. Its M2 and M3 stages
+are clocked as the array clocks them, from a free A1 valid bit, and it compares P1's valid bit,
+beat and busy flag in every cycle and P1's sums while P1 is valid. The k-induction holds three
+relations beside every other register pair kept equal. The watched upper word differs only while
+P1 waits to write that word there, or while the RTL has not written that beam since the reset. The
+upper read word differs only while no beat past tap 0 waits in M3 to add it, and the sums differ
+only while P1 is empty. The two orders of release 1.4's proof stay assumed in the miter: no edge
+reads and writes one beam (the unit's assertion), and after a reset a beam is read only once the
+RTL has written it.
+
+``m98_beats`` proves both orders on the sequencer, the activation store, the array and the
+partial-sum unit, joined as in the top. The contexts, slots and abort of the stream input, the
+ready inputs and the parameter writes are free, and BEAMS is assumed within the slave's limits of 8
+to 128. The unit's assertion is checked as written, and the second order for a free beam. The
+invariants behind them say that each valid beat follows the next older one by one beam, tap or
+pass, and that a running sequencer follows the youngest beat, but where a pass of tap 0 starts at
+beam 0. A pass ends at beam 7 or later, so a beam comes back only 8 beats later, once its older beat
+has left P1 and written. The proof uses one stall for every region. The output port loads the nine
+stall pairs from one level and one ``wr_ready`` at every edge, so they are equal after the first
+edge, and in the first cycle, which every miter takes as a reset cycle, the valid bits clear
+whatever the stall.
+
+Some lines of ``make survivor-proofs``:
+
+.. code-block:: text
+
+   run: m98 PASS, expected PASS (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:01 (1))
+   run: m98_beats PASS, expected PASS (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:01 (1))
+   run: m98_beats_few FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+   run: m100 PASS, expected PASS (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+   run: m100_free FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:10 (70))
+   run: m100_order PASS, expected PASS (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:00 (0))
+   run: m100_order_busy FAIL, expected FAIL (summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:01 (1))
+
+Every proof has a control that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Control of
+     - Change
+     - Result
+   * - ``m100_free``
+     - ``m100``
+     - no flush order
+     - FAIL at step 19 (outputs differ), 70 s
+   * - ``m100_order_busy``
+     - ``m100_order``
+     - a parameter write flushes while the encoder is busy
+     - FAIL at step 17 (flush in step 4 with a slot open)
+   * - ``m98_order``
+     - ``m98``
+     - no read-after-write order
+     - FAIL at step 4 (sums differ)
+   * - ``m98_free``
+     - ``m98``
+     - no read-and-write order
+     - FAIL at step 6 (the unit's assertion)
+   * - ``m98_beats_few``
+     - ``m98_beats``
+     - BEAMS down to 2
+     - FAIL at step 11 (a beam read before its write)
+   * - ``m98_conflict_few``
+     - ``m98_beats``
+     - the same, without the second order
+     - FAIL at step 12 (the unit's assertion)
+
+The ``m100_free`` control gave no answer in release 1.4 and in this release's first attempt, with
+the SMT engine at depth 40 in 600 s, and at depth 24 it had reached step 16 after 5 minutes. It now
+runs as bit-level BMC (``abc bmc3``), which finds the counterexample. The controls of
+``m98_beats`` lower the BEAMS limit, since with two beams two beats of one beam are two stages
+apart.
+
+Both survivors are settled under the slave's BEAMS and STEPS limits, which no proof covers. The
+slave refuses other values and the registers reset to 128 and 4096, but the path from the bus
+through the clock crossing to the configuration registers, whose holds and request synchronizer
+have no reset, is not proven. The other units around the joined modules are free inputs, which
+allows more than the top does. ``scan_en`` stays 0 in every miter. Only the requantizer reads
+``p1_acc``, and it loads it only while P1 is valid at tap 8, which rests on reading the RTL.
+Sign-off's mutants check still counts both survivors.
 
 Survivor 12 was run on this RTL with the aborts run's pause at 3 to 597 cycles, every 11th value
 (``make survivor-sweep``). Every run passed on both designs, and at a pause of 421 cycles the words
@@ -373,4 +459,5 @@ after the abort left 12 cycles earlier on the mutant:
    sweep: mutant 12, 55 pauses, words differ at 1
 
 The interface leaves this timing open, so the survivor stays listed. ``make survivor-proofs`` runs
-the proofs above with their controls in about 16 minutes, which is too long for CI.
+the proofs above with their controls in about 19 minutes, most of it in ``r97_mac`` (343 s) and
+``r97_attention`` (676 s), which is too long for CI.
