@@ -89,13 +89,18 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/model_$(mode).sdc): \
 
 # Write a timing model of one mode at one corner, a session each
 # With both corners loaded, the fast model takes the slow clock-to-output.
-handoff_model = $(call handoff_run,$(1)) RUN_LOG_NAME_STEM=handoff_$(1)_$(2) HANDOFF_CORNER=$(2) \
+# The same session writes the views check's reference model.
+HANDOFF_REFERENCE_DIR = $(HANDOFF_DIR)/work/reference
+handoff_model = mkdir -p $(HANDOFF_REFERENCE_DIR) && rm -f $(HANDOFF_REFERENCE_DIR)/$(@F) && \
+  $(call handoff_run,$(1)) RUN_LOG_NAME_STEM=handoff_$(1)_$(2) HANDOFF_CORNER=$(2) \
   HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/work/model_$(1).sdc HANDOFF_LIB_OUT=$@ \
+  HANDOFF_REFERENCE_OUT=$(HANDOFF_REFERENCE_DIR)/$(@F) HANDOFF_REFERENCE_SETTINGS=$(LAYOUT_INPUTS_ONE_BY_ONE) \
   > $(HANDOFF_DIR)/logs/lib_$(1)_$(2).log 2>&1 \
-  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/lib_$(1)_$(2).log; exit 1; }
+  || { rm -f $@ $(HANDOFF_REFERENCE_DIR)/$(@F); tail -20 $(HANDOFF_DIR)/logs/lib_$(1)_$(2).log; exit 1; }; \
+  test -s $(HANDOFF_REFERENCE_DIR)/$(@F) || { rm -f $@; echo "no reference model $(HANDOFF_REFERENCE_DIR)/$(@F)"; exit 1; }
 
 HANDOFF_MODEL_INPUTS = $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef \
-  $(HANDOFF_ROOT)/flow/handoff_views.tcl
+  $(HANDOFF_ROOT)/flow/handoff_views.tcl $(LAYOUT_INPUTS_ONE_BY_ONE)
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.lib: $(HANDOFF_DIR)/work/model_func.sdc $(HANDOFF_MODEL_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -142,7 +147,7 @@ $(HANDOFF_DIR)/check_$(call grade_period,$(1)).log: $(HANDOFF_DIR)/$(HANDOFF_DES
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/libraries_$(corner).txt) $(HANDOFF_DIR)/work/lefs.txt \
   $(HANDOFF_ROOT)/flow/handoff_check.tcl $(HANDOFF_ROOT)/scripts/handoff_timing.py
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_timing.py --sta $(STA) --threads $(HANDOFF_THREADS) \
-	  --writer $(LAYOUT_PNR) --writer-lefs $(HANDOFF_DIR)/work/lefs.txt \
+	  --writer $(LAYOUT_PNR) --writer-lefs $(HANDOFF_DIR)/work/lefs.txt --references $(HANDOFF_REFERENCE_DIR) \
 	  --views $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) --constraints $(call grade_stem,$(1)) \
 	  --work $(HANDOFF_DIR)/work/check_$(call grade_period,$(1)) \
 	  --session $(HANDOFF_ROOT)/flow/handoff_check.tcl --tech-lef "$(HANDOFF_TECH_LEF)" \

@@ -32,6 +32,17 @@ if {[info exists ::env(HANDOFF_LIB_OUT)]} {
   write_timing_model -library_name ${design}_$::env(SIGNOFF_MODE)_$corner -cell_name $design $::env(HANDOFF_LIB_OUT)
 }
 
+# Reference model with each gate input timed alone
+# The router times the inputs of a gate that carry one signal as switching
+# together. In a model it times a port's fan-out by itself, so where a port
+# reaches a gate by two paths its early edge comes sooner than flat timing
+# reads it (4.8 ps of hold at wr_ready at SS). The views check holds this
+# reference to OpenSTA's flat timing, and the model to the reference.
+if {[info exists ::env(HANDOFF_REFERENCE_OUT)]} {
+  source $::env(HANDOFF_REFERENCE_SETTINGS)
+  write_timing_model -library_name ${design}_$::env(SIGNOFF_MODE)_$corner -cell_name $design $::env(HANDOFF_REFERENCE_OUT)
+}
+
 # Stop here unless the abstract is asked for
 if {![info exists ::env(HANDOFF_LEF_OUT)]} {
   exit

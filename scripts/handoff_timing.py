@@ -27,12 +27,13 @@ from pin_order import read_lef  # noqa: E402
 # - Against OpenSTA, where the model is looser: the same 2 ps. A model that is
 #   more optimistic than an integrator's own timer is a miss.
 # - Against OpenSTA, where the model is tighter: 2 ps plus the difference of
-#   the two timers' flat figures, taken for each figure in this run. The
-#   router's timer times two inputs of one gate that carry the same signal as
-#   switching together, and OpenSTA one by one, so on such a gate the router
-#   finds a shorter early delay (the AO32 gates behind the AHB write data,
-#   33.6 against 51.2 ps at SS). The model follows its writer, and that side
-#   is safe for the integrator.
+#   the two timers' flat figures, taken for each figure in this run, or the
+#   joint-input term below where that is larger. The router's timer times two
+#   inputs of one gate that carry the same signal as switching together, and
+#   OpenSTA one by one, so on such a gate the router finds a shorter early
+#   delay (the AO32 gates behind the AHB write data, 33.6 against 51.2 ps at
+#   SS). The model follows its writer, and that side is safe for the
+#   integrator.
 #
 # Each mode's models are compared with flat timing in that mode, from the
 # mode's hand-off constraints, with the same tolerance. All sessions drive
@@ -53,8 +54,28 @@ from pin_order import read_lef  # noqa: E402
 # flat slack moved by that arrival, which the flat session reports. The
 # port's wire is part of it (2.1 ps on hclk at SS on the release 1.1
 # candidate layout).
+#
+# When the router writes a model it times each port's fan-out by itself, and
+# there it takes the inputs of a gate that carry the port's signal as
+# switching together, where its flat timing of the block may not. Since
+# release 1.5 wr_ready reaches the FIFO's level and occupied flag through
+# gates with two inputs from it, and its model hold came out 4.8 ps tighter
+# than both timers' flat figures at SS (2.5 ps at FF). Written with the
+# joint-input timing off, the same model gave wr_ready's hold as flat timing
+# does. Each model therefore has such a reference, written in the same
+# session, and the check holds it to OpenSTA's flat timing within 2 ps plus
+# interpolation on both sides. No value of any table of the model may lie on
+# the optimistic side of the reference's by more than the tables' rounding.
+# Where the model is tighter than flat timing, its allowance grows by exactly
+# the amount its figure at the top is tighter than the reference's. Against
+# OpenSTA that term and the timers' difference account for the same time
+# where the writer's flat timing also takes joint inputs (the resets in
+# shift, 10.7 ps of setup at SS), so the larger of the two is taken.
 BOTH_SIDES_PS = 2.0
 REFERENCE_PS = 0.5
+
+# Rounding of the models' tables, in ps
+TABLE_PS = 0.01
 
 # Agreement of an input's hold slack with an ideal driver, in ps, between the
 # model's own tables and the top's timing of the same model. Both read the
@@ -173,6 +194,45 @@ def read_model(path, design):
         pins[name] = {"direction": direction.group(1) if direction else None, "arcs": arcs,
                       "capacitance": float(capacitance.group(1)) if capacitance else 0.0}
     return templates, pins
+
+
+def optimistic_side(arc_type, early, table):
+    """Sign by which a larger table value makes the model more optimistic, 0 where it may not move."""
+    if table.endswith("_constraint"):
+        return -1
+    if table in ("cell_rise", "cell_fall") and arc_type in ("rising_edge", "falling_edge", "combinational"):
+        return 1 if early else -1
+    return 0
+
+
+def reference_problems(model, reference):
+    """Places where the model lies on the optimistic side of its reference."""
+    _, model_pins = model
+    _, reference_pins = reference
+    problems = []
+    if sorted(model_pins) != sorted(reference_pins):
+        return [f"pins differ: {sorted(set(model_pins) ^ set(reference_pins))[:10]}"]
+    for name, pin in model_pins.items():
+        arcs, reference_arcs = pin["arcs"], reference_pins[name]["arcs"]
+        shape = [(arc["related"], arc["type"], arc["early"], [(table, template, [len(row) for row in rows])
+                                                             for table, template, rows in arc["tables"]])
+                 for arc in arcs]
+        reference_shape = [(arc["related"], arc["type"], arc["early"],
+                            [(table, template, [len(row) for row in rows]) for table, template, rows in arc["tables"]])
+                           for arc in reference_arcs]
+        if shape != reference_shape:
+            problems.append(f"{name}: arcs or tables differ in kind or size")
+            continue
+        for arc, reference_arc in zip(arcs, reference_arcs):
+            for (table, _, rows), (_, _, reference_rows) in zip(arc["tables"], reference_arc["tables"]):
+                side = optimistic_side(arc["type"], arc["early"], table)
+                moves = [value - reference_value for row, reference_row in zip(rows, reference_rows)
+                         for value, reference_value in zip(row, reference_row)]
+                worst = max(side * move for move in moves) if side else max(abs(move) for move in moves)
+                if worst > TABLE_PS:
+                    problems.append(f"{name} {arc['type']} {arc['related']} {table}: "
+                                    f"{'optimistic' if side else 'apart'} by up to {worst:.2f} ps")
+    return problems
 
 
 def bracket_error(points, values, x):
@@ -429,6 +489,8 @@ def main():
     parser.add_argument("--writer", required=True, help="the timer that wrote the models")
     parser.add_argument("--writer-lefs", required=True,
                         help="file of the LEFs through which the writer links the netlist, one a line")
+    parser.add_argument("--references", required=True,
+                        help="folder of the reference models, written with the router's joint-input timing off")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -451,12 +513,14 @@ def main():
         fail(f"{args.writer_lefs} names no LEF or a missing one: {', '.join(missing)}")
     needed = [f"{prefix}.v", f"{prefix}.spef", f"{prefix}.pins", lef, args.tech_lef, args.session,
               args.writer_lefs] + [f"{sdc_prefix}_{mode}.sdc" for mode in args.mode]
-    needed += list(corners.values()) + list(models.values())
+    reference_models = {(mode, corner): os.path.join(args.references, f"{args.design}_{mode}_{corner}.lib")
+                        for mode in args.mode for corner in corners}
+    needed += list(corners.values()) + list(models.values()) + list(reference_models.values())
     missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         fail(f"missing or empty: {', '.join(missing)}")
     for (mode, corner), model in models.items():
-        print(f"handoff timing: {mode} {corner} model {model}")
+        print(f"handoff timing: {mode} {corner} model {model}, reference {reference_models[mode, corner]}")
 
     # Bring every port of the block out of a top
     ports = read_ports(f"{prefix}.v", args.design)
@@ -480,8 +544,10 @@ def main():
     failures = 0
     views = {"netlist": netlist_pins, "abstract": lef_pins}
     model_data = {}
+    reference_data = {}
     for (mode, corner), model in models.items():
         model_data[mode, corner] = read_model(model, args.design)
+        reference_data[mode, corner] = read_model(reference_models[mode, corner], args.design)
         views[f"{mode} {corner} model"] = {name: pin["direction"] for name, pin in model_data[mode, corner][1].items()
                                            if pin["direction"] in ("input", "output")}
     for label, found in views.items():
@@ -491,6 +557,16 @@ def main():
               f"{len(wrong)} extra or of another direction")
         if missing or wrong:
             print(f"handoff timing: FAIL {label} pins: {(missing + wrong)[:10]}")
+            failures += 1
+
+    # Hold each model to the optimistic side of its reference nowhere
+    for (mode, corner) in models:
+        problems = reference_problems(model_data[mode, corner], reference_data[mode, corner])
+        print(f"handoff timing: {mode} {corner} model against its reference: {len(problems)} tables on the "
+              f"optimistic side or apart by more than {TABLE_PS:g} ps")
+        for problem in problems[:20]:
+            print(f"handoff timing: FAIL {mode} {corner} model against its reference: {problem}")
+        if problems:
             failures += 1
 
     # Time each mode and corner flat, then at the top
@@ -547,21 +623,33 @@ def main():
                 "HANDOFF_SDC": top_sdc, "HANDOFF_TABLE": top_table},
                 os.path.join(args.work, f"top_{stem}.log"), "top", mode, corner)
             at_top, _, slews = read_table(top_table)
-            results[mode, corner] = (flat, writer, at_top, slews, loads, top_sdc)
+
+            # Time the reference model at the same top
+            reference_table = os.path.join(args.work, f"top_reference_{stem}.txt")
+            run_session(args.openroad, args.threads, args.session, {
+                "HANDOFF_VIEW": "top", "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner,
+                "HANDOFF_LEFS": f"{args.tech_lef} {lef}", "HANDOFF_MODEL": reference_models[mode, corner],
+                "HANDOFF_NETLIST": top_netlist, "HANDOFF_TOP": top, "HANDOFF_INSTANCE": instance,
+                "HANDOFF_SDC": top_sdc, "HANDOFF_TABLE": reference_table},
+                os.path.join(args.work, f"top_reference_{stem}.log"), "top", mode, corner, "reference's top")
+            at_reference, _, _ = read_table(reference_table)
+            results[mode, corner] = (flat, writer, at_top, at_reference, slews, loads, top_sdc)
 
     # Compare figure by figure
-    for (mode, corner), (flat, writer, at_top, slews, loads, top_sdc) in results.items():
+    for (mode, corner), (flat, writer, at_top, at_reference, slews, loads, top_sdc) in results.items():
         label = f"{mode} {corner}"
         templates, model_pins = model_data[mode, corner]
+        reference_templates, reference_pins = reference_data[mode, corner]
         worst = {}
         misses = []
         compared = 0
         for name, direction, bus in port_bits:
             for check in CHECKS[direction]:
                 key = (name, check)
-                if key not in flat or key not in writer or key not in at_top:
+                if key not in flat or key not in writer or key not in at_top or key not in at_reference:
                     absent = [table_name for table_name, table in (("flat", flat), ("writer's flat", writer),
-                                                                   ("top", at_top)) if key not in table]
+                                                                   ("top", at_top), ("reference's top", at_reference))
+                              if key not in table]
                     misses.append(f"{name} {check}: no line in the {', '.join(absent)} report")
                     continue
 
@@ -569,13 +657,15 @@ def main():
                 arcs = [arc for arc in model_pins.get(name, {"arcs": []})["arcs"]
                         if arc["type"] in ARC_TYPES[check]
                         and (check in ("setup", "hold") or arc["early"] == (check == "early"))]
-                if not arcs and flat[key] is None and writer[key] is None and at_top[key] is None:
+                timed = [flat[key], writer[key], at_top[key], at_reference[key]]
+                if not arcs and all(figure is None for figure in timed):
                     continue
-                if not arcs or flat[key] is None or writer[key] is None or at_top[key] is None:
+                if not arcs or any(figure is None for figure in timed):
                     misses.append(f"{name} {check}: {len(arcs)} model arcs, flat "
                                   f"{'untimed' if flat[key] is None else 'timed'}, writer's flat "
                                   f"{'untimed' if writer[key] is None else 'timed'}, top "
-                                  f"{'untimed' if at_top[key] is None else 'timed'}")
+                                  f"{'untimed' if at_top[key] is None else 'timed'}, reference's top "
+                                  f"{'untimed' if at_reference[key] is None else 'timed'}")
                     continue
 
                 # Interpolation error of the arcs behind the figure
@@ -584,48 +674,69 @@ def main():
                     misses.append(f"{name} {check}: no slew reported at the top for {', '.join(unreported)}")
                     continue
                 error = 0.0
-                for arc in arcs:
-                    related_slew = max(slews[arc["related"]])
-                    operating = {"related_pin_transition": related_slew, "input_net_transition": related_slew,
-                                 "constrained_pin_transition": max(slews[name]),
-                                 "total_output_net_capacitance": loads.get(name, 0.0) + model_pins[name]["capacitance"]}
-                    for table in arc["tables"]:
-                        if table[0].endswith("transition"):
-                            continue
-                        error = max(error, interpolation_error(templates, table, operating))
+                reference_arcs = [arc for arc in reference_pins[name]["arcs"]
+                                  if arc["type"] in ARC_TYPES[check]
+                                  and (check in ("setup", "hold") or arc["early"] == (check == "early"))]
+                for arc_list, pins, arc_templates in ((arcs, model_pins, templates),
+                                                      (reference_arcs, reference_pins, reference_templates)):
+                    for arc in arc_list:
+                        related_slew = max(slews[arc["related"]])
+                        operating = {"related_pin_transition": related_slew, "input_net_transition": related_slew,
+                                     "constrained_pin_transition": max(slews[name]),
+                                     "total_output_net_capacitance": loads.get(name, 0.0) + pins[name]["capacitance"]}
+                        for table in arc["tables"]:
+                            if table[0].endswith("transition"):
+                                continue
+                            error = max(error, interpolation_error(arc_templates, table, operating))
 
                 # Signed so that a positive difference is the model looser than flat
                 sign = -1.0 if check == "late" else 1.0
-                difference = sign * (at_top[key] - flat[key])
-                own = sign * (at_top[key] - writer[key])
                 timers = sign * (writer[key] - flat[key])
                 looser = BOTH_SIDES_PS + error
-                tighter = BOTH_SIDES_PS + max(0.0, -timers) + error
                 compared += 1
-                if abs(own) > looser:
+
+                # Hold the reference to OpenSTA's flat timing, which also times
+                # a gate's inputs one by one
+                reference_difference = sign * (at_reference[key] - flat[key])
+                if abs(reference_difference) > looser:
+                    misses.append(f"{name} {check}: flat {flat[key]:.2f}, reference's top {at_reference[key]:.2f}, "
+                                  f"reference {'looser' if reference_difference > 0 else 'tighter'} by "
+                                  f"{abs(reference_difference):.2f} ps (allowed {looser:.2f})")
+
+                # Hold the model to both timers, tighter by its joint inputs
+                joint = sign * (at_reference[key] - at_top[key])
+                if joint < -AGREEMENT_PS:
+                    misses.append(f"{name} {check}: reference's top {at_reference[key]:.2f}, top {at_top[key]:.2f}, "
+                                  f"model looser than its reference by {-joint:.2f} ps")
+                difference = sign * (at_top[key] - flat[key])
+                own = sign * (at_top[key] - writer[key])
+                own_tighter = BOTH_SIDES_PS + error + max(0.0, joint)
+                tighter = BOTH_SIDES_PS + error + max(0.0, -timers, joint)
+                if own > looser or own < -own_tighter:
                     misses.append(f"{name} {check}: writer's flat {writer[key]:.2f}, top {at_top[key]:.2f}, "
                                   f"model {'looser' if own > 0 else 'tighter'} by {abs(own):.2f} ps "
-                                  f"(allowed {looser:.2f})")
+                                  f"(allowed {looser if own > 0 else own_tighter:.2f})")
                 if difference > looser or difference < -tighter:
                     misses.append(f"{name} {check}: flat {flat[key]:.2f}, top {at_top[key]:.2f}, "
                                   f"model {'looser' if difference > 0 else 'tighter'} by {abs(difference):.2f} ps "
                                   f"(allowed {looser if difference > 0 else tighter:.2f})")
-                group = worst.setdefault((bus, check), [0.0, 0.0, 0.0, 0, 0.0, 0.0])
+                group = worst.setdefault((bus, check), [0.0, 0.0, 0.0, 0, 0.0, 0.0, 0.0])
                 group[0] = max(group[0], difference)
                 group[1] = min(group[1], difference)
                 group[2] = max(group[2], error)
                 group[3] += 1
                 group[4] = max(group[4], abs(own))
                 group[5] = min(group[5], timers)
+                group[6] = max(group[6], joint)
 
         # Report per port or bus
         print(f"handoff timing: {label}: {compared} figures compared; difference = model minus flat, "
               f"positive where the model is looser (ps)")
         print(f"handoff timing:   {'port':<14} {'figure':<6} {'bits':>4} {'looser':>7} {'tighter':>8} "
-              f"{'timers':>7} {'writer':>7} {'interp':>7}")
-        for (bus, check), (looser, tighter, error, count, own, timers) in sorted(worst.items()):
+              f"{'timers':>7} {'writer':>7} {'interp':>7} {'joint':>7}")
+        for (bus, check), (looser, tighter, error, count, own, timers, joint) in sorted(worst.items()):
             print(f"handoff timing:   {bus:<14} {check:<6} {count:>4} {looser:>7.2f} {abs(tighter):>8.2f} "
-                  f"{abs(timers):>7.2f} {own:>7.2f} {error:>7.2f}")
+                  f"{abs(timers):>7.2f} {own:>7.2f} {error:>7.2f} {joint:>7.2f}")
         for miss in misses:
             print(f"handoff timing: FAIL {label} {miss}")
         if worst:
@@ -665,7 +776,8 @@ def main():
 
     print(f"handoff timing: tolerance {BOTH_SIDES_PS:g} ps plus interpolation against the writer's flat timing, "
           f"and against OpenSTA's where the model is looser; where it is tighter than OpenSTA's, "
-          f"{BOTH_SIDES_PS:g} ps plus interpolation plus the timers' difference on that figure")
+          f"{BOTH_SIDES_PS:g} ps plus interpolation plus the timers' difference on that figure; "
+          f"where the model is tighter, plus its own difference from its joint-input reference")
     print(f"handoff timing: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
