@@ -745,6 +745,19 @@ OpenSTA at SS (``hwdata[22]``). The models of both modes therefore read hold at 
 17.5 ps tighter than OpenSTA's flat timing, which is on the safe side. With joint switching turned
 off, the router's timer agrees with OpenSTA on that path to 0.2 ps.
 
+When the router writes a model, it times each port's fan-out alone, and there it takes a gate with
+two inputs from the port as switching together even where its flat timing of the block does not.
+Since release 1.5, ``wr_ready`` reaches the FIFO's level and ``occupied`` flag through such gates,
+and the models read its hold 3.9 to 4.8 ps tighter than both timers' flat figures at SS (2.1 to
+2.5 ps at FF) on the two layouts tried.
+Each model is therefore written a second time in the same session with joint switching off, as a
+reference for the check, and that reference reads ``wr_ready``'s hold as flat timing does. The
+reference must agree with OpenSTA's flat timing within 2 ps plus interpolation on both sides. No
+table of the hand-off model may lie on the optimistic side of the reference's by more than the
+tables' rounding of 0.01 ps, and where the model is tighter than flat timing, it may be so by the
+tolerance above plus exactly its own figure's difference from the reference's at the same top. That
+term is granted only to the model whose digest its session recorded beside the reference.
+
 The check was seen to fail on each of these bad inputs, given to it one at a time in place of the
 hand-off model.
 

@@ -97,7 +97,8 @@ handoff_model = mkdir -p $(HANDOFF_REFERENCE_DIR) && rm -f $(HANDOFF_REFERENCE_D
   HANDOFF_REFERENCE_OUT=$(HANDOFF_REFERENCE_DIR)/$(@F) HANDOFF_REFERENCE_SETTINGS=$(LAYOUT_INPUTS_ONE_BY_ONE) \
   > $(HANDOFF_DIR)/logs/lib_$(1)_$(2).log 2>&1 \
   || { rm -f $@ $(HANDOFF_REFERENCE_DIR)/$(@F); tail -20 $(HANDOFF_DIR)/logs/lib_$(1)_$(2).log; exit 1; }; \
-  test -s $(HANDOFF_REFERENCE_DIR)/$(@F) || { rm -f $@; echo "no reference model $(HANDOFF_REFERENCE_DIR)/$(@F)"; exit 1; }
+  test -s $(HANDOFF_REFERENCE_DIR)/$(@F) || { rm -f $@; echo "no reference model $(HANDOFF_REFERENCE_DIR)/$(@F)"; exit 1; }; \
+  sha256sum $@ > $(HANDOFF_REFERENCE_DIR)/$(@F).sha256
 
 HANDOFF_MODEL_INPUTS = $(HANDOFF_FINAL)/6_final.odb $(HANDOFF_FINAL)/6_final.spef \
   $(HANDOFF_ROOT)/flow/handoff_views.tcl $(LAYOUT_INPUTS_ONE_BY_ONE)

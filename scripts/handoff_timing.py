@@ -2,6 +2,7 @@
 """Port timing of the hand-off models at the top against flat timing of the routed block."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -59,15 +60,18 @@ from pin_order import read_lef  # noqa: E402
 # there it takes the inputs of a gate that carry the port's signal as
 # switching together, where its flat timing of the block may not. Since
 # release 1.5 wr_ready reaches the FIFO's level and occupied flag through
-# gates with two inputs from it, and its model hold came out 4.8 ps tighter
-# than both timers' flat figures at SS (2.5 ps at FF). Written with the
-# joint-input timing off, the same model gave wr_ready's hold as flat timing
-# does. Each model therefore has such a reference, written in the same
-# session, and the check holds it to OpenSTA's flat timing within 2 ps plus
-# interpolation on both sides. No value of any table of the model may lie on
-# the optimistic side of the reference's by more than the tables' rounding.
+# gates with two inputs from it, and on one layout its model hold came out
+# 4.8 ps tighter than both timers' flat figures at SS (2.5 ps at FF). Written
+# with the joint-input timing off, the same model gave wr_ready's hold as
+# flat timing does. Each model therefore has such a reference, written in
+# the same session, and the check holds it to OpenSTA's flat timing within
+# 2 ps plus interpolation on both sides. No value of any table of the model
+# may lie on the optimistic side of the reference's by more than the tables'
+# rounding.
 # Where the model is tighter than flat timing, its allowance grows by exactly
-# the amount its figure at the top is tighter than the reference's. Against
+# the amount its figure at the top is tighter than the reference's, if the
+# model is the one whose digest its session recorded beside the reference,
+# so that a model altered after writing is allowed nothing for it. Against
 # OpenSTA that term and the timers' difference account for the same time
 # where the writer's flat timing also takes joint inputs (the resets in
 # shift, 10.7 ps of setup at SS), so the larger of the two is taken.
@@ -545,9 +549,18 @@ def main():
     views = {"netlist": netlist_pins, "abstract": lef_pins}
     model_data = {}
     reference_data = {}
+    paired = {}
     for (mode, corner), model in models.items():
         model_data[mode, corner] = read_model(model, args.design)
         reference_data[mode, corner] = read_model(reference_models[mode, corner], args.design)
+
+        # Grant the joint-input term only to the model written beside its reference
+        digest_file = f"{reference_models[mode, corner]}.sha256"
+        recorded = open(digest_file).read().split()[:1] if os.path.isfile(digest_file) else []
+        paired[mode, corner] = recorded == [hashlib.sha256(open(model, "rb").read()).hexdigest()]
+        if not paired[mode, corner]:
+            print(f"handoff timing: {mode} {corner} model is not the one written beside its reference, "
+                  f"so it is allowed no joint-input term")
         views[f"{mode} {corner} model"] = {name: pin["direction"] for name, pin in model_data[mode, corner][1].items()
                                            if pin["direction"] in ("input", "output")}
     for label, found in views.items():
@@ -710,8 +723,9 @@ def main():
                                   f"model looser than its reference by {-joint:.2f} ps")
                 difference = sign * (at_top[key] - flat[key])
                 own = sign * (at_top[key] - writer[key])
-                own_tighter = BOTH_SIDES_PS + error + max(0.0, joint)
-                tighter = BOTH_SIDES_PS + error + max(0.0, -timers, joint)
+                joint_term = max(0.0, joint) if paired[mode, corner] else 0.0
+                own_tighter = BOTH_SIDES_PS + error + joint_term
+                tighter = BOTH_SIDES_PS + error + max(0.0, -timers, joint_term)
                 if own > looser or own < -own_tighter:
                     misses.append(f"{name} {check}: writer's flat {writer[key]:.2f}, top {at_top[key]:.2f}, "
                                   f"model {'looser' if own > 0 else 'tighter'} by {abs(own):.2f} ps "
