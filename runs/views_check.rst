@@ -311,3 +311,146 @@ Open points
   with 396 warning lines (STA-1647 and STA-1654) in the stage's log. The stage times every scene
   again from a new extraction after routing.
 - Only sign-off's slack check ran on this layout, not the whole sign-off.
+
+
+Hold at wr_ready on the release 1.5 layouts
+===========================================
+
+Since release 1.5 the views check failed at one figure, ``wr_ready``'s hold, in both modes. The
+model read it tighter than flat timing.
+
+.. code-block:: text
+
+   FAIL func slow wr_ready hold: writer's flat 39.56, top 34.76, model tighter by 4.79 ps (allowed 2.00)
+   FAIL func fast wr_ready hold: writer's flat 10.17, top 7.63, model tighter by 2.54 ps (allowed 2.00)
+
+Cause
+-----
+
+The router times the inputs of a gate that carry one signal as switching together, which it does by
+default. When it writes a model it times each port's fan-out alone, and there it takes every gate
+with two inputs from the port that way. In release 1.5, ``wr_ready`` reaches ``u_out_port``'s
+``occupied`` flag, ``level`` and read pointer through such gates (``_53730_`` AO32 with three
+inputs from it, and the NAND2 behind it), so the model's early delay from the port is shorter than
+flat timing gives, where the router's flat timing and OpenSTA agree to 0.02 ps.
+
+A session of the router on the hand-off netlist and SPEF wrote the four models identical to the
+hand-off ones, table for table. Its flat timing from ``wr_ready`` to all 14 endpoints, rise and
+fall, at SS gives a largest hold value of 162.05 ps (``occupied``, ``wr_ready`` rising) and
+157.06 ps (``level[0]``, falling), where the model holds 166.90 and 160.99. The gap stayed the same
+at input slews of 10 and 40 ps, and 3.94 ps at ``level[0]`` with ``occupied``'s path cut. It stayed
+with the hold uncertainty at 0 and with ``net1053`` lumped, and with the derates set to 1 it grew to
+5.10 ps, so it scales with the early data derate, not the late clock derate. With the router's joint-input timing off, the model's values became 162.05
+and 157.06, and flat timing did not move.
+
+.. list-table:: wr_ready hold values at SS, zero slews (ps)
+   :header-rows: 1
+
+   * - Session
+     - Rising
+     - Falling
+   * - Flat timing, joint inputs on or off
+     - 162.05
+     - 157.06
+   * - Model, joint inputs on (hand-off)
+     - 166.90
+     - 160.99
+   * - Model, joint inputs off
+     - 162.05
+     - 157.06
+
+Between the two models, 147 tables differ, every one on the tighter side: ``wr_ready`` hold by 3.93
+to 4.86 ps, AHB inputs by up to 0.58 ps and ``hclk``'s minimum period by 5.04 ps.
+
+Fix
+---
+
+The model session writes a reference model after the hand-off one, with the router's joint-input
+timing off, and records the hand-off model's digest beside it. The views check holds the reference
+to OpenSTA's flat timing within 2 ps plus interpolation on both sides, fails any table of the model
+on the optimistic side of the reference's by more than 0.01 ps, and lets a figure be tighter than
+flat timing by the old allowance plus exactly the figure's difference from the reference's at the
+same top. The reference and its digest stay in the hand-off work folder. They are not part of the
+hand-off.
+
+Results
+-------
+
+.. list-table:: wr_ready hold against flat timing, 867 ps grade (ps, model tighter)
+   :header-rows: 1
+
+   * - Layout, mode and corner
+     - Router
+     - OpenSTA
+     - Joint term
+     - Check
+   * - Buffer at the pin, func and shift SS
+     - 4.79
+     - 4.78
+     - 4.85
+     - passes (failed before)
+   * - Buffer at the pin, func and shift FF
+     - 2.54
+     - 2.53
+     - 2.50
+     - passes (failed before)
+   * - Buffer among its loads, func and shift SS
+     - 3.80
+     - 3.90
+     - 3.93
+     - passes
+   * - Buffer among its loads, func and shift FF
+     - 2.08
+     - 2.08
+     - 2.03
+     - passes
+
+On the layout with the buffer at the pin, the references were written by a router session on the
+hand-off netlist and SPEF, since the routed database of that run was not kept. On the layout with
+the buffer among its loads, ``make`` wrote the models, references and digests from the routed
+database and ran the check. Both runs ended with ``handoff timing: PASS``. The first ran before the
+digest was added, and was repeated after it in func at SS only. In shift the resets' setup is 8.7
+to 10.7 ps tighter than OpenSTA at SS, where the router's flat timing also takes joint inputs, and
+the joint term equals that difference to 0.1 ps.
+
+Failing cases
+-------------
+
+Each bad input was given to the check in func at SS on the layout with the buffer at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Lines
+   * - Model with 10 ps taken from ``wr_ready``'s rising hold table
+     - ``optimistic by up to 5.15 ps`` against the reference, and ``model looser than its reference
+       by 1.06 ps``
+   * - Model with 10 ps taken from both ``wr_ready`` hold tables
+     - the same two, and ``model looser by 5.21 ps (allowed 2.00)`` (router) and ``by 5.22 ps``
+       (OpenSTA)
+   * - Model with 10 ps added to ``wr_ready``'s rising hold table
+     - ``is not the one written beside its reference``, and ``model tighter by 14.79 ps (allowed
+       2.00)``
+   * - Reference with 5 ps taken from ``wr_ready``'s rising hold table
+     - ``reference looser by 5.06 ps (allowed 2.00)``
+   * - Reference with 10 ps added to ``wr_ready``'s rising hold table
+     - ``reference tighter by 9.93 ps``, the model ``optimistic by up to 5.15 ps`` against it, and
+       both wr_ready hold figures tighter than allowed
+   * - No reference models
+     - ``FAIL missing or empty``
+
+Every run ended with ``handoff timing: FAIL``. A model with 4.85 ps taken from the rising table,
+which makes it equal to its reference and to flat timing, passed.
+
+Open points
+-----------
+
+- Why the router's flat timing does not take these gates as switching together, while its model
+  does, was not traced inside the router. The fix rests on the measured difference only.
+- The reference is held to OpenSTA's flat timing within 2 ps on both sides. A future layout where
+  the timers differ by more for another reason would fail there.
+- The 769 ps grade's check and the monitor trial were not run on either layout here, nor the
+  abstract comparison.
+- The hand-off's other figures in the README's status line come from the main build and were not
+  updated.
