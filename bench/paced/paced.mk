@@ -20,7 +20,7 @@ paced-vectors-check:
 	diff -r -q tests/paced build/paced/vectors && echo "paced-vectors-check: tests/paced equals the generator's output"
 
 # Keep the paced configuration's layout, modes, macros and crossings those of the block's
-paced-config:
+paced-config: $(PACED_DESIGN)
 	$(PYTHON) scripts/check_config.py $(CONFIG) $(PACED_CONFIG) --own include,design,power,goal --own-vars run --own-bench
 
 paced-design: $(PACED_DESIGN)
