@@ -1,18 +1,32 @@
 name,figure,value
 terceira_enc,bench_cycles_per_pixel,67.3
-terceira_enc,cell_area_um2,7556.14
+terceira_enc,cell_area_um2,7505.32
 terceira_enc,core_area_um2,24989
 terceira_enc,die_area_um2,25719.1
 terceira_enc,excepted_endpoints,706
 terceira_enc,exceptions,9
-terceira_enc,hold_slack_ns,0.008682
+terceira_enc,hold_slack_ns,0.009034
 terceira_enc,max_delays_ns,0.867
 terceira_enc,period_ns,0.867
-terceira_enc,power_mw,39.6369
-terceira_enc,setup_slack_ns,0.030542
-terceira_enc,synth_cells,38912
-terceira_enc,timed_endpoints,54944
-terceira_enc,wire_length_um,300213
+terceira_enc,power_mw,38.9841
+terceira_enc,setup_slack_ns,0.126509
+terceira_enc,synth_cells,39037
+terceira_enc,timed_endpoints,54903
+terceira_enc,wire_length_um,299075
+terceira_enc_1300,bench_cycles_per_pixel,67.3
+terceira_enc_1300,cell_area_um2,7505.32
+terceira_enc_1300,core_area_um2,24989
+terceira_enc_1300,die_area_um2,25719.1
+terceira_enc_1300,excepted_endpoints,706
+terceira_enc_1300,exceptions,9
+terceira_enc_1300,hold_slack_ns,0.009034
+terceira_enc_1300,max_delays_ns,0.769
+terceira_enc_1300,period_ns,0.769
+terceira_enc_1300,power_mw,43.3464
+terceira_enc_1300,setup_slack_ns,0.028509
+terceira_enc_1300,synth_cells,39037
+terceira_enc_1300,timed_endpoints,54903
+terceira_enc_1300,wire_length_um,299075
 terceira_enc_eco1,bench_cycles_per_pixel,67.3
 terceira_enc_eco1,cell_area_um2,7703.77
 terceira_enc_eco1,core_area_um2,24989
