@@ -110,25 +110,34 @@ elsewhere, and ``HANDOFF_FINAL`` to take the routed layout from elsewhere.
      - none
      - none
    * - ``terceira_enc_func.sdc``
-     - Constraints of functional operation
+     - Constraints of functional operation at 1.1534 GHz (``clk`` 867 ps)
      - written at SS
      - func
    * - ``terceira_enc_shift.sdc``
-     - Constraints of scan shift
+     - Constraints of scan shift, from the 1.1534 GHz grade's constraints
+     - written at SS
+     - shift
+   * - ``terceira_enc_1300_func.sdc``
+     - Constraints of functional operation at 1.3 GHz (``clk`` 769 ps)
+     - written at SS
+     - func
+   * - ``terceira_enc_1300_shift.sdc``
+     - Constraints of scan shift, from the 1.3 GHz grade's constraints
      - written at SS
      - shift
    * - ``terceira_enc.pins``
      - Pin order: every pin with its direction, layer, edge and place along the edge
      - none
      - none
-   * - ``check.log``
-     - Result of the views check
+   * - ``check_867.log``, ``check_769.log``
+     - Result of the views check at each grade
      - SS and FF
      - func and shift
 
 Each model is written in a router session of its own, with one mode and one corner loaded, from the
-constraints of its mode without their driving cells. Read the model of the mode and corner that your
-scenario times. The two SDC files time the block itself. They count each port budget from the clock
+constraints of its mode at 769 ps without their driving cells. The models hold no clock period, so
+the same four serve both grades. Read the model of the mode and corner that your scenario times.
+The SDC files of a grade time the block itself at that grade. They count each port budget from the clock
 at a register inside the block (``-reference_pin``), so you cannot read them at the top as they are.
 Clocks and budgets below tell you how to apply the budgets at the top.
 

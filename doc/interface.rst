@@ -27,7 +27,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 867 ps
+     - core clock, 867 ps (1.1534 GHz grade) or 769 ps (1.3 GHz grade)
    * - ``rst_n``
      - in
      - 1

@@ -116,3 +116,60 @@ plus or minus one point leaves. Synthesis at 769 ps used 15.8 um2 less than at 8
 the tree comes from ``make cts-power`` with the activity of sign-off's gate-level run of the
 tree-built DEF at each grade (``signoff run CONFIG --only power`` with ``final`` on that DEF), and
 the routed figures from sign-off's ``power`` check.
+
+The output FIFO and the stall
+-----------------------------
+
+No class needed a register, so the only RTL change of release 1.5 is the one that the
+specification asks for at the write port and the stall (section Stall), with the stall terms
+taken out of the registers behind the unit clock gates. It is not a fix of a failing class: on
+the baseline the write port's input had +42.9 ps and the stall's reach +77.3 ps at 769 ps. The
+change gives the stall room at the far regions and takes the port's pop off the almost-full flag.
+
+- The FIFO's level, read pointer and a new occupied flag have their next values for a pop and for
+  none formed from registers and the push, and ``wr_ready`` selects between them. The pop stays on
+  the raw ``wr_ready``.
+- The almost-full flag is registered from the level and the push, without the pop, and it and the
+  ready register are copied once for each of nine regions. Each region's stall is one gate from
+  its pair and enters its enables last. The placement stands the nine ready copies in a column
+  10 um west of the ``wr_ready`` pin (``flow/ready_copies.tcl``), and the floorplan check holds
+  each within 100 um of the pin.
+- The registers behind the activation, array, partial-sum, requantization, pool-sum and
+  stored-flag gates no longer hold on the stall, since the gate's enable closes on it. The stall
+  then reaches 476 ends at synthesis against 908, and synthesis infers 618 clock gates against
+  660, since the enables that only repeated the stall are gone. Branch coverage rose from 97.34%
+  to 98.67%.
+
+.. list-table:: The change at 769 ps against the baseline
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Release 1.5 RTL
+   * - Registers, synthesized cells
+     - 10,232, 38,703
+     - 10,249, 39,037
+   * - Synthesized cell area (cap 6,611.8 um2)
+     - 6,259.0 um2
+     - 6,280.6 um2 (+21.6)
+   * - Worst class at placement, after the tree
+     - +22.0 ps, +18.4 ps
+     - +23.8 ps, +16.0 ps
+   * - Write port input setup at SS, routed (``make check-ports``)
+     - +42.9 ps
+     - +38.0 ps
+   * - Stall reach at SS, routed (``make check-stall``)
+     - +77.3 ps from one register
+     - +79.0 ps, worst of 18 copies
+   * - Power after the tree, workload, 769 ps
+     - 44.19 mW
+     - 43.93 mW
+   * - Power after the tree, workload, 867 ps
+     - 39.76 mW
+     - 39.52 mW
+
+The change costs 17 registers and 21.6 um2 and saves 0.26 mW after the tree at 769 ps (0.24 mW at
+867 ps): the clock power falls by 0.27 mW with the 42 clock gates and the stall loads that left,
+and the leakage rises by 0.02 mW. The write port's input did not gain, since synthesis rebuilds the
+select into five gates from ``wr_ready`` to the occupied flag (AND, inverter, OA22, AO32, NAND)
+instead of keeping one multiplexer. Its budget still holds with margin at both grades.

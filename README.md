@@ -476,19 +476,18 @@ Open, and not part of what is signed off:
 
 ## Status
 
-The design is signed off at release 1.4. Known weaknesses:
+The design is signed off at release 1.5, at both grades. Known weaknesses:
 
-- Three mutants of sign-off's draw survive on the release RTL, as they did on release 1.2's, and
-  two more of a review draw with seed 2; all five are listed in `signoff/pending`. Survivors 12
-  and 109 drop terms of the pipeline-empty condition and are not equivalent, but what they change
-  after an abort (when words leave, and how long the broken revolution's prefix is) the interface
-  leaves open, so no test from the specification catches them. Survivors 96, 98 and 100 (97 and
-  99 before release 1.4's gates moved the numbering) have partial proofs only: 98 is proven
-  equivalent at three lanes under two input orders that nothing proves, 96 changes the parameter
-  store's read data in cycles without a valid tag and is proven harmless to the core registers but
-  not to the weight loader and the attention unit, and on 100 the equivalence check and the formal
-  miter gave no answer (record [Mutant survivors](runs/mutants.rst)). No new survivor came with the
-  power gates, but the old ones are still not answered by a proof or a test.
+- Three mutants of sign-off's draw survive on release 1.5's RTL, as on release 1.2's, and one of
+  the review draw with seed 2; all four are listed in `signoff/pending`, since sign-off's mutants
+  check keeps counting them. Survivors 98, 100 and 97 of the review draw are settled by proofs
+  (`make survivor-proofs`, about 18 minutes, outside CI), 98 and 100 under the beam and step
+  counts that the AHB slave accepts (8 to 128 beams, 16 to 4,096 steps), which no proof carries
+  from the bus to the registers. Survivor 12 drops the A0 register from the pipeline-empty
+  condition and is not equivalent: at one of 55 abort pauses it sent the next revolution's words
+  12 cycles earlier (`make survivor-sweep`), which the interface leaves open, so no test from the
+  specification catches it and no proof settles it (record [Mutant survivors](runs/mutants.rst)).
+  No survivor has a directed test.
 - Sign-off's mutant runs read the RTL with assertions ignored, so the output port's own FIFO
   bound assertion checks every testbench run but no mutant run. This stands as a `tool:` row in
   `signoff/pending`, and `make fifo-bound` stands in for it, on the RTL and on a copy that must
@@ -500,13 +499,23 @@ The design is signed off at release 1.4. Known weaknesses:
 - Synthesis built like release 1.2 keeps 144 of 207 operators as release 1.2 built them on the
   release RTL, and which effort stands moved between the power steps. Sign-off's `equiv` and `make
   eq` pass on the release netlist.
-- Each power step was measured after the tree at placement with its own netlist's activity, so a
-  step's saving also holds what synthesis moved (the parameter gate's step came out 2,400 cells
-  larger). The paced bench runs one revolution of 16 steps at five lanes with random pixel data,
-  and while a pass reads the bank that a pixel goes to, `s_axis_tready` holds the pixel back, up to
-  275 cycles in the paced run; the sustained rate is kept.
-- The branch coverage fell from 98.8% to 97.3%, since the stall arms inside the gated blocks are
-  reached only with `scan_en` holding a gate open.
+- Each power step of release 1.4 was measured after the tree at placement with its own netlist's
+  activity, so a step's saving also holds what synthesis moved. The paced bench runs one
+  revolution of 16 steps at five lanes with random pixel data and `wr_ready` high, offers a pixel
+  every 110 cycles at either period, and holds every stretch of `s_axis_tready` low to the bound
+  of a pass reading the pixel's bank (3B + 5, 389 cycles), 5 cycles above the longest it meets.
+  The bounds of the other causes in the interface come from reading the RTL, and no test asserts
+  them.
+- The four-state reset bench is locked with its clock period as a local parameter, so `make
+  check-reset-x` simulates a copy of it in the build folder with that one line set from
+  `CORE_PERIOD_PS`.
+- The write port's ready input reaches the FIFO's level, read pointer and occupied flag through
+  five gates in the netlist, not the one multiplexer of the RTL, since synthesis restructures the
+  select. The port's setup budget is met with margin at both grades (`make check-ports`).
+- The flow's repair and Vt swap sessions time several corners at once and read one end of the
+  attention's layer-2 sums at about -2 ps of hold at FF, where sign-off, one corner a session,
+  reads it positive. The routed repair keeps setup at its 25 ps margin and leaves that end, and
+  sign-off's hold at FF is the figure that counts.
 - The reset release run releases each reset at least 10 ps from any clock edge, so the extra
   synchronizer cycle of a release close to an edge is judged as either outcome, as the interface
   allows, but not simulated as metastability. Sign-off allows twelve testbench runs, so
@@ -540,13 +549,13 @@ and added the power gates (record Power recovery).
 |---|---|
 | `rtl/` | The RTL, one module a file; `terceira_enc.v` is the top |
 | `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench, as locked at release 1.3 |
-| `bench/` | The paced bench for power at the sensor's pace and idle (`bench/paced/`), its make rules and the check that holds its configuration to the block's |
+| `bench/` | The paced bench for power at the sensor's pace and idle (`bench/paced/`) and its make rules |
 | `model/` | The Python reference model and the generators of the test vectors and the paced vectors |
-| `tests/` | Generated vectors (`tests/cases/`, and `tests/paced/` for the paced bench), the model self-test, the macro model, lane and FIFO bound scripts, the saturation flag's directed benches and mutants (`tests/core_regs/`), release 1.3's abstract (`tests/abstract/`), the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), and the formal checks of open mutant survivors (`tests/formal/`) |
-| `constraints/` | The SDC for modes `func` and `shift` and the layout flow |
+| `tests/` | Generated vectors (`tests/cases/`, and `tests/paced/` for the paced bench), the model self-test, the macro model, lane and FIFO bound scripts, the saturation flag's directed benches and mutants (`tests/core_regs/`), release 1.4's abstract (`tests/abstract/`), the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), the formal checks of the mutant survivors (`tests/formal/`) and their abort sweep (`tests/survivors/`) |
+| `constraints/` | The SDC for modes `func` and `shift` and the layout flow, at either grade's core period (`CORE_PERIOD_PS`) |
 | `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap, power and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, power by unit and kind, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
-| `signoff/` | The sign-off configuration of the block, the measurement configuration at the sensor's pace, the locked limits (those of change 1 among them) and the pending list |
+| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, power by unit and kind, the configuration check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
+| `signoff/` | The sign-off configurations of the block at 1.1534 GHz and at 1.3 GHz, the measurement configuration at the sensor's pace, the locked limits (those of change 1 and of the 1.3 GHz grade among them) and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -556,24 +565,29 @@ and added the power gates (record Power recovery).
 The test command is `bash .ci/run`. It runs the model self-test, checks that the committed vectors
 and paced vectors equal their generators' output, tests the macro models, runs sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks (`signoff run signoff/terceira_enc.toml --only
-lock,design,bench,coverage,mutants`), the workload run at three and four lanes, the saturation
-flag's directed benches (`make core-regs-test`), the check that the paced configuration holds the
-block's, the paced bench's runs on the RTL (`make paced-bench`), synthesis, the equivalence check
-of the netlist, the flow through placement with the constraint, macro and supply audit, the
-floorplan and scan check, and sign-off's early checks on the placed design.
+lock,design,bench,coverage,mutants`) and the bench at 769 ps in the 1.3 GHz configuration, the
+workload run at three and four lanes, the saturation flag's directed benches (`make
+core-regs-test`), the checks that the paced and the 1.3 GHz configurations hold the block's (`make
+paced-config`, `make grade-config`), the paced bench's runs on the RTL (`make paced-bench`),
+synthesis, the equivalence check of the netlist, the flow through placement at 769 ps with the
+constraint, macro and supply audit at both grades, the floorplan and scan check, and sign-off's
+early checks on the placed design in both configurations.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, including the repair stage on
-the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it (`make
-vt`), writes and checks the hand-off views and holds the abstract to release 1.3's, counts the
-hold buffers by class, runs the project's own checks (output FIFO bound, lanes, the saturation
-flag's directed benches, placed-design audit, floorplan and scan targets, reset X, scan shift,
-SLVT share, stall reach, port slack, the supply drop at the monitor pins and the spare cell
-report), then the whole sign-off, and then the power at the sensor's pace and idle (`make
+`make signoff` rebuilds every result from a clean checkout to GDS at 769 ps, including the repair
+stage on the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it
+(`make vt`), writes and checks the hand-off views at both grades and holds the abstract to release
+1.4's, counts the hold buffers by class, runs the project's own checks (output FIFO bound, lanes
+and the saturation flag's directed benches at both periods, placed-design audit at both grades,
+floorplan and scan targets, and at both grades reset X, stall reach, port slack and the supply
+drop at the monitor pins, then scan shift, SLVT share and the spare cell report), then the whole
+sign-off of both configurations, and then the power at the sensor's pace and idle (`make
 paced-power`). It fails when any of them fails. `make handoff` alone writes the views for SoC
 integration into `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift`
-at the slow and the fast corner, the routed netlist, SPEF, the SDC of both modes and the pin
-order), checks them as an integrator uses them, and routes a stand-in monitor out of the keep-out
-at a top, as [Terceira-ENC integration](doc/integration.rst) describes.
+at the slow and the fast corner, the routed netlist, SPEF, the SDC of both modes for each grade and
+the pin order), checks them as an integrator uses them, and routes a stand-in monitor out of the
+keep-out at a top, as [Terceira-ENC integration](doc/integration.rst) describes. `make
+survivor-proofs` (about 16 minutes) and `make survivor-sweep` run the proofs and the abort sweep
+of the mutant survivors.
 
 ## Tools
 
