@@ -173,3 +173,39 @@ The change costs 17 registers and 21.6 um2 and saves 0.26 mW after the tree at 7
 and the leakage rises by 0.02 mW. The write port's input did not gain, since synthesis rebuilds the
 select into five gates from ``wr_ready`` to the occupied flag (AND, inverter, OA22, AO32, NAND)
 instead of keeping one multiplexer. Its budget still holds with margin at both grades.
+
+Closing at 769 ps
+-----------------
+
+The layout flow closes at 769 ps with release 1.4's settings and three changes to its scripts:
+
+- The layout mode gives ``scan_en`` the whole core cycle. Sign-off times ``scan_en`` only in
+  shift, with 4 ns of the tester's 10 ns, and the stream's budget of 350 ps that the layout mode
+  gave it before left 64 ps of misses on its tree after the clock tree at 769 ps. Repair spent
+  itself there, and the register classes missed by up to 25 ps after the tree in that run. With
+  the whole cycle every class met after the tree (+18.4 ps).
+- The routed repair keeps setup at its 25 ps margin while it repairs hold. Without the margin a
+  hold buffer on one end of the attention's layer-2 sums took its setup slack from +25.9 ps to
+  +5.9 ps.
+- The Vt swap's test for a broken batch allows a hold below zero to stay where it was, within
+  0.05 ps. The flow's sessions time several corners at once and read that same layer-2 end at
+  -1.6 to -1.8 ps of hold at FF, where sign-off reads the design's worst hold at FF at +9.0 ps and
+  a single-corner timer reads that end at +16.0 ps. The repair's setup margin keeps it from
+  padding the end, and one run's swap was refused when re-timing moved the figure by a few
+  thousandths of a ps.
+
+The views check held the four models to flat timing within 2 ps, and at ``wr_ready``'s hold the
+models came out 3.9 ps (SS) and 2.1 ps (FF) tighter. The models' writer times the inputs of one
+gate that carry the same signal as switching together, and release 1.5's select gates take
+``wr_ready`` on several inputs. Each model session now writes a reference with that off as well,
+and the check holds the model to its reference (record Views check).
+
+Failed on the way, and not kept
+-------------------------------
+
+- Standing the ``wr_ready`` input buffer beside its pin, on the guess that its 27 um port net made
+  the model's hold tighter, made the gap 4.8 ps instead of 3.9 ps. It was taken back.
+- The first routed run of the new RTL without the repair's setup margin ended at +5.9 ps of setup
+  in the flow's report (sign-off read +28.5 ps on the run after the margin went in).
+- No register was added for timing, so no class was moved or split, and the power budget of the
+  1.3 GHz goal went only to the stall copies and the closure.
