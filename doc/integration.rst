@@ -3,7 +3,7 @@ Terceira-ENC integration
 
 Terceira-ENC is the range-image feature encoder of the lidar SoC. It is one flat ASAP7 hard macro of
 226.8 by 113.4 um with ten SRAM macros inside. It takes pixels on an AXI4-Stream slave and writes
-result words through a valid/ready write port, both on the core clock ``clk`` (867 ps), and it is
+result words through a valid/ready write port, both on the core clock ``clk`` (867 ps or 769 ps), and it is
 configured over AHB-Lite on the fabric clock ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
 What the block does at its ports is specified in the Terceira-ENC interface.
 
@@ -23,6 +23,22 @@ below hold for it. Use release 1.4's netlist, SPEF, GDS and Liberty models with 
 clock tree has smaller leaf buffers, so the clock figures of the models moved, and its power fell.
 The figures below are those of the release 1.4 layout where this table gives them, and release
 1.2's elsewhere (views check and whole sign-off of the release 1.4 run).
+
+Release 1.5 is a new build on all layers that serves two grades from one layout: ``clk`` at
+867 ps (1.1534 GHz) or at 769 ps (1.3 GHz). Its function, pins, outline, keep-out, monitor route
+and supply pins are release 1.4's, and its abstract equals release 1.4's block by block, so it
+drops into the SoC in place of release 1.4 at either grade. Use release 1.5's netlist, SPEF, GDS
+and Liberty models with that abstract, and the SDC of the grade that your SoC variant runs. The
+models hold no period, so one set serves both grades. Every port budget is in nanoseconds and the
+same at both grades.
+
+Choose the grade by the clock that your variant supplies. The block is closed at 769 ps, so at
+1.1534 GHz it keeps about 98 ps more setup slack. On the bench workload it draws 43.35 mW at
+1.3 GHz against 38.98 mW at 1.1534 GHz (both at SS, estimates), and both stay within the block's
+budget of 45.45 mW. The sensor needs 110 cycles a pixel at 1.1534 GHz and the block takes 67, so
+the faster grade buys no throughput that the sensor can use: run the block at 1.3 GHz only where
+the variant's core clock domain runs there anyway. The figures of the release 1.5 layout that
+moved from release 1.4 are in the README (Release 1.5).
 
 .. list-table:: Figures of release 1.4 that moved
    :header-rows: 1
@@ -317,7 +333,7 @@ them so at the top (``set_clock_groups -asynchronous``), and time no path betwee
      - Reference register at SS
      - Reference register at FF
    * - ``clk``
-     - 867 ps
+     - 867 ps or 769 ps
      - 26 and 8 ps
      - 108.5 to 241.5 ps
      - 72.1 to 148.1 ps
@@ -397,7 +413,7 @@ budgets, and you must meet them on your side.
    * - Resets
      - ``rst_n``, ``hresetn`` in
      - none in func, ``clk`` and ``hclk`` in shift
-     - at most 867 to the first synchronizer flop, no hold check
+     - at most one core period (867 or 769) to the first synchronizer flop, no hold check
      - 4,000 and 0
 
 To time the block at the top, read the abstract and the model of the mode and corner, and apply the
@@ -470,7 +486,7 @@ running while a reset is low. You may assert the resets in any order.
      - Everything above. The parameter memory keeps its contents.
      - the longer of the two
 
-In functional mode the resets are timed as asynchronous inputs, bounded only to 867 ps from the pin
+In functional mode the resets are timed as asynchronous inputs, bounded only to one core period from the pin
 to the first synchronizer flop. If you synchronize a reset before the block's pin, the edge counts of
 the interface still count from the pin.
 
@@ -545,7 +561,7 @@ Clock crossings
 Every crossing between ``clk`` and ``hclk`` is inside the block. The request and acknowledge of a
 four-phase handshake each pass a two-flop synchronizer, and the data crosses only in hold registers
 that are stable while the synchronized request or acknowledge qualifies them. The constraints bound
-each path between the clocks to 867 ps and check no hold on them.
+each path between the clocks to one core period (867 or 769 ps) and check no hold on them.
 
 .. list-table:: Crossings (sign-off configuration)
    :header-rows: 1

@@ -6,7 +6,8 @@ azimuth steps arrives pixel by pixel on a 64-bit stream, eight INT8 features a p
 runs one 3x3 convolution from 8 to 32 channels, dilated 1 or 2 along azimuth with the seam
 circular, requantizes each result to 0..127 with a per-channel gate from channel attention, and
 writes four channels at a time to the feature buffer. It is one flat ASAP7 macro with ten SRAM
-macros, clocked at 1.1534 GHz, and it is configured over AHB-Lite on a 400 MHz fabric clock.
+macros, clocked at 1.1534 GHz or 1.3 GHz, and it is configured over AHB-Lite on a 400 MHz fabric
+clock.
 
 This page specifies the function, the order of work, the storage, the timing budgets and the
 floorplan. The ports, registers, framing and reset rules are in the Terceira-ENC interface. The
@@ -765,29 +766,32 @@ Budgets
    * - Item
      - Budget at the slow corner
    * - Period
-     - 867 ps with 26 ps setup and 8 ps hold uncertainty, 5% OCV. The SRAM views are typical only,
-       so SRAM delays get a further 10% and every figure that rests on them is an estimate.
+     - 769 ps (the layout closes at the 1.3 GHz grade; 867 ps at 1.1534 GHz) with 26 ps setup and
+       8 ps hold uncertainty, 5% OCV. The SRAM views are typical only, so SRAM delays get a further
+       10% and every figure that rests on them is an estimate.
    * - Bank multiplexer
      - 218 ps SRAM access plus 10%, a 7:1 multiplexer and up to 155 um of wire, about 575 ps
-       against 841 ps after uncertainty
+       against 743 ps after uncertainty
    * - Activation fan-out
      - one register copy a lane, so each bit drives eight multipliers
    * - Stall
-     - 867 ps less 26 ps uncertainty, about 90 ps clock to output of the ready register, about
-       50 ps of gate setup and up to 200 ps of earlier clock at the clock gates leaves about
-       500 ps, or about 475 ps after derate, for up to 240 um of buffered wire
+     - 769 ps less 26 ps uncertainty, about 90 ps clock to output of a ready copy, about 50 ps of
+       gate setup and up to 200 ps of earlier clock at the clock gates leaves about 400 ps, or about
+       383 ps after derate, for about 190 um of buffered wire from a copy to its region. A ready
+       copy samples ``wr_ready`` within the 313 ps that the port's 430 ps leaves, so the copies
+       stand within 100 um of the pin.
    * - Requantization
      - one 25 x 16 multiply a beam, split over R2 and R3 of five stages
    * - Throughput
      - 63 cycles a pixel at five lanes without stalls, 110 allowed
    * - Cells
-     - 38,581 synthesized at five lanes, 43,742 in the signed-off layout (taps and fill aside),
-       100,000 in the limits
+     - 39,037 synthesized at five lanes, 43,162 in the signed-off layout of release 1.5 (taps and
+       fill aside), 100,000 in the limits
    * - SLVT
      - at most 35% of cells
    * - Static IR drop
      - 2.5% per rail, with 1.2 mW for each 256x64, 2.0 mW for the 256x128 and 1.5 mW for each
-       128x64
+       128x64 at 1.1534 GHz, scaled by 867/769 at 1.3 GHz
 
 The port budgets are 350 ps on the stream, 430 ps on the write port and its ready, and 1.1 ns on
 AHB-Lite.
@@ -796,30 +800,38 @@ AHB-Lite.
 Power
 -----
 
-Power is judged at SS by sign-off's power check on the routed netlist, at two operating points.
-The bench workload runs 16 beams back to back, so the datapath never rests, and its power may be
-at most 40.9 mW. At the sensor's pace (128 beams, one pixel offered every 110 cycles, ``wr_ready``
-high, one revolution with its seam outputs) the datapath has no pass for about 40% of the cycles,
-and the power may be at most 35.65 mW. Both limits are 10% below release 1.3's figures on the same
-runs (45.45 and 39.62 mW).
+Power is judged at SS by sign-off's power check on the routed netlist. At 1.1534 GHz there are two
+operating points. The bench workload runs 16 beams back to back, so the datapath never rests, and
+its power may be at most 40.9 mW. At the sensor's pace (128 beams, one pixel offered every 110
+cycles, ``wr_ready`` high, one revolution with its seam outputs) the datapath has no pass for about
+40% of the cycles, and the power may be at most 35.65 mW. Both limits are 10% below release 1.3's
+figures on the same runs (45.45 and 39.62 mW). At 1.3 GHz the workload's power may be at most
+45.45 mW, release 1.3's figure at 1.1534 GHz, which the SoC's power plan keeps as the block's
+budget at either grade. The stated SRAM power scales with the clock, to 15.11 mW at 1.3 GHz.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run, release 1.4 at SS
-     - Power
+   * - Run, release 1.5 at SS
+     - 1.1534 GHz
+     - 1.3 GHz
    * - Workload
-     - 39.6 mW
+     - 38.98 mW
+     - 43.35 mW
    * - Sensor's pace
-     - 32.4 mW
+     - 31.92 mW
+     - not measured
    * - Enabled without a stream, and disabled
-     - 17.9 mW
+     - 17.80 mW
+     - not measured
 
 The SRAMs take most of it. Each view charges its energy on every clock edge, whatever the enables
 say, so every SRAM clock is gated per access, and the SRAMs' stated fixed power of 13.4 mW comes on
 top. The figures rest on the typical-only SRAM views, so they are estimates. The order of
 computation is that of release 1.3, so the minimum beam count, the partial-sum read-to-write
-distance and the attention deadline are unchanged.
+distance and the attention deadline are unchanged. An integrator who runs ``clk`` at 1.3 GHz
+pays about 4.4 mW more on the workload for 13% more cycles a second, of which the block needs
+none to keep up with the sensor (section Throughput).
 
 Verification
 ------------

@@ -209,3 +209,53 @@ Failed on the way, and not kept
   in the flow's report (sign-off read +28.5 ps on the run after the margin went in).
 - No register was added for timing, so no class was moved or split, and the power budget of the
   1.3 GHz goal went only to the stall copies and the closure.
+
+Release run
+-----------
+
+The release run (``make signoff`` on a clean checkout of 7bd6058, record Whole sign-off, release
+1.5 run) built the same layout as the development runs of the change, and both whole sign-offs
+ended with SIGNOFF PASS.
+
+.. list-table:: Release 1.5 at both grades, SS for setup and power, FF for hold
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 GHz (769 ps)
+     - 1.1534 GHz (867 ps)
+     - Goal or limit
+   * - Setup, ``func``
+     - +28.5 ps
+     - +126.5 ps
+     - at least 0
+   * - Hold, ``func`` and ``shift``
+     - +9.0 ps
+     - +9.0 ps
+     - at least 0
+   * - Power on the workload
+     - 43.35 mW
+     - 38.98 mW
+     - 45.45 and 40.9 mW
+   * - Power at the sensor's pace
+     - not measured
+     - 31.92 mW
+     - 35.65 mW
+   * - Leakage
+     - 1.70 mW
+     - 1.70 mW
+     -
+   * - Static drop, VDD and VSS
+     - 1.00%, 0.91%
+     - 0.90%, 0.82%
+     - 2.5%
+   * - ``wr_ready`` setup, stall reach
+     - +38.0 ps, +79.0 ps
+     - +136.0 ps, +177.0 ps
+     - at least 0
+
+The 1.3 GHz goal had 0.98 mW of room over the plan's estimate of release 1.4's netlist at 769 ps
+(44.47 mW). Measured, that netlist synthesized and routed at 769 ps drew 43.73 mW (baseline), and
+the release draws 43.35 mW, 2.10 mW under the goal, after the change saved 0.26 mW after the tree.
+The release layout has 418 hold buffers against release 1.4's 596. SLVT ends at 7.9% of the cells after the swap, against 2.7% in release 1.4,
+and leakage at 1.70 mW against 1.78. At 867 ps the same layout draws 38.98 mW against release
+1.4's 39.64.
