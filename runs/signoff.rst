@@ -531,6 +531,106 @@ their typical-only views. Sign-off's ``rtl`` check proved 9,287 of 10,244 regist
 and compared the rest over 64 random runs of 20,000 cycles; ``make eq`` proves the whole netlist.
 
 
+Release 1.5 run
+---------------
+
+Release 1.5 signs one layout off at two grades, 1.1534 GHz in the block's configuration and
+1.3 GHz in ``signoff/terceira_enc_1300.toml`` (record The 1.3 GHz speed grade). The release run
+is ``make signoff`` on a clean checkout of commit 7bd6058 with an empty build folder, which took
+105 minutes. It built the layout at 769 ps, wrote the hand-off views and passed the views
+check at both grades, the monitor trial and the abstract comparison with release 1.4, passed every
+own check at both grades, and ended both whole sign-offs as follows (the 1.3 GHz run's lines are
+those that differ in timing):
+
+.. code-block:: text
+
+   terceira_enc (867 ps):
+   PASS  bench        16 of 16 items passed, 159 s
+   PASS  slack        36 of 36 items passed, 172 s
+   PASS  drc          3 of 3 items passed, 701 s
+   PASS  power        4 of 4 items passed, 747 s
+   PASS  mutants      2 of 2 items passed, 800 s
+   PASS  gatesim      24 of 24 items passed, 802 s
+   PASS  ir           2 of 2 items passed, 828 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=67.3 synth_cells=39037 die_area_um2=25719 core_area_um2=24989
+     cell_area_um2=7505.3 wire_length_um=2.9908e+05 power_mw=38.984 period_ns=0.867
+     setup_slack_ns=0.12651 hold_slack_ns=0.009034 timed_endpoints=54903 exceptions=9
+     excepted_endpoints=706 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   terceira_enc_1300 (769 ps):
+   PASS  slack        36 of 36 items passed, 158 s
+   PASS  power        4 of 4 items passed, 663 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=43.346 period_ns=0.769 setup_slack_ns=0.028509 hold_slack_ns=0.009034
+     timed_endpoints=54903 exceptions=9 excepted_endpoints=706 max_delays_ns=0.769
+   SIGNOFF PASS terceira_enc_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+     faults
+
+The record check compared each configuration's figures with ``runs/signoff.csv``, which
+development runs of the same layout had written with ``--record``. The worst setup path at 769 ps
+at SS runs from the attention unit's shift value into requantization's rounding register (lane
+2), and the port registers' ``clk`` skew is 12.6 ps against 38.45 ps at 769 ps. Power at the
+sensor's pace then followed:
+
+.. code-block:: text
+
+   paced: PASS power 4 of 4 items passed, 966 s, goal power_mw: pass 31.915 (at most 35.65) (paced)
+   idle_enabled: PASS power 4 of 4 items passed, 469 s, measured 17.801 mW, no goal (paced-idle-enabled)
+   idle_disabled: PASS power 4 of 4 items passed, 482 s, measured 17.801 mW, no goal (paced-idle-disabled)
+
+On the same build both whole sign-offs ended with SIGNOFF PASS twice more, with ``--record`` and
+with ``--release``:
+
+.. code-block:: text
+
+   terceira_enc --record:   N/A   record       14 figures were written to runs/signoff.csv, not compared
+                            SIGNOFF PASS terceira_enc: 28 passed; not applicable: frozen, antenna,
+                              rebuilt, levels, faults, record
+   terceira_enc_1300 --record: N/A   record    14 figures were written to runs/signoff.csv, not compared
+                            SIGNOFF PASS terceira_enc_1300: 28 passed; not applicable: frozen,
+                              antenna, rebuilt, levels, faults, record
+   terceira_enc --release:  PASS  record       16 of 16 items passed, 0 s
+                            SIGNOFF PASS terceira_enc: 29 passed; not applicable: frozen, antenna,
+                              rebuilt, levels, faults
+   terceira_enc_1300 --release: PASS  record   16 of 16 items passed, 0 s
+                            SIGNOFF PASS terceira_enc_1300: 29 passed; not applicable: frozen,
+                              antenna, rebuilt, levels, faults
+
+The record runs wrote the figures that ``runs/signoff.csv`` already held, so the file is unchanged.
+Both release runs' reports give the verdict PASS with the release flag set and no check left out.
+
+What was not run or not judged: the drc check ran the deck on 56 of the die's 276 windows and did
+not judge 50,720 markers in rules that stock blocks also break, and paths, power and drop through
+the SRAMs rest on their typical-only views. The paced bench runs at 867 ps only, so power at the
+sensor's pace is not measured at 1.3 GHz.
+
+
+Rebuild of release 1.4
+----------------------
+
+During the work on release 1.5, release 1.4 was rebuilt on this machine from a clean checkout of
+8c09012 beside the project's, with ``make signoff`` and an empty build folder (81 minutes, beside
+other runs). Every own check passed, the views check, the monitor trial and the abstract
+comparison among them, and the power at the sensor's pace gave release 1.4's figures (32.433 mW,
+idle 17.855 mW). The whole sign-off failed only its lock check, since that commit does not hold
+the locked limits of the 1.3 GHz grade:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 65 locked files are missing or changed: signoff/terceira_enc_1300.limits.toml
+   figures: bench_cycles_per_pixel=67.3 synth_cells=38912 die_area_um2=25719 core_area_um2=24989
+     cell_area_um2=7556.1 wire_length_um=3.0021e+05 power_mw=39.637 period_ns=0.867
+     setup_slack_ns=0.030542 hold_slack_ns=0.008682 timed_endpoints=54944 exceptions=9
+     excepted_endpoints=706 max_delays_ns=0.867
+   SIGNOFF FAIL terceira_enc (not signed off): 28 passed; failed: lock; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+
+The figures equal those of the release 1.4 run.
+
+
 Rebuild of release 1.3
 ----------------------
 

@@ -169,10 +169,13 @@ change gives the stall room at the far regions and takes the port's pop off the 
      - 39.52 mW
 
 The change costs 17 registers and 21.6 um2 and saves 0.26 mW after the tree at 769 ps (0.24 mW at
-867 ps): the clock power falls by 0.27 mW with the 42 clock gates and the stall loads that left,
-and the leakage rises by 0.02 mW. The write port's input did not gain, since synthesis rebuilds the
-select into five gates from ``wr_ready`` to the occupied flag (AND, inverter, OA22, AO32, NAND)
-instead of keeping one multiplexer. Its budget still holds with margin at both grades.
+867 ps). At 769 ps the clock power falls by 0.27 mW and the sequential power by 0.13 mW with the 42
+clock gates and the stall loads that left, and the combinational power rises by 0.14 mW and the
+leakage by 0.02 mW. These figures after the tree come from a development layout that stood the
+``wr_ready`` input buffer beside its pin, which the release does not (see below). The write port's
+input did not gain, since synthesis rebuilds the select into three to five gates from
+``wr_ready`` to the level, read pointer and occupied flag instead of keeping one multiplexer. Its
+budget still holds at both grades.
 
 Closing at 769 ps
 -----------------

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the five-lane design at 867 ps. Setup is the worst slack at the slow
+Each row is one run of the five-lane design at 867 ps, and from release 1.5 at 769 ps where the
+row says so. Setup is the worst slack at the slow
 corner, hold the worst slack at the slow and the fast corner, in ps. Area is the standard cell
 area without taps, fill and macros, in um2. A dash marks a figure that the stage does not
 give.
@@ -300,10 +301,35 @@ Whole sign-off runs
      - -
      - 0
      - 7,704
+   * - Release 1.5 baseline: release 1.4's RTL synthesized, placed and repaired at 769 ps, then routed
+     - GDS
+     - +31.4 at 769 ps
+     - 0
+     - - / +8.3
+     - -
+     - 0
+     - -
+   * - Release 1.5 run, clean checkout of 7bd6058, SIGNOFF PASS at 769 ps and at 867 ps (also with --record and --release)
+     - GDS
+     - +28.5 at 769 ps, +126.5 at 867 ps
+     - 0
+     - +25.5 / +9.0
+     - -
+     - 0
+     - 7,505
+   * - Release 1.4 rebuilt from 8c09012, failing only lock
+     - GDS
+     - +30.5
+     - 0
+     - +25.6 / +8.7
+     - -
+     - 0
+     - 7,556
 
 The whole runs are described in the record Whole sign-off, the layout runs of the hold repair in
 the record Hold repair by class, and those of the monitor route in the record Monitor route. The
 run with ideal port drivers is described in the record Views check, Inputs with an ideal driver,
 and the runs of release 1.2 in the records Clock tree (Macro clock trunk), Pin freeze and Whole
 sign-off. The runs of change 1 are described in the records Change 1 and Change 1 taps and
-equivalence, and those of release 1.4 in the records Power recovery and Whole sign-off.
+equivalence, those of release 1.4 in the records Power recovery and Whole sign-off, and those of release 1.5
+in the records The 1.3 GHz speed grade and Whole sign-off.

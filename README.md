@@ -12,49 +12,169 @@ fabric clock. The block is built at five lanes: a weight-stationary array of 8 r
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.4 run: `make signoff` on a clean checkout of
-commit 8c09012 with an empty build folder, which built the layout from the RTL, wrote and checked
-the hand-off views, passed every project check and ended its whole sign-off with SIGNOFF PASS
-(record [Whole sign-off](runs/signoff.rst), release 1.4 run). The last column names the sign-off
-check or the make target of that run. The whole sign-off was then run on the same build with
-`--record` and with `--release` (Release 1.4 below). Paths and power through the SRAMs rest on
-their typical-only views, so those figures are estimates. Slack is in ps. At the ports, setup is
-given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are given apart.
+Every figure in the table comes from the release 1.5 run: `make signoff` on a clean checkout of
+commit 7bd6058 with an empty build folder, which built the layout from the RTL at 769 ps, wrote and
+checked the hand-off views at both grades, passed every project check at both grades and ended
+both whole sign-offs with SIGNOFF PASS (record [Whole sign-off](runs/signoff.rst), release 1.5
+run). The last column names the sign-off check or the make target of that run. Both whole
+sign-offs were then run on the same build with `--record` and with `--release` (Release 1.5
+below). Figures are given at 1.3 GHz (769 ps, `signoff/terceira_enc_1300.toml`) and then at
+1.1534 GHz (867 ps, `signoff/terceira_enc.toml`) where they differ. Paths and power through the
+SRAMs rest on their typical-only views, so those figures are estimates. Slack is in ps. At the
+ports, setup is given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are
+given apart.
 
 | Target (the specification's) | Result | Check |
 |---|---|---|
-| Core clock 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +30.5 (SS), +162.4 (TT), +222.3 (FF) in mode `func` (estimate) | sign-off `slack` |
-| Hold at SS, TT and FF | `func` +25.6, +15.4, +8.7; `shift` +25.6, +15.4, +8.7 | sign-off `slack` |
-| Fabric clock 400 MHz, asynchronous to the core clock | met in every mode and corner; six crossings listed, each through a synchronizer or qualified by one | sign-off `slack`, `crossings` |
-| Uncertainty: setup 26 ps core, 75 ps fabric; hold 8 ps | applied in both modes, included in every slack here | sign-off `sdc`, `slack` |
-| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +178.3 (SS), hold +16.9 (FF); `s_axis_tready`: setup +102.4 (SS), hold +95.8 (FF) | `make check-ports` |
-| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +46.5, hold +33.8; outputs: setup +102.2, hold +51.7 | `make check-ports` |
-| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +867.1, hold +19.0; outputs: setup +1,146.4, hold +47.2 | `make check-ports` |
-| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +243.1, hold +17.2; `scan_out`: setup +327.5, hold +45.8 | `make check-ports` |
-| Skew at the port registers | `clk` 10.4 ps (at most 43.35), `hclk` 3.1 ps (at most 125) at SS in mode `func` | sign-off `clocks` |
-| Modes: functional and scan shift at 100 MHz | `shift` setup +666.8 (SS), +734.6 (TT), +770.8 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
-| Full scan and clock gating | 10,232 of 10,232 flops on 8 chains (seven of 1,415 to 1,416 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 660 clock gates in the routed netlist, every one with `scan_en` as its test enable, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
-| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met: 539 clock-gate enables (11 of 11 macro gates) and 359 register data pins reached with no register between, 7,834 registers frozen, worst slack +71.2 ps at SS | `make check-stall` |
-| 110 cycles a pixel or fewer, sustained | 67.3 on the workload run: a short revolution with `wr_ready` low in bursts of 1 to 6 cycles between high runs of 1 to 24 (about 22% of cycles low), and `s_axis_tvalid` low for 1 to 6 cycles after 12% of pixels; output bit-exact | sign-off `bench`, goal `bench_cycles_per_pixel` |
-| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.2 cycles a pixel) and four (74.5) | `make lanes` (CI) |
-| About 50,000 placed cells, ten SRAM macros | 43,841 placed cells: 43,181 of the design and 660 spares (1.5%); 38,912 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
-| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.65% from the netlist, 58.1% routed (the spares take 0.35 points of it) | sign-off `goals`, `make final-check` |
+| Core clock 1.3 GHz (769 ps) and 1.1534 GHz (867 ps) at SS, 0.63 V, 100 C, 5% OCV | at 769 ps setup +28.5 (SS), +124.1 (TT), +168.8 (FF) in mode `func`; at 867 ps +126.5, +222.1, +266.8 (estimate) | sign-off `slack` |
+| Hold at SS, TT and FF | `func` +25.5, +15.0, +9.0; `shift` the same, at both grades | sign-off `slack` |
+| Fabric clock 400 MHz, asynchronous to the core clock | met in every mode and corner at both grades; six crossings listed, each through a synchronizer or qualified by one | sign-off `slack`, `crossings` |
+| Uncertainty: setup 26 ps core, 75 ps fabric; hold 8 ps | applied in both modes at both grades, included in every slack here | sign-off `sdc`, `slack` |
+| Stream input delay 350 ps (`s_axis_*` in, `s_axis_tready` out) | inputs: setup +129.7 at 769 ps and +227.7 at 867 ps, hold +21.9; `s_axis_tready`: setup +106.5 and +204.5, hold +105.3 | `make check-ports` |
+| Write port and its ready 430 ps (`wr_ready` in; `wr_valid`, `wr_addr`, `wr_data` out) | input: setup +38.0 and +136.0, hold +27.2; outputs: setup +90.2 and +188.2, hold +55.4 | `make check-ports` |
+| AHB-Lite delays 1.1 ns (inputs; `hrdata`, `hreadyout`, `hresp` out) | inputs: setup +832.2, hold +21.8; outputs: setup +1,145.3, hold +48.2, at both grades | `make check-ports` |
+| Scan ports in mode `func` (the project's budget of 350 ps, no budget in the specification) | `scan_in`: setup +133.4 and +231.4, hold +18.1; `scan_out`: setup +165.6 and +263.6, hold +41.6 | `make check-ports` |
+| Skew at the port registers | `clk` 12.6 ps (at most 38.45 at 769 ps, 43.35 at 867 ps), `hclk` 3.9 ps (at most 125) at SS in mode `func` | sign-off `clocks` |
+| Modes: functional and scan shift at 100 MHz | `shift` setup +510.0 (SS), +598.9 (TT), +649.8 (FF), hold as above; all eight chains shift a pattern through the routed netlist | sign-off `slack`, `make check-scan-shift` |
+| Full scan and clock gating | 10,249 of 10,249 flops on 8 chains (seven of 1,417 to 1,418 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 618 clock gates in the routed netlist, every one with `scan_en` as its test enable, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
+| Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met from every one of 18 copies in 9 regions: 313 clock-gate enables (11 of 11 macro gates) and 152 register data pins reached with no register between, 7,843 registers frozen, worst slack +79.0 at 769 ps and +177.0 at 867 ps at SS; the 9 ready copies within 100 um of the `wr_ready` pin | `make check-stall`, `make final-check` |
+| 110 cycles a pixel or fewer, sustained | 67.3 on the workload run at both grades: a short revolution with `wr_ready` low in bursts of 1 to 6 cycles between high runs of 1 to 24 (about 22% of cycles low), and `s_axis_tvalid` low for 1 to 6 cycles after 12% of pixels; output bit-exact | sign-off `bench`, goal `bench_cycles_per_pixel` |
+| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.1 cycles a pixel) and four (74.5) | `make lanes` (CI) |
+| About 50,000 placed cells, ten SRAM macros | 43,162 placed cells: 42,502 of the design and 660 spares (1.5%); 39,037 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
+| 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.67% from the netlist | sign-off `goals`, `make final-check` |
 | Keep-out 15 x 15 um at 40% of the width from the west edge, no cells, M1 to M4 blocked | met, with M5 blocked as well; the abstract leaves M1 to M5 open there for the monitor | `make final-check`, `make handoff` |
-| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.37% on VDD and 0.32% on VSS, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
+| Monitor connections (the specification's assumptions: 16 M5 wires out, supply from the block, 1 mW) | M5 route of 24 tracks from the keep-out to the north edge, clear of the block's shapes and open in the abstract; ten M5 strap pins of VDD and VSS over the keep-out; drop at those pins with 1 mW drawn 0.41% on VDD and 0.36% on VSS at 769 ps, within the block's 2.0% share (estimate); a stand-in monitor routes out at the top with no violation | `make final-check`, `make handoff` (views check, monitor trial), `make check-monitor-supply` |
 | Edges: stream west, write port east, AHB-Lite and both clocks south | 233 ports on their edges | `make final-check` |
 | Layers: signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | sign-off `routing`, `make final-check` |
-| SLVT at most 35% of cells | 2.7% of the design's cells (1,166 of 43,181) after the swap of SLVT cells with slack to LVT; 2.7% with the spares, none of which is SLVT | `make check-slvt-share` |
-| Static IR drop within 2.5% per rail, with the stated SRAM power | VDD 0.91%, VSS 0.83% (estimate) | sign-off `ir` |
-| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF; the four models lie within 0.67 ps of the router's flat timing, and against OpenSTA's are looser by at most 0.36 ps and tighter by up to 14.6 ps in hold (`hwdata`); every input of the four models holds with an ideal driver, the worst by +8.85 ps (`scan_in[7]` at FF); the abstract equals release 1.3's block by block | `make handoff`, `make abstract-compare` |
-| No control output unknown after reset | met | `make check-reset-x` |
-| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 50,179 markers in 14 rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
+| SLVT at most 35% of cells | 7.9% of the design's cells (3,374 of 42,502) after the swap of SLVT cells with slack to LVT; 7.8% with the spares, none of which is SLVT | `make check-slvt-share` |
+| Static IR drop within 2.5% per rail, with the stated SRAM power (scaled by 867/769 at 1.3 GHz) | VDD 1.00%, VSS 0.91% at 769 ps; 0.90% and 0.82% at 867 ps (estimate) | sign-off `ir` |
+| Hand-off: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC for each grade, pin order | written and checked, with Liberty of modes `func` and `shift` at SS and FF and the SDC of both modes at each grade; the views check passed at both grades, with each model held to a reference written with joint-input timing off; the abstract equals release 1.4's block by block | `make handoff`, `make abstract-compare` |
+| No control output unknown after reset | met at both periods | `make check-reset-x` |
+| DRC and LVS | no DRC marker in the judged rules (the deck ran on 56 of 276 windows; 50,720 markers in rules that stock blocks break were not judged); LVS without opens, shorts or missing labels | sign-off `drc`, `lvs` |
 | Equivalence | netlist proved equal to the RTL | `make eq`, sign-off `equiv`, `rtl` |
-| Coverage and mutants at the bars | 99.51% lines, 97.34% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
-| Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each | sign-off `gatesim` |
+| Coverage and mutants at the bars | 99.51% lines, 98.67% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
+| Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each, at both grades | sign-off `gatesim` |
 
-Power at SS is 39.6 mW on the workload run (goal 40.9), 32.4 mW at the sensor's pace (goal
-35.65) and 17.9 mW enabled without a stream or disabled (estimates, sign-off `power` in the
-block's configuration and in the paced one).
+Power at SS on the workload run is 43.35 mW at 1.3 GHz (goal 45.45) and 38.98 mW at 1.1534 GHz
+(goal 40.9); at 1.1534 GHz it is 31.92 mW at the sensor's pace (goal 35.65) and 17.80 mW enabled
+without a stream or disabled (estimates, sign-off `power` in both configurations and in the paced
+one).
+
+## Release 1.5
+
+Release 1.5 is commit 7bd6058. It is one new build on all layers, one netlist, GDS and abstract,
+signed off at two grades: 1.1534 GHz (867 ps) in the block's configuration
+`signoff/terceira_enc.toml`, whose limits and goals are release 1.4's, and 1.3 GHz (769 ps) in
+`signoff/terceira_enc_1300.toml`, which includes the 1.3 GHz grade's locked limits and names a
+design file of its own (`design_1300.json`, `clk` at 0.769 ns), so that sign-off runs the bench,
+the gate-level runs and the power at 769 ps. The SoC picks the grade by the clock that it
+supplies. Function, outline, keep-out, monitor route, supply pins and every pin are release
+1.4's, and the abstract equals release 1.4's block by block, so the block drops in at either
+grade.
+
+One SDC serves both grades: the core period and the one-period bounds on the crossings and the
+reset inputs follow `CORE_PERIOD_PS`, which each configuration's modes set (867 or 769), and the
+layout flow closes at 769 ps. Synthesis keeps release 1.4's settings. Release 1.4's RTL,
+synthesized, placed and repaired at 769 ps, closed every class of path at placement, so no class
+took a register (record [The 1.3 GHz speed grade](runs/speed_grade.rst)). The RTL changes only at
+the write port and the stall (Terceira-ENC specification, Stall):
+
+- the output FIFO's level, read pointer and occupied flag have their next values for a pop and
+  for none formed from registers, and `wr_ready` selects between them, with the pop on the raw
+  `wr_ready`;
+- the almost-full flag is registered from the level and the push, without the pop, and it and
+  the ready register are copied for each of nine regions, the ready copies within 100 um of the
+  `wr_ready` pin; each region's stall is one gate and the last input of its enables, with the
+  same one-cycle latency;
+- the registers behind the unit clock gates no longer hold on the stall themselves.
+
+Signed off:
+
+- `make signoff` on a clean checkout of 7bd6058 with an empty build folder (105 minutes)
+  built the block from the RTL, wrote and checked the hand-off views at both grades, held the
+  abstract to release 1.4's, ran every own check at both grades, and ended both whole sign-offs
+  with SIGNOFF PASS (29 checks passed at 867 ps, 29 at 769 ps; frozen, antenna, rebuilt,
+  levels and faults not applicable). It then measured the power at the sensor's pace.
+- On the same build both whole sign-offs ended with SIGNOFF PASS with `--record` and with
+  `--release` (record [Whole sign-off](runs/signoff.rst), release 1.5 run).
+- CI (`bash .ci/run` in a fresh clone with an empty HOME) passed 18 of 18 steps on 7bd6058. The
+  commits after it change only the README, `doc/` and `runs/`.
+
+Release 1.4's review findings:
+
+- The interface gives the longest time that `s_axis_tready` stays low at each cause and the
+  pixels that the stem block holds at the sensor's pace (three at either grade), derived in the
+  specification (Stream waits), and the paced bench holds every low stretch to the bound of a pass
+  reading the pixel's bank.
+- The registers behind the unit clock gates lost their own stall terms, and branch coverage is
+  back at 98.67%.
+- `make paced-power` judges the paced run against its goal and shows the idle runs as
+  measurements.
+- The mutant survivors of the new draws have proofs or stay listed with their reasons (Status).
+
+### Targets of this release
+
+| Target | Result | Check |
+|---|---|---|
+| 1.3 GHz: SIGNOFF PASS of `signoff/terceira_enc_1300.toml`, setup at SS with 5% OCV at 769 ps and hold at FF in both modes, port budgets, skew, IR drop and every other check | SIGNOFF PASS (29 passed); setup +28.5 (SS), +124.1 (TT), +168.8 (FF) in `func`; hold +25.5, +15.0, +9.0; port skew `clk` 12.6 ps (at most 38.45); IR drop VDD 1.00%, VSS 0.91% (estimate) | sign-off in `signoff/terceira_enc_1300.toml` |
+| The project's own checks at 769 ps: ports, stall reach, clock slew, SLVT share, scan shift | stream inputs +129.7, `s_axis_tready` +106.5, `wr_ready` +38.0, write outputs +90.2 ps at SS, holds from +21.9 (FF); stall reach +79.0 ps from the worst of 18 copies; clock slew 21.0 ps at TT; SLVT 7.9%; all eight chains shift | `make check-ports`, `check-stall`, sign-off `clocks`, `make check-slvt-share`, `check-scan-shift` |
+| Power on the workload at SS at 1.3 GHz at most 45.45 mW | 43.35 mW | sign-off `power`, goal `power_mw` of `signoff/terceira_enc_1300.toml` |
+| 1.1534 GHz: SIGNOFF PASS of `signoff/terceira_enc.toml` on the same layout, with its goals of 40.9 mW on the workload and 35.65 mW at the sensor's pace | SIGNOFF PASS (29 passed); setup +126.5 ps at SS, hold +9.0 ps at FF; 38.98 mW on the workload, 31.92 mW at the sensor's pace, 17.80 mW enabled without a stream or disabled | sign-off in `signoff/terceira_enc.toml`, `make paced-power` |
+| Function bit-exact with the model at three, four and five lanes; the locked testbench on the RTL, the synthesized and the routed netlist at both grades | 12 runs pass on the RTL and, from four start states each, on both netlists, in both configurations; lanes 3 and 4 pass at both periods | sign-off `bench`, `gatesim`; `make lanes` |
+| Throughput on the workload at most 68.6 cycles a pixel | 67.3 at both grades | sign-off `bench` |
+| Outline, keep-out, monitor route, supply pins and every pin at its release 1.4 place; the abstract equal to release 1.4's block by block | 233 ports at their fixed places; 235 pins and 51 obstruction shapes equal to release 1.4's abstract | `make final-check`, `make abstract-compare` |
+| At most 337 um2 more synthesized cell area than release 1.4 (the floorplan band of 53% plus or minus one point) | 6,280.6 um2 against 6,274.8 (+5.8 um2), 52.67% from the netlist | `make final-check` |
+| 660 spare cells in their clusters, every row point within 20 um of one | 660 in 33 clusters, every row point within 18.84 um | `make spare-report` |
+| Coverage and mutants with `--release` | 99.51% lines, 98.67% branches; 29 of 30 and 18 of 20 mutants caught | sign-off `coverage`, `mutants` |
+| Mutant survivors 96, 98 and 100: a directed test or a complete proof | on release 1.5's RTL the draws leave survivors 12, 98, 100 and 97 (release 1.4's 96); 98, 100 and 97 are settled by proofs, 98 and 100 under the slave's beam and step limits; 12 is not equivalent and stays open | `make survivor-proofs`, `make survivor-sweep`, `signoff/pending` |
+| Hand-off views: one GDS, LEF, netlist, SPEF and pin order, Liberty of both modes at SS and FF, an SDC for each grade; the views check at both grades and the monitor trial | written; views check passed at 867 and 769 ps, each model held to a reference written with joint-input timing off; monitor trial passed | `make handoff` |
+
+### Figures that moved from release 1.4
+
+Release 1.4's figures are those of its release run (commit 8c09012), and release 1.5's those of
+its release run (commit 7bd6058), at 867 ps unless the row says 769 ps. Paths and power through
+the SRAMs rest on their typical-only views, so those figures are estimates.
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Core period that the layout closes at | 867 ps | 769 ps |
+| Power on the workload at SS | 39.64 mW | 38.98 mW; 43.35 mW at 769 ps |
+| Power at the sensor's pace at SS (paced run) | 32.43 mW | 31.92 mW |
+| Power enabled without a stream, and disabled | 17.85 mW | 17.80 mW |
+| Leakage at SS on the workload | 1.78 mW | 1.70 mW |
+| Setup at SS, TT and FF in `func` | +30.5, +162.4, +222.3 ps | +126.5, +222.1, +266.8 ps; +28.5, +124.1, +168.8 ps at 769 ps |
+| Hold at SS, TT and FF | +25.6, +15.4, +8.7 ps | +25.5, +15.0, +9.0 ps |
+| Registers, synthesized cells, cell area | 10,232, 38,912, 6,274.8 um2 | 10,249, 39,037, 6,280.6 um2 |
+| Clock gates in the routed netlist | 660 | 618 |
+| Hold buffers | 596 | 418 |
+| Placed cells, the 660 spares among them | 43,841 | 43,162 |
+| SLVT share of the design's cells | 2.7% | 7.9% |
+| Register skew at SS, largest clock slew at TT | 27.7 ps, 22.2 ps | 27.2 ps, 21.0 ps |
+| Port register skew at SS, `clk` and `hclk` | 10.4 and 3.1 ps | 12.6 and 3.9 ps |
+| Wire length | 300,213 um | 299,075 um |
+| Timed and excepted endpoints | 54,944 and 706 | 54,903 and 706 |
+| Utilization from the netlist | 52.65% | 52.67% |
+| Stall reach | one ready register: 359 register data pins, 539 gate enables, 7,834 registers frozen, +71.2 ps | 18 copies in 9 regions: 152, 313, 7,843, +177.0 ps (+79.0 ps at 769 ps) |
+| Port slack at SS, `wr_ready` in and write outputs, setup | +46.5, +102.2 ps | +136.0, +188.2 ps (+38.0, +90.2 ps at 769 ps) |
+| Branch coverage | 97.34% | 98.67% |
+| Static drop at SS, VDD and VSS | 0.91%, 0.83% | 0.90%, 0.82% (1.00%, 0.91% at 769 ps) |
+
+### Rebuilding release 1.4
+
+Release 1.4 rebuilds from its commit, 8c09012, in a clean checkout of its own beside this one:
+
+```
+git worktree add ../terceira-1.4 8c09012
+cd ../terceira-1.4
+make signoff
+```
+
+A clean checkout of 8c09012 was built so on this machine during the work on release 1.5 (81
+minutes, beside other runs). Every own check passed, and the whole sign-off failed only its
+`lock` check (28 checks passed), since that commit does not hold the locked limits of the 1.3 GHz
+grade. It gave the figures of the release 1.4 run: 39.637 mW, setup +30.5 ps at SS and hold
++8.7 ps at FF, 38,912 synthesized cells, and 32.433 mW at the sensor's pace. Releases 1.3 and 1.2
+rebuild from their own commits as Release 1.4 below says.
 
 ## Release 1.4
 
@@ -510,8 +630,9 @@ The design is signed off at release 1.5, at both grades. Known weaknesses:
   check-reset-x` simulates a copy of it in the build folder with that one line set from
   `CORE_PERIOD_PS`.
 - The write port's ready input reaches the FIFO's level, read pointer and occupied flag through
-  five gates in the netlist, not the one multiplexer of the RTL, since synthesis restructures the
-  select. The port's setup budget is met with margin at both grades (`make check-ports`).
+  three to five gates in the netlist, not the one multiplexer of the RTL, since synthesis
+  restructures the select, and the input's setup slack at 769 ps (+38.0 ps) is no better than
+  the baseline's (+42.9 ps). The budget is met at both grades (`make check-ports`).
 - The flow's repair and Vt swap sessions time several corners at once and read one end of the
   attention's layer-2 sums at about -2 ps of hold at FF, where sign-off, one corner a session,
   reads it positive. The routed repair keeps setup at its 25 ps margin and leaves that end, and
