@@ -1,5 +1,4 @@
 # Abstract of release 1.4 (commit 8c09012), written by its make handoff; make abstract-compare holds the block's abstract to it
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
