@@ -98,7 +98,9 @@ Signed off:
 - On the same build both whole sign-offs ended with SIGNOFF PASS with `--record` and with
   `--release` (record [Whole sign-off](runs/signoff.rst), release 1.5 run).
 - CI (`bash .ci/run` in a fresh clone with an empty HOME) passed 18 of 18 steps on 7bd6058. The
-  commits after it change only the README, `doc/` and `runs/`.
+  commits after it change only the README, `doc/` and `runs/`, and drop one comment line (the
+  writer's name) from the reference abstract `tests/abstract/release_1.4.lef`, which leaves
+  `make abstract-compare` as it was.
 
 Release 1.4's review findings:
 
