@@ -39,7 +39,7 @@ given apart.
 | Full scan and clock gating | 10,249 of 10,249 flops on 8 chains (seven of 1,417 to 1,418 on `clk`, one of 324 on `hclk`), and 33 spare flops off the chains; 618 clock gates in the routed netlist, every one with `scan_en` as its test enable, and 33 spare clock gates | `make check-scan-shift`, `make final-check` |
 | Stall: one cycle from the registered write-port ready to every datapath register and clock-gate enable | met from every one of 18 copies in 9 regions: 313 clock-gate enables (11 of 11 macro gates) and 152 register data pins reached with no register between, 7,843 registers frozen, worst slack +79.0 at 769 ps and +177.0 at 867 ps at SS; the 9 ready copies within 100 um of the `wr_ready` pin | `make check-stall`, `make final-check` |
 | 110 cycles a pixel or fewer, sustained | 67.3 on the workload run at both grades: a short revolution with `wr_ready` low in bursts of 1 to 6 cycles between high runs of 1 to 24 (about 22% of cycles low), and `s_axis_tvalid` low for 1 to 6 cycles after 12% of pixels; output bit-exact | sign-off `bench`, goal `bench_cycles_per_pixel` |
-| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.1 cycles a pixel) and four (74.5) | `make lanes` (CI) |
+| Lanes 3 to 5, planned 4 | five lanes; the workload also passes at three (101.1 cycles a pixel at 769 ps, 101.2 at 867 ps) and four (74.5) | `make lanes` (CI) |
 | About 50,000 placed cells, ten SRAM macros | 43,162 placed cells: 42,502 of the design and 660 spares (1.5%); 39,037 synthesized; seven 256x64, two 128x64 and one 256x128 macros | sign-off `size`, `macros`, `make spare-report` |
 | 2:1 outline at 53%, fixed at RTL freeze | die 226.8 x 113.4 um (25,719 um2, goal 25,718 to 25,720), 52.67% from the netlist | sign-off `goals`, `make final-check` |
 | Keep-out 15 x 15 um at 40% of the width from the west edge, no cells, M1 to M4 blocked | met, with M5 blocked as well; the abstract leaves M1 to M5 open there for the monitor | `make final-check`, `make handoff` |
