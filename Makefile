@@ -3,8 +3,12 @@
 LANES ?= 5
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/terceira_enc.toml
-CONFIG_1300 := signoff/terceira_enc_1300.toml
+
+# Outline (OUTLINE=wide or square) and its sign-off configurations
+include flow/outline.mk
+CONFIG := signoff/$(OUTLINE_STEM).toml
+CONFIG_1300 := signoff/$(OUTLINE_STEM)_1300.toml
+SIGNOFF_OUT = $(OUTLINE_DIR)/signoff
 
 # Core period (ps) that synthesis and layout close at, the 1.3 GHz grade's.
 # The checks of the 1.1534 GHz grade set 867.
@@ -18,7 +22,8 @@ help:
 	@echo "make macro-models   test of the own macro simulation models"
 	@echo "make lanes          workload run at three and four lanes"
 	@echo "make fifo-bound     output FIFO bound, on the RTL and on a copy that must overflow"
-	@echo "make grade-config   the 1.3 GHz configuration against the block's"
+	@echo "make grade-config   the 1.3 GHz and the square outline's configurations against the block's"
+	@echo "                    (OUTLINE=square selects the square outline for every layout target)"
 	@echo "make bench          sign-off's lock, design and bench checks"
 	@echo "make function       coverage and mutants"
 	@echo "make synth          synthesis at LANES=$(LANES)"
@@ -46,8 +51,8 @@ help:
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
-	@echo "make signoff        the block from the RTL to GDS, the own checks at both grades, both whole sign-offs"
-	@echo "                    and the power at the sensor's pace"
+	@echo "make signoff        both outlines from the RTL to GDS, the own checks of each at both grades, the four"
+	@echo "                    whole sign-offs and the power at the sensor's pace"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -75,9 +80,12 @@ lanes:
 fifo-bound:
 	bash tests/run_fifo_bound.sh
 
-# Keep the 1.3 GHz configuration's layout, modes, macros and crossings those of the block's
+# Keep the 1.3 GHz configuration's layout, modes, macros and crossings those of the block's,
+# and each square configuration's those of the block's at its grade but for its layout files
 grade-config:
-	$(PYTHON) scripts/check_config.py $(CONFIG) $(CONFIG_1300) --own include,design,goal
+	$(PYTHON) scripts/check_config.py signoff/terceira_enc.toml signoff/terceira_enc_1300.toml --own include,design,goal
+	$(PYTHON) scripts/check_config.py signoff/terceira_enc.toml signoff/terceira_enc_sq.toml --own include --own-vars final
+	$(PYTHON) scripts/check_config.py signoff/terceira_enc_1300.toml signoff/terceira_enc_sq_1300.toml --own include --own-vars final
 
 # Sign-off groups used while working
 bench:
@@ -87,8 +95,8 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/function
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/place.def --out build/signoff/early
-	$(SIGNOFF) run $(CONFIG_1300) --early build/flow/place.def --out build/signoff/early-1300
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_BUILD)/place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG_1300) --early $(LAYOUT_BUILD)/place.def --out $(SIGNOFF_OUT)/early-1300
 
 # Constraints, macros and supplies of the placed design, in every mode
 place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
@@ -106,27 +114,53 @@ place-audit: $(LAYOUT_BUILD)/place.def flow/place_audit.tcl
 FINAL_CHECK_DEF ?= $(LAYOUT_FINAL)/6_final.def
 
 final-check: final
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_CHECK_DEF) --config $(LAYOUT_SETTINGS) \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_CHECK_DEF) --config $(LAYOUT_SETTINGS) --outline $(LAYOUT_OUTLINE) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
-# The block from the RTL to GDS, the own checks at both grades, both whole
-# sign-offs and the power at the sensor's pace
+# One outline from the netlist to GDS with its own checks at both grades
+# The block's abstract is held to release 1.4's. The square's monitor
+# interface is held to the block's abstract.
 GRADE_PERIODS = 769 867
+OUTLINE_CHECKS_wide = abstract-compare
+OUTLINE_CHECKS_square = monitor-interface
 
-signoff: synth eq final final-timing routed-picture spare-picture hold-classes clock-arrival
+.PHONY: signoff-outline
+
+signoff-outline: final final-timing routed-picture spare-picture hold-classes clock-arrival
 	status=0; \
-	for target in handoff abstract-compare; do \
-	  $(MAKE) --no-print-directory --keep-going $$target || { echo "signoff: $$target FAIL"; status=1; }; \
+	for target in handoff $(OUTLINE_CHECKS_$(OUTLINE)) place-audit place-check final-check checks; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $(OUTLINE) $$target FAIL"; status=1; }; \
+	done; \
+	echo "signoff: $(OUTLINE) outline $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Both outlines from the RTL to GDS, the own checks of each at both grades,
+# the four whole sign-offs and the power at the sensor's pace
+# The two layouts and their checks run side by side, each with its outline's
+# threads. The whole sign-offs run one at a time.
+SIGNOFF_CONFIGS = terceira_enc:build/signoff/full terceira_enc_1300:build/signoff/full-1300 \
+  terceira_enc_sq:build/square/signoff/full terceira_enc_sq_1300:build/square/signoff/full-1300
+
+signoff: synth eq
+	mkdir -p build/square
+	status=0; \
+	for outline in $(OUTLINE_NAMES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline > build/signoff_$$outline.log 2>&1 & \
+	  echo $$! > build/signoff_$$outline.pid; \
 	done; \
 	for period in $(GRADE_PERIODS); do \
 	  for target in fifo-bound lanes core-regs-test; do \
 	    CORE_PERIOD_PS=$$period $(MAKE) --no-print-directory $$target || { echo "signoff: $$target at $$period ps FAIL"; status=1; }; \
 	  done; \
 	done; \
-	for target in place-audit place-check final-check checks; do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAIL"; status=1; }; \
+	for outline in $(OUTLINE_NAMES); do \
+	  wait $$(cat build/signoff_$$outline.pid) || status=1; \
+	  grep "^signoff:" build/signoff_$$outline.log || { tail -20 build/signoff_$$outline.log; status=1; }; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
-	$(SIGNOFF) run $(CONFIG_1300) --out build/signoff/full-1300 || status=1; \
-	$(MAKE) --no-print-directory paced-power || status=1; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$${entry%%:*}.toml --out $${entry#*:} || status=1; \
+	done; \
+	for outline in $(OUTLINE_NAMES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline paced-power || status=1; \
+	done; \
 	exit $$status

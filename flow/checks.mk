@@ -1,8 +1,9 @@
 # Terceira-ENC checks outside the sign-off command
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
-LAYOUT_BUILD ?= $(CHECKS_ROOT)/build/flow
+include $(CHECKS_ROOT)/flow/outline.mk
+CHECKS_BUILD ?= $(CHECKS_ROOT)/$(OUTLINE_DIR)/checks
+LAYOUT_BUILD ?= $(CHECKS_ROOT)/$(OUTLINE_DIR)/flow
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 STA ?= sta
@@ -43,7 +44,7 @@ check-slvt-share:
 # Spare cell clusters, their reach over the rows and their isolation
 # With a list of used spares the report goes beside the list, so that the
 # release's own report stays as it is.
-SPARE_REPORT ?= $(if $(SPARES_USED),$(dir $(abspath $(SPARES_USED)))spare_cells.rst,$(CHECKS_ROOT)/runs/spare_cells.rst)
+SPARE_REPORT ?= $(if $(SPARES_USED),$(dir $(abspath $(SPARES_USED)))spare_cells.rst,$(CHECKS_ROOT)/runs/spare_cells$(OUTLINE_SUFFIX).rst)
 
 spare-report:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/spare_cells.py --def $(CHECKS_DEF) --config $(CHECKS_ROOT)/flow/config.mk \
@@ -124,7 +125,7 @@ clock-arrival:
 # Supply drop at the monitor pins with the monitor's load, at the slow corner
 # The supply, the drop limit and the macros' power are the specification's,
 # read from the grade's locked limits.
-MONITOR_LIMITS = $(CHECKS_ROOT)/signoff/$(if $(filter 769,$(GRADE)),terceira_enc_1300,terceira_enc).limits.toml
+MONITOR_LIMITS = $(CHECKS_ROOT)/signoff/$(OUTLINE_STEM)$(if $(filter 769,$(GRADE)),_1300).limits.toml
 MONITOR_LOAD_MW ?= 1.0
 # The block's drops and the monitor's own add, so the block keeps 2.0% at the
 # monitor pins and leaves 0.5% of the 2.5% to the monitor's grid.

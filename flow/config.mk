@@ -34,15 +34,14 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# The floorplan hook replaces this first outline by an exact 2:1 die at the
-# same utilization, computed from the netlist's cell area.
+# The floorplan hook replaces this first outline by the outline's exact die
+# at the same utilization. The outline's own settings give its aspect, die
+# height, pins and strap phase.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
-# Outline fixed at RTL freeze: 226.8 by 113.4 um die, 224.64 by 111.24 um
-# core, computed from 6,356 um2 of synthesized cells and 6,882 um2 of macros
-# at 53%
-export FROZEN_DIE_HEIGHT = 113.4
+export OUTLINE ?= wide
+include $(FLOW_SETTINGS_DIR)/outline_$(OUTLINE).mk
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

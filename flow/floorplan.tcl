@@ -20,12 +20,15 @@ foreach inst [$block getInsts] {
 utl::report [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # Size the outline
-# The die is exactly twice as wide as high. The core is inset by a margin of
-# whole rows, which keeps the core width a whole number of sites.
+# The die is exactly the outline's aspect times as wide as high. The core is
+# inset by a margin of whole rows, which keeps the core width a whole number
+# of sites.
 set utilization 0.53
+set aspect $::env(OUTLINE_ASPECT)
 set margin [expr {4 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+set die_height [expr {($aspect + 1.0) * $margin / $aspect
+  + sqrt(pow(($aspect + 1.0) * $margin, 2) - $aspect * (4.0 * $margin * $margin - $core_target)) / $aspect}]
 
 # Keep the outline fixed at RTL freeze
 # From the freeze on, the die height comes from the settings, so the outline
@@ -35,7 +38,7 @@ if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
 }
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {2.0 * $die_height}]
+set die_width [expr {$aspect * $die_height}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 utl::report [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   $die_width $die_height $core_width $core_height \
@@ -178,11 +181,13 @@ set band_y1 [expr {$core_y1 + $bank_height + $halo_y}]
 set band_y2 [expr {$core_y2 - $bank_height - $clock_strip - $halo_y}]
 
 # Place the partial-sum regfiles
-# One above and one below the keep-out band, just east of it, pins east toward
-# the array.
+# One above and one below the keep-out band, pins east toward the array, just
+# east of the keep-out or of the banks' halos where the north banks reach
+# further east than the keep-out.
 set regfiles [macros_of fakeregfile_128x64]
 lassign [macro_size [lindex $regfiles 0]] regfile_width regfile_height
-set regfile_x [expr {$keepout_x2 + $halo_x}]
+set banks_x2 [expr {$core_x1 + ($top_count - 1) * $column_pitch + $bank_width + $halo_x}]
+set regfile_x [expr {max($keepout_x2, $banks_x2) + $halo_x}]
 place_fixed [lindex $regfiles 0] $regfile_x $keepout_y2 MY
 place_fixed [lindex $regfiles 1] $regfile_x [expr {$keepout_y1 - $regfile_height}] MY
 
@@ -224,7 +229,7 @@ set_io_pin_constraint -pin_names [ports_matching {h* clk rst_n scan_* test_mode}
   -region [format "bottom:%.3f-%.3f" [expr {$core_x1 + 0.45 * $core_width}] [expr {$core_x1 + 0.95 * $core_width}]]
 place_pins -hor_layers M4 -ver_layers M5
 
-# Hold every signal pin where release 1.1 put it
+# Hold every signal pin at its fixed place
 # The SoC routes to the pins of the released abstract. The pins are fixed,
 # so the pin placement after the first global placement leaves them alone.
-source [file join [file dirname [info script]] pins.tcl]
+source $::env(PIN_FILE)

@@ -4,14 +4,14 @@ LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 LANES ?= 5
 include $(LAYOUT_ROOT)/flow/stamps.mk
+include $(LAYOUT_ROOT)/flow/outline.mk
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
+LAYOUT_BUILD ?= $(LAYOUT_ROOT)/$(OUTLINE_DIR)/flow
 # The netlist path matches the synthesis rule's target when make runs in the
 # checkout's root
 LAYOUT_NETLIST ?= $(if $(filter $(LAYOUT_ROOT),$(CURDIR)),,$(LAYOUT_ROOT)/)build/synth/LANES$(LANES)/terceira_enc.synth.v
 LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/terceira_enc.sdc
-LAYOUT_THREADS ?= 8
-LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed.png
+LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/runs/placed$(OUTLINE_SUFFIX).png
 PYTHON ?= python3
 # Spares that a change has put to use, one instance a line. The checks that
 # tell spares apart count them as the design's cells.
@@ -27,7 +27,9 @@ LAYOUT_YOSYS ?= $(shell command -v yosys)
 LAYOUT_VIEWER ?= $(shell command -v openroad)
 
 LAYOUT_SETTINGS = $(LAYOUT_ROOT)/flow/config.mk
-LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl post_pdn.tcl monitor_route.tcl scan_swap.tcl spare_cells.tcl)
+LAYOUT_OUTLINE = $(LAYOUT_ROOT)/flow/outline_$(OUTLINE).mk
+LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(LAYOUT_OUTLINE) \
+  $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl $(OUTLINE_PINS) pdn.tcl post_pdn.tcl monitor_route.tcl scan_swap.tcl spare_cells.tcl)
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/work/results/asap7/terceira_enc/base
 # The constraints' layout mode leaves scan_en and test_mode free
 LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -193,9 +195,9 @@ final-timing: $(LAYOUT_BUILD)/final_timing.rpt
 $(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
 	$(call stage_timing,6_final,$@)
 
-routed-picture: $(LAYOUT_ROOT)/runs/routed.png
+routed-picture: $(LAYOUT_ROOT)/runs/routed$(OUTLINE_SUFFIX).png
 
-$(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
+$(LAYOUT_ROOT)/runs/routed$(OUTLINE_SUFFIX).png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
 	  LAYOUT_PICTURE=$@ \
@@ -204,9 +206,9 @@ $(LAYOUT_ROOT)/runs/routed.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOU
 # Picture of the spare cell clusters in the routed rows
 SPARE_PREFIX ?= $(shell sed -n 's/^export SPARE_PREFIX = //p' $(LAYOUT_SETTINGS))
 
-spare-picture: $(LAYOUT_ROOT)/runs/spares.png
+spare-picture: $(LAYOUT_ROOT)/runs/spares$(OUTLINE_SUFFIX).png
 
-$(LAYOUT_ROOT)/runs/spares.png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
+$(LAYOUT_ROOT)/runs/spares$(OUTLINE_SUFFIX).png: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LAYOUT_DEF=$(LAYOUT_FINAL)/6_final.def \
 	  LAYOUT_PICTURE=$@ LAYOUT_KEEP_PREFIX=$(SPARE_PREFIX) \
@@ -220,10 +222,17 @@ hold-classes: $(LAYOUT_FINAL)/6_final.gds
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/hold_classes.py --netlist $(HOLD_NETLIST) \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(HOLD_REPORT) $(SPARES_USED_OPTION)
 
+# Move the block's pins with their edges into the square outline
+.PHONY: pins-square
+
+pins-square:
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/pin_outline.py --pins $(LAYOUT_ROOT)/flow/pins.tcl \
+	  --from-die 226.8 113.4 --to-die 159.84 159.84 --out $(LAYOUT_ROOT)/flow/pins_square.tcl
+
 # A metal-only change leaves the placed design as it was, so this check takes
 # no list of used spares.
 place-check: $(LAYOUT_BUILD)/place.def
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) \
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) --outline $(LAYOUT_OUTLINE) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Report placed timing at the slow corner

@@ -1,8 +1,9 @@
 # Terceira-ENC hand-off views for SoC integration
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/final
+include $(HANDOFF_ROOT)/flow/outline.mk
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(OUTLINE_DIR)/handoff
+HANDOFF_FINAL ?= $(HANDOFF_ROOT)/$(OUTLINE_DIR)/flow/final
 HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/constraints/terceira_enc.sdc
 HANDOFF_THREADS ?= 4
 HANDOFF_DESIGN = terceira_enc
@@ -15,7 +16,7 @@ HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
   $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(corner).lib))
 # Constraints of each grade, by the stem of its sign-off configuration and
 # its core period (ps)
-HANDOFF_GRADES = terceira_enc:867 terceira_enc_1300:769
+HANDOFF_GRADES = $(OUTLINE_STEM):867 $(OUTLINE_STEM)_1300:769
 grade_stem = $(firstword $(subst :, ,$(1)))
 grade_period = $(lastword $(subst :, ,$(1)))
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
@@ -112,10 +113,13 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.lib: $(HANDOFF_DIR)/work/model_shift.sd
 	$(call handoff_model,shift,$*)
 
 # List the pins by edge, and hold the abstract to the DEF and the floorplan
+# Every outline keeps the block's pin order along each edge.
+HANDOFF_PIN_ORDER = $(HANDOFF_ROOT)/flow/pins.tcl
+
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
-  $(HANDOFF_ROOT)/scripts/pin_order.py $(HANDOFF_ROOT)/scripts/check_floorplan.py
+  $(HANDOFF_ROOT)/scripts/pin_order.py $(HANDOFF_ROOT)/scripts/check_floorplan.py $(HANDOFF_PIN_ORDER)
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/pin_order.py --def $< --out $@.tmp \
-	  --lef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef --macro $(HANDOFF_DESIGN) \
+	  --lef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef --macro $(HANDOFF_DESIGN) --order-of $(HANDOFF_PIN_ORDER) \
 	  > $(HANDOFF_DIR)/logs/pins.log 2>&1 || { cat $(HANDOFF_DIR)/logs/pins.log; exit 1; }
 	cat $(HANDOFF_DIR)/logs/pins.log
 	mv $@.tmp $@

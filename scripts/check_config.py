@@ -59,7 +59,7 @@ def main(argv):
     parser.add_argument("block", help="the block's configuration")
     parser.add_argument("other", help="a configuration that must judge the same layout")
     parser.add_argument("--own", default="", help="tables only the other sets, comma separated")
-    parser.add_argument("--own-vars", default="", help="entries of [vars] only the other sets")
+    parser.add_argument("--own-vars", default="", help="entries of [vars] that only the other sets, or sets to its own values")
     parser.add_argument("--own-bench", action="store_true", help="the other's design file names a bench of its own")
     args = parser.parse_args(argv)
     own = [name for name in args.own.split(",") if name]
@@ -67,7 +67,8 @@ def main(argv):
 
     block = read(args.block)
     other = read(args.other)
-    other["vars"] = {name: value for name, value in other.get("vars", {}).items() if name not in own_vars}
+    for config in (block, other):
+        config["vars"] = {name: value for name, value in config.get("vars", {}).items() if name not in own_vars}
     failures = []
     block, problem = check_period(args.block, block)
     if problem:

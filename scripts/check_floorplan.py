@@ -131,6 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
+    parser.add_argument("--outline", help="the outline's settings, read after the layout settings")
     parser.add_argument("--netlist", required=True, help="synthesized netlist the outline was sized from")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--spares-used", help="list of the spares that a change uses, one instance a line")
@@ -144,6 +145,8 @@ def main():
             failures.append(message)
 
     settings = read_settings(args.config)
+    if args.outline:
+        settings.update(read_settings(args.outline))
     sizes, site_height = read_lef_sizes(args.lef_dir)
     header, statements = sections(open(args.def_file))
 
@@ -165,8 +168,11 @@ def main():
 
     # Outline
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    check(abs(die_width - 2.0 * die_height) < 0.002,
-          f"outline {die_width:.3f} x {die_height:.3f} um is 2:1")
+    aspect = float(settings.get("OUTLINE_ASPECT", "nan"))
+    check(abs(die_width - aspect * die_height) < 0.002,
+          f"outline {die_width:.3f} x {die_height:.3f} um is {aspect:g}:1")
+    frozen = float(settings.get("FROZEN_DIE_HEIGHT", "nan"))
+    check(abs(die_height - frozen) < 0.002, f"die height {die_height:.3f} um is the outline's {frozen:g} um")
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
@@ -333,7 +339,8 @@ def main():
     check(pins and not wrong, f"{len(pins)} ports on their edges" + (f", wrong: {wrong[:6]}" if wrong else ""))
 
     # Pins at their fixed places
-    pin_file = os.path.join(os.path.dirname(os.path.abspath(args.config)), "pins.tcl")
+    pin_file = os.path.join(os.path.dirname(os.path.abspath(args.config)),
+                            os.path.basename(settings.get("PIN_FILE", "no pin file")))
     fixed = {}
     for line in open(pin_file):
         if line.startswith("#") or not line.strip():

@@ -12,6 +12,7 @@ from check_floorplan import PIN_SIDES, pattern_match  # noqa: E402
 EDGES = ["south", "east", "north", "west"]
 # place_pins puts the pins of the horizontal edges on M5 and of the others on M4
 EDGE_LAYERS = {"south": "M5", "north": "M5", "east": "M4", "west": "M4"}
+EDGE_REACH = 0.5
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -294,15 +295,56 @@ def hold_abstract(lef, macro, def_file, die, pins):
     return failures
 
 
+def hold_order(pin_file, rows):
+    """Compare each edge's pins, in order, with those of a pin file in another outline."""
+    pattern = re.compile(r"place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}")
+    placed = []
+    for line in open(pin_file):
+        if line.startswith("#") or not line.strip():
+            continue
+        match = pattern.match(line)
+        if not match:
+            return [f"unread line in {pin_file}: {line.strip()}"]
+        placed.append((match.group(1), float(match.group(2)), float(match.group(3))))
+    if not placed:
+        return [f"no pin in {pin_file}"]
+    # The file gives no die, so the east edge is the pins' furthest x
+    width = max(x for _, x, _ in placed)
+    reference = {edge: [] for edge in EDGES}
+    for name, x, y in placed:
+        if x < EDGE_REACH:
+            edge = "west"
+        elif y < EDGE_REACH:
+            edge = "south"
+        elif width - x < EDGE_REACH:
+            edge = "east"
+        else:
+            edge = "north"
+        reference[edge].append((y if edge in ("east", "west") else x, name))
+    failures = []
+    for edge in EDGES:
+        expected = [name for _, name in sorted(reference[edge])]
+        actual = [name for index, _, name, _, _, side in rows if side == edge]
+        if expected != actual:
+            first = next((index for index, pair in enumerate(zip(expected, actual)) if pair[0] != pair[1]),
+                         min(len(expected), len(actual)))
+            failures.append(f"{edge} edge: {len(actual)} pins against {len(expected)} in {pin_file}, "
+                            f"first difference at place {first + 1}")
+        else:
+            print(f"pin order: {edge} edge keeps the order of {len(expected)} pins of {pin_file}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", help="abstract to hold to the DEF's pins and outline")
     parser.add_argument("--macro", default="terceira_enc")
+    parser.add_argument("--order-of", help="pin file whose order along each edge the view keeps")
     args = parser.parse_args()
     failures = []
-    missing = [path for path in (args.def_file, args.lef) if path and not os.path.isfile(path)]
+    missing = [path for path in (args.def_file, args.lef, args.order_of) if path and not os.path.isfile(path)]
     if missing:
         print(f"pin order: FAIL missing {', '.join(missing)}")
         return 1
@@ -354,6 +396,10 @@ def main():
             misplaced.append(f"{name} on {edge} {layer}, intended {intended} {EDGE_LAYERS.get(intended)}")
     print(f"pin order: {len(rows) - len(misplaced)} of {len(rows)} signal pins on the floorplan's edge and layer")
     failures.extend(misplaced)
+
+    # Hold each edge's order to the pin file's
+    if args.order_of:
+        failures.extend(hold_order(args.order_of, rows))
 
     # Hold the abstract to the DEF
     if args.lef:

@@ -27,7 +27,8 @@ def command(check, args, layout, spares_list, tag, extra=()):
                                                     "--lef-dir", args.lef_dir]
     elif check == "floorplan":
         words = script("check_floorplan.py") + ["--def", layout["def"], "--config", args.config,
-                                                "--netlist", args.synth_netlist, "--lef-dir", args.lef_dir]
+                                                "--outline", args.outline, "--netlist", args.synth_netlist,
+                                                "--lef-dir", args.lef_dir]
     elif check == "spare report":
         words = script("spare_cells.py") + ["--def", layout["def"], "--config", args.config, "--lef-dir",
                                             args.lef_dir, "--out", os.path.join(args.work, f"spare_cells_{tag}.rst")]
@@ -65,12 +66,13 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist of the release")
     parser.add_argument("--synth-netlist", required=True, help="synthesized netlist, for the floorplan check")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--outline", default=os.path.join(ROOT, "flow/outline_wide.mk"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/spare_use"))
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    for path in (args.def_path, args.netlist, args.synth_netlist, args.config, args.lef_dir):
+    for path in (args.def_path, args.netlist, args.synth_netlist, args.config, args.outline, args.lef_dir):
         if not os.path.exists(path):
             report(f"FAIL missing {path}")
             return 1
