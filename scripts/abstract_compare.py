@@ -34,28 +34,33 @@ def blocks(path):
     return macro.group(1), found
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True)
-parser.add_argument("--after", required=True)
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True)
+    parser.add_argument("--after", required=True)
+    args = parser.parse_args()
 
-# Compare every block, whatever its order in the file
-name_before, before = blocks(args.before)
-name_after, after = blocks(args.after)
-print(f"abstract: {args.before}: macro {name_before}, {len(before) - 1} blocks")
-print(f"abstract: {args.after}: macro {name_after}, {len(after) - 1} blocks")
-differences = []
-if name_before != name_after:
-    differences.append(f"macro {name_before} against {name_after}")
-for key in sorted(set(before) | set(after)):
-    if key not in before or key not in after:
-        differences.append(f"{key} in one abstract only")
-    elif before[key] != after[key]:
-        differences.append(f"{key} differs")
-for line in differences[:20]:
-    print(f"abstract: {line}")
-pins = sum(1 for key in before if key.startswith("PIN"))
-shapes = sum(1 for line in before.get("OBS", []) if line.startswith(("RECT", "POLYGON")))
-if differences:
-    sys.exit(f"abstract: FAIL: {len(differences)} blocks differ")
-print(f"abstract: PASS: {pins} pins and {shapes} obstruction shapes unchanged")
+    # Compare every block, whatever its order in the file
+    name_before, before = blocks(args.before)
+    name_after, after = blocks(args.after)
+    print(f"abstract: {args.before}: macro {name_before}, {len(before) - 1} blocks")
+    print(f"abstract: {args.after}: macro {name_after}, {len(after) - 1} blocks")
+    differences = []
+    if name_before != name_after:
+        differences.append(f"macro {name_before} against {name_after}")
+    for key in sorted(set(before) | set(after)):
+        if key not in before or key not in after:
+            differences.append(f"{key} in one abstract only")
+        elif before[key] != after[key]:
+            differences.append(f"{key} differs")
+    for line in differences[:20]:
+        print(f"abstract: {line}")
+    pins = sum(1 for key in before if key.startswith("PIN"))
+    shapes = sum(1 for line in before.get("OBS", []) if line.startswith(("RECT", "POLYGON")))
+    if differences:
+        sys.exit(f"abstract: FAIL: {len(differences)} blocks differ")
+    print(f"abstract: PASS: {pins} pins and {shapes} obstruction shapes unchanged")
+
+
+if __name__ == "__main__":
+    main()
