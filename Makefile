@@ -41,6 +41,8 @@ help:
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make cts-power      power after the tree with a gate-level run's activity (STAGE_POWER_ACTIVITY)"
 	@echo "make abstract-compare  the abstract held to release 1.3's, block by block"
+	@echo "make monitor-interface  the abstract's shapes over the monitor keep-out and along its route,"
+	@echo "                    from the keep-out's corner, held to the block's (MONITOR_INTERFACE_ABSTRACT)"
 	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
@@ -115,7 +117,7 @@ GRADE_PERIODS = 769 867
 
 signoff: synth eq final final-timing routed-picture spare-picture hold-classes clock-arrival
 	status=0; \
-	for target in handoff abstract-compare; do \
+	for target in handoff abstract-compare monitor-interface; do \
 	  $(MAKE) --no-print-directory --keep-going $$target || { echo "signoff: $$target FAIL"; status=1; }; \
 	done; \
 	for period in $(GRADE_PERIODS); do \

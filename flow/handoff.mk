@@ -169,3 +169,16 @@ ABSTRACT_REFERENCE ?= $(HANDOFF_ROOT)/tests/abstract/release_1.4.lef
 
 abstract-compare: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/abstract_compare.py --before $(ABSTRACT_REFERENCE) --after $<
+
+# Hold the shapes that the monitor meets to the block's
+# Over the keep-out and across the route to the edge, measured from the
+# keep-out's lower-left corner, the abstract must equal the block's, so one
+# monitor fits either outline. The route's length follows the outline and is
+# reported, not compared.
+MONITOR_INTERFACE_ABSTRACT ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
+MONITOR_INTERFACE_REFERENCE ?= $(HANDOFF_ROOT)/tests/abstract/release_1.4.lef
+
+.PHONY: monitor-interface
+
+monitor-interface: $(MONITOR_INTERFACE_ABSTRACT)
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/monitor_interface.py --abstract $< --reference $(MONITOR_INTERFACE_REFERENCE)
