@@ -349,13 +349,24 @@ def main():
     summary("check", abstract, found, pitch)
 
     # Compare the shapes relative to the keep-out
+    order = {"macro": 0, "keep-out": 1, "route": 2, "pin": 3, "obstruction": 4}
     differences = []
     for place in ("over", "along"):
         where = "over the keep-out" if place == "over" else "along the route"
-        for item in sorted(reference_found[place] - found[place]):
-            differences.append((item, f"{where}, block only: {describe(item)}"))
-        for item in sorted(found[place] - reference_found[place]):
-            differences.append((item, f"{where}, checked only: {describe(item)}"))
+        for item in reference_found[place] - found[place]:
+            differences.append((item, place, f"{where}, block only: {describe(item)}"))
+        for item in found[place] - reference_found[place]:
+            differences.append((item, place, f"{where}, checked only: {describe(item)}"))
+    differences.sort(key=lambda entry: (order[entry[0][0]], entry[1], entry[0], entry[2]))
+
+    # Name the pins that would meet another net's pin of the block
+    shorts = []
+    for item in sorted(found["over"] - reference_found["over"]):
+        for other in sorted(reference_found["over"]):
+            if item[0] == other[0] == "pin" and item[4] == other[4] and item[1] != other[1] \
+                    and clip(item[5:9], other[5:9]):
+                shorts.append(f"checked {describe(item)} meets the block's {describe(other)}")
+
     def counted(items):
         kinds = Counter(item[0] for item in items)
         return f"{kinds['pin']} pin shapes and {kinds['obstruction']} obstructed areas"
@@ -364,10 +375,12 @@ def main():
           f"{counted(reference_found['along'] | found['along'])} along the route")
     if differences:
         layers = Counter(item[4] if item[0] == "pin" else item[1] if item[0] in ("obstruction", "route") else item[0]
-                         for item, _ in differences)
+                         for item, _, _ in differences)
         print("monitor interface: differences by layer: "
               + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
-        for _, line in differences[:args.show]:
+        for line in shorts:
+            print(f"monitor interface: short: {line}")
+        for _, _, line in differences[:args.show]:
             print(f"monitor interface: {line}")
         if len(differences) > args.show:
             print(f"monitor interface: {len(differences) - args.show} more differences")
