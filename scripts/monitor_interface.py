@@ -189,7 +189,8 @@ def find_keepout(abstract):
     for layer in KEEPOUT_LAYERS:
         openings = holes(abstract["obstructions"].get(layer, []), abstract["die"])
         if layer not in abstract["obstructions"] or len(openings) != 1:
-            fail(f"{abstract['path']}: {len(openings)} holes in the {layer} obstructions, expected the keep-out alone")
+            fail(f"{abstract['path']}: {len(openings)} open rectangles in the {layer} obstructions, "
+                 "expected the keep-out alone")
         found[layer] = openings[0]
     if len(set(found.values())) != 1:
         fail(f"{abstract['path']}: the holes in {' '.join(KEEPOUT_LAYERS)} differ")
@@ -360,11 +361,14 @@ def main():
     differences.sort(key=lambda entry: (order[entry[0][0]], entry[1], entry[0], entry[2]))
 
     # Name the pins that would meet another net's pin of the block
+    # Only layers that the block leaves open over the keep-out count, since
+    # the monitor draws on no other.
+    closed = {item[1] for item in reference_found["over"] if item[0] == "obstruction"}
     shorts = []
     for item in sorted(found["over"] - reference_found["over"]):
         for other in sorted(reference_found["over"]):
-            if item[0] == other[0] == "pin" and item[4] == other[4] and item[1] != other[1] \
-                    and clip(item[5:9], other[5:9]):
+            if item[0] == other[0] == "pin" and item[4] == other[4] and item[4] not in closed \
+                    and item[1] != other[1] and clip(item[5:9], other[5:9]):
                 shorts.append(f"checked {describe(item)} meets the block's {describe(other)}")
 
     def counted(items):
