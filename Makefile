@@ -43,6 +43,7 @@ help:
 	@echo "make abstract-compare  the abstract held to release 1.3's, block by block"
 	@echo "make monitor-interface  the abstract's shapes over the monitor keep-out and along its route,"
 	@echo "                    from the keep-out's corner, held to the block's (MONITOR_INTERFACE_ABSTRACT)"
+	@echo "make monitor-interface-test  that check on copies of the block's abstract, one of which must fail"
 	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
@@ -57,6 +58,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include tests/core_regs/core_regs.mk
+include tests/monitor_interface/monitor_interface.mk
 include flow/power.mk
 include bench/paced/paced.mk
 include tests/survivors/survivors.mk
