@@ -45,7 +45,10 @@ help:
 	@echo "                    (SPARES_USED=FILE gives the list to the checks that count spares apart)"
 	@echo "make clock-arrival  clock arrival at FF at the macros and the registers of the routed design"
 	@echo "make cts-power      power after the tree with a gate-level run's activity (STAGE_POWER_ACTIVITY)"
-	@echo "make abstract-compare  the abstract held to release 1.3's, block by block"
+	@echo "make abstract-compare  the block's abstract held to release 1.4's, block by block"
+	@echo "make monitor-interface  the abstract's shapes over the monitor keep-out and along its route,"
+	@echo "                    from the keep-out's corner, held to the block's (MONITOR_INTERFACE_ABSTRACT)"
+	@echo "make monitor-interface-test  that check on copies of the block's abstract, one of which must fail"
 	@echo "make core-regs-test the saturation flag's directed benches; make flag-mutants mutates its lines"
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
@@ -60,6 +63,7 @@ include flow/flow.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include tests/core_regs/core_regs.mk
+include tests/monitor_interface/monitor_interface.mk
 include flow/power.mk
 include bench/paced/paced.mk
 include tests/survivors/survivors.mk
@@ -121,7 +125,7 @@ final-check: final
 # The block's abstract is held to release 1.4's. The square's monitor
 # interface is held to the block's abstract.
 GRADE_PERIODS = 769 867
-OUTLINE_CHECKS_wide = abstract-compare
+OUTLINE_CHECKS_wide = abstract-compare monitor-interface
 OUTLINE_CHECKS_square = monitor-interface
 
 .PHONY: signoff-outline
