@@ -9,8 +9,15 @@ export FROZEN_DIE_HEIGHT = 159.84
 # Signal pins of the block, moved with their edges
 export PIN_FILE = $(FLOW_SETTINGS_DIR)/pins_square.tcl
 
-# M5 strap offset from the core's west edge (um)
-# The straps keep the block's phase against the keep-out's west edge, so the
-# monitor meets the block's strap pins and route tracks. The block's 0.3
-# would put them 0.216 um further west here.
+# Strap offsets from the core's west (M5, M7, M9) and south (M6, M8) edges (um)
+# Every strap keeps the block's phase against the keep-out, so the monitor
+# meets the block's strap pins, route tracks and supply pins. Each offset is
+# the block's plus the keep-out's move against the core (-26.784 um in x,
+# +23.22 um in y), modulo the pitch. The block's M5 offset of 0.3 would put
+# the M5 straps 0.216 um further west here, with eleven strap pins over the
+# keep-out.
 export PDN_M5_OFFSET = 0.516
+export PDN_M6_OFFSET = 2.133
+export PDN_M7_OFFSET = 8.316
+export PDN_M8_OFFSET = 4.32
+export PDN_M9_OFFSET = 8.316

@@ -9,5 +9,9 @@ export FROZEN_DIE_HEIGHT = 113.4
 # Signal pins where release 1.1 put them
 export PIN_FILE = $(FLOW_SETTINGS_DIR)/pins.tcl
 
-# M5 strap offset from the core's west edge (um)
+# Strap offsets from the core's west (M5, M7, M9) and south (M6, M8) edges (um)
 export PDN_M5_OFFSET = 0.3
+export PDN_M6_OFFSET = 0.513
+export PDN_M7_OFFSET = 2.7
+export PDN_M8_OFFSET = 2.7
+export PDN_M9_OFFSET = 2.7

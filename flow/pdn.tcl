@@ -16,15 +16,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps
 # M5 runs at half the M6 pitch. The M1 and M2 rails are thin, so shorter
-# spans between their vias keep the drop low. The M5 offset is the outline's,
-# which keeps the straps' phase against the monitor keep-out.
+# spans between their vias keep the drop low. The offsets are the outline's,
+# which keep every strap's phase against the monitor keep-out.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $::env(PDN_M5_OFFSET)
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $::env(PDN_M6_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset $::env(PDN_M7_OFFSET)
 
 # Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $::env(PDN_M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $::env(PDN_M9_OFFSET)
 
 # Vias
 # The cut pitches on M6 to M7 and M8 to M9 keep the via arrays at the rule
