@@ -756,6 +756,113 @@ pins. The power grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9
 straps are the supply pins. Signals route on M7 and below.
 
 
+Square outline
+--------------
+
+A second SoC has a square slot for the block, so release 1.6 lays the same netlist out again in a
+1:1 outline. Function, ports and their edges, clocks, modes, budgets and the monitor keep-out rule
+are the block's, and the 2:1 layout stays as released. The flow builds either outline from one
+netlist, selected by ``OUTLINE`` (``wide``, the default, or ``square``), each in a build folder of
+its own (``build/`` and ``build/square/``). The square is signed off at both grades in
+``signoff/terceira_enc_sq.toml`` (867 ps) and ``signoff/terceira_enc_sq_1300.toml`` (769 ps),
+which judge its layout files with the block's design files, modes, macros, scan ports, allowances,
+crossings and power goals at each grade. The top module and the abstract's macro are still
+``terceira_enc``, so an SoC takes one outline or the other.
+
+The outline follows the block's rule with a die as wide as it is high. Release 1.5's netlist has
+6,280.6 um2 of cells and 6,882.0 um2 of macros, so with the inset m of four rows
+
+   (H - 2m) (H - 2m) = 13,162.6 / 0.53 = 24,835 um2
+
+gives a core of 157.59 um. Rounded to whole rows, 584 rows make a core of 157.68 by 157.68 um
+(24,863.0 um2, 2,920 sites a row, 52.94% full) and a die of 159.84 by 159.84 um (25,548.8 um2).
+The die height is the outline's setting, fixed from the start.
+
+.. list-table:: The two outlines
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Block (2:1)
+     - Square (1:1)
+   * - Die
+     - 226.8 by 113.4 um
+     - 159.84 by 159.84 um
+   * - Core
+     - 224.64 by 111.24 um, 412 rows
+     - 157.68 by 157.68 um, 584 rows
+   * - Monitor keep-out
+     - (83.436, 49.2) to (98.436, 64.2) um
+     - (56.652, 72.42) to (71.652, 87.42) um
+   * - Monitor route (M5, 24 tracks to the north edge)
+     - x 91.332 to 92.484 um, 49.2 um long
+     - x 64.548 to 65.700 um, 72.42 um long
+   * - Strap offsets M5, M6, M7, M8, M9 (um from the core's west or south edge)
+     - 0.3, 0.513, 2.7, 2.7, 2.7
+     - 0.516, 2.133, 8.316, 4.32, 8.316
+   * - Partial-sum regfiles (x of their west edge)
+     - 100.436 um, east of the keep-out
+     - 83.96 um, east of the north banks' halos
+   * - Parameter SRAM
+     - x 149.342 um, centred
+     - x 105.149 um, centred
+
+The keep-out stands at 40% of the core width from the core's west edge and at half the height,
+and its route runs north, as in the block. The monitor must meet the same block from inside the
+keep-out in either outline. The straps therefore keep the block's phase against the keep-out on
+every strap layer: each offset is the block's plus the keep-out's move against the core
+(-26.784 um in x, +23.22 um in y), modulo the strap pitch. Over the keep-out the square then has
+the block's ten M5 strap pins (five of VSS and five of VDD, the first a VSS strap whose west edge
+lies 1.584 um east of the keep-out's west edge), the block's three M9 supply pins, and the route's
+24 tracks at 7.896 to 9.048 um east of the keep-out's west edge. With the block's own offsets the
+square's M5 straps would lie 0.216 um further west, with eleven strap pins, VDD straps over the
+block's VSS pins and the route four tracks west. The row rails keep their phase too, since the
+keep-out moves by a whole number of row pairs (86 rows).
+
+The banks stand as in the block: columns of 20.72 um from the west edge, four below a clock strip
+at the north edge and three against the south edge, pins east. In the square the fourth north
+column reaches x = 79.96 um (81.96 um with its halo), east of the keep-out's east edge at
+71.652 um, and the 23 um between the keep-out and the north banks cannot take a regfile of
+33.6 um. The floorplan therefore puts the regfiles east of whichever lies further east, the
+keep-out or the banks' halos, one above and one below the keep-out band. The parameter SRAM keeps
+its place at two thirds of the core width. The array and the activation register are the placer's:
+they sit between the banks and the regfiles, as in the block. The middle band between the bank rows
+is 65.5 um high against 19.1 um in the block, so the banks' buses reach the bank multiplexer over a
+longer vertical run.
+
+The signal pins keep their edges, their order along each edge and their spacing. The south edge's
+pins move by -26.784 um, which keeps their distance from the keep-out, and the west and east
+edges' pins move by +23.232 um, the whole number of M4 tracks nearest the middle band's move. The
+three ``scan_in`` pins that the block has at 214.2 to 214.4 um would fall past the square's core,
+so they move west together to its east end (158.556 to 158.748 um), still east of every other
+south pin. ``scripts/pin_outline.py`` writes the square's pin file from the block's, and the
+views check holds each edge's order to the block's.
+
+.. list-table:: Pin windows (um from the south-west corner)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Block
+     - Square
+   * - ``s_axis_*``
+     - west
+     - 52.716 to 64.140
+     - 75.948 to 87.372
+   * - ``wr_*``
+     - east
+     - 50.124 to 75.180
+     - 73.356 to 98.412
+   * - AHB-Lite, clocks, resets, test ports
+     - south
+     - 102.252 to 214.380
+     - 75.468 to 158.748
+
+The ready copies stand 10 um west of the ``wr_ready`` pin in either outline, so the port's input
+geometry is the block's. The spare clusters keep the block's mix and reach: tiles of 19.7 by
+31.5 um start a cluster each, and the count follows from the clusters that the rows need.
+
+
 Budgets
 -------
 
