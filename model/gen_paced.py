@@ -30,18 +30,50 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
+# Revolutions of the paced bench's other runs, as (first line, line count) of the revolution:
+# three whole ones back to back, and a whole one, two steps of the next and a whole one
+PLANS = {
+    "ahead": [(0, BEAMS * STEPS)] * 3,
+    "abort": [(0, BEAMS * STEPS), (0, 2 * BEAMS), (0, BEAMS * STEPS)],
+}
+
+
+def revolution(rng):
+    config = {"enable": 1, "select": 1 if DILATION == 2 else 0, "beams": BEAMS, "count": STEPS}
+    lines = gen_cases.offer(rng, BEAMS, STEPS)
+    config.update(first=0, lines=len(lines))
+    revolutions, _ = model.decode_stream(lines, [config])
+    rows = gen_cases.choose_params(rng, revolutions)
+    return config, lines, rows
+
+
+def generate_plan(name, path):
+    config, lines, rows = revolution(random.Random(zlib.crc32(b"paced")))
+
+    # Offer the plan's lines in order, each revolution with the paced run's settings
+    offered = []
+    configs = []
+    for first, count in PLANS[name]:
+        configs.append(dict(config, first=len(offered), lines=count))
+        offered += lines[first:first + count]
+    print("%s: %d revolutions, %d pixels, computing" % (name, len(configs), len(offered)))
+    _, revolutions, status, _, words = model.run_case(rows, configs, offered)
+    for rev in revolutions:
+        print("%s: %s" % (name, rev.describe()))
+
+    # Every word is sent, since each broken revolution follows a whole one
+    write_hex(path, [(addr << 32) | data for _, addr, data, _ in words[LANES]], 14)
+    print("%s: %d words into %s" % (name, len(words[LANES]), path))
+
+
 def generate(folder):
     seed = zlib.crc32(b"paced")
     rng = random.Random(seed)
 
     # Stream and parameters
     print("paced: %d beams, %d steps, d %d (seed %08x)" % (BEAMS, STEPS, DILATION, seed))
-    config = {"enable": 1, "select": 1 if DILATION == 2 else 0, "beams": BEAMS, "count": STEPS}
-    lines = gen_cases.offer(rng, BEAMS, STEPS)
-    config.update(first=0, lines=len(lines))
-    revolutions, _ = model.decode_stream(lines, [config])
     print("paced: choosing parameters")
-    rows = gen_cases.choose_params(rng, revolutions)
+    config, lines, rows = revolution(rng)
 
     # Expected words at the built lane count
     print("paced: computing the revolution")
@@ -73,7 +105,14 @@ def generate(folder):
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the vectors of the paced run.")
     parser.add_argument("--out", default=ROOT, help="folder of the vectors (default tests/paced)")
+    parser.add_argument("--plan", choices=sorted(PLANS), help="write only the expected words of another run's plan")
+    parser.add_argument("--words", help="file of the plan's expected words")
     args = parser.parse_args(argv)
+    if args.plan:
+        if not args.words:
+            parser.error("--plan needs --words")
+        generate_plan(args.plan, args.words)
+        return 0
     generate(args.out)
     return 0
 
