@@ -45,6 +45,7 @@ help:
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
+	@echo "make tready-bounds  each cause's bound on s_axis_tready low, and a control tightened under it"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
 	@echo "make signoff        the block from the RTL to GDS, the own checks at both grades, both whole sign-offs"
 	@echo "                    and the power at the sensor's pace"
@@ -57,6 +58,7 @@ include flow/handoff.mk
 include tests/core_regs/core_regs.mk
 include flow/power.mk
 include bench/paced/paced.mk
+include bench/paced/tready.mk
 include tests/survivors/survivors.mk
 
 # Reference model and vectors
