@@ -261,8 +261,42 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
 In normal operation at the sensor's pace, with ``wr_ready`` high, the only wait is a pass reading
 the bank, so the stem block must hold 3 pixels at 128 beams. A wait on ``wr_ready`` adds to it. An
 abort holds the next revolution's first pixel for up to 2d + 1 output steps, so either size the
-stem block's buffer for 220 pixels or drop the revolution that follows a framing fault. The paced
-bench fails when ``s_axis_tready`` stays low longer than 3B + 5 cycles.
+stem block's buffer for 220 pixels or drop the revolution that follows a framing fault.
+
+The paced bench judges every stretch of ``s_axis_tready`` low against the bound of its cause, in a
+run that drives that cause at B = 128, d = 1 and five lanes (``make tready-bounds``). Each run
+admits only the causes it drives, and for each of them a control run with the bound one cycle
+under the closest stretch must fail. The seam-store half never holds a first pixel, since the
+revolution two before releases it before the revolution in between has streamed (Terceira-ENC
+specification, Stream waits), so the back-to-back run shows only that a first pixel waits for the
+take. Register writes and dropped pixels have no run of their own. The table gives the runs at
+769 ps. At 867 ps every figure is the same but the reset's, 24 against 24 (n = 23).
+
+.. list-table:: Bounds on ``s_axis_tready`` low in the paced bench
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Cause
+     - Run
+     - Closest stretch against its bound, cycles
+   * - A pass reading the pixel's bank
+     - ``+test=paced``, one pixel every 110 cycles
+     - 384 against 389
+   * - Output stall
+     - ``+test=stall``, the paced run with ``wr_ready`` low in random windows of up to 400 cycles
+     - 542 against 546 (W = 157), the longest stretch 1,005
+   * - A free line-buffer slot
+     - ``+test=ahead``, three revolutions back to back as fast as the block takes them
+     - 39,943 against 40,342
+   * - The seam-store half
+     - ``+test=ahead``
+     - 3 against 3, the take
+   * - An abort by an early start
+     - ``+test=abort``, the first pixel held until k output steps are left
+     - 40,341 against 40,348 at k = 5, and 47,252 against 48,414 at k = 6
+   * - A core reset
+     - ``+test=reset``, ``rst_n`` low for 20 to 50 ns with the stream idle
+     - 27 against 27 (n = 26)
 
 
 Results

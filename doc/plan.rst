@@ -586,7 +586,7 @@ leaves floor((3B + 5) / P) pixels at the stem block, where P is the sensor's pix
 (110 at 1.1534 GHz, 124 at 1.3 GHz), which is 3 pixels at 128 beams. The block takes them one
 every three cycles once ``s_axis_tready`` rises, long before the column comes back. An abort at
 the pace leaves k at most 2d + 1. The paced bench times every stretch of ``s_axis_tready`` low
-against 3B + 5.
+against the bound of its cause (Terceira-ENC interface, Stream input).
 
 
 Speed grades
