@@ -31,7 +31,8 @@ LAYOUT_OUTLINE = $(LAYOUT_ROOT)/flow/outline_$(OUTLINE).mk
 LAYOUT_SCRIPTS = $(LAYOUT_SETTINGS) $(LAYOUT_OUTLINE) \
   $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl $(OUTLINE_PINS) pdn.tcl post_pdn.tcl monitor_route.tcl scan_swap.tcl spare_cells.tcl)
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/work/results/asap7/terceira_enc/base
-# The constraints' layout mode leaves scan_en and test_mode free
+# The constraints' layout mode leaves scan_en and test_mode free. Timing
+# sessions that follow sign-off source INPUTS_ONE_BY_ONE_TCL.
 LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_SETTINGS) \
   FLOW_HOME=$(FLOW_HOME) \
@@ -41,6 +42,7 @@ LAYOUT_MAKE = SIGNOFF_MODE=layout $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   OPENROAD_EXE=$(LAYOUT_PNR) \
   CTS_TOOL_ARGS="$(LAYOUT_CTS_ARGS)" \
+  INPUTS_ONE_BY_ONE_TCL=$(LAYOUT_INPUTS_ONE_BY_ONE) \
   YOSYS_EXE=$(LAYOUT_YOSYS) \
   NUM_CORES=$(LAYOUT_THREADS)
 
@@ -108,7 +110,7 @@ endef
 
 cts-timing: $(LAYOUT_BUILD)/cts_timing.rpt
 
-$(LAYOUT_BUILD)/cts_timing.rpt: $(LAYOUT_BUILD)/cts.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
+$(LAYOUT_BUILD)/cts_timing.rpt: $(LAYOUT_BUILD)/cts.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl $(LAYOUT_INPUTS_ONE_BY_ONE))
 	$(call stage_timing,4_cts,$@)
 
 # Global routing, with repair on its wires
@@ -122,7 +124,7 @@ $(LAYOUT_BUILD)/grt.def: $(LAYOUT_BUILD)/cts.def
 
 grt-timing: $(LAYOUT_BUILD)/grt_timing.rpt
 
-$(LAYOUT_BUILD)/grt_timing.rpt: $(LAYOUT_BUILD)/grt.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
+$(LAYOUT_BUILD)/grt_timing.rpt: $(LAYOUT_BUILD)/grt.def $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl $(LAYOUT_INPUTS_ONE_BY_ONE))
 	$(call stage_timing,5_1_grt,$@)
 
 # Detailed routing and filler cells
@@ -192,7 +194,7 @@ $(LAYOUT_FINAL)/6_final.gds: $(LAYOUT_BUILD)/vt.def $(call stamp,$(LAYOUT_ROOT)/
 # Report the routed timing at both corners from extracted wires
 final-timing: $(LAYOUT_BUILD)/final_timing.rpt
 
-$(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl)
+$(LAYOUT_BUILD)/final_timing.rpt: $(LAYOUT_FINAL)/6_final.gds $(call stamp,$(LAYOUT_ROOT)/flow/stage_timing.tcl $(LAYOUT_INPUTS_ONE_BY_ONE))
 	$(call stage_timing,6_final,$@)
 
 routed-picture: $(LAYOUT_ROOT)/runs/routed$(OUTLINE_SUFFIX).png

@@ -4,6 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(LAYOUT_STAGE)
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
+
+# Time each gate input alone, as sign-off does
+# The router by default times the inputs of a gate that carry one signal as
+# switching together, which sign-off's timer does not. The settings file in
+# INPUTS_ONE_BY_ONE_TCL turns that off.
+if { [info exists ::env(INPUTS_ONE_BY_ONE_TCL)] && $::env(INPUTS_ONE_BY_ONE_TCL) ne "" } {
+  source $::env(INPUTS_ONE_BY_ONE_TCL)
+}
+
 if { [string match 6_* $stage] } {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
