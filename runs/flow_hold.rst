@@ -24,17 +24,9 @@ full adder ``_64795_`` whose SN output drives the D pin:
    router  0.607    9.041  -10.366  179.678 v _64795_/SN (FAx1_ASAP7_75t_SL)
    sta     0.607   11.741    6.583  196.573 v _64795_/SN (FAx1_ASAP7_75t_SL)
 
-The router's delay calculation of that arc (``report_dcalc -from _64795_/A -to _64795_/SN
--min``) ends with a correction that sta does not make:
-
-.. code-block:: text
-
-   A ^ -> SN v
-   Table value = 6.930
-   Delay = 6.930
-   Inputs that switch together: delay -16.802, slew -5.324
-
-The adder's A input is the QN of ``u_attention.sum3_low[17]``, and its B input is the inverted
+The router's delay calculation of that arc (``report_dcalc -min``) takes the table's 6.930 ps
+and then 16.8 ps off it for inputs that switch together, a correction that sta does not make. The
+router's lines are kept with the tool notes (Tools, Flow hold lines). The adder's A input is the QN of ``u_attention.sum3_low[17]``, and its B input is the inverted
 carry of the adder ``_64791_``, whose CI is the same QN. The router counts the two inputs as
 carrying one signal and, by default, times them as switching together. Sign-off's timer times
 each input alone, as sta does. The faster edge also sharpens the slew at D, which raises the
