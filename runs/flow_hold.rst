@@ -26,11 +26,12 @@ full adder ``_64795_`` whose SN output drives the D pin:
 
 The router's delay calculation of that arc (``report_dcalc -min``) takes the table's 6.930 ps
 and then 16.8 ps off it for inputs that switch together, a correction that sta does not make. The
-router's lines are kept with the tool notes (Tools, Flow hold lines). The adder's A input is the QN of ``u_attention.sum3_low[17]``, and its B input is the inverted
-carry of the adder ``_64791_``, whose CI is the same QN. The router counts the two inputs as
-carrying one signal and, by default, times them as switching together. Sign-off's timer times
-each input alone, as sta does. The faster edge also sharpens the slew at D, which raises the
-library hold time from 2.66 to 3.40 ps. Together that takes 17.7 ps off the end.
+router's lines are kept with the tool notes (Tools, Flow hold lines). The adder's A input is the
+QN of ``u_attention.sum3_low[17]``, and its B input is the inverted carry of the adder
+``_64791_``, whose CI is the same QN. The router counts the two inputs as carrying one signal
+and, by default, times them as switching together. Sign-off's timer times each input alone, as
+sta does. The faster edge also sharpens the slew at D, which raises the library hold time from
+2.66 to 3.40 ps. Together that takes 17.7 ps off the end.
 
 .. list-table:: The path to ``u_attention.layer2_sum[19]$_DFFE_PP_/D`` at FF in mode func (ps)
    :header-rows: 1
@@ -169,12 +170,13 @@ cells by the setup slack through them, which now also moves, so its choices move
 Not checked
 -----------
 
-The layout from the changed repair and swap was judged by sign-off's timing group only, from the
-swap's DEF, at 769 ps. Its finish stage, GDS, the other sign-off groups and the 867 ps grade were
-not run, and neither was the square outline. The placement, clock tree and global route repairs
-still pair inputs, and their effect was not measured. The finish stage's own report still pairs
-them. It reads the same worst hold in mode layout, and a change to its hook would rebuild the
-block's finish stage. The remaining 0.1 ps at the end between sign-off and the router with
-sign-off's parasitics was not traced. Nothing checks that the sessions time each input alone: if
-``INPUTS_ONE_BY_ONE_TCL`` is empty, as it is without the tool settings, they pair inputs without a
-word. Whether paired switching is a real effect that sign-off leaves out was not judged.
+The layout from the changed repair and swap was judged by sign-off's timing group only, at 769 ps,
+from the swap's DEF, which on release 1.5 equals the final DEF byte for byte. Its finish stage,
+GDS, the other sign-off groups and the 867 ps grade were not run, and neither was the square
+outline. The placement, clock tree and global route repairs still pair inputs, and their effect was
+not measured. The finish stage's own report still pairs them. It reads the same worst hold in mode
+layout, and a change to its hook would rebuild the block's finish stage. The remaining 0.1 ps at
+the end between sign-off and the router with sign-off's parasitics was not traced. Nothing checks
+that the sessions time each input alone: if ``INPUTS_ONE_BY_ONE_TCL`` is empty, as it is without
+the tool settings, they pair inputs without a word. Whether paired switching is a real effect that
+sign-off leaves out was not judged.
