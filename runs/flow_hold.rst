@@ -83,9 +83,11 @@ Change
 
 The settings file that the hand-off models' reference already uses turns the pairing off. The
 make rules now pass it to the router's sessions as ``INPUTS_ONE_BY_ONE_TCL``, and the stage
-timing report sources it. This changes no layout. The routed repair and the Vt swap source it in
-a change of their own, because it changes what they do to the block, and so the block's routed
-layout. You can take that change or leave it out.
+timing report sources it. This changes no layout. Sourced in the routed repair and the Vt swap,
+the same file also changes what they do to the block, and so the block's routed layout. Release
+1.6 keeps the block's layout as released and lays the square out with the same flow, so that
+change is not taken: both sessions still pair the inputs and read the end at -1.6 ps in mode
+func, and the repair still pads that end. The runs below measured it on a copy.
 
 .. list-table:: Hold at FF on release 1.5's final database at 769 ps (ps)
    :header-rows: 1
@@ -119,7 +121,7 @@ The 0.3 ps left between the flow and sign-off at the worst end is the flow's ext
 sign-off's own, as the row with sign-off's parasitics shows. In the stage timing report of the
 final database, hold at FF stays at +9.32 ps and setup at SS moves from +26.33 to +26.38 ps.
 
-To show what the second change does, the repair and the swap were run on a copy of release 1.5's
+To show what the change to the repair and the swap would do, they were run on a copy of release 1.5's
 ``route.odb`` at 769 ps, with four threads, once as released and once with the change. The run as
 released gave ``eco.def`` and ``vt.def`` equal, byte for byte, to release 1.5's. The swap ranks
 cells by the setup slack through them, which now also moves, so its choices move with it.
