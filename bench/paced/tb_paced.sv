@@ -12,12 +12,13 @@ module tb_paced;
   localparam int MAX_WORDS = 32768;
   localparam int LANES = 5;
 
-  // Sensor pace and run lengths, in clk cycles
-  localparam int PIXEL_CYCLES = 110;
+  // Sensor pace, 128 beams by 4,096 steps at 20 revolutions a second
+  localparam real PIXEL_NS = 1.0e9 / (20.0 * 4096.0 * 128.0);
+
+  // Run lengths, in clk cycles
   localparam int IDLE_CYCLES = 20000;
   localparam int CONFIG_CYCLES = 20000;
   localparam int SETTLE_CYCLES = 300;
-  localparam int LAG_LIMIT = 4 * PIXEL_CYCLES;
 
   // Longest s_axis_tready low with wr_ready high, a pass reading the pixel's
   // bank. The ports cannot tell it from the other waits, which do not occur at
@@ -83,6 +84,8 @@ module tb_paced;
   string test_name;
   real clk_ns;
   real clk_high_ns;
+  int pixel_cycles;
+  int lag_limit;
   bit finished;
   int ccyc;
   int deadline;
@@ -253,7 +256,7 @@ module tb_paced;
     end
 
     // Next pixel once it is due and the one before is in; the lag behind the due cycle is bounded
-    if (stream_on && !pixel_pending && next_line < n_lines && ccyc >= stream_start + PIXEL_CYCLES * next_line) begin
+    if (stream_on && !pixel_pending && next_line < n_lines && ccyc >= stream_start + pixel_cycles * next_line) begin
       if (next_line == window_first)
         window_from_ns = $realtime;
       if (next_line == window_last)
@@ -263,12 +266,12 @@ module tb_paced;
       next_line++;
     end
     if (pixel_pending) begin
-      lag = ccyc - (stream_start + PIXEL_CYCLES * (next_line - 1));
+      lag = ccyc - (stream_start + pixel_cycles * (next_line - 1));
       if (lag > most_lag) begin
         most_lag = lag;
         most_lag_line = next_line - 1;
       end
-      if (lag > LAG_LIMIT)
+      if (lag > lag_limit)
         fail($sformatf("pixel %0d (step %0d, beam %0d) not taken %0d cycles after it was due", next_line - 1,
                        (next_line - 1) / beams, (next_line - 1) % beams, lag));
     end
@@ -400,7 +403,7 @@ module tb_paced;
     expect_reg(ADDR_STATUS, {29'h0, flag, 2'b00}, "final STATUS");
   endtask
 
-  // One revolution at one pixel every PIXEL_CYCLES, seam outputs included
+  // One revolution at the sensor's pace, seam outputs included
   task automatic run_paced();
     int d;
     int groups;
@@ -427,8 +430,8 @@ module tb_paced;
     words_expected = 1;
     stream_on = 1;
     phase = "stream";
-    deadline = stream_start + PIXEL_CYCLES * n_lines + tail_budget;
-    note($sformatf("stream starts at clk cycle %0d, one pixel every %0d cycles; budget %0d cycles", stream_start, PIXEL_CYCLES, deadline));
+    deadline = stream_start + pixel_cycles * n_lines + tail_budget;
+    note($sformatf("stream starts at clk cycle %0d, one pixel every %0d cycles; budget %0d cycles", stream_start, pixel_cycles, deadline));
 
     wait (pixels_taken == n_lines);
     note($sformatf("all %0d pixels taken, the last at cycle %0d; %0d words checked", n_lines, last_pixel_cycle, words_seen));
@@ -571,6 +574,11 @@ module tb_paced;
     clk_high_ns = real'($rtoi(clk_ns * 500.0)) / 1000.0;
     hready_bound = $rtoi((14.0 * clk_ns + 8.0 * HCLK_NS) / HCLK_NS + 0.999) + 1;
     note($sformatf("test %s, clk %0.3f ns, hclk %0.1f ns, hreadyout bound %0d hclk cycles", test_name, clk_ns, HCLK_NS, hready_bound));
+
+    // Sensor's pixel time in whole clk cycles, 110 at 0.867 ns and 124 at 0.769 ns
+    pixel_cycles = $rtoi(PIXEL_NS / clk_ns + 0.5);
+    lag_limit = 4 * pixel_cycles;
+    note($sformatf("sensor's pace: a pixel every %0.3f ns, %0d clk cycles", PIXEL_NS, pixel_cycles));
 
     load_vectors();
     fork
