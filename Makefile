@@ -45,9 +45,11 @@ help:
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
+	@echo "                    at both grades, or at PACED_PERIODS=867 or 769 alone (PACED_FINAL and PACED_NETLIST"
+	@echo "                    name another layout, PACED_TAG its outline in the folder names, PACED_OUT the folder)"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
 	@echo "make signoff        the block from the RTL to GDS, the own checks at both grades, both whole sign-offs"
-	@echo "                    and the power at the sensor's pace"
+	@echo "                    and the power at the sensor's pace at both grades"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk
@@ -110,7 +112,7 @@ final-check: final
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARES_USED_OPTION)
 
 # The block from the RTL to GDS, the own checks at both grades, both whole
-# sign-offs and the power at the sensor's pace
+# sign-offs and the power at the sensor's pace at both grades
 GRADE_PERIODS = 769 867
 
 signoff: synth eq final final-timing routed-picture spare-picture hold-classes clock-arrival
