@@ -35,10 +35,11 @@ same at both grades.
 Choose the grade by the clock that your variant supplies. The block is closed at 769 ps, so at
 1.1534 GHz it keeps about 98 ps more setup slack. On the bench workload it draws 43.35 mW at
 1.3 GHz against 38.98 mW at 1.1534 GHz (both at SS, estimates), and both stay within the block's
-budget of 45.45 mW. The sensor needs 110 cycles a pixel at 1.1534 GHz and the block takes 67, so
-the faster grade buys no throughput that the sensor can use: run the block at 1.3 GHz only where
-the variant's core clock domain runs there anyway. The figures of the release 1.5 layout that
-moved from release 1.4 are in the README (Release 1.5).
+budget of 45.45 mW. At the sensor's pace it draws 33.94 mW at 1.3 GHz against 31.92 mW, within the
+paced budget of 35.65 mW at either grade. The sensor needs 110 cycles a pixel at 1.1534 GHz (124
+at 1.3 GHz) and the block takes 67, so the faster grade buys no throughput that the sensor can
+use: run the block at 1.3 GHz only where the variant's core clock domain runs there anyway. The
+figures of the release 1.5 layout that moved from release 1.4 are in the README (Release 1.5).
 
 .. list-table:: Figures of release 1.4 that moved
    :header-rows: 1

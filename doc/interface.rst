@@ -166,9 +166,10 @@ and the clock gates in front of them, at these instance paths.
      - clock gate of the parameter memory, from release 1.4
 
 At 1.1534 GHz the block draws 39.0 mW at SS on the bench workload, 31.9 mW at the sensor's pace
-and 17.8 mW enabled without a stream or disabled, and at 1.3 GHz 43.3 mW on the workload
-(Terceira-ENC specification, Power). The figures
-rest on the typical-only SRAM views and their stated power, so they are estimates.
+and 17.8 mW enabled without a stream or disabled, and at 1.3 GHz 43.3 mW on the workload, 33.9 mW
+at the sensor's pace and 19.8 mW enabled without a stream or disabled (Terceira-ENC
+specification, Power). The figures rest on the typical-only SRAM views and their stated power, so
+they are estimates.
 
 
 Stream input

@@ -800,14 +800,16 @@ AHB-Lite.
 Power
 -----
 
-Power is judged at SS by sign-off's power check on the routed netlist. At 1.1534 GHz there are two
-operating points. The bench workload runs 16 beams back to back, so the datapath never rests, and
-its power may be at most 40.9 mW. At the sensor's pace (128 beams, one pixel offered every 110
-cycles, ``wr_ready`` high, one revolution with its seam outputs) the datapath has no pass for about
-40% of the cycles, and the power may be at most 35.65 mW. Both limits are 10% below release 1.3's
+Power is judged at SS by sign-off's power check on the routed netlist, at two operating points at
+each grade. The bench workload runs 16 beams back to back, so the datapath never rests. At the
+sensor's pace (128 beams, one pixel offered every 95.4 ns, which is 110 cycles at 1.1534 GHz and
+124 at 1.3 GHz, ``wr_ready`` high, one revolution with its seam outputs) the datapath has no pass
+for about 40% of the cycles at 1.1534 GHz and about half at 1.3 GHz. At 1.1534 GHz the workload's
+power may be at most 40.9 mW and the paced power at most 35.65 mW, both 10% below release 1.3's
 figures on the same runs (45.45 and 39.62 mW). At 1.3 GHz the workload's power may be at most
-45.45 mW, release 1.3's figure at 1.1534 GHz, which the SoC's power plan keeps as the block's
-budget at either grade. The stated SRAM power scales with the clock, to 15.11 mW at 1.3 GHz.
+45.45 mW, release 1.3's figure at 1.1534 GHz, and the paced power at most 35.65 mW, since the
+SoC's power plan keeps both as the block's budgets at either grade. Power with the block idle is
+measured and has no limit. The stated SRAM power scales with the clock, to 15.11 mW at 1.3 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -820,17 +822,18 @@ budget at either grade. The stated SRAM power scales with the clock, to 15.11 mW
      - 43.35 mW
    * - Sensor's pace
      - 31.92 mW
-     - not measured
+     - 33.94 mW
    * - Enabled without a stream, and disabled
      - 17.80 mW
-     - not measured
+     - 19.80 mW
 
 The SRAMs take most of it. Each view charges its energy on every clock edge, whatever the enables
 say, so every SRAM clock is gated per access, and the SRAMs' stated fixed power of 13.4 mW comes on
 top. The figures rest on the typical-only SRAM views, so they are estimates. The order of
 computation is that of release 1.3, so the minimum beam count, the partial-sum read-to-write
 distance and the attention deadline are unchanged. An integrator who runs ``clk`` at 1.3 GHz
-pays about 4.4 mW more on the workload for 13% more cycles a second, of which the block needs
+pays about 4.4 mW more on the workload and 2.0 mW more at the sensor's pace and in idle, most of
+the latter in the SRAMs' stated power, for 13% more cycles a second, of which the block needs
 none to keep up with the sensor (section Throughput).
 
 Verification

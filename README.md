@@ -56,9 +56,10 @@ given apart.
 | Gate-level simulation | 12 tests on the synthesized and the routed netlist, four start states each, at both grades | sign-off `gatesim` |
 
 Power at SS on the workload run is 43.35 mW at 1.3 GHz (goal 45.45) and 38.98 mW at 1.1534 GHz
-(goal 40.9); at 1.1534 GHz it is 31.92 mW at the sensor's pace (goal 35.65) and 17.80 mW enabled
-without a stream or disabled (estimates, sign-off `power` in both configurations and in the paced
-one).
+(goal 40.9). At the sensor's pace it is 33.94 mW at 1.3 GHz and 31.92 mW at 1.1534 GHz (goal 35.65
+at both), and enabled without a stream or disabled 19.80 and 17.80 mW (estimates, sign-off `power`
+in both configurations and in the paced ones; the 1.3 GHz paced figures were measured on release
+1.5's layout after the release run).
 
 ## Release 1.5
 
@@ -624,8 +625,9 @@ The design is signed off at release 1.5, at both grades. Known weaknesses:
 - Each power step of release 1.4 was measured after the tree at placement with its own netlist's
   activity, so a step's saving also holds what synthesis moved. The paced bench runs one
   revolution of 16 steps at five lanes with random pixel data and `wr_ready` high, offers a pixel
-  every 110 cycles at either period, and holds every stretch of `s_axis_tready` low to the bound
-  of a pass reading the pixel's bank (3B + 5, 389 cycles), 5 cycles above the longest it meets.
+  at the sensor's pace (every 110 cycles at 867 ps and every 124 at 769 ps), and holds every
+  stretch of `s_axis_tready` low to the bound of a pass reading the pixel's bank (3B + 5, 389
+  cycles), 5 cycles above the longest it meets at 867 ps and 7 at 769 ps.
   The bounds of the other causes in the interface come from reading the RTL, and no test asserts
   them.
 - The four-state reset bench is locked with its clock period as a local parameter, so `make
@@ -678,7 +680,7 @@ and added the power gates (record Power recovery).
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow, at either grade's core period (`CORE_PERIOD_PS`) |
 | `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap, power and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
 | `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, power by unit and kind, the configuration check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
-| `signoff/` | The sign-off configurations of the block at 1.1534 GHz and at 1.3 GHz, the measurement configuration at the sensor's pace, the locked limits (those of change 1 and of the 1.3 GHz grade among them) and the pending list |
+| `signoff/` | The sign-off configurations of the block at 1.1534 GHz and at 1.3 GHz, the measurement configurations at the sensor's pace at both grades, the locked limits (those of change 1 and of the 1.3 GHz grade among them) and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -690,8 +692,9 @@ and paced vectors equal their generators' output, tests the macro models, runs s
 `design`, `bench`, `coverage` and `mutants` checks (`signoff run signoff/terceira_enc.toml --only
 lock,design,bench,coverage,mutants`) and the bench at 769 ps in the 1.3 GHz configuration, the
 workload run at three and four lanes, the saturation flag's directed benches (`make
-core-regs-test`), the checks that the paced and the 1.3 GHz configurations hold the block's (`make
-paced-config`, `make grade-config`), the paced bench's runs on the RTL (`make paced-bench`),
+core-regs-test`), the checks that the paced configurations and the 1.3 GHz configuration hold the
+block's at their grade (`make paced-config`, `make grade-config`), the paced bench's runs on the
+RTL at both grades (`make paced-bench`),
 synthesis, the equivalence check of the netlist, the flow through placement at 769 ps with the
 constraint, macro and supply audit at both grades, the floorplan and scan check, and sign-off's
 early checks on the placed design in both configurations.
@@ -703,8 +706,8 @@ stage on the routed database (`make eco`) and the swap of SLVT cells with slack 
 and the saturation flag's directed benches at both periods, placed-design audit at both grades,
 floorplan and scan targets, and at both grades reset X, stall reach, port slack and the supply
 drop at the monitor pins, then scan shift, SLVT share and the spare cell report), then the whole
-sign-off of both configurations, and then the power at the sensor's pace and idle (`make
-paced-power`). It fails when any of them fails. `make handoff` alone writes the views for SoC
+sign-off of both configurations, and then the power at the sensor's pace and idle at both grades
+(`make paced-power`). It fails when any of them fails. `make handoff` alone writes the views for SoC
 integration into `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift`
 at the slow and the fast corner, the routed netlist, SPEF, the SDC of both modes for each grade and
 the pin order), checks them as an integrator uses them, and routes a stand-in monitor out of the
