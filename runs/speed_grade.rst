@@ -240,7 +240,7 @@ ended with SIGNOFF PASS.
      - 38.98 mW
      - 45.45 and 40.9 mW
    * - Power at the sensor's pace
-     - not measured
+     - not measured in this run (33.94 mW, section Power at the sensor's pace at 1.3 GHz)
      - 31.92 mW
      - 35.65 mW
    * - Leakage
@@ -262,3 +262,109 @@ the release draws 43.35 mW, 2.10 mW under the goal, after the change saved 0.26 
 The release layout has 418 hold buffers against release 1.4's 596. SLVT ends at 7.9% of the cells after the swap, against 2.7% in release 1.4,
 and leakage at 1.70 mW against 1.78. At 867 ps the same layout draws 38.98 mW against release
 1.4's 39.64.
+
+
+Power at the sensor's pace at 1.3 GHz
+-------------------------------------
+
+The paced bench offered one pixel every 110 ``clk`` cycles whatever the period, so at 769 ps it
+would have offered pixels 13% faster than the sensor delivers them, and the paced power was
+measured at 867 ps only. The sensor's pixel time is fixed at 95.367 ns (128 beams by 4,096 steps
+at 20 revolutions a second). The bench now rounds it to whole cycles of the period that sign-off
+passes to it, which gives 110 cycles at 867 ps and 124 at 769 ps. The vectors hold no pace, so
+``tests/paced`` serves both grades. The 1.3 GHz grade has a paced configuration of its own,
+``signoff/terceira_enc_paced_1300.toml``, with the grade's locked limits, a paced design file that
+``make`` writes from ``design_1300.json`` as it writes the 867 ps one from ``design.json``, and the
+goal of 35.65 mW. ``make paced-power`` measures both grades, or one with ``PACED_PERIODS``, and
+its output folders carry the grade (``paced-769``, ``paced-idle-enabled-769``) and, with
+``PACED_TAG``, an outline (``paced-square-769``). ``PACED_FINAL`` and ``PACED_NETLIST`` name the
+layout.
+
+The runs measured copies of release 1.5's routed block and synthesized netlist, taken from the
+release build, with ``make paced-power-769`` and then ``make paced-power PACED_PERIODS=867``, each
+with ``PACED_FINAL`` and ``PACED_NETLIST`` on those copies and its three runs side by side:
+
+.. code-block:: text
+
+   paced-power: 769 ps: paced: PASS power 4 of 4 items passed, 984 s, goal power_mw: pass 33.942 (at most 35.65) (build/signoff/paced-769)
+   paced-power: 769 ps: idle_enabled: PASS power 4 of 4 items passed, 409 s, measured 19.801 mW, no goal (build/signoff/paced-idle-enabled-769)
+   paced-power: 769 ps: idle_disabled: PASS power 4 of 4 items passed, 409 s, measured 19.801 mW, no goal (build/signoff/paced-idle-disabled-769)
+   paced-power: 867 ps: paced: PASS power 4 of 4 items passed, 963 s, goal power_mw: pass 31.915 (at most 35.65) (build/signoff/paced-867)
+   paced-power: 867 ps: idle_enabled: PASS power 4 of 4 items passed, 431 s, measured 17.801 mW, no goal (build/signoff/paced-idle-enabled-867)
+   paced-power: 867 ps: idle_disabled: PASS power 4 of 4 items passed, 441 s, measured 17.801 mW, no goal (build/signoff/paced-idle-disabled-867)
+
+The gate-level paced run at 769 ps checked all 16,384 words of its revolution against the model:
+
+.. code-block:: text
+
+        0.000 ns  sensor's pace: a pixel every 95.367 ns, 124 clk cycles
+    10235.775 ns  stream starts at clk cycle 13312, one pixel every 124 cycles; budget 299504 cycles
+   205431.045 ns  largest lag behind the pace: 259 cycles, at pixel 446 (step 3, beam 62)
+   205431.045 ns  s_axis_tready low at most 382 cycles, after pixel 445 (step 3, beam 61), bound 389; 77 waits past the take
+   224049.304 ns  all 16384 words checked, the first at cycle 61847 and the last at cycle 291352
+
+.. list-table:: Release 1.5's layout at the sensor's pace, SS
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 GHz (769 ps)
+     - 1.1534 GHz (867 ps)
+     - Goal
+   * - Paced run
+     - 33.94 mW
+     - 31.92 mW
+     - 35.65 mW at either grade
+   * - Macros
+     - 24.63 mW
+     - 22.92 mW
+     -
+   * - Clock network
+     - 3.29 mW
+     - 3.08 mW
+     -
+   * - Sequential, combinational
+     - 3.79 mW, 2.23 mW
+     - 3.69 mW, 2.22 mW
+     -
+   * - Leakage
+     - 1.74 mW
+     - 1.73 mW
+     -
+   * - Window counted
+     - 46.76 to 205.43 us
+     - 46.99 to 205.68 us
+     -
+   * - Enabled without a stream, and disabled
+     - 19.80 mW
+     - 17.80 mW
+     - none
+
+The paced run draws 2.03 mW more at 1.3 GHz, 1.71 mW of it the SRAMs' stated fixed power scaled by
+867/769 and 0.21 mW the clock network, which toggles 13% more often over the same window. The same
+pixels arrive in the same time, so the datapath's power barely moves. Idle rises by 2.00 mW for the
+same two reasons. The 867 ps figures equal the release run's in every digit of the reports.
+
+``make paced-config`` now runs three comparisons: each paced configuration against the block's
+configuration at its grade, and the two paced configurations against each other, which holds the
+goal, the power window and the paced bench equal across the grades. The comparisons no longer
+leave the limits out, since each paced configuration includes its grade's. All three passed. They
+failed, each as expected, on copies of the 1.3 GHz paced configuration with the modes at 867 ps
+(modes against limits and design file), with the 867 ps limits (``include`` and the period), with
+the 867 ps design file (the period), with the goal at 40.9 mW and with the window ending at
+``cycles`` (the goal and ``power`` differ from the 867 ps paced configuration), with a design file
+whose bench runs only ``+test=paced`` and with one that lacks an RTL file (design files differ
+beyond the core period). ``make paced-config`` with the goal copy exited 2.
+
+On the RTL, ``signoff run signoff/terceira_enc_paced_1300.toml --only lock,design,bench --out
+build/signoff/paced-bench-1300`` passed ``design`` (14 of 14) and ``bench`` (7 of 7, 124 cycles a
+pixel, at most 382 cycles of ``s_axis_tready`` low against 389). Its ``lock`` check failed, since
+this checkout holds neither of the square outline's locked limits. At 867 ps the bench's logs on
+the RTL equal those of the bench before the change, apart from the new line with the pace and the
+simulator's run times.
+
+Not checked: the runs measured one layout, the wide block. The square outline's layout was not
+measured. Every figure rests on the typical-only SRAM views and their stated power. The paced run's
+sign-off verdict is FAIL at both grades, since its goals check reports the locked goals whose
+figures these runs do not make, and ``make paced-power`` judges the item ``power_mw`` alone, as it
+did before. The pace at 769 ps is 124 cycles against 124.01, so pixels come 0.01% faster than the
+sensor delivers them.
