@@ -53,10 +53,12 @@ help:
 	@echo "make survivor-proofs  the proofs of the mutant survivors, each beside its control"
 	@echo "make survivor-sweep   abort pauses on the RTL and on survivor 12 (needs sign-off's mutants run)"
 	@echo "make paced-bench    the paced bench's runs on the RTL; make paced-power their power on the layout"
+	@echo "                    at both grades, or at PACED_PERIODS=867 or 769 alone (PACED_FINAL and PACED_NETLIST"
+	@echo "                    name another layout, PACED_TAG its outline in the folder names, PACED_OUT the folder)"
 	@echo "make tready-bounds  each cause's bound on s_axis_tready low, and a control tightened under it"
 	@echo "make power-breakdown  sign-off's power by unit and kind (POWER_RUNS, POWER_TABLE)"
 	@echo "make signoff        both outlines from the RTL to GDS, the own checks of each at both grades, the four"
-	@echo "                    whole sign-offs and the power at the sensor's pace"
+	@echo "                    whole sign-offs and the power at the sensor's pace at both grades"
 
 # Synthesis, equivalence and the layout stages
 include tools/tools.mk

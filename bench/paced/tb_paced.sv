@@ -14,12 +14,13 @@ module tb_paced;
   localparam int LANES = 5;
   localparam int GROUPS = (32 + LANES - 1) / LANES;
 
-  // Sensor pace and run lengths, in clk cycles
-  localparam int PIXEL_CYCLES = 110;
+  // Sensor pace, 128 beams by 4,096 steps at 20 revolutions a second
+  localparam real PIXEL_NS = 1.0e9 / (20.0 * 4096.0 * 128.0);
+
+  // Run lengths, in clk cycles
   localparam int IDLE_CYCLES = 20000;
   localparam int CONFIG_CYCLES = 20000;
   localparam int SETTLE_CYCLES = 300;
-  localparam int LAG_LIMIT = 4 * PIXEL_CYCLES;
 
   // Longest s_axis_tready low with wr_ready high, a pass reading the pixel's
   // bank. The ports cannot tell it from the other waits, which do not occur at
@@ -111,6 +112,7 @@ module tb_paced;
   // Run state
   string test_name;
   real clk_ns;
+  int pixel_cycles;
   real clk_high_ns;
   bit finished;
   int ccyc;
@@ -371,7 +373,7 @@ module tb_paced;
       next_line++;
     end
     if (pixel_pending && !full_speed) begin
-      lag = ccyc - (stream_start + PIXEL_CYCLES * (next_line - 1));
+      lag = ccyc - (stream_start + pixel_cycles * (next_line - 1));
       if (lag > most_lag) begin
         most_lag = lag;
         most_lag_line = next_line - 1;
@@ -402,7 +404,7 @@ module tb_paced;
       return 0;
     if (full_speed)
       return 1;
-    return ccyc >= stream_start + PIXEL_CYCLES * next_line;
+    return ccyc >= stream_start + pixel_cycles * next_line;
   endfunction
 
   // Bound of one stretch by its cause; the run fails on a stretch over it
@@ -677,7 +679,7 @@ module tb_paced;
     phase = "stream";
     deadline = stream_start + budget;
     note($sformatf("stream of %0d pixels starts at clk cycle %0d, %s; budget %0d cycles", plan_end, stream_start,
-                   full_speed ? "as fast as the block takes them" : $sformatf("one pixel every %0d cycles", PIXEL_CYCLES), deadline));
+                   full_speed ? "as fast as the block takes them" : $sformatf("one pixel every %0d cycles", pixel_cycles), deadline));
   endtask
 
   // Every pixel of the plan and every word, then an idle block
@@ -693,7 +695,7 @@ module tb_paced;
     @(posedge hclk);
   endtask
 
-  // One revolution at one pixel every PIXEL_CYCLES, seam outputs included
+  // One revolution at the sensor's pace, seam outputs included
   task automatic run_paced();
     int d;
     int groups;
@@ -717,8 +719,8 @@ module tb_paced;
     words_expected = 1;
     stream_on = 1;
     phase = "stream";
-    deadline = stream_start + PIXEL_CYCLES * n_lines + tail_budget;
-    note($sformatf("stream starts at clk cycle %0d, one pixel every %0d cycles; budget %0d cycles", stream_start, PIXEL_CYCLES, deadline));
+    deadline = stream_start + pixel_cycles * n_lines + tail_budget;
+    note($sformatf("stream starts at clk cycle %0d, one pixel every %0d cycles; budget %0d cycles", stream_start, pixel_cycles, deadline));
 
     wait (pixels_taken == n_lines);
     note($sformatf("all %0d pixels taken, the last at cycle %0d; %0d words checked", n_lines, last_pixel_cycle, words_seen));
@@ -751,9 +753,9 @@ module tb_paced;
     plan_add(0, n_lines);
     admitted[BANK] = 1;
     admitted[STALL] = 1;
-    lag_limit = 20 * PIXEL_CYCLES;
+    lag_limit = 20 * pixel_cycles;
     stall_on = 1;
-    start_stream(2 * PIXEL_CYCLES * n_lines + (9 * GROUPS * beams + 2) * 8);
+    start_stream(2 * pixel_cycles * n_lines + (9 * GROUPS * beams + 2) * 8);
     wait (pixels_taken == plan_end);
     report_stretches();
     note($sformatf("largest lag behind the pace: %0d cycles, at pixel %0d", most_lag, most_lag_line));
@@ -840,7 +842,7 @@ module tb_paced;
     plan_end = 3 * beams;
     admitted[BANK] = 1;
     admitted[RESET] = 1;
-    start_stream(PIXEL_CYCLES * plan_end + 4000);
+    start_stream(pixel_cycles * plan_end + 4000);
     wait (pixels_taken == plan_end);
     repeat (2 * ready_bound) @(posedge clk);
     foreach (RESET_NS[i]) begin
@@ -972,7 +974,7 @@ module tb_paced;
     n_plan = 0;
     plan_end = 0;
     full_speed = 0;
-    lag_limit = LAG_LIMIT;
+    lag_limit = 4 * pixel_cycles;
     word_revs = 1;
     plan_words = 0;
     next_wr_ready = 1;
@@ -1019,6 +1021,10 @@ module tb_paced;
     clk_high_ns = real'($rtoi(clk_ns * 500.0)) / 1000.0;
     hready_bound = $rtoi((14.0 * clk_ns + 8.0 * HCLK_NS) / HCLK_NS + 0.999) + 1;
     note($sformatf("test %s, clk %0.3f ns, hclk %0.1f ns, hreadyout bound %0d hclk cycles", test_name, clk_ns, HCLK_NS, hready_bound));
+
+    // Sensor's pixel time in whole clk cycles, 110 at 0.867 ns and 124 at 0.769 ns
+    pixel_cycles = $rtoi(PIXEL_NS / clk_ns + 0.5);
+    note($sformatf("sensor's pace: a pixel every %0.3f ns, %0d clk cycles", PIXEL_NS, pixel_cycles));
 
     load_vectors();
     fork
