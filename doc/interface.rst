@@ -270,33 +270,40 @@ admits only the causes it drives, and for each of them a control run with the bo
 under the closest stretch must fail. The seam-store half never holds a first pixel, since the
 revolution two before releases it before the revolution in between has streamed (Terceira-ENC
 specification, Stream waits), so the back-to-back run shows only that a first pixel waits for the
-take. Register writes and dropped pixels have no run of their own. The table gives the runs at
-769 ps. At 867 ps every figure is the same but the reset's, 24 against 24 (n = 23).
+take. Register writes and dropped pixels have no run of their own. The sensor's pixel time is
+110 cycles at 867 ps and 124 cycles at 769 ps, so the paced and stall runs differ by grade.
 
 .. list-table:: Bounds on ``s_axis_tready`` low in the paced bench
    :header-rows: 1
-   :widths: 22 44 34
+   :widths: 18 38 22 22
 
    * - Cause
      - Run
-     - Closest stretch against its bound, cycles
+     - Closest stretch against its bound at 867 ps, cycles
+     - The same at 769 ps
    * - A pass reading the pixel's bank
-     - ``+test=paced``, one pixel every 110 cycles
+     - ``+test=paced``, one pixel at the sensor's pace
      - 384 against 389
+     - 382 against 389
    * - Output stall
      - ``+test=stall``, the paced run with ``wr_ready`` low in random windows of up to 400 cycles
      - 542 against 546 (W = 157), the longest stretch 1,005
+     - 383 against 393 (W = 4), the longest stretch 794
    * - A free line-buffer slot
      - ``+test=ahead``, three revolutions back to back as fast as the block takes them
+     - 39,943 against 40,342
      - 39,943 against 40,342
    * - The seam-store half
      - ``+test=ahead``
      - 3 against 3, the take
+     - 3 against 3, the take
    * - An abort by an early start
      - ``+test=abort``, the first pixel held until k output steps are left
      - 40,341 against 40,348 at k = 5, and 47,252 against 48,414 at k = 6
+     - the same
    * - A core reset
      - ``+test=reset``, ``rst_n`` low for 20 to 50 ns with the stream idle
+     - 24 against 24 (n = 23)
      - 27 against 27 (n = 26)
 
 

@@ -974,7 +974,6 @@ module tb_paced;
     n_plan = 0;
     plan_end = 0;
     full_speed = 0;
-    lag_limit = 4 * pixel_cycles;
     word_revs = 1;
     plan_words = 0;
     next_wr_ready = 1;
@@ -1024,6 +1023,7 @@ module tb_paced;
 
     // Sensor's pixel time in whole clk cycles, 110 at 0.867 ns and 124 at 0.769 ns
     pixel_cycles = $rtoi(PIXEL_NS / clk_ns + 0.5);
+    lag_limit = 4 * pixel_cycles;
     note($sformatf("sensor's pace: a pixel every %0.3f ns, %0d clk cycles", PIXEL_NS, pixel_cycles));
 
     load_vectors();
