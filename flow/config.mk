@@ -42,6 +42,15 @@ export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
 export OUTLINE ?= wide
 include $(FLOW_SETTINGS_DIR)/outline_$(OUTLINE).mk
+
+# Monitor keep-out grid
+# The keep-out's lower-left corner stands nearest its nominal place on a grid
+# of 0.432 by 2.16 um (whole sites and M1 to M6 tracks across, whole row pairs
+# and M1 to M5 tracks up) in the block's phase, the x and y of the
+# block's keep-out modulo the grid. A monitor drawn for one outline then
+# meets the same tracks and rails in the other.
+export KEEPOUT_STEP = 0.432 2.16
+export KEEPOUT_PHASE = 0.06 1.68
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -65,10 +65,21 @@ proc to_dbu { value } {
 # A hard placement blockage keeps cells out, obstructions close M1 to M4.
 set keepout_size 15.0
 set keepout_x [expr {$core_x1 + 0.4 * $core_width}]
-set keepout_x1 [expr {$keepout_x - $keepout_size / 2.0}]
-set keepout_x2 [expr {$keepout_x + $keepout_size / 2.0}]
-set keepout_y1 [expr {$middle_y - $keepout_size / 2.0}]
-set keepout_y2 [expr {$middle_y + $keepout_size / 2.0}]
+
+# Snap the keep-out's corner to the block's grid of sites, rows and tracks
+# A monitor drawn for one outline then lands on the same tracks in any other.
+lassign $::env(KEEPOUT_STEP) step_x step_y
+lassign $::env(KEEPOUT_PHASE) phase_x phase_y
+proc snap_to { value step phase } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {round($step * $dbu)}]
+  set phase [expr {round($phase * $dbu)}]
+  return [expr {double($phase + round(($value * $dbu - $phase) / double($step)) * $step) / $dbu}]
+}
+set keepout_x1 [snap_to [expr {$keepout_x - $keepout_size / 2.0}] $step_x $phase_x]
+set keepout_y1 [snap_to [expr {$middle_y - $keepout_size / 2.0}] $step_y $phase_y]
+set keepout_x2 [expr {$keepout_x1 + $keepout_size}]
+set keepout_y2 [expr {$keepout_y1 + $keepout_size}]
 set keepout_box [list [to_dbu $keepout_x1] [to_dbu $keepout_y1] [to_dbu $keepout_x2] [to_dbu $keepout_y2]]
 odb::dbBlockage_create $block {*}$keepout_box
 foreach layer_name {M1 M2 M3 M4} {

@@ -228,7 +228,7 @@ hold-classes: $(LAYOUT_FINAL)/6_final.gds
 .PHONY: pins-square
 
 pins-square:
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/pin_outline.py --pins $(LAYOUT_ROOT)/flow/pins.tcl \
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/pin_outline.py --pins $(LAYOUT_ROOT)/flow/pins.tcl --config $(LAYOUT_SETTINGS) \
 	  --from-die 226.8 113.4 --to-die 159.84 159.84 --out $(LAYOUT_ROOT)/flow/pins_square.tcl
 
 # A metal-only change leaves the placed design as it was, so this check takes

@@ -13,11 +13,11 @@ export PIN_FILE = $(FLOW_SETTINGS_DIR)/pins_square.tcl
 # Every strap keeps the block's phase against the keep-out, so the monitor
 # meets the block's strap pins, route tracks and supply pins. Each offset is
 # the block's plus the keep-out's move against the core (-26.784 um in x,
-# +23.22 um in y), modulo the pitch. The block's M5 offset of 0.3 would put
+# +23.76 um in y), modulo the pitch. The block's M5 offset of 0.3 would put
 # the M5 straps 0.216 um further west here, with eleven strap pins over the
 # keep-out.
 export PDN_M5_OFFSET = 0.516
-export PDN_M6_OFFSET = 2.133
+export PDN_M6_OFFSET = 2.673
 export PDN_M7_OFFSET = 8.316
-export PDN_M8_OFFSET = 4.32
+export PDN_M8_OFFSET = 4.86
 export PDN_M9_OFFSET = 8.316

@@ -229,10 +229,15 @@ def main():
     print(f"INFO  clock gates {len(gates) - len(spare_gates):,} + {len(spare_gates)} spares")
 
     # Keep-out
+    # Its corner stands nearest the nominal place on the block's grid
     centre_x = core[0] + KEEPOUT_X_FRACTION * core_width
     centre_y = (core[1] + core[3]) / 2.0
     half = KEEPOUT_SIZE / 2.0
-    keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    steps = [float(value) for value in settings.get("KEEPOUT_STEP", "nan nan").split()]
+    phases = [float(value) for value in settings.get("KEEPOUT_PHASE", "nan nan").split()]
+    corner = [phase + round((value - half - phase) / step) * step
+              for value, step, phase in zip((centre_x, centre_y), steps, phases)]
+    keepout = (corner[0], corner[1], corner[0] + KEEPOUT_SIZE, corner[1] + KEEPOUT_SIZE)
     placement_blocks = []
     layer_blocks = {}
     for statement in statements.get("BLOCKAGES", []):

@@ -3,23 +3,24 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_settings  # noqa: E402
+
 MARGIN = 1.08
 KEEPOUT_X_FRACTION = 0.4
-# Tracks of the pins' layers: M5 across the south and north edges, M4 along the others
+KEEPOUT_SIZE = 15.0
 TRACK_PITCH = 0.048
 EDGE_TOLERANCE = 0.5
 
 
-def snap(value):
-    return round(value / TRACK_PITCH) * TRACK_PITCH
-
-
-def outline_marks(width, height):
-    """The keep-out's centre x and the middle of the core's height."""
-    return MARGIN + KEEPOUT_X_FRACTION * (width - 2 * MARGIN), height / 2.0
+def keepout_corner(width, height, steps, phases):
+    """The keep-out's lower-left corner, snapped to the block's grid as the floorplan does."""
+    nominal = (MARGIN + KEEPOUT_X_FRACTION * (width - 2 * MARGIN) - KEEPOUT_SIZE / 2, height / 2.0 - KEEPOUT_SIZE / 2)
+    return [phase + round((value - phase) / step) * step for value, step, phase in zip(nominal, steps, phases)]
 
 
 def main():
@@ -27,20 +28,24 @@ def main():
     parser.add_argument("--pins", required=True, help="the block's pin file")
     parser.add_argument("--from-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--to-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--config", required=True, help="layout settings with the keep-out grid")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    settings = read_settings(args.config)
+    steps = [float(value) for value in settings["KEEPOUT_STEP"].split()]
+    phases = [float(value) for value in settings["KEEPOUT_PHASE"].split()]
 
     # Shifts of each edge's pins
-    # The south edge's pins keep their distance from the keep-out, the west and
-    # east edges' pins theirs from the middle band. Both shifts are whole
-    # tracks, so every pin stays on its track and each edge keeps its order
-    # and spacing.
+    # The pins move with the keep-out, the south edge's across and the west and
+    # east edges' up, so they keep their distance from it. The keep-out moves
+    # by whole steps of the block's grid, so every pin stays on its track and
+    # each edge keeps its order and spacing.
     from_width, from_height = args.from_die
     to_width, to_height = args.to_die
-    from_keepout, from_middle = outline_marks(from_width, from_height)
-    to_keepout, to_middle = outline_marks(to_width, to_height)
-    dx = snap(to_keepout - from_keepout)
-    dy = snap(to_middle - from_middle)
+    from_corner = keepout_corner(from_width, from_height, steps, phases)
+    to_corner = keepout_corner(to_width, to_height, steps, phases)
+    dx = round((to_corner[0] - from_corner[0]) / TRACK_PITCH) * TRACK_PITCH
+    dy = round((to_corner[1] - from_corner[1]) / TRACK_PITCH) * TRACK_PITCH
     print(f"pin outline: {from_width:g} x {from_height:g} um to {to_width:g} x {to_height:g} um, "
           f"south pins by {dx:+.3f} um, west and east pins by {dy:+.3f} um")
 
