@@ -492,3 +492,83 @@ Release 1.5 adds a 1.3 GHz grade on one layout, signed off at 769 ps beside the 
        keeps release 1.4's settings.
      - the floorplan check (``make place-check`` in CI, ``make final-check``) and sign-off's
        ``size``
+
+
+Change 4
+--------
+
+Release 1.6 lays release 1.5's netlist out again in a square outline, signed off at both grades
+beside the block (Terceira-ENC specification, Square outline). The review of the plan found two
+cases, W1 and W2, and the review of release 1.5 three, S1 to S3. Two more came up in the square's
+first layout runs, W3 and W4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With 2 um halos the fourth north bank column reaches x = 80.0 um, past the keep-out's east
+       edge, so a regfile placed just east of the keep-out overlaps bank 3, and the 23 um between
+       the keep-out and the bank cannot take its 33.6 um height.
+     - serious
+     - The regfiles start east of whichever reaches further east, the keep-out or the banks'
+       halos (x = 83.96 um in the square, unchanged in the block).
+     - sign-off's ``macros`` in ``terceira_enc_sq`` and ``terceira_enc_sq_1300``, the floorplan
+       check (``make place-check OUTLINE=square`` in CI), and the bank multiplexer path's wire and
+       slack at placement (``make place-timing``, square outline record)
+   * - W2
+     - With the block's M5 strap offset the square's straps fall 0.216 um further west against the
+       keep-out: eleven strap pins, VDD straps over the block's VSS pins and the route four tracks
+       west, so a monitor drawn for the block would short the supplies.
+     - serious
+     - The square's straps keep the block's phase against the keep-out (M5 offset 0.516 um).
+     - ``make monitor-interface`` (the abstract's shapes over the keep-out and across the route,
+       from the keep-out's corner, held to the block's), seen to fail on a square built with the
+       block's offsets, and ``make monitor-interface-test`` in CI
+   * - W3
+     - With only the M5 phase kept, the M9 supply pins over the square's keep-out lie elsewhere
+       than the block's (one VDD and two VSS against two VDD and one VSS).
+     - minor
+     - Every strap layer, M5 to M9, keeps the block's phase against the keep-out.
+     - ``make monitor-interface`` on the square (failed on the first square layout with six M9
+       differences, square outline record)
+   * - W4
+     - At half the height the square's keep-out sits 23.22 um higher than the block's, not a
+       whole number of M4 tracks (0.048 um), so the monitor's M4 shapes fall off the tracks. The
+       monitor trial's stand-in routed with five spacing violations.
+     - serious
+     - The keep-out's corner stands nearest its nominal place on a grid of 0.432 by 2.16 um in the
+       block's phase, so the square's keep-out sits 0.54 um higher and moves by whole sites, row
+       pairs and tracks. The block's keep-out is unchanged.
+     - the monitor trial on the square (``make handoff OUTLINE=square``), the floorplan check
+       (keep-out place) and ``make monitor-interface``
+   * - S1
+     - Power at the sensor's pace is not measured at 1.3 GHz.
+     - minor
+     - The paced bench takes the sensor's pixel time in whole cycles of the grade (124 at
+       769 ps), with a paced configuration at 769 ps.
+     - ``make paced-power`` at both grades on both outlines against 35.65 mW, and ``make
+       paced-config`` (CI)
+   * - S2
+     - The interface's bounds on ``s_axis_tready`` low for a stall, the seam, an abort and a reset
+       come from reading the RTL, and no test asserts them.
+     - serious
+     - The paced bench judges each low stretch by its cause, in a run that drives each cause, with
+       a control one cycle under its closest stretch that must fail. The seam-store wait cannot
+       occur and is shown as the take alone.
+     - ``make tready-bounds`` at both grades (CI at 769 ps), table in the Terceira-ENC interface,
+       Stream input
+   * - S3
+     - The flow's multi-corner sessions read one end at -1.6 ps of hold at FF where sign-off reads
+       +9.0 ps.
+     - minor
+     - The cause is the router's default of timing a gate's inputs that carry one signal as
+       switching together, in mode func only. The stage timing reports time each input alone and
+       read +9.32 ps. The routed repair and the Vt swap keep the default, since the change would
+       move the block's layout, and still pad that end.
+     - the flow hold record, and ``make final-timing`` on both outlines
