@@ -793,13 +793,13 @@ The die height is the outline's setting, fixed from the start.
      - 157.68 by 157.68 um, 584 rows
    * - Monitor keep-out
      - (83.436, 49.2) to (98.436, 64.2) um
-     - (56.652, 72.42) to (71.652, 87.42) um
+     - (56.652, 72.96) to (71.652, 87.96) um
    * - Monitor route (M5, 24 tracks to the north edge)
      - x 91.332 to 92.484 um, 49.2 um long
-     - x 64.548 to 65.700 um, 72.42 um long
+     - x 64.548 to 65.700 um, 71.88 um long
    * - Strap offsets M5, M6, M7, M8, M9 (um from the core's west or south edge)
      - 0.3, 0.513, 2.7, 2.7, 2.7
-     - 0.516, 2.133, 8.316, 4.32, 8.316
+     - 0.516, 2.673, 8.316, 4.86, 8.316
    * - Partial-sum regfiles (x of their west edge)
      - 100.436 um, east of the keep-out
      - 83.96 um, east of the north banks' halos
@@ -809,15 +809,20 @@ The die height is the outline's setting, fixed from the start.
 
 The keep-out stands at 40% of the core width from the core's west edge and at half the height,
 and its route runs north, as in the block. The monitor must meet the same block from inside the
-keep-out in either outline. The straps therefore keep the block's phase against the keep-out on
-every strap layer: each offset is the block's plus the keep-out's move against the core
-(-26.784 um in x, +23.22 um in y), modulo the strap pitch. Over the keep-out the square then has
+keep-out in either outline, so the keep-out moves from one outline to the other only by whole
+sites, row pairs and M1 to M5 tracks: its lower-left corner stands nearest its nominal place on a
+grid of 0.432 by 2.16 um in the block's phase. The block's keep-out lies on that grid. The
+square's lies 0.54 um above half the height, since at exactly half the height it would sit
+23.22 um above the block's, three quarters of an M4 track off, and a monitor drawn for the block
+would land off the M4 tracks. The straps keep the block's phase against the keep-out on every
+strap layer: each offset is the block's plus the keep-out's move against the core (-26.784 um in
+x, +23.76 um in y), modulo the strap pitch. Over the keep-out the square then has
 the block's ten M5 strap pins (five of VSS and five of VDD, the first a VSS strap whose west edge
 lies 1.584 um east of the keep-out's west edge), the block's three M9 supply pins, and the route's
 24 tracks at 7.896 to 9.048 um east of the keep-out's west edge. With the block's own offsets the
 square's M5 straps would lie 0.216 um further west, with eleven strap pins, VDD straps over the
 block's VSS pins and the route four tracks west. The row rails keep their phase too, since the
-keep-out moves by a whole number of row pairs (86 rows).
+keep-out moves by a whole number of row pairs (88 rows).
 
 The banks stand as in the block: columns of 20.72 um from the west edge, four below a clock strip
 at the north edge and three against the south edge, pins east. In the square the fourth north
@@ -830,9 +835,9 @@ they sit between the banks and the regfiles, as in the block. The middle band be
 is 65.5 um high against 19.1 um in the block, so the banks' buses reach the bank multiplexer over a
 longer vertical run.
 
-The signal pins keep their edges, their order along each edge and their spacing. The south edge's
-pins move by -26.784 um, which keeps their distance from the keep-out, and the west and east
-edges' pins move by +23.232 um, the whole number of M4 tracks nearest the middle band's move. The
+The signal pins keep their edges, their order along each edge and their spacing. They move with
+the keep-out, so they keep their distance from it: the south edge's pins by -26.784 um and the
+west and east edges' pins by +23.76 um, both whole numbers of tracks. The
 three ``scan_in`` pins that the block has at 214.2 to 214.4 um would fall past the square's core,
 so they move west together to its east end (158.556 to 158.748 um), still east of every other
 south pin. ``scripts/pin_outline.py`` writes the square's pin file from the block's, and the
@@ -848,11 +853,11 @@ views check holds each edge's order to the block's.
    * - ``s_axis_*``
      - west
      - 52.716 to 64.140
-     - 75.948 to 87.372
+     - 76.476 to 87.900
    * - ``wr_*``
      - east
      - 50.124 to 75.180
-     - 73.356 to 98.412
+     - 73.884 to 98.940
    * - AHB-Lite, clocks, resets, test ports
      - south
      - 102.252 to 214.380
