@@ -194,11 +194,20 @@ set band_y2 [expr {$core_y2 - $bank_height - $clock_strip - $halo_y}]
 # Place the partial-sum regfiles
 # One above and one below the keep-out band, pins east toward the array, just
 # east of the keep-out or of the banks' halos where the north banks reach
-# further east than the keep-out.
+# further east than the keep-out. They keep the block's place against the
+# keep-out, its halo east of the keep-out, or a whole number of 10.8 um
+# (the M7 to M9 strap pitch, whole M5 and M6 pitches and track steps) further
+# east, so their pins meet the tracks and straps as in the block. At 0.004 um
+# from an M5 track, the pins' vias broke the spacing to the regfiles' own
+# supply bars.
 set regfiles [macros_of fakeregfile_128x64]
 lassign [macro_size [lindex $regfiles 0]] regfile_width regfile_height
 set banks_x2 [expr {$core_x1 + ($top_count - 1) * $column_pitch + $bank_width + $halo_x}]
-set regfile_x [expr {max($keepout_x2, $banks_x2) + $halo_x}]
+set regfile_step 10.8
+set regfile_x [expr {$keepout_x2 + $halo_x}]
+if { $banks_x2 > $keepout_x2 } {
+  set regfile_x [expr {$regfile_x + ceil(($banks_x2 - $keepout_x2) / $regfile_step) * $regfile_step}]
+}
 place_fixed [lindex $regfiles 0] $regfile_x $keepout_y2 MY
 place_fixed [lindex $regfiles 1] $regfile_x [expr {$keepout_y1 - $regfile_height}] MY
 
