@@ -802,7 +802,7 @@ The die height is the outline's setting, fixed from the start.
      - 0.516, 2.673, 8.316, 4.86, 8.316
    * - Partial-sum regfiles (x of their west edge)
      - 100.436 um, east of the keep-out
-     - 83.96 um, east of the north banks' halos
+     - 84.452 um, east of the north banks' halos
    * - Parameter SRAM
      - x 149.342 um, centred
      - x 105.149 um, centred
@@ -829,7 +829,12 @@ at the north edge and three against the south edge, pins east. In the square the
 column reaches x = 79.96 um (81.96 um with its halo), east of the keep-out's east edge at
 71.652 um, and the 23 um between the keep-out and the north banks cannot take a regfile of
 33.6 um. The floorplan therefore puts the regfiles east of whichever lies further east, the
-keep-out or the banks' halos, one above and one below the keep-out band. The parameter SRAM keeps
+keep-out or the banks' halos, one above and one below the keep-out band. They keep the block's
+place against the keep-out, or a whole 10.8 um (the M7 to M9 strap pitch, itself a whole number
+of M5 and M6 pitches and track steps) further east, so their pins meet the tracks and straps as in
+the block: at x = 84.452 um, 0.49 um east of the banks' halos. At 83.96 um, the nearest place,
+their pins lay 0.004 um from an M5 track, and the router's vias onto them broke the spacing to
+the regfiles' own supply bars. The parameter SRAM keeps
 its place at two thirds of the core width. The array and the activation register are the placer's:
 they sit between the banks and the regfiles, as in the block. The middle band between the bank rows
 is 65.5 um high against 19.1 um in the block, so the banks' buses reach the bank multiplexer over a
