@@ -517,10 +517,13 @@ first layout runs, W3 and W4.
        the keep-out and the bank cannot take its 33.6 um height.
      - serious
      - The regfiles start east of whichever reaches further east, the keep-out or the banks'
-       halos (x = 83.96 um in the square, unchanged in the block).
+       halos, at the block's place against the keep-out or a whole 10.8 um further east, so their
+       pins meet the tracks as in the block (x = 84.452 um in the square, unchanged in the
+       block). At 83.96 um the pin vias broke the spacing to the regfiles' supply bars.
      - sign-off's ``macros`` in ``terceira_enc_sq`` and ``terceira_enc_sq_1300``, the floorplan
-       check (``make place-check OUTLINE=square`` in CI), and the bank multiplexer path's wire and
-       slack at placement (``make place-timing``, square outline record)
+       check (``make place-check OUTLINE=square`` in CI), sign-off's ``routing`` and ``drc`` (which
+       failed at 83.96 um), and the bank multiplexer path's wire and slack at placement (``make
+       place-timing``, square outline record)
    * - W2
      - With the block's M5 strap offset the square's straps fall 0.216 um further west against the
        keep-out: eleven strap pins, VDD straps over the block's VSS pins and the route four tracks
