@@ -258,6 +258,127 @@ outline the abstract obstructs M1 to M9 and the implant layers. Your placer sees
 the block's outline, so you place it as a fixed instance and allow that overlap.
 
 
+The square outline
+------------------
+
+Release 1.6 adds a square derivative for an SoC with a square slot: release 1.5's netlist laid
+out again in a die of 159.84 by 159.84 um, signed off at both grades (Terceira-ENC
+specification, Square outline). Its macro is still ``terceira_enc``, with the same ports, clocks,
+modes, budgets and function, so your SoC takes one outline or the other. Take the square's views
+from ``build/square/handoff/`` (``make handoff OUTLINE=square``). They are the block's files by
+the same names, and the SDC files of its grades are ``terceira_enc_sq_func.sdc`` and
+``terceira_enc_sq_shift.sdc`` at 1.1534 GHz and ``terceira_enc_sq_1300_func.sdc`` and
+``terceira_enc_sq_1300_shift.sdc`` at 1.3 GHz. Never mix the two outlines' files: the
+netlists hold the same cells, but their placement, clock tree, repair buffers and parasitics are
+each layout's own.
+
+Choose the outline by the slot that your floorplan has. The two outlines hold the same function
+at the same grades and budgets, with 25,549 against 25,719 um2 of die. In the square the stream
+enters on the west edge and the write port leaves on the east edge 67 um closer together, and
+the AHB-Lite, clock, reset and test pins sit in a south window of 83 um against 112 um.
+
+.. list-table:: Outline of the square (abstract)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 159.84 by 159.84 um, 25,549 um2
+   * - Core
+     - 157.68 by 157.68 um, 24,863 um2, inset 1.08 um
+   * - Monitor keep-out
+     - 56.652 to 71.652 um in x, 72.96 to 87.96 um in y
+   * - Signal layers used inside, supply mesh
+     - M1 to M7; M8 and M9, with the M9 straps as pins
+
+Every edge keeps the block's pins in the block's order and spacing, on the same layers. The
+south edge's pins sit 26.784 um further west than in the block, so they keep their distance
+from the keep-out, apart from ``scan_in[5]`` to ``scan_in[7]``, which stand at the east end of the
+edge. The west and east edges' pins sit 23.76 um higher, with the keep-out.
+
+.. list-table:: Pins of the square by edge (``terceira_enc.pins``)
+   :header-rows: 1
+   :widths: 40 10 8 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tready``, ``s_axis_tlast``
+     - west
+     - M4
+     - 76.476 to 87.900
+   * - ``wr_data``, ``wr_ready``, ``wr_addr``, ``wr_valid``
+     - east
+     - M4
+     - 73.884 to 98.940
+   * - ``hrdata``
+     - south
+     - M5
+     - 102.828 to 106.572
+   * - ``haddr``, ``hwrite``, ``hready``, ``hsel``, ``hsize``, ``hreadyout``, ``hresp``, ``hwdata``,
+       ``htrans[1]``
+     - south
+     - M5
+     - 108.492 to 117.900
+   * - ``htrans[0]``
+     - south
+     - M5
+     - 75.468
+   * - ``hclk``, ``clk``
+     - south
+     - M5
+     - 112.812, 116.364
+   * - ``hresetn``, ``rst_n``
+     - south
+     - M5
+     - 110.508, 111.468
+   * - ``scan_in``
+     - south
+     - M5
+     - 75.564 to 158.748
+   * - ``scan_out``
+     - south
+     - M5
+     - 91.980 to 95.340
+   * - ``test_mode``, ``scan_en``
+     - south
+     - M5
+     - 111.756, 122.796
+
+The monitor meets the same block in either outline. Measured from the keep-out's lower-left
+corner, the square's strap pins, supply pins and route are the block's, shape for shape, so one
+monitor layout fits both: draw it against the keep-out's corner, and place it at (83.436, 49.2)
+in the block or at (56.652, 72.96) in the square. The keep-out moves between the outlines by
+whole sites, row pairs and tracks, and every strap layer keeps its phase against it, so the
+monitor also meets the same tracks. ``make monitor-interface`` holds the square's abstract to the
+block's over the keep-out and across the route.
+
+.. list-table:: Monitor keep-out, route and supply pins of the square (um)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Square
+     - From the keep-out's corner, either outline
+   * - Keep-out
+     - x 56.652 to 71.652, y 72.96 to 87.96
+     - 0 to 15, 0 to 15
+   * - Route (M5, 24 tracks, to the north edge)
+     - x 64.548 to 65.700, y 87.96 to 159.84 (71.88 um)
+     - x 7.896 to 9.048
+   * - VSS strap centres (M5, 0.12 um wide)
+     - 58.296, 60.996, 63.696, 66.396, 69.096
+     - 1.644, 4.344, 7.044, 9.744, 12.444
+   * - VDD strap centres (M5, 0.12 um wide)
+     - 58.488, 61.188, 63.888, 66.588, 69.288
+     - 1.836, 4.536, 7.236, 9.936, 12.636
+
+The route is 22.68 um longer than the block's 49.2 um, so the monitor's 16 wires run 22.68 um
+further on M5 before they leave the block.
+
+
 Power
 -----
 
