@@ -145,7 +145,8 @@ signoff-outline: final final-timing routed-picture spare-picture hold-classes cl
 # Both outlines from the RTL to GDS, the own checks of each at both grades,
 # the four whole sign-offs and the power at the sensor's pace
 # The two layouts and their checks run side by side, each with its outline's
-# threads. The whole sign-offs run one at a time.
+# threads, and so do the two outlines' paced runs. The whole sign-offs run
+# one at a time.
 SIGNOFF_CONFIGS = terceira_enc:build/signoff/full terceira_enc_1300:build/signoff/full-1300 \
   terceira_enc_sq:build/square/signoff/full terceira_enc_sq_1300:build/square/signoff/full-1300
 
@@ -157,7 +158,7 @@ signoff: synth eq
 	  echo $$! > build/signoff_$$outline.pid; \
 	done; \
 	for period in $(GRADE_PERIODS); do \
-	  for target in fifo-bound lanes core-regs-test; do \
+	  for target in fifo-bound lanes core-regs-test tready-bounds; do \
 	    CORE_PERIOD_PS=$$period $(MAKE) --no-print-directory $$target || { echo "signoff: $$target at $$period ps FAIL"; status=1; }; \
 	  done; \
 	done; \
@@ -168,7 +169,13 @@ signoff: synth eq
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$${entry%%:*}.toml --out $${entry#*:} || status=1; \
 	done; \
+	$(MAKE) --no-print-directory paced-design || status=1; \
 	for outline in $(OUTLINE_NAMES); do \
-	  $(MAKE) --no-print-directory OUTLINE=$$outline paced-power || status=1; \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline paced-power > build/paced_$$outline.log 2>&1 & \
+	  echo $$! > build/paced_$$outline.pid; \
+	done; \
+	for outline in $(OUTLINE_NAMES); do \
+	  wait $$(cat build/paced_$$outline.pid) || status=1; \
+	  grep "^paced-power:" build/paced_$$outline.log || { tail -20 build/paced_$$outline.log; status=1; }; \
 	done; \
 	exit $$status
