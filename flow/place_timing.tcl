@@ -31,3 +31,36 @@ report_group "multipliers, into the lanes of the array" \
   -to [get_cells u_mac_array.g_lane*]
 report_group "requantization, into its lanes" \
   -to [get_cells u_requant.g_lane*]
+
+# Sum the wire of the worst path from the banks, pin to pin
+# Each step between two pins counts as Manhattan distance, so the figure is
+# the placed route's length without detours.
+proc pin_location { pin } {
+  set object [sta::sta_to_db_pin $pin]
+  if { $object eq "NULL" } {
+    set object [sta::sta_to_db_port [$pin port]]
+    set box [[lindex [[lindex [$object getBPins] 0] getBoxes] 0] getBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] found x y
+  if { !$found } {
+    set box [[$object getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+set bank_path [lindex [find_timing_paths -path_delay max -from [get_cells u_act_store.u_bank*.u_ram]] 0]
+set wire 0
+set previous {}
+foreach point [get_property $bank_path points] {
+  set location [pin_location [get_property $point pin]]
+  if { $previous ne "" } {
+    set wire [expr {$wire + abs([lindex $location 0] - [lindex $previous 0]) + abs([lindex $location 1] - [lindex $previous 1])}]
+  }
+  set previous $location
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts [format "bank multiplexer wire: %.1f um from %s to %s, slack %.1f ps" [expr {double($wire) / $dbu}] \
+  [get_full_name [get_property [lindex [get_property $bank_path points] 0] pin]] \
+  [get_full_name [get_property $bank_path endpoint]] [expr {[get_property $bank_path slack]}]]
