@@ -8,6 +8,14 @@ that is seen at the ports: formats, the register map, the parameter memory, the 
 the resets and the outcome wherever two requests meet. The arithmetic behind each result is in
 the Terceira-ENC specification.
 
+The block comes in two outlines of one netlist: the 2:1 block of 226.8 by 113.4 um and, from
+release 1.6, a square of 159.84 by 159.84 um. Everything on this page holds for both at both
+grades: the ports, their edges and their order along each edge, the clocks, the budgets and the
+behaviour. Only the pins' places, the monitor keep-out's place and the monitor route's length
+differ, and the Terceira-ENC integration notes give them (Placing the block, The square outline).
+Measured from the keep-out's lower-left corner, the monitor meets the same strap pins, supply pins
+and route tracks in either outline.
+
 
 Ports
 -----
