@@ -676,11 +676,11 @@ and added the power gates (record Power recovery).
 | `tb/` | The top-level testbench, the macro simulation models and the four-state reset bench, as locked at release 1.3 |
 | `bench/` | The paced bench for power at the sensor's pace and idle (`bench/paced/`) and its make rules |
 | `model/` | The Python reference model and the generators of the test vectors and the paced vectors |
-| `tests/` | Generated vectors (`tests/cases/`, and `tests/paced/` for the paced bench), the model self-test, the macro model, lane and FIFO bound scripts, the saturation flag's directed benches and mutants (`tests/core_regs/`), release 1.4's abstract (`tests/abstract/`), the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), the formal checks of the mutant survivors (`tests/formal/`) and their abort sweep (`tests/survivors/`) |
+| `tests/` | Generated vectors (`tests/cases/`, and `tests/paced/` for the paced bench), the model self-test, the macro model, lane and FIFO bound scripts, the saturation flag's directed benches and mutants (`tests/core_regs/`), release 1.4's abstract (`tests/abstract/`), the faulty layouts for the spare cell checks, a copy of the routed layout with spares wired in and its faulty lists of used spares (`make spare-use-faults`, record [Spares used by a change](runs/spare_use.rst)), the formal checks of the mutant survivors (`tests/formal/`) and their abort sweep (`tests/survivors/`), the `s_axis_tready` bound runs (`tests/run_tready_bounds.sh`) and the monitor interface test (`tests/monitor_interface/`) |
 | `constraints/` | The SDC for modes `func` and `shift` and the layout flow, at either grade's core period (`CORE_PERIOD_PS`) |
-| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap, power and check scripts, the monitor trial with its stand-in LEF, and the flow settings |
-| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, power by unit and kind, the configuration check, and the generator of the fixed pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
-| `signoff/` | The sign-off configurations of the block at 1.1534 GHz and at 1.3 GHz, the measurement configurations at the sensor's pace at both grades, the locked limits (those of change 1 and of the 1.3 GHz grade among them) and the pending list |
+| `flow/` | Floorplan, monitor route, power grid, scan, spare cell, clock tree, repair, Vt swap, power and check scripts, the monitor trial with its stand-in LEF, the flow settings, the outline settings (`outline_wide.mk`, `outline_square.mk`, selected by `OUTLINE`) and each outline's fixed pins |
+| `scripts/` | The project's own checks and reports of the layout: floorplan, scan shift, SLVT share, stall reach, port slack, hold classes, clock arrival, spare cells, views check, abstract comparison, monitor interface, pin order, power by unit and kind, the configuration check, and the generators of the fixed pins and of the square's pins; those that tell spares apart take a change's list of used spares (`SPARES_USED`) |
+| `signoff/` | The sign-off configurations of the block and of the square at 1.1534 GHz and at 1.3 GHz, the measurement configurations at the sensor's pace at both grades, the locked limits (those of change 1, the 1.3 GHz grade and the square among them) and the pending list |
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table |
 | `runs/` | The run table, run records, report excerpts and layout pictures |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -692,28 +692,35 @@ and paced vectors equal their generators' output, tests the macro models, runs s
 `design`, `bench`, `coverage` and `mutants` checks (`signoff run signoff/terceira_enc.toml --only
 lock,design,bench,coverage,mutants`) and the bench at 769 ps in the 1.3 GHz configuration, the
 workload run at three and four lanes, the saturation flag's directed benches (`make
-core-regs-test`), the checks that the paced configurations and the 1.3 GHz configuration hold the
-block's at their grade (`make paced-config`, `make grade-config`), the paced bench's runs on the
-RTL at both grades (`make paced-bench`),
-synthesis, the equivalence check of the netlist, the flow through placement at 769 ps with the
-constraint, macro and supply audit at both grades, the floorplan and scan check, and sign-off's
-early checks on the placed design in both configurations.
+core-regs-test`), the checks that the paced configurations, the 1.3 GHz configuration and the
+square's configurations hold the block's at their grade (`make paced-config`, `make
+grade-config`), the monitor interface check on copies of the block's abstract (`make
+monitor-interface-test`), that the square's pin file equals its generator's output (`make
+pins-square`), the paced bench's runs on the RTL at both grades (`make paced-bench`), the bounds
+on `s_axis_tready` low with their controls at 769 ps (`make tready-bounds`), synthesis, the
+equivalence check of the netlist, the flow through placement at 769 ps for the block and for the
+square, each with the constraint, macro and supply audit at both grades and the floorplan and scan
+check, and sign-off's early checks on each placed design in both of its configurations.
 
-`make signoff` rebuilds every result from a clean checkout to GDS at 769 ps, including the repair
-stage on the routed database (`make eco`) and the swap of SLVT cells with slack to LVT behind it
-(`make vt`), writes and checks the hand-off views at both grades and holds the abstract to release
-1.4's, counts the hold buffers by class, runs the project's own checks (output FIFO bound, lanes
-and the saturation flag's directed benches at both periods, placed-design audit at both grades,
-floorplan and scan targets, and at both grades reset X, stall reach, port slack and the supply
-drop at the monitor pins, then scan shift, SLVT share and the spare cell report), then the whole
-sign-off of both configurations, and then the power at the sensor's pace and idle at both grades
-(`make paced-power`). It fails when any of them fails. `make handoff` alone writes the views for SoC
-integration into `build/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift`
-at the slow and the fast corner, the routed netlist, SPEF, the SDC of both modes for each grade and
-the pin order), checks them as an integrator uses them, and routes a stand-in monitor out of the
-keep-out at a top, as [Terceira-ENC integration](doc/integration.rst) describes. `make
-survivor-proofs` (about 16 minutes) and `make survivor-sweep` run the proofs and the abort sweep
-of the mutant survivors.
+`make signoff` rebuilds every result from a clean checkout: synthesis and its equivalence check
+once, then both outlines side by side to GDS at 769 ps (`OUTLINE=wide` with 8 threads and
+`OUTLINE=square` with 6), each including the repair stage on the routed database (`make eco`)
+and the swap of SLVT cells with slack to LVT behind it (`make vt`). For each outline it writes
+and checks the hand-off views at both grades, holds the block's abstract to release 1.4's and
+each outline's monitor interface to the block's, counts the hold buffers by class and runs the
+project's own checks (placed-design audit at both grades, floorplan and scan targets, and at both
+grades reset X, stall reach, port slack and the supply drop at the monitor pins, then scan shift,
+SLVT share and the spare cell report). Beside the layouts it runs the output FIFO bound, lanes,
+the saturation flag's directed benches and the `s_axis_tready` bounds at both periods. Then come
+the four whole sign-offs, one at a time, and the power at the sensor's pace and idle at both
+grades on both outlines (`make paced-power`). It fails when any of them fails. `make handoff`
+alone writes one outline's views for SoC integration into `build/handoff/` or
+`build/square/handoff/` (GDS, abstract LEF, Liberty models of modes `func` and `shift` at the slow
+and the fast corner, the routed netlist, SPEF, the SDC of both modes for each grade and the pin
+order), checks them as an integrator uses them, and routes a stand-in monitor out of the keep-out
+at a top, as [Terceira-ENC integration](doc/integration.rst) describes. `make survivor-proofs`
+(about 16 minutes) and `make survivor-sweep` run the proofs and the abort sweep of the mutant
+survivors.
 
 ## Tools
 
