@@ -870,7 +870,12 @@ views check holds each edge's order to the block's.
 
 The ready copies stand 10 um west of the ``wr_ready`` pin in either outline, so the port's input
 geometry is the block's. The spare clusters keep the block's mix and reach: tiles of 19.7 by
-31.5 um start a cluster each, and the count follows from the clusters that the rows need.
+31.5 um start a cluster each, and the count follows from the clusters that the rows need (36 in
+the square, 720 spares, every row point within 19.35 um).
+
+The square keeps the block's budgets at both grades. In the release 1.6 run it closed at 769 ps
+with +31.2 ps of setup at SS and +9.4 ps of hold at FF, and drew 43.13 mW on the workload at
+1.3 GHz, 38.79 mW at 1.1534 GHz, and 33.78 and 31.76 mW at the sensor's pace (estimates).
 
 
 Budgets

@@ -183,6 +183,34 @@ setup slack at 769 ps than the block's. Neither cause was traced. Its stall reac
 as the review's estimate of the farthest clock gate (about 208 um from the copies against about
 252 um in the block) suggested.
 
+Release run
+-----------
+
+The release run (``make signoff`` on a clean checkout of a2c705b, record Whole sign-off, release
+1.6 run) built both outlines side by side. Its square equals the development layout above line
+for line but the DEF header, and its block equals release 1.5's, so every figure above stands for
+the release. Power at the sensor's pace was measured there at both grades, a pixel every 110 cycles
+at 867 ps and every 124 cycles at 769 ps:
+
+.. list-table:: Power at the sensor's pace at SS (``make paced-power``), goal 35.65 mW
+   :header-rows: 1
+
+   * - Run
+     - Block, 769 ps
+     - Square, 769 ps
+     - Block, 867 ps
+     - Square, 867 ps
+   * - Paced
+     - 33.94 mW
+     - 33.78 mW
+     - 31.92 mW
+     - 31.76 mW
+   * - Enabled without a stream, disabled (no goal)
+     - 19.80 mW
+     - 19.68 mW
+     - 17.80 mW
+     - 17.69 mW
+
 Failed on the way
 -----------------
 

@@ -317,6 +317,38 @@ Whole sign-off runs
      - -
      - 0
      - 7,505
+   * - Square, first layout, the block's M6 to M9 strap offsets; failed the monitor interface on M9
+     - GDS
+     - +29.4 at 769 ps (flow)
+     - 0
+     - +23.7 / +7.8 (flow)
+     - 1 track
+     - -
+     - -
+   * - Square, regfiles at 83.96 um; failed sign-off routing and drc at 769 ps
+     - GDS
+     - +28.4 at 769 ps
+     - 0
+     - - / +8.9
+     - -
+     - 0
+     - 7,479
+   * - Release 1.6 run of the square, clean checkout of a2c705b, SIGNOFF PASS at 769 ps and at 867 ps (also with --record and --release)
+     - GDS
+     - +31.2 at 769 ps, +129.2 at 867 ps
+     - 0
+     - +25.2 / +9.4
+     - 2 tracks
+     - 0
+     - 7,477
+   * - Release 1.6 run of the block, the same clean checkout, SIGNOFF PASS at both grades, equal to release 1.5's layout
+     - GDS
+     - +28.5 at 769 ps, +126.5 at 867 ps
+     - 0
+     - +25.5 / +9.0
+     - -
+     - 0
+     - 7,505
    * - Release 1.4 rebuilt from 8c09012, failing only lock
      - GDS
      - +30.5
@@ -332,4 +364,5 @@ run with ideal port drivers is described in the record Views check, Inputs with 
 and the runs of release 1.2 in the records Clock tree (Macro clock trunk), Pin freeze and Whole
 sign-off. The runs of change 1 are described in the records Change 1 and Change 1 taps and
 equivalence, those of release 1.4 in the records Power recovery and Whole sign-off, and those of release 1.5
-in the records The 1.3 GHz speed grade and Whole sign-off.
+in the records The 1.3 GHz speed grade and Whole sign-off. The square outline's runs are in the
+record Square outline.
