@@ -273,7 +273,11 @@ netlists hold the same cells, but their placement, clock tree, repair buffers an
 each layout's own.
 
 Choose the outline by the slot that your floorplan has. The two outlines hold the same function
-at the same grades and budgets, with 25,549 against 25,719 um2 of die. In the square the stream
+at the same grades and budgets, with 25,549 against 25,719 um2 of die. On the bench workload the
+square draws 43.13 mW at 1.3 GHz and 38.79 mW at 1.1534 GHz against the block's 43.35 and
+38.98 mW, and 33.78 and 31.76 mW at the sensor's pace against 33.94 and 31.92 mW (estimates,
+release 1.6 run). Its setup slack at 769 ps is +31.2 ps against +28.5 ps, and its hold at FF
++9.4 ps against +9.0 ps. In the square the stream
 enters on the west edge and the write port leaves on the east edge 67 um closer together, and
 the AHB-Lite, clock, reset and test pins sit in a south window of 83 um against 112 um.
 
