@@ -2,7 +2,8 @@ Terceira-ENC integration
 ========================
 
 Terceira-ENC is the range-image feature encoder of the lidar SoC. It is one flat ASAP7 hard macro of
-226.8 by 113.4 um with ten SRAM macros inside. It takes pixels on an AXI4-Stream slave and writes
+226.8 by 113.4 um, or of 159.84 by 159.84 um in the square outline of release 1.6, with ten SRAM
+macros inside. It takes pixels on an AXI4-Stream slave and writes
 result words through a valid/ready write port, both on the core clock ``clk`` (867 ps or 769 ps), and it is
 configured over AHB-Lite on the fabric clock ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
 What the block does at its ports is specified in the Terceira-ENC interface.
@@ -40,6 +41,10 @@ paced budget of 35.65 mW at either grade. The sensor needs 110 cycles a pixel at
 at 1.3 GHz) and the block takes 67, so the faster grade buys no throughput that the sensor can
 use: run the block at 1.3 GHz only where the variant's core clock domain runs there anyway. The
 figures of the release 1.5 layout that moved from release 1.4 are in the README (Release 1.5).
+
+Release 1.6 adds the square outline, release 1.5's netlist laid out again for an SoC with a
+square slot, signed off at both grades (The square outline, below). The block's layout, abstract
+and views are release 1.5's, so nothing on this page changes for the block.
 
 .. list-table:: Figures of release 1.4 that moved
    :header-rows: 1
@@ -82,7 +87,8 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed layout in
-``build/flow/final/``, and then checks them (see Views check). Set ``HANDOFF_DIR`` to write them
+``build/flow/final/``, and then checks them (see Views check). With ``OUTLINE=square`` it writes
+the square's views into ``build/square/handoff/`` from ``build/square/flow/final/``. Set ``HANDOFF_DIR`` to write them
 elsewhere, and ``HANDOFF_FINAL`` to take the routed layout from elsewhere.
 
 .. list-table:: Hand-off views
