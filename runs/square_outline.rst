@@ -254,6 +254,36 @@ Five runs of the square failed, each on its own check, and none of them was kept
      - The regfiles stand at the block's place against the keep-out plus 10.8 um (x = 84.452 um),
        so their pins meet the tracks as in the block.
 
+Checks seen to fail
+-------------------
+
+Each check that this release adds or widens was run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Check
+     - Bad input
+     - Result
+   * - Monitor interface (``make monitor-interface``)
+     - the square built with the block's strap offsets, and the test's copy of the block with its
+       M5 straps 0.216 um west
+     - ``FAIL: 57 shapes differ relative to the keep-out``; the test's case (c) fails with 51
+   * - Pin order (``scripts/pin_order.py --order-of``)
+     - the block's routed DEF against a copy of the block's pin file with ``clk`` moved to 102.3 um
+     - ``pin order: FAIL south edge: 109 pins against 109 in ..., first difference at place 2``
+   * - Floorplan check with an outline's settings (``--outline``)
+     - the block's routed DEF against the square's settings
+     - ``FAIL  outline 226.800 x 113.400 um is 1:1``, the die height and all 233 fixed pins fail
+   * - Configuration check of the square (``make grade-config``)
+     - copies of ``signoff/terceira_enc_sq_1300.toml`` naming ``design.json``, and with a goal of
+       46.0 mW
+     - ``differs from signoff/terceira_enc_1300.toml in design``, and ``in goal``
+   * - Pin file writer (``make pins-square``)
+     - its first version, which kept the block's south pins past the square's east edge
+     - ``pin outline: FAIL scan_in[5] falls outside the die``
+
 Not checked
 -----------
 
