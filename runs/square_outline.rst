@@ -281,8 +281,10 @@ Each check that this release adds or widens was run once on a bad input:
        46.0 mW
      - ``differs from signoff/terceira_enc_1300.toml in design``, and ``in goal``
    * - Pin file writer (``make pins-square``)
-     - its first version, which kept the block's south pins past the square's east edge
-     - ``pin outline: FAIL scan_in[5] falls outside the die``
+     - its first version, which kept the block's south pins past the square's east edge; and the
+       release's version asked for a die of 100 by 100 um
+     - ``pin outline: FAIL scan_in[5] falls outside the die``; ``pin outline: FAIL the south pins
+       pulled back by 64.944 um overtake the others``
 
 Not checked
 -----------
