@@ -5,7 +5,8 @@ Whole runs of the sign-off command were made on the routed five-lane layouts: tw
 layouts, the release 1.0 runs on the layout of the hold repair by class, the release 1.1 runs on
 the layout with the monitor route, the release 1.2 runs on the layout with the spare cells, and
 the release 1.3 runs on that layout with change 1, each of the last four rebuilt by ``make
-signoff`` from a clean checkout.
+signoff`` from a clean checkout, and from release 1.6 the runs of the square outline beside the
+block.
 
 First run
 ---------
@@ -605,6 +606,83 @@ What was not run or not judged: the drc check ran the deck on 56 of the die's 27
 not judge 50,720 markers in rules that stock blocks also break, and paths, power and drop through
 the SRAMs rest on their typical-only views. The paced bench runs at 867 ps only, so power at the
 sensor's pace is not measured at 1.3 GHz.
+
+
+Release 1.6 run
+---------------
+
+Release 1.6 adds the square outline beside the block, each signed off at both grades (record
+Square outline). The release run is ``make signoff`` on a clean checkout of commit a2c705b with an
+empty build folder, which took 146 minutes. It built both outlines side by side from one
+netlist, wrote the hand-off views of each and passed their views checks at both grades, the
+monitor trials, the abstract comparison of the block with release 1.4 and the monitor interface
+check of both outlines, passed every own check of both outlines at both grades, and ended all four
+whole sign-offs with SIGNOFF PASS. The block's routed DEF equals release 1.5's line for line but
+its header, and its two sign-offs gave release 1.5's figures, so only the square's lines follow:
+
+.. code-block:: text
+
+   terceira_enc_sq (867 ps):
+   PASS  macros       15 of 15 items passed, 128 s
+   PASS  slack        36 of 36 items passed, 151 s
+   PASS  routing      6 of 6 items passed, 259 s
+   PASS  drc          3 of 3 items passed, 554 s
+   PASS  power        4 of 4 items passed, 642 s
+   PASS  ir           2 of 2 items passed, 701 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=67.3 synth_cells=39037 die_area_um2=25549 core_area_um2=24863
+     cell_area_um2=7477 wire_length_um=2.9455e+05 power_mw=38.785 period_ns=0.867
+     setup_slack_ns=0.12916 hold_slack_ns=0.009389 timed_endpoints=54903 exceptions=9
+     excepted_endpoints=706 max_delays_ns=0.867
+   SIGNOFF PASS terceira_enc_sq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   terceira_enc_sq_1300 (769 ps):
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  power        4 of 4 items passed, 726 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=43.126 period_ns=0.769 setup_slack_ns=0.031164 hold_slack_ns=0.009389
+     timed_endpoints=54903 exceptions=9 excepted_endpoints=706 max_delays_ns=0.769
+   SIGNOFF PASS terceira_enc_sq_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+     faults
+
+The record check compared the square's figures with the rows that its development runs had
+written into ``runs/signoff.csv`` with ``--record`` on the same layout. The drc check ran the deck
+on 52 of the square's 256 windows and did not judge 48,387 markers in rules that stock blocks also
+break. Power at the sensor's pace then followed at both grades on both outlines:
+
+.. code-block:: text
+
+   block 867 ps: paced: PASS power 4 of 4 items passed, 1590 s, goal power_mw: pass 31.915 (at most 35.65)
+   block 867 ps: idle_enabled and idle_disabled: PASS power, measured 17.801 mW, no goal
+   block 769 ps: paced: PASS power 4 of 4 items passed, 1366 s, goal power_mw: pass 33.942 (at most 35.65)
+   block 769 ps: idle_enabled and idle_disabled: PASS power, measured 19.801 mW, no goal
+   square 867 ps: paced: PASS power 4 of 4 items passed, 1556 s, goal power_mw: pass 31.762 (at most 35.65)
+   square 867 ps: idle_enabled and idle_disabled: PASS power, measured 17.688 mW, no goal
+   square 769 ps: paced: PASS power 4 of 4 items passed, 1416 s, goal power_mw: pass 33.779 (at most 35.65)
+   square 769 ps: idle_enabled and idle_disabled: PASS power, measured 19.679 mW, no goal
+
+On the same build the four whole sign-offs ended with SIGNOFF PASS twice more, with ``--record``
+and with ``--release``:
+
+.. code-block:: text
+
+   each --record:   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   terceira_enc, terceira_enc_1300, terceira_enc_sq and terceira_enc_sq_1300 --record:
+                    SIGNOFF PASS ...: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                      faults, record
+   each --release:  PASS  record       16 of 16 items passed, 0 s
+   terceira_enc, terceira_enc_1300, terceira_enc_sq and terceira_enc_sq_1300 --release:
+                    SIGNOFF PASS ...: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+                      faults
+
+The record runs wrote the figures that ``runs/signoff.csv`` already held, so the file is
+unchanged. The release runs' reports give the verdict PASS with the release flag set and no check
+left out.
+
+What was not run or not judged: paths, power and drop through the SRAMs rest on their typical-only
+views. The ``--record`` run of the block at 867 ps was first started four minutes before the
+square's 769 ps sign-off of ``make signoff`` ended, and was stopped and run again after it.
 
 
 Rebuild of release 1.4

@@ -7,19 +7,24 @@ circular seam, applies channel attention and requantization, and writes four cha
 feature buffer through a valid/ready write port. Parameters and configuration arrive over AHB-Lite on the
 fabric clock. The block is built at five lanes: a weight-stationary array of 8 rows by 5 lanes, seven
 256x64 activation banks, two 128x64 partial-sum register files and a 256x128 parameter memory.
+One netlist comes in two outlines: the 2:1 block of 226.8 by 113.4 um and, from release 1.6, a
+square of 159.84 by 159.84 um for an SoC with a square slot.
 
-![Routed layout](runs/routed.png)
+![Routed layout of the block](runs/routed.png)
+
+![Routed layout of the square](runs/routed_square.png)
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.5 run: `make signoff` on a clean checkout of
-commit 7bd6058 with an empty build folder, which built the layout from the RTL at 769 ps, wrote and
-checked the hand-off views at both grades, passed every project check at both grades and ended
-both whole sign-offs with SIGNOFF PASS (record [Whole sign-off](runs/signoff.rst), release 1.5
-run). The last column names the sign-off check or the make target of that run. Both whole
-sign-offs were then run on the same build with `--record` and with `--release` (Release 1.5
-below). Figures are given at 1.3 GHz (769 ps, `signoff/terceira_enc_1300.toml`) and then at
-1.1534 GHz (867 ps, `signoff/terceira_enc.toml`) where they differ. Paths and power through the
+The table gives the 2:1 block. Every figure in it comes from the release 1.6 run: `make signoff`
+on a clean checkout of commit a2c705b with an empty build folder, which built both outlines from
+the RTL at 769 ps, wrote and checked the hand-off views of each at both grades, passed every
+project check of both outlines at both grades and ended all four whole sign-offs with SIGNOFF PASS
+(record [Whole sign-off](runs/signoff.rst), release 1.6 run). The block's routed layout equals
+release 1.5's, and so does every figure of it. The square's figures are in Release 1.6 below. The
+last column names the sign-off check or the make target of that run. Figures are given at 1.3 GHz
+(769 ps, `signoff/terceira_enc_1300.toml`) and then at 1.1534 GHz (867 ps,
+`signoff/terceira_enc.toml`) where they differ. Paths and power through the
 SRAMs rest on their typical-only views, so those figures are estimates. Slack is in ps. At the
 ports, setup is given at SS and hold at FF. Where a figure counts cells, the 660 spare cells are
 given apart.
@@ -58,8 +63,126 @@ given apart.
 Power at SS on the workload run is 43.35 mW at 1.3 GHz (goal 45.45) and 38.98 mW at 1.1534 GHz
 (goal 40.9). At the sensor's pace it is 33.94 mW at 1.3 GHz and 31.92 mW at 1.1534 GHz (goal 35.65
 at both), and enabled without a stream or disabled 19.80 and 17.80 mW (estimates, sign-off `power`
-in both configurations and in the paced ones; the 1.3 GHz paced figures were measured on release
-1.5's layout after the release run).
+in both configurations and in the paced ones of the release 1.6 run).
+
+## Release 1.6
+
+Release 1.6 is commit a2c705b. It adds a square derivative of the block for an SoC with a
+square slot: release 1.5's netlist laid out again in a die of 159.84 by 159.84 um at 52.94%, and
+signed off at both grades in `signoff/terceira_enc_sq.toml` (867 ps) and
+`signoff/terceira_enc_sq_1300.toml` (769 ps), which include the derivative's locked limits and
+judge its layout files with the block's design files, modes, macros, scan ports, allowances,
+crossings and power goals. The 2:1 block stays as released: its routed DEF equals release 1.5's
+and every figure of it is release 1.5's. Function, ports and their edges, clocks, modes, budgets,
+the monitor keep-out rule and the locked testbench are the same in both outlines (Terceira-ENC
+specification, Square outline).
+
+One flow builds both outlines from the one netlist. `OUTLINE=square` selects the square for every
+layout, check and hand-off target, with its own build folder (`build/square/`), settings
+(`flow/outline_square.mk`) and pin file (`flow/pins_square.tcl`, written from the block's by
+`make pins-square`); `OUTLINE=wide`, the default, gives the block. The square's floorplan keeps
+what the monitor meets: the keep-out moves between the outlines by whole sites, row pairs and
+tracks, every strap layer keeps the block's phase against it, and the abstract's shapes over the
+keep-out and across the monitor route, taken from the keep-out's corner, equal the block's
+(`make monitor-interface`, seen to fail on a square built with the block's strap offsets). The
+regfiles stand east of the banks' halos at the block's place against the keep-out plus 10.8 um,
+and the pins keep the block's order along each edge.
+
+Signed off:
+
+- `make signoff` on a clean checkout of a2c705b with an empty build folder (146 minutes, beside
+  CI on the same commit and, in its last hour, the `--record` runs below) built both layouts side by side from the RTL, wrote and checked the hand-off views of each at
+  both grades, ran every own check of both outlines at both grades, and ended all four whole
+  sign-offs with SIGNOFF PASS (29 checks passed in each of the block's configurations and 29 in
+  each of the square's; frozen, antenna, rebuilt, levels and faults not applicable). It then
+  measured the power at the sensor's pace at both grades on both outlines.
+- On the same build the four whole sign-offs ended with SIGNOFF PASS with `--record` and with
+  `--release` (record [Whole sign-off](runs/signoff.rst), release 1.6 run).
+- CI (`bash .ci/run` in a fresh clone with an empty HOME) passed 25 of 25 steps on a2c705b. The
+  commits after it change only the README, `doc/` and `runs/`.
+
+Release 1.5's review findings:
+
+- S1: the paced bench takes the sensor's pixel time in whole cycles of the grade (110 at 867 ps,
+  124 at 769 ps), and `make paced-power` measures both grades against 35.65 mW.
+- S2: the paced bench judges every stretch of `s_axis_tready` low by its cause, and `make
+  tready-bounds` asserts the stall, slot, seam, abort and reset bounds each in a run that drives
+  its cause, with a control one cycle under the closest stretch that must fail (Terceira-ENC
+  interface, Stream input).
+- S3: the flow's false hold miss at FF comes from the router's default of timing a gate's inputs
+  that carry one signal as switching together. The stage timing reports now time each input
+  alone and read sign-off's figure within 0.3 ps. The routed repair and the Vt swap keep the
+  default, since the change would move the block's layout (record [Hold at FF in the layout
+  flow](runs/flow_hold.rst)).
+
+### Targets of this release
+
+Figures of the square come from the release run, setup and power at SS, hold at FF. Power and the
+paths through the SRAMs rest on their typical-only views, so those figures are estimates.
+
+| Target | Result | Check |
+|---|---|---|
+| Square at 1.3 GHz: SIGNOFF PASS of `signoff/terceira_enc_sq_1300.toml`, setup at SS with 5% OCV and hold at FF in both modes, port budgets, skew, IR drop, the power goal of 45.45 mW and every other check | SIGNOFF PASS (29 passed); setup +31.2 (SS), +125.7 (TT), +172.1 (FF) in `func`, +550.4 in `shift`; hold +25.2, +15.0, +9.4; port skew `clk` 13.5 ps (at most 38.45); IR drop VDD 0.99%, VSS 0.91%; 43.13 mW on the workload | sign-off in `signoff/terceira_enc_sq_1300.toml` |
+| Square at 1.1534 GHz: SIGNOFF PASS of `signoff/terceira_enc_sq.toml`, with its goal of 40.9 mW | SIGNOFF PASS (29 passed); setup +129.2 ps, hold +9.4 ps; IR drop 0.89%, 0.82%; 38.79 mW on the workload | sign-off in `signoff/terceira_enc_sq.toml` |
+| The square's own checks at both grades: ports, stall reach, clock slew, SLVT share, reset X, scan shift, spare report, monitor supply, monitor interface, floorplan and placed-design audit, views check and monitor trial | all passed; at 769 ps stream inputs +97.5, `s_axis_tready` +120.3, `wr_ready` +42.3, write outputs +90.7 ps, holds from +21.9 ps (FF); stall reach +151.5 ps; clock slew 20.7 ps; SLVT 7.3%; 8 chains shift; 720 spares in 36 clusters within 19.35 um; 0.60% and 0.52% at the monitor pins with 1 mW; views check at 867 and 769 ps; monitor trial with no violation | `make signoff-outline OUTLINE=square` |
+| Square outline: die 159.84 by 159.84 um, 53% plus or minus one point | 25,549 um2 (goal 25,548 to 25,550), 52.94% from the netlist | sign-off `goals`, `make final-check OUTLINE=square` |
+| Keep-out 15 by 15 um at 40% of the core width, monitor route to the north edge, the monitor interface the block's | keep-out (56.652, 72.96) to (71.652, 87.96) um, route of 24 M5 tracks 71.88 um long; 13 pin shapes and 4 obstructed areas over the keep-out and 14 across the route equal to the block's from the keep-out's corner | `make final-check`, `make monitor-interface` |
+| Regfiles clear of the banks' halos, no macro in another's halo | regfiles at x = 84.452 um, east of the banks' halos (81.96 um) | sign-off `macros` |
+| Pins on their edges in the block's order | 233 ports on their edges, each edge in the block's order | `make final-check`, the views' pin order |
+| Power at the sensor's pace at both grades on both outlines, at most 35.65 mW | block 33.94 mW at 769 ps and 31.92 mW at 867 ps, square 33.78 and 31.76 mW; enabled without a stream or disabled, as measurements with no goal, block 19.80 and 17.80 mW, square 19.68 and 17.69 mW | `make paced-power` |
+| Block at 1.3 GHz: SIGNOFF PASS of `signoff/terceira_enc_1300.toml`, with release 1.5's figures | SIGNOFF PASS (29 passed); setup +28.5 (SS), +124.1 (TT), +168.8 (FF), hold +9.0 (FF); port skew `clk` 12.6 ps; IR drop 1.00%, 0.91%; 43.35 mW on the workload | sign-off in `signoff/terceira_enc_1300.toml` |
+| Block at 1.1534 GHz: SIGNOFF PASS of `signoff/terceira_enc.toml`, with release 1.5's figures | SIGNOFF PASS (29 passed); setup +126.5 ps, hold +9.0 ps; IR drop 0.90%, 0.82%; 38.98 mW on the workload | sign-off in `signoff/terceira_enc.toml` |
+| The block's layout and abstract unchanged | the routed DEF equals release 1.5's line for line but its header, and every figure of both whole sign-offs equals release 1.5's; the abstract's 235 pins and 51 obstruction shapes equal release 1.4's; every own check of the block passed at both grades | `make abstract-compare`, `make signoff-outline` |
+| Function bit-exact at three, four and five lanes; the locked testbench on the RTL and on the synthesized and both routed netlists at both grades | passed: 12 runs on the RTL and, from four start states each, on the synthesized and each routed netlist in all four configurations; lanes 3 and 4 at both periods | sign-off `bench`, `gatesim`; `make lanes` |
+| Throughput at most 68.6 cycles a pixel; equivalence; coverage and mutants with `--release` | 67.3; netlist equal to the RTL; 99.51% lines, 98.67% branches, 29 of 30 and 18 of 20 mutants caught | sign-off `bench`, `equiv`, `coverage`, `mutants` |
+| Bounds on `s_axis_tready` low, each asserted in a run and seen to fail one cycle tighter | bank, stall, slot, seam, abort and reset met at both periods, every control failed | `make tready-bounds` |
+| Hand-off views of the square in a folder of its own | `build/square/handoff/`: GDS, LEF, netlist, SPEF, pin order, Liberty of both modes at SS and FF, an SDC of both modes for each grade | `make handoff OUTLINE=square` |
+
+### Figures that moved from release 1.5
+
+No figure of the block moved: its routed DEF and both whole sign-offs equal release 1.5's. New in
+this release are the power at the sensor's pace at 1.3 GHz, which release 1.5 did not measure,
+and the square, whose figures stand beside the block's below, at 769 ps unless the row says
+otherwise (record [Square outline](runs/square_outline.rst)).
+
+| Figure | Block, releases 1.5 and 1.6 | Square, release 1.6 |
+|---|---|---|
+| Die, core | 226.8 by 113.4 um, 224.64 by 111.24 um | 159.84 by 159.84 um, 157.68 by 157.68 um |
+| Setup at SS, TT, FF in `func` | +28.5, +124.1, +168.8 ps | +31.2, +125.7, +172.1 ps |
+| Setup at SS at 867 ps | +126.5 ps | +129.2 ps |
+| Hold at SS, FF | +25.5, +9.0 ps | +25.2, +9.4 ps |
+| Power on the workload at 769 and 867 ps | 43.35, 38.98 mW | 43.13, 38.79 mW |
+| Power at the sensor's pace at 769 and 867 ps | 33.94 mW (not measured in release 1.5), 31.92 mW | 33.78, 31.76 mW |
+| Clock power, leakage | 4.12, 1.70 mW | 3.99, 1.67 mW |
+| Static drop, VDD and VSS | 1.00%, 0.91% | 0.99%, 0.91% |
+| Port skew `clk`, register skew | 12.6, 27.2 ps | 13.5, 30.7 ps |
+| Placed cells, spares among them | 43,162, 660 | 42,975, 720 |
+| Hold buffers | 418 | 271 |
+| SLVT share of the design's cells | 7.9% | 7.3% |
+| Wire length | 299,075 um | 294,546 um |
+| Stream inputs, `wr_ready` setup | +129.7, +38.0 ps | +97.5, +42.3 ps |
+| Stall reach | +79.0 ps | +151.5 ps |
+| Bank multiplexer path at placement, wire pin to pin and slack | 181.1 um, +140.7 ps | 202.1 um, +151.2 ps |
+| Monitor route | 49.2 um | 71.88 um |
+
+### Rebuilding release 1.5
+
+Release 1.5 rebuilds from its commit, 7bd6058, in a clean checkout of its own beside this one:
+
+```
+git worktree add ../terceira-1.5 7bd6058
+cd ../terceira-1.5
+make signoff
+```
+
+Its whole sign-offs then fail their `lock` check, since that commit does not hold the square's
+locked limits: on a clean checkout of 7bd6058 `signoff run signoff/terceira_enc.toml --only lock`
+and the same for `signoff/terceira_enc_1300.toml` each reported "2 of 67 locked files are missing
+or changed: signoff/terceira_enc_sq.limits.toml, signoff/terceira_enc_sq_1300.limits.toml". The
+full rebuild of 7bd6058 was not run during this release, so its other checks were not seen
+there. The block's layout of this release, built by release 1.6's flow, equals release 1.5's
+routed DEF line for line but its header, in the release run and in the development runs, and its
+whole sign-offs passed every check with release 1.5's figures.
 
 ## Release 1.5
 
@@ -599,7 +722,7 @@ Open, and not part of what is signed off:
 
 ## Status
 
-The design is signed off at release 1.5, at both grades. Known weaknesses:
+The design is signed off at release 1.6, in both outlines at both grades. Known weaknesses:
 
 - Three mutants of sign-off's draw survive on release 1.5's RTL, as on release 1.2's, and one of
   the review draw with seed 2; all four are listed in `signoff/pending`, since sign-off's mutants
@@ -626,10 +749,14 @@ The design is signed off at release 1.5, at both grades. Known weaknesses:
   activity, so a step's saving also holds what synthesis moved. The paced bench runs one
   revolution of 16 steps at five lanes with random pixel data and `wr_ready` high, offers a pixel
   at the sensor's pace (every 110 cycles at 867 ps and every 124 at 769 ps), and holds every
-  stretch of `s_axis_tready` low to the bound of a pass reading the pixel's bank (3B + 5, 389
-  cycles), 5 cycles above the longest it meets at 867 ps and 7 at 769 ps.
-  The bounds of the other causes in the interface come from reading the RTL, and no test asserts
-  them.
+  stretch of `s_axis_tready` low to the bound of its cause.
+- `make tready-bounds` asserts each cause's bound in one configuration (d = 1, B = 128, 16 steps,
+  five lanes), and its controls go one cycle under the closest stretch that a run meets, not under
+  the bound: the bank, stall and abort bounds hold with 4 to 10 cycles of margin, the slot bound
+  with 399, so a regression within the margin passes. The stall run's seed was the tightest of 24
+  tried, the abort is driven by an early start only, the measured step is one cycle shorter than
+  the formula's, the seam-store wait cannot occur and is shown as the take alone, and register
+  writes and dropped pixels have no run of their own (Terceira-ENC interface, Stream input).
 - The four-state reset bench is locked with its clock period as a local parameter, so `make
   check-reset-x` simulates a copy of it in the build folder with that one line set from
   `CORE_PERIOD_PS`.
@@ -637,10 +764,22 @@ The design is signed off at release 1.5, at both grades. Known weaknesses:
   three to five gates in the netlist, not the one multiplexer of the RTL, since synthesis
   restructures the select, and the input's setup slack at 769 ps (+38.0 ps) is no better than
   the baseline's (+42.9 ps). The budget is met at both grades (`make check-ports`).
-- The flow's repair and Vt swap sessions time several corners at once and read one end of the
-  attention's layer-2 sums at about -2 ps of hold at FF, where sign-off, one corner a session,
-  reads it positive. The routed repair keeps setup at its 25 ps margin and leaves that end, and
-  sign-off's hold at FF is the figure that counts.
+- The routed repair and the Vt swap read one end of the attention's layer-2 sums at -1.6 ps of
+  hold at FF in mode `func`, where sign-off reads +15.4 ps, because the router times a gate's
+  inputs that carry one signal as switching together. Timing each input alone there would move
+  the block's layout, so only the stage timing reports do so (record [Hold at FF in the layout
+  flow](runs/flow_hold.rst)), and the repair still pads that end. The placement, tree and global
+  route repairs were not measured for the same effect.
+- The square's bank multiplexer path runs 202.1 um pin to pin at placement, and the block's
+  181.1 um, both above the specification's estimate of 155 um, though the path keeps +151.2 and
+  +140.7 ps of slack at 769 ps. Why the square needed 271 hold buffers against the block's 418,
+  and why its stream inputs keep 32 ps less setup slack, was not traced.
+- The monitor interface check compares the abstracts only, over the keep-out and across the route;
+  the layout under them is held by the monitor trial and the monitor supply check. The square's
+  regfiles stand at the block's place against the keep-out plus 10.8 um, a rule found when the
+  nearest place failed sign-off's routing and drc, and the Vt swap's final judgement allows setup
+  0.05 ps under its value before the swap, as it allows hold (record [Square
+  outline](runs/square_outline.rst)).
 - The reset release run releases each reset at least 10 ps from any clock edge, so the extra
   synchronizer cycle of a release close to an edge is judged as either outcome, as the interface
   allows, but not simulated as metastability. Sign-off allows twelve testbench runs, so
@@ -656,10 +795,11 @@ The design is signed off at release 1.5, at both grades. Known weaknesses:
   with their wires from before it. Every scene is timed again from a fresh extraction after
   routing, and the views check and sign-off time the final layout.
 - The scan shift simulation takes about ten minutes, so it runs in `make signoff` and not in CI,
-  and the paced power checks take about a quarter of an hour, so they run in `make signoff` only.
+  and the paced power checks take about a quarter of an hour a grade, so they run in `make
+  signoff` only. CI places the square but does not route it.
 - The reset X check, the scan shift simulation, the SLVT check, the stall reach check, the port
-  slack check, the monitor supply check, the monitor trial, the abstract comparison and the spare
-  cell report are the project's own checks for targets that sign-off does not measure; the
+  slack check, the monitor supply check, the monitor trial, the abstract comparison, the monitor
+  interface check, the pin order check and the spare cell report are the project's own checks for targets that sign-off does not measure; the
   floorplan check and the placed-design audit hold the floorplan and scan targets in CI.
 - `make spare-use-faults` takes 14 minutes and runs outside CI and `make signoff`.
 
