@@ -205,8 +205,10 @@ pixel waits for a pass that is reading the bank it goes to, for a free line-buff
 seam-store half. The table gives the longest time that ``s_axis_tready`` stays low after a pixel
 is taken, for each cause, as the Terceira-ENC specification derives it (Stream waits). B is the
 beam count, d the dilation, T the cycles of one output step and W the cycles that ``wr_ready`` is
-low meanwhile. T is 9 ceil(32 / ``LANES``) B + 2 when no beat waits for the weight loader or the
-attention unit, as at 128 beams, and such waits lengthen it at small beam counts. The workload has
+low meanwhile. The bounds count T = 9 ceil(32 / ``LANES``) B + 2 a step, which covers
+9 ceil(32 / ``LANES``) B + 1 cycles for an output step inside a revolution and
+9 ceil(32 / ``LANES``) B + 3 for a revolution's first, when no beat waits for the weight loader or
+the attention unit, as at 128 beams. Such waits lengthen it at small beam counts. The workload has
 d = 2 and B = 16 (T at least 1,010), the paced run d = 1 and B = 128 (T = 8,066), both at five
 lanes. The last column counts the pixels
 that arrive while ``s_axis_tready`` is low, the one offered included, from a source that sends one
@@ -250,7 +252,7 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
      - k T + 18 + W, with k output steps left, at most 6, and 2d + 1 at the sensor's pace
      - 6T + 18 + W
      - 24,216 + W
-     - 220, or 195 at 1.3 GHz
+     - 220 at d = 1 and 366 at d = 2, or 195 and 325 at 1.3 GHz
    * - A core reset
      - n + 1 for ``rst_n`` low at n ``clk`` edges, at least 24 at 867 ps and 27 at 769 ps
      - n + 1
@@ -262,7 +264,8 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
      - 0
      - 0
    * - A dropped pixel or one of a disabled revolution
-     - 1, and 2 for the first pixel of a disabled revolution
+     - 1, and 2 for a first pixel that is dropped for its ``s_axis_tlast`` or belongs to a
+       disabled revolution
      - 2
      - 2
      - 0
@@ -270,7 +273,8 @@ pixel every 110 cycles at 1.1534 GHz and every 124 cycles at 1.3 GHz.
 In normal operation at the sensor's pace, with ``wr_ready`` high, the only wait is a pass reading
 the bank, so the stem block must hold 3 pixels at 128 beams. A wait on ``wr_ready`` adds to it. An
 abort holds the next revolution's first pixel for up to 2d + 1 output steps, so either size the
-stem block's buffer for 220 pixels or drop the revolution that follows a framing fault.
+stem block's buffer for 220 pixels at d = 1 and 366 at d = 2 (195 and 325 at 1.3 GHz) or drop the
+revolution that follows a framing fault.
 
 The paced bench judges every stretch of ``s_axis_tready`` low against the bound of its cause, in a
 run that drives that cause at B = 128, d = 1 and five lanes (``make tready-bounds``). Each run
@@ -480,12 +484,12 @@ this word to the core as one row, so it writes whatever the buffer holds, includ
 for another row. The row buffer has no reset. If a reset interrupts a row, write the whole row
 again. A parameter read returns word k of row r from the memory through one handshake.
 
-Write the parameters while ``CTRL.enable`` is 0, STATUS shows the block not busy and no pixel is
-offered. A row write that reaches the memory while the block is not busy makes it fetch its
-prefetched weights and attention parameters again, and it restarts the gate chain, so the next
-output step uses gates of 256 as after a reset. A parameter write while a revolution is being
-computed lands between two reads of the memory by the core, which passes see the old or the new
-row is not defined, and the gate chain runs on.
+Write the parameters while STATUS shows the block not busy and no pixel is offered, with
+``CTRL.enable`` at 0 or 1. A row write that reaches the memory while the block is not busy makes
+it fetch its prefetched weights and attention parameters again, and it restarts the gate chain,
+so the next output step uses gates of 256 as after a reset. A parameter write while a revolution
+is being computed lands between two reads of the memory by the core, which passes see the old or
+the new row is not defined, and the gate chain runs on.
 
 
 Framing and recovery
@@ -603,7 +607,7 @@ When requests meet
        ``s_axis_tready`` is low while the input register holds the waiting pixel. No data changes.
    * - An AHB parameter write or read and a core read of the parameter memory in one cycle
      - The AHB access goes first and the core read follows in a later cycle. Which passes see the
-       old or the new row is not defined (write parameters while disabled and not busy).
+       old or the new row is not defined (see Parameter memory for when to write).
    * - Two AHB accesses in a row
      - The second waits until the handshake of the first has finished (``hreadyout`` low).
    * - An AHB access while the core is in reset

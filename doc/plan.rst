@@ -149,8 +149,8 @@ One revolution is emitted in the order d, d+1, ..., N-1-d, N-d, ..., N-1, 0, ...
 Each output step runs its groups g = 0..G-1 in order. Lane l of group g computes channel
 g ``LANES`` + l. Each group runs nine passes, taps 0 to 8, and each pass streams beams 0 to B-1.
 Tap 0 starts the partial sum from zero, taps 1 to 7 add to it, and tap 8 adds its term and sends
-the sum to requantization. A step takes G x 9 passes of B beats, and the sequencer spends one or
-two idle cycles between output steps.
+the sum to requantization. A step takes G x 9 passes of B beats, and the sequencer spends one idle
+cycle between the output steps of a revolution and three before a revolution's first output step.
 
 A result word holds channels 4w to 4w+3 of one pixel. It is sent during the tap-8 pass of the group
 that supplies its last channel, beam by beam. At four lanes each group completes one word. At three
@@ -532,10 +532,11 @@ Stream waits
 The stream slave holds one pixel at a time, and ``s_axis_tready`` is low exactly while its input
 register holds a pixel or the core is in reset. How long it stays low after a pixel is taken is
 the time that pixel needs to be written into its activation bank. Below, B is the beam count, d
-the dilation, G = ceil(32 / ``LANES``) the groups and T the cycles of one output step. T is
-9 G B + 2 when no beat waits for the weight loader or the attention unit, as at 128 beams, and
-such waits lengthen it at small beam counts. The bounds and their values for the
-bench's runs are tabulated in the Terceira-ENC interface (Stream input).
+the dilation, G = ceil(32 / ``LANES``) the groups and T the cycles of one output step. The
+bounds count T = 9 G B + 2 a step, which covers 9 G B + 1 cycles for an output step inside a
+revolution and 9 G B + 3 for a revolution's first, when no beat waits for the weight loader or the
+attention unit, as at 128 beams. Such waits lengthen it at small beam counts. The bounds and their
+values for the bench's runs are tabulated in the Terceira-ENC interface (Stream input).
 
 Taking a pixel costs 2 cycles, one for the checks and one for the write request. The first pixel
 of a revolution and beam 0 of steps 4 and later take one more, to start the revolution or to
@@ -577,7 +578,7 @@ edge after it rises, n + 1 cycles for a reset seen at n edges. Register writes n
 stream slave.
 
 At the sensor's pace the computation is ahead of the stream, since an output step takes
-8,066 cycles at five lanes and 12,674 at three against 14,080 for a step of the stream. The slot
+8,065 cycles at five lanes and 12,673 at three against 14,080 for a step of the stream. The slot
 and seam-half waits never occur. No pass reads the bank of a step's last pixel, because the
 output step that runs while a step streams ends before that step's last pixel arrives, and the
 next revolution's steps 0 to 3, which stream while the seam outputs run, go to the other
