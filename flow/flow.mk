@@ -51,7 +51,7 @@ define layout_def
 	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
-.PHONY: synth-netlist floorplan place place-check place-timing layout-picture cts cts-timing cts-power
+.PHONY: synth-netlist floorplan place place-netlist place-check place-timing layout-picture cts cts-timing cts-power
 .PHONY: grt grt-timing route eco vt final final-timing routed-picture spare-picture hold-classes
 
 synth-netlist: $(LAYOUT_BUILD)/synth.odb
@@ -236,6 +236,17 @@ pins-square:
 place-check: $(LAYOUT_BUILD)/place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(LAYOUT_SETTINGS) --outline $(LAYOUT_OUTLINE) \
 	  --netlist $(LAYOUT_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Write the placed netlist for its proof
+# The database is only read, so the layout stays as placed.
+place-netlist: $(LAYOUT_BUILD)/place.v
+
+$(LAYOUT_BUILD)/place.v: $(LAYOUT_BUILD)/place.def $(call stamp,$(LAYOUT_ROOT)/flow/write_netlist.tcl)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_ODB=$(LAYOUT_BUILD)/place.odb LAYOUT_NETLIST_OUT=$@.tmp \
+	  $(LAYOUT_PNR) -no_init -exit $(LAYOUT_ROOT)/flow/write_netlist.tcl > $(LAYOUT_BUILD)/place_netlist.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/place_netlist.log; exit 1; }
+	grep "^write netlist" $(LAYOUT_BUILD)/place_netlist.log
+	mv $@.tmp $@
 
 # Report placed timing at the slow corner
 place-timing: $(LAYOUT_BUILD)/place_timing.rpt
