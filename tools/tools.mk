@@ -3,6 +3,8 @@
 # make synth [LANES=5]      gatesyn netlist in build/synth/LANES<N>/
 # make synth-lanes          netlists at LANES 3, 4 and 5
 # make eq [LANES=5]         eqcheck of that netlist against the RTL
+# make eq-place [OUTLINE=..] eqcheck of the outline's placed netlist against the RTL
+# make eq-place-fault      the same on a copy with one flop on its scan input, which must fail
 
 LANES ?= 5
 THREADS ?= 4
@@ -28,7 +30,7 @@ SYNTH_ROOT ?= build/synth
 EQ_ROOT ?= build/eq
 SYNTH_NETLIST = $(SYNTH_ROOT)/LANES$(LANES)/$(SYNTH_TOP).synth.v
 
-.PHONY: synth synth-lanes eq
+.PHONY: synth synth-lanes eq eq-place eq-place-fault
 
 synth: $(SYNTH_NETLIST)
 
@@ -72,3 +74,33 @@ eq: $(SYNTH_NETLIST)
 	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep "Verdict" run.log || tail -5 run.log; \
 	  echo "eq: eqcheck exit $$status"; exit $$status
+
+# Prove the placed netlist equal to the RTL, with the scan logic held off
+# Placement swaps in the scan flops, adds the spares, stitches the chains and
+# repairs, so this netlist is the last one of the flow that CI runs. The
+# inserted logic is held as sign-off's equivalence holds it.
+EQ_PLACE_NETLIST ?= $(abspath $(OUTLINE_DIR)/flow/place.v)
+EQ_PLACE_ROOT ?= $(OUTLINE_DIR)/eq-place
+
+eq-place: $(EQ_PLACE_NETLIST) $(SYNTH_NETLIST)
+	CONSTANTS="scan_en: 0, test_mode: 0" INCLUDES="$(RTL_INCLUDES)" tools/eqcheck/job.sh $(LANES) \
+	  $(EQ_PLACE_NETLIST) $(SYNTH_ROOT)/LANES$(LANES)/hints $(EQ_PLACE_ROOT) -- $(RTL_FILES)
+	cd $$(realpath $(EQ_PLACE_ROOT)) || exit 1; \
+	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep "Verdict" run.log || tail -5 run.log; \
+	  echo "eq-place: eqcheck exit $$status on $(EQ_PLACE_NETLIST)"; exit $$status
+
+# See the placed proof fail on a copy with one flop on its scan input
+# Only exit 1 of eqcheck, not equivalent, passes here.
+EQ_FAULT_ROOT ?= $(OUTLINE_DIR)/eq-place-fault
+
+eq-place-fault: $(EQ_PLACE_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(EQ_FAULT_ROOT)
+	$(PYTHON) scripts/scan_input_fault.py --netlist $(EQ_PLACE_NETLIST) --out $(EQ_FAULT_ROOT)/place_fault.v
+	CONSTANTS="scan_en: 0, test_mode: 0" INCLUDES="$(RTL_INCLUDES)" tools/eqcheck/job.sh $(LANES) \
+	  $(EQ_FAULT_ROOT)/place_fault.v $(SYNTH_ROOT)/LANES$(LANES)/hints $(EQ_FAULT_ROOT)/job -- $(RTL_FILES)
+	cd $$(realpath $(EQ_FAULT_ROOT)/job) || exit 1; \
+	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep "Verdict" run.log || tail -5 run.log; \
+	  if [ $$status -ne 1 ]; then echo "eq-place-fault: eqcheck exit $$status where 1 is needed"; exit 1; fi; \
+	  echo "eq-place-fault: eqcheck exit 1, the fault is found"

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Equivalence job for a Terceira-ENC netlist
 #
-# [INCLUDES=folders] [BUDGET_S=seconds] tools/eqcheck/job.sh LANES NETLIST HINTS FOLDER -- RTL files..
+# [INCLUDES=folders] [BUDGET_S=seconds] [CONSTANTS='port: value, ..']
+#   tools/eqcheck/job.sh LANES NETLIST HINTS FOLDER -- RTL files..
 #
 # Writes FOLDER/in/ref.v (the RTL as gatesyn's reference), FOLDER/in/net.v
 # (the netlist), FOLDER/in/hints and FOLDER/job.yaml. eqcheck refuses paths
@@ -19,7 +20,7 @@ shift 4
 [ -f "$hints/hints.lec" ] || { echo "job.sh: no hints in $hints" >&2; exit 1; }
 
 # The layout's repair adds RVT and SLVT cells that synthesis never maps, so
-# a routed netlist needs their libraries too.
+# a placed or routed netlist needs their libraries too.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs="$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
@@ -30,6 +31,7 @@ $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+$lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
@@ -93,7 +95,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {${CONSTANTS:-scan_en: 0}}
 hints: ['in/hints']
 threads: 4
 budget_wall_s: ${BUDGET_S:-3600}
