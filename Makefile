@@ -29,6 +29,8 @@ help:
 	@echo "make synth          synthesis at LANES=$(LANES)"
 	@echo "make eq             equivalence of the netlist with the RTL"
 	@echo "make place          floorplan, power grid, scan and placement"
+	@echo "make eq-place       equivalence of the placed netlist with the RTL, scan_en and test_mode at 0;"
+	@echo "                    make eq-place-fault the same on a copy with one flop on its scan input, which must fail"
 	@echo "make place-check    floorplan and scan targets on the placed design"
 	@echo "make early          sign-off's early checks on the placed design"
 	@echo "make vt             SLVT cells with slack swapped to LVT on the routed database"
@@ -136,7 +138,7 @@ OUTLINE_CHECKS_square = monitor-interface
 
 signoff-outline: final final-timing routed-picture spare-picture hold-classes clock-arrival
 	status=0; \
-	for target in handoff $(OUTLINE_CHECKS_$(OUTLINE)) place-audit place-check final-check checks; do \
+	for target in handoff $(OUTLINE_CHECKS_$(OUTLINE)) place-audit place-check eq-place final-check checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $(OUTLINE) $$target FAIL"; status=1; }; \
 	done; \
 	echo "signoff: $(OUTLINE) outline $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
