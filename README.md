@@ -737,7 +737,8 @@ The design is signed off at release 1.6, in both outlines at both grades. Known 
 - Sign-off's mutant runs read the RTL with assertions ignored, so the output port's own FIFO
   bound assertion checks every testbench run but no mutant run. This stands as a `tool:` row in
   `signoff/pending`, and `make fifo-bound` stands in for it, on the RTL and on a copy that must
-  overflow. Sign-off's help still says so at 1.6d.
+  overflow. Sign-off's help still says so at 1.6d, and its mutants check run again on the
+  release RTL with 1.6d wrote a mutated design that holds no assertion.
 - The partial-sum regfiles' clock edges are the largest item left (about 9 mW on the workload).
   Accumulating the taps along the beam axis in registers would halve their accesses, but its held
   weights need about 370 um2, which the floorplan check's band does not leave, so it was not built
@@ -802,6 +803,11 @@ The design is signed off at release 1.6, in both outlines at both grades. Known 
   interface check, the pin order check and the spare cell report are the project's own checks for targets that sign-off does not measure; the
   floorplan check and the placed-design audit hold the floorplan and scan targets in CI.
 - `make spare-use-faults` takes 14 minutes and runs outside CI and `make signoff`.
+- CI proves the synthesized netlist and both placed netlists equal to the RTL, the placed ones
+  with `scan_en` and `test_mode` at 0, so the scan side of the chains is held by the scan check
+  at placement and the scan shift simulation, not by a proof (record [Placed netlist
+  equivalence](runs/placed_equivalence.rst)). The routed netlists are proved by sign-off's
+  `equiv` in `make signoff` only.
 
 RTL freeze: commit 08a8e8e, five lanes, outline 226.8 by 113.4 um (die 25,719 um2, core 224.64 by
 111.24 um). Later RTL changes: commit 80c126b cut the output FIFO to the three entries that the
@@ -838,9 +844,13 @@ grade-config`), the monitor interface check on copies of the block's abstract (`
 monitor-interface-test`), that the square's pin file equals its generator's output (`make
 pins-square`), the paced bench's runs on the RTL at both grades (`make paced-bench`), the bounds
 on `s_axis_tready` low with their controls at 769 ps (`make tready-bounds`), synthesis, the
-equivalence check of the netlist, the flow through placement at 769 ps for the block and for the
-square, each with the constraint, macro and supply audit at both grades and the floorplan and scan
-check, and sign-off's early checks on each placed design in both of its configurations.
+equivalence check of the synthesized netlist, and the flow through placement at 769 ps for the
+block and for the square. Each placed design gets the constraint, macro and supply audit at both
+grades, the floorplan and scan check, the equivalence check of its placed netlist with `scan_en`
+and `test_mode` held at 0 (`make eq-place`) and sign-off's early checks in both of its
+configurations. For the block, CI also runs that check on a copy of the placed netlist with one
+flop on its scan input, where it must find a difference (`make eq-place-fault`). CI runs 28
+steps.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis and its equivalence check
 once, then both outlines side by side to GDS at 769 ps (`OUTLINE=wide` with 8 threads and
@@ -848,7 +858,8 @@ once, then both outlines side by side to GDS at 769 ps (`OUTLINE=wide` with 8 th
 and the swap of SLVT cells with slack to LVT behind it (`make vt`). For each outline it writes
 and checks the hand-off views at both grades, holds the block's abstract to release 1.4's and
 each outline's monitor interface to the block's, counts the hold buffers by class and runs the
-project's own checks (placed-design audit at both grades, floorplan and scan targets, and at both
+project's own checks (placed-design audit at both grades, floorplan and scan targets, the
+equivalence of the placed netlist, and at both
 grades reset X, stall reach, port slack and the supply drop at the monitor pins, then scan shift,
 SLVT share and the spare cell report). Beside the layouts it runs the output FIFO bound, lanes,
 the saturation flag's directed benches and the `s_axis_tready` bounds at both periods. Then come
