@@ -66,6 +66,27 @@ The placed netlists hold 33 (block) and 36 (square) scan flops more than synthes
 spare flop in each spare cluster. The proof passes on both, and the broken copies differ from
 the placed netlists in the two pins of one flop alone (``diff`` of the block's copy).
 
+CI and the whole flow
+---------------------
+
+CI (``.ci/run`` in a fresh clone of commit 70381ef, empty HOME) passed 28 of 28 steps in 48
+minutes, beside the run below. ``eq-place`` took 29 s for each outline and ``eq-place-fault``
+183 s.
+
+``make signoff`` on a clean clone of commit 70381ef with an empty build folder ran 184 minutes
+and passed. Both outlines passed their own checks at both grades, ``eq-place`` among them
+(equivalent for each). All four whole sign-offs ended with SIGNOFF PASS (29 passed each), and
+every figure of them that ``runs/signoff.csv`` records equals release 1.6's apart from rounding.
+Power at the sensor's pace and idle also equals release 1.6's:
+
+.. code-block:: text
+
+   paced-power: 769 ps: paced: PASS ... goal power_mw: pass 33.942 (at most 35.65) (build/signoff/paced-769)
+   paced-power: 769 ps: paced: PASS ... goal power_mw: pass 33.779 (at most 35.65) (build/square/signoff/paced-769)
+
+The pictures and spare cell reports that the run writes into ``runs/`` came out equal to the
+committed ones, byte for byte.
+
 Failed on the way
 -----------------
 
