@@ -24,9 +24,9 @@ both sides as in the proof of the synthesized netlist. It reuses that proof's hi
 Results
 -------
 
-Run on commit 923ca52 in the working build, with the placement of commit 70381ef's flow, which
-equals release 1.6's (worst placed slack +23.79 ps for the block and +22.24 ps for the square at
-769 ps, as in the release run). Each proof ran with 4 threads, the two outlines side by side.
+Run in the working build on commit 923ca52, whose placement stages are release 1.6's (worst
+placed slack +23.79 ps for the block and +22.24 ps for the square at 769 ps, as in the release
+run). Each proof ran with 4 threads, the two outlines side by side.
 
 .. list-table:: Proofs of the placed netlists
    :header-rows: 1
