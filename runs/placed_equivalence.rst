@@ -95,7 +95,7 @@ Failed on the way
   now holds it for every proof.
 - The fault writer's first version broke the first flop in file order whose D and SI nets differ,
   ``u_act_store.a1_act[0]``. The proof of that copy ran 14 minutes 26 seconds and ended with no
-  answer (exit 2, no relation found between the registers), so ``make eq-place-fault`` failed, as
+  answer (exit 2, undecided), so ``make eq-place-fault`` failed, as
   it must on anything but exit 1, and ``make eq-place`` would have failed on that copy too. A
   fault deep in the datapath needs a long input sequence to reach a port. The writer now takes the
   first flop that drives an output port through buffers and inverters, whose fault the proof
